@@ -1,0 +1,200 @@
+Specification of ccb
+====================
+
+``ccb`` is one slice of the die-to-die L2 coherence bridge of a two-die GPU. Each die carries sixteen slices, one for each address-interleaved group of L2 slices, and the far die runs the same netlist. The bridge takes the L2 traffic of its group, packs it into one 512-bit flit per cycle for the die-to-die PHY, and unpacks the far die's flits back into L2 traffic. Each die's L2 caches the far die's memory, so the bridge also keeps a sharer directory of the local home lines that the far die holds. A local write to such a line is released to the L2 only after the far die has acknowledged its invalidation. This is the directory sequence of a tiled processor (write-through to the home, sharer check, invalidate, acknowledge, write acknowledgment), as described in the Tile Processor manycore talk, section on the cache-coherence directory, carried across the die boundary.
+
+The block is implemented flat in ASAP7 at 1.0 GHz as one level, ``ccb``, with 24 SRAM macros and the PHY as a black box. Ports, formats and registers are given in ``doc/interface.rst``, the floorplan in ``doc/floorplan.rst``, and the protocol models in ``doc/models.rst``.
+
+Link
+----
+
+The PHY runs 32 lanes at 16 GT/s, so it carries 512 bits per cycle of the 1.0 GHz ``clk`` in each direction. A flit presented on ``tx_flit`` in cycle ``t`` appears on the far die's ``rx_flit`` in cycle ``t + 6``. The PHY data sheet gives no latency, so 6 cycles is the specification's assumption, and the testbench's PHY model uses it.
+
+Slots and groups
+~~~~~~~~~~~~~~~~
+
+A flit is four 128-bit slots, slot ``k`` in bits ``128k+127:128k``, and slot 0 goes first. The slots of successive flits form one stream. A header slot carries two 64-bit headers, header A in bits 63:0 and header B in bits 127:64. The data slots of header A follow the header slot, then those of header B, and the next header slot follows them. A header slot and its data slots form a group. A sector fills two data slots (bits 127:0 in the first), and a header has as many data slots as its table below gives. A group may continue into the next flit.
+
+=======  ==========  ============  ===========================================
+op       class       data slots    class-buffer entries at the receiver
+=======  ==========  ============  ===========================================
+READ     request     0             1
+WRITE    request     2             1
+REDUCE   request     2             1
+EVICT    request     0             1
+RDATA    response    2 per sector  1 per sector
+INVAL    response    0             1
+ACK      ack         0             none
+NOP      none        0             none
+=======  ==========  ============  ===========================================
+
+A group with one message has a NOP as header B. A header slot of two NOPs is an idle slot, and an idle flit is all zeros. The packer places a group only when every beat of both its messages is in its queue, so the data slots of a group follow without a gap, and idle slots appear only between groups. It keeps two limits that bound the receiver's work in one cycle: a flit holds at most two header slots, and at most four class-buffer entries of each class complete in one flit (an entry completes in the flit that carries its last slot). A flit carries at most one ACK header.
+
+Classes and credits
+~~~~~~~~~~~~~~~~~~~
+
+Requests, responses and acknowledgments are three classes, each in order on the link. Requests and responses flow under credits. One credit is one 320-bit entry of the receiver's class buffer, so a four-sector RDATA spends four credits and a READ spends one. Each receiving class buffer holds 20 entries. Credits return in the combined acknowledgment header as the entries leave the buffer. Acknowledgments spend no credits and never wait, which keeps the loop of requests and responses across the two dies free of deadlock.
+
+The combined acknowledgment header (op ACK on the link) carries up to four acknowledgment ids and the returned credits.
+
+=======  ================================================================
+bits     field
+=======  ================================================================
+63:60    op = 7
+59:56    valid bits of the four entries
+55:20    four entries of 9 bits, entry ``k`` at ``20+9k``: bit 8 kind (0 request tracker, 1 invalidation tracker), bits 7:0 id
+19:14    request credits returned
+13:8     response credits returned
+7        init: the credit fields are the sender's full buffer sizes
+6        seen: the sender has loaded the receiver's initial credits
+5:0      zero
+=======  ================================================================
+
+Credits reset to zero. After reset, once its directory is clear, a bridge sends an ACK header with init set and both credit fields at 20 in every flit, until it receives a header with seen set. It loads the far credits from the first init header that it receives after its own reset, ignores later init headers, and sets seen in every header it sends from then on. It sends nothing else until the far credits are loaded. The two dies may leave reset in any order and at any distance apart, because the bridge that leaves first keeps repeating its initial credits until the other confirms them.
+
+Credit loop and buffer size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit returns about 21 cycles after it is spent: packer and flit register (2), PHY (6), RX register and unpack (2), buffer and L2 port (2), credit return into an ACK header and flit register (3), PHY (6). At the throughput workload below, a class buffer takes at most 0.9 entries per cycle, which needs 19 entries in flight, so 20 entries per class sustain it.
+
+Throughput
+~~~~~~~~~~
+
+The bridge sustains three sectors per two cycles in each direction with both L2 channels busy on both dies. Every sector that crosses one way causes a header the other way (the acknowledgment of a write-through, or the READ of read data), so the count is made with both directions loaded at once.
+
+The throughput workload, run by both dies at the same time, offers write-throughs at 0.6 sectors per cycle and four-sector reads at 0.9 sectors per cycle (0.225 READs per cycle), which is 1.5 sectors per cycle on ``l2_out0`` and ``l2_out1`` of each die together. Per flit in one direction:
+
+================================================  =======  =====
+traffic per flit                                  headers  slots
+================================================  =======  =====
+write-through data, 0.6 sectors                   0.6      1.5
+read data, 0.9 sectors in 0.225 RDATA             0.225    1.9125
+READs for the other direction, 0.225              0.225    0.1125
+one ACK header every two flits (1.2 ids)          0.5      0.25
+total                                             1.55     3.775
+================================================  =======  =====
+
+That is 3.775 of 4 slots. On the L2 side, ``l2_in0`` carries 0.825 beats per cycle and ``l2_in1`` 0.9 (0.6 acknowledgments per cycle ride in the 0.675 CONT beats). A port beat carries one sector, so single-sector reads are slower: with one READ header per sector each way, the link carries at most 1.25 sectors per cycle in each direction when both dies only read single sectors.
+
+Units
+-----
+
+==================  ===================================================================  =====================================
+unit                function                                                             storage
+==================  ===================================================================  =====================================
+L2 port registers   two-entry registered valid/ready stage at every north port             flops
+egress              request queue, response queue, acknowledgment queue, credits, flit     flops
+                    assembly into the TX flit register
+ingress             RX register, slot parsing, request and response class buffers,        flops
+                    credit return, acknowledgment decode
+directory           4 banks x 8 ways x 256 sets of 32-bit entries, operation queue,       sixteen ``fakeram_256x64``
+                    clear after reset
+invalidation        ``INV_TRACKER_DEPTH`` entries with line address, sector mask, tag     flops
+tracker             and wait mask, release selection
+request tracker     256 outstanding far requests, the L2-side header of each,             two ``fakeregfile_128x64``, free
+                    RDATA restore and acknowledgment return on ``l2_in1``                 list and flags in flops
+atomic merge        32 open entries combining same-sector reductions                      six ``fakeregfile_32x46``
+APB registers       ``pclk`` registers, handshake into the ``clk`` domain, core           flops
+                    registers, PHY window
+==================  ===================================================================  =====================================
+
+Request path
+~~~~~~~~~~~~
+
+A READ or WRITE taken from ``l2_out0`` gets a free request tracker entry, whose index replaces the L2's tag, and the tracker stores the L2-side header (opcode, tag, address, mask, and a count of 1). A REDUCE goes to the atomic merge unit. An EVICT goes to the request queue unchanged. A READ or WRITE whose sectors meet an open merge entry of the same line closes that entry and waits until the merged reduction has entered the request queue. The request queue holds eight beats.
+
+Atomic merge
+~~~~~~~~~~~~
+
+An open entry is keyed by line, sector, operator and tag. A REDUCE that matches an open entry that is not closing combines its operand into the entry, lane by lane. One that meets an entry of the same sector with another key closes that entry, waits until it has left, and then opens its own. One that meets nothing opens a new entry, and when all 32 are open the oldest is closed first. An entry also closes when its age reaches the merge window (``CONTROL[7:0]``). A closed entry takes a request tracker entry (the stored count is the number combined) and enters the request queue as one REDUCE.
+
+Operands (256 bits) live in six ``fakeregfile_32x46`` read and written on the unit's clock. An update is read in stage A1, combined in A2 and written in A3. The combined operand of A2 and of A3 is forwarded to any update of the same entry whose read falls in or before the cycle of that write, so updates one and two cycles apart both see it. Once an entry is chosen to close, nothing new matches it. Its operand is read only when no update of it is in A1 to A3, and it is freed only after that read.
+
+Directory
+~~~~~~~~~
+
+The line address selects the slice with bits 3:0, the bank with bits 5:4 and the set with bits 13:6, and bits 39:14 are the tag. An entry is 32 bits: a 26-bit tag (bits 25:0), four presence bits (29:26), even parity over bits 29:0 (bit 30) and a spare bit (31). A way whose presence bits are all zero is free. Each 64-bit macro word holds two ways (way ``2m`` in bits 31:0 and ``2m+1`` in bits 63:32 of macro ``m``), and four macros make a bank's eight ways.
+
+The directory is changed by three operations, taken into one operation queue at most one per cycle, in the order accepted:
+
+================  ==================================  ===============================================================
+operation         source                              effect
+================  ==================================  ===============================================================
+presence set      first beat of an RDATA accepted     sets the presence of the RDATA's sectors, allocating a way on a
+                  on ``l2_out1``                      miss; with no free way, a victim way is taken and its present
+                                                      sectors are invalidated through the invalidation tracker
+presence clear    EVICT at the head of the ingress    clears the sectors of the notice
+                  request buffer
+write-notify      ``l2_wnotify``                      clears the present sectors that the notify writes, and sends an
+                                                      invalidation for them
+================  ==================================  ===============================================================
+
+Presence is set when the home L2 hands over the read data, not when the far READ arrives, because a local write that overtook a queued far read would otherwise leave a far copy that the directory does not know. Presence is cleared when the invalidation is sent, never when it is acknowledged, because a far re-read may set it again in between. Far write-throughs leave the directory as it is. An EVICT leaves the ingress request buffer only when it enters the operation queue, so the READ behind it reaches the home L2 after the EVICT has been applied.
+
+Victims are chosen from the ways without a parity error, by a free-running round-robin pointer of the bank. A way with a parity error counts as a hit with every sector present for each write-notify to its set, so the notify always invalidates its written sectors. Such a way is never chosen as a victim or rewritten until reset, and it sets ``STATUS[2]``, because its tag can no longer be trusted. ``CONTROL[8]`` inverts the parity bit of the next entry written by a presence set, which is how the testbench injects the error.
+
+After ``rst_n`` the directory writes zero to every set of all sixteen macros at once (256 cycles). No port is ready until it is done.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+=====  ======================================================================================
+stage  work
+=====  ======================================================================================
+D0     take the operation at the head of the bank's queue and register its set into the four macros
+D1     read the four macros, check parity, compare eight tags and select the hit way, or the victim way on a miss, and register the whole 64-bit word of the chosen macro with the decision
+D2     merge the change into the registered word, write the whole word back, allocate the invalidation tracker entry and queue the invalidation
+=====  ======================================================================================
+
+The macros have no write mask and each word holds two ways, so D1 registers the whole word and D2 writes it whole. A lookup that will write is known at the end of D1, and its write takes the bank's single port in D2, in which cycle no lookup may start in D0. Lookups otherwise start back to back. A lookup in D1 of the word that D2 writes in the same cycle takes the written word by bypass in place of the macro's output. The D1 path (macro access, tag compare, 8-way select) fits one cycle only with the compare logic at the macro pins (Budgets below).
+
+The operation queue issues an operation only if the invalidation tracker and the response queue can take the entry and the invalidation that every operation in flight might need.
+
+Invalidation tracker
+~~~~~~~~~~~~~~~~~~~~
+
+Every write-notify takes an entry, and so does every victim invalidation. An entry holds the line address (bits 39:4), the sector mask, the notify tag, whether an invalidation is outstanding, and a wait mask of the older valid entries of the same line, found by an address match over every entry when the entry is taken. An entry is released, on ``l2_release``, once its invalidation is acknowledged and its wait mask is empty, and is then freed. A victim entry is freed on its acknowledgment without a release. A notify that needs no invalidation and waits for nothing is released in the cycle after its entry is taken. The link id of an invalidation is the entry index. The depth is ``INV_TRACKER_DEPTH`` (32; 16 to 48 accepted), and the release rate for shared writes is that depth divided by the link round trip of about 18 cycles.
+
+Request tracker
+~~~~~~~~~~~~~~~
+
+The tracker holds 256 entries, 0 to 127 in one ``fakeregfile_128x64`` and 128 to 255 in the other, each the 62-bit L2-side header {op, tag, address, mask, count}. When an RDATA reaches the head of the ingress response buffer, its entry is read and the first beat leaves on ``l2_in1`` with the L2's tag. Acknowledgment ids from the link set a done flag per entry, and each macro half reads one done entry per cycle when its read port is free, to form an acknowledgment entry with the L2's tag and count. Up to four entries wait to ride in the next CONT beat, or leave in an ACK beat when no RDATA is passing. An entry is freed when its RDATA's last beat or its acknowledgment has entered the ``l2_in1`` port register.
+
+At the requesting die, an INVAL at the head of the response buffer is presented on ``l2_inval`` only when every earlier RDATA beat has completed its ``l2_in1`` handshake.
+
+Egress and ingress
+~~~~~~~~~~~~~~~~~~
+
+The egress has a request queue (requests and merged reductions), a response queue (RDATA beats from ``l2_out1`` and invalidations, in the order accepted), an acknowledgment id queue (entries from ``l2_out1`` and ids from ``l2_iack``) and the credit counters. It forms groups from the heads of its queues and streams them into the TX flit register. An ACK header is sent whenever ids or credits wait, at most once every two flits while other messages wait.
+
+The ingress registers ``rx_flit``, parses the slot stream, holds a partial group across flits, and writes each completed entry into its class buffer. The request buffer presents READ, WRITE and REDUCE on ``l2_in0`` and EVICT to the directory. The response buffer presents RDATA to the request tracker and INVAL to ``l2_inval``. Acknowledgment ids go to the request tracker (kind 0) or the invalidation tracker (kind 1), and credits to the egress.
+
+Latency
+~~~~~~~
+
+Latencies without contention are counted from the cycle in which the port handshake happens, or the flit is on ``rx_flit``, as cycle 0.
+
+==============================================  ========================================================  ======  ======
+path                                            stages                                                    cycles  target
+==============================================  ========================================================  ======  ======
+write-notify to INVAL header on ``tx_flit``     port register, queue and D0, D1, D2, packer, flit register  6       7
+ACK header on ``rx_flit`` to ``l2_release``     RX register, decode and tracker, release select, port register  4    5
+==============================================  ========================================================  ======  ======
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters on the west edge and is gated near the root, one clock gate per unit: L2 port registers, egress, ingress buffers, each directory bank, request tracker, invalidation tracker and atomic merge. Each gate opens when its unit has work or a valid input, and during reset. The PHY clock pin hangs on an ungated branch that the tree balances against the gated flops. SRAM clock pins hang on their unit's gated branch, with both clocks of a 1R1W macro tied to it. A small ungated part keeps running with the link idle: the RX activity decode, the ingress parser state, credit counters, timers and the reset synchronizers. The RX flit register is clocked only when the flit is not idle or a group continues, so an idle link clocks only that small part. ``pclk`` drives only the APB registers. Every clock gate has a test enable driven by ``scan_en``.
+
+Each reset is synchronized in its own domain by two flops and then registered once per unit, so the synchronous reset meets the period. ASAP7 has no scan flop with an asynchronous reset, so every functional flop uses a synchronous reset. The bridge sends idle flits while in reset and until its initial credits go out.
+
+In ``shift`` both clocks run at 10 ns and every functional flop except synchronizer stages is on a chain. Chains do not mix clock domains. The RTL carries ``scan_en``, and the flow swaps flops for their scan twins and stitches the chains in placement order, adding ``scan_in`` and ``scan_out`` ports on the west edge.
+
+Budgets
+-------
+
+The directory cycle is 1,000 ps less 30 ps of uncertainty, 5% OCV and about 240 ps of SRAM access (its typical-only view with 10% derate), and flop setup, which leaves about 600 ps for wire, the 26-bit compares and the 8:1 select. The compare logic must therefore sit at the macro pins.
+
+Power for the drop analysis is 5 mW per ``fakeram_256x64``, 3 mW per ``fakeregfile_128x64``, 2 mW per ``fakeregfile_32x46`` and 28 mW for the PHY (40 mA at 0.7 V), 126 mW in all, plus the standard cells at the workload's activity. The static drop must stay within 3% per rail. With the link idle and the clock running, standard-cell power must be at most 15% of that at full load, at TT with the testbench's activity.
+
+Cell counts are estimated at synthesis and measured at placement (``runs/``). ``INV_TRACKER_DEPTH`` is then set within 16 to 48 to come nearest 50,000 placed cells without cutting function.
