@@ -25,18 +25,18 @@ L2 ports
 
 Every ``l2_`` port is a valid/ready pair. A transfer happens in a cycle in which both valid and ready are high. Valid, once high, stays high with its data unchanged until the transfer. Ready may fall without a transfer. Every ready and valid that the block drives comes straight from a register, and every input is registered at the pin.
 
-===========================  ===  =====  ==============================================================
-port group                   dir  width  contents
-===========================  ===  =====  ==============================================================
-``l2_out0_valid/ready/data``  in   320    local requests toward the far home die (READ, WRITE, REDUCE, EVICT)
-``l2_out1_valid/ready/data``  in   320    local responses toward the far requesting die (RDATA, CONT, ACK)
-``l2_in0_valid/ready/data``   out  320    far requests into the home L2 (READ, WRITE, REDUCE)
-``l2_in1_valid/ready/data``   out  320    responses for local requests (RDATA, CONT, ACK)
-``l2_wnotify_valid/ready/data`` in 48     write-notify of a local write to a home line
-``l2_release_valid/ready/data`` out 16    release of a notified write
-``l2_inval_valid/ready/data``  out  48    invalidation of far-home sectors held by the local L2
-``l2_iack_valid/ready/data``   in   16    acknowledgment of an invalidation by the local L2
-===========================  ===  =====  ==============================================================
+=================================  ===  =====  =========================================================
+port group                         dir  width  contents
+=================================  ===  =====  =========================================================
+``l2_out0_valid/ready/data``       in   320    local requests toward the far home die (READ, WRITE, REDUCE, EVICT)
+``l2_out1_valid/ready/data``       in   320    local responses toward the far requesting die (RDATA, CONT, ACK)
+``l2_in0_valid/ready/data``        out  320    far requests into the home L2 (READ, WRITE, REDUCE)
+``l2_in1_valid/ready/data``        out  320    responses for local requests (RDATA, CONT, ACK)
+``l2_wnotify_valid/ready/data``    in   48     write-notify of a local write to a home line
+``l2_release_valid/ready/data``    out  16     release of a notified write
+``l2_inval_valid/ready/data``      out  48     invalidation of far-home sectors held by the local L2
+``l2_iack_valid/ready/data``       in   16     acknowledgment of an invalidation by the local L2
+=================================  ===  =====  =========================================================
 
 Beat format
 ~~~~~~~~~~~
@@ -152,14 +152,14 @@ APB registers
 
 The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Addresses are byte addresses of 32-bit registers, and ``apb_paddr[1:0]`` is ignored. Core registers and the PHY window are reached through a request/acknowledge handshake into the ``clk`` domain, so their accesses take about 8 ``pclk`` cycles. Unmapped addresses complete with ``apb_pslverr`` high.
 
-=============  ===============  ======  =========  ==================================================================
-address        name             domain  access     contents
-=============  ===============  ======  =========  ==================================================================
-0x000          ``ID``           pclk    RO         0x0CCB_0001
-0x004          ``SCRATCH``      pclk    RW         32 bits, reset 0
-0x100          ``CONTROL``      clk     RW         7:0 merge window in cycles (reset 8; 0 sends each reduction alone), 8 inject a parity error into the next directory entry written by an RDATA (clears itself when used)
-0x104          ``STATUS``       clk     RO         0 directory clear done, 1 link up (far credits loaded and confirmed), 2 parity error seen (sticky until ``rst_n``), 3 invalidation tracker full, 4 request tracker full
-0x108          ``INVAL_COUNT``  clk     RO         invalidations sent since ``rst_n``, wrapping
-0x10C          ``RELEASE_COUNT`` clk    RO         releases returned since ``rst_n``, wrapping
-0x800-0xFFC    PHY window       clk     RW         PHY register ``paddr[10:0]`` through ``reg_*``; write data, read data and completion as the PHY gives them
-=============  ===============  ======  =========  ==================================================================
+=============  =================  ======  ======  ==================================================================
+address        name               domain  access  contents
+=============  =================  ======  ======  ==================================================================
+0x000          ``ID``             pclk    RO      0x0CCB_0001
+0x004          ``SCRATCH``        pclk    RW      32 bits, reset 0
+0x100          ``CONTROL``        clk     RW      7:0 merge window in cycles (reset 8; 0 sends each reduction alone), 8 inject a parity error into the next directory entry written by an RDATA (clears itself when used)
+0x104          ``STATUS``         clk     RO      0 directory clear done, 1 link up (far credits loaded and confirmed), 2 parity error seen (sticky until ``rst_n``), 3 invalidation tracker full, 4 request tracker full
+0x108          ``INVAL_COUNT``    clk     RO      invalidations sent since ``rst_n``, wrapping
+0x10C          ``RELEASE_COUNT``  clk     RO      releases returned since ``rst_n``, wrapping
+0x800-0xFFC    PHY window         clk     RW      PHY register ``paddr[10:0]`` through ``reg_*``, with write data, read data and completion as the PHY gives them
+=============  =================  ======  ======  ==================================================================

@@ -174,12 +174,12 @@ Latency
 
 Latencies without contention are counted from the cycle in which the port handshake happens, or the flit is on ``rx_flit``, as cycle 0.
 
-==============================================  ========================================================  ======  ======
-path                                            stages                                                    cycles  target
-==============================================  ========================================================  ======  ======
-write-notify to INVAL header on ``tx_flit``     port register, queue and D0, D1, D2, packer, flit register  6       7
-ACK header on ``rx_flit`` to ``l2_release``     RX register, decode and tracker, release select, port register  4    5
-==============================================  ========================================================  ======  ======
+=============================================  ==============================================================  ======  ======
+path                                           stages                                                          cycles  target
+=============================================  ==============================================================  ======  ======
+write-notify to INVAL header on ``tx_flit``    port register, queue and D0, D1, D2, packer, flit register      6       7
+ACK header on ``rx_flit`` to ``l2_release``    RX register, decode and tracker, release select, port register  4       5
+=============================================  ==============================================================  ======  ======
 
 Clocks, resets and test
 -----------------------
