@@ -1,0 +1,232 @@
+module ccb_req_tracker
+  import ccb_pkg::*;
+#(
+  localparam int ENTRY_BITS = 62,
+  localparam int HALF_ENTRIES = REQ_TRACKER_ENTRIES / 2
+) (
+  input  logic                             clk,
+  input  logic                             rst,
+  output logic                             wake,
+  output logic                             full,
+
+  // allocation by the request path
+  output logic                             free_valid,
+  output logic [ID_BITS-1:0]               free_id,
+  input  logic                             alloc_request,
+  input  logic                             alloc_valid,
+  input  logic [ENTRY_BITS-1:0]            alloc_entry,
+
+  // acknowledgments from the ingress
+  input  logic [LINK_ACKS-1:0]             req_ack_valid,
+  input  logic [LINK_ACKS-1:0][ID_BITS-1:0] req_ack_id,
+
+  // response path
+  input  logic                             response_busy,
+  input  logic                             restore_valid,
+  input  logic [ID_BITS-1:0]               restore_id,
+  output logic [ID_BITS-1:0]               restore_tag,
+  input  logic [1:0]                       gather_limit,
+  output logic [1:0]                       gathered_valid,
+  output logic [1:0][PORT_ACK_BITS-1:0]    gathered_entry,
+  output logic [1:0][ID_BITS-1:0]          gathered_id,
+  input  logic [PORT_ACKS:0]               retire_valid,
+  input  logic [PORT_ACKS:0][ID_BITS-1:0]  retire_id
+);
+
+  // entry word: {2'b0, op[61:58], tag[57:50], addr[49:10], mask[9:6], count[5:0]}
+  localparam int WORD_TAG_LSB = 50;
+
+  function automatic logic [7:0] find_first128(input logic [HALF_ENTRIES-1:0] bits);
+    logic [HALF_ENTRIES-1:0] found;
+    logic [HALF_ENTRIES-1:0][6:0] index;
+    for (int n = 0; n < HALF_ENTRIES; n++) begin
+      found[n] = bits[n];
+      index[n] = 7'(n);
+    end
+    for (int step = 1; step < HALF_ENTRIES; step = step * 2) begin
+      for (int n = 0; n < HALF_ENTRIES; n = n + 2 * step) begin
+        if (!found[n])
+          index[n] = index[n + step];
+        found[n] = found[n] | found[n + step];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  logic [REQ_TRACKER_ENTRIES-1:0] free_map;
+  logic [REQ_TRACKER_ENTRIES-1:0] done_map;
+  logic [1:0]                     read_enable;
+  logic [1:0][6:0]                read_address;
+  logic [1:0][63:0]               read_data;
+  logic [1:0]                     write_enable;
+
+  // macros, ids 0-127 in g_ram[0] and 128-255 in g_ram[1]
+  for (genvar half = 0; half < 2; half++) begin : g_ram
+    assign write_enable[half] = alloc_valid & (free_id[7] == 1'(half));
+
+    ccb_tracker_ram u_ram (
+      .clk(clk),
+      .read_enable(read_enable[half]),
+      .read_address(read_address[half]),
+      .read_data(read_data[half]),
+      .write_enable(write_enable[half]),
+      .write_address(free_id[6:0]),
+      .write_data({2'b00, alloc_entry})
+    );
+  end
+
+  // free list
+  logic [REQ_TRACKER_ENTRIES-1:0] free_next;
+  logic [REQ_TRACKER_ENTRIES-1:0] free_search;
+  logic [7:0]                     low_first;
+  logic [7:0]                     high_first;
+
+  always_comb begin
+    free_next = free_map;
+    if (alloc_valid)
+      free_next[free_id] = 1'b0;
+    for (int k = 0; k <= PORT_ACKS; k++) begin
+      if (retire_valid[k])
+        free_next[retire_id[k]] = 1'b1;
+    end
+  end
+
+  // The offered id is excluded from the search, so a new one is ready in the
+  // cycle after an allocation. Retired ids are seen one cycle later.
+  always_comb begin
+    free_search = free_map;
+    if (free_valid)
+      free_search[free_id] = 1'b0;
+  end
+
+  assign low_first = find_first128(free_search[HALF_ENTRIES-1:0]);
+  assign high_first = find_first128(free_search[REQ_TRACKER_ENTRIES-1:HALF_ENTRIES]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= '1;
+      free_valid <= 1'b0;
+      free_id <= '0;
+    end else begin
+      free_map <= free_next;
+      if (alloc_valid | ~free_valid) begin
+        free_valid <= low_first[7] | high_first[7];
+        free_id <= low_first[7] ? {1'b0, low_first[6:0]} : {1'b1, high_first[6:0]};
+      end
+    end
+  end
+
+  assign full = ~|free_map;
+
+  // done flags and one acknowledgment candidate per half
+  logic [1:0]      candidate_valid;
+  logic [1:0][6:0] candidate;
+  logic [1:0]      restore_half;
+  logic [1:0]      gather_want;
+  logic [1:0]      gather_issue;
+  logic            gather_priority;
+
+  assign restore_half[0] = restore_valid & ~restore_id[7];
+  assign restore_half[1] = restore_valid & restore_id[7];
+  assign gather_want = candidate_valid & ~restore_half;
+
+  always_comb begin
+    gather_issue = 2'b00;
+    if (gather_limit >= 2'd2)
+      gather_issue = gather_want;
+    else if (gather_limit == 2'd1) begin
+      if (gather_want == 2'b11)
+        gather_issue = gather_priority ? 2'b10 : 2'b01;
+      else
+        gather_issue = gather_want;
+    end
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      read_enable[half] = restore_half[half] | gather_issue[half];
+      read_address[half] = restore_half[half] ? restore_id[6:0] : candidate[half];
+    end
+  end
+
+  logic [REQ_TRACKER_ENTRIES-1:0] done_next;
+  logic [REQ_TRACKER_ENTRIES-1:0] done_search;
+  logic [1:0][7:0]                done_first;
+
+  always_comb begin
+    done_next = done_map;
+    for (int half = 0; half < 2; half++) begin
+      if (gather_issue[half])
+        done_next[{half[0], candidate[half]}] = 1'b0;
+    end
+    for (int k = 0; k < LINK_ACKS; k++) begin
+      if (req_ack_valid[k])
+        done_next[req_ack_id[k]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    done_search = done_map;
+    for (int half = 0; half < 2; half++) begin
+      if (candidate_valid[half])
+        done_search[{half[0], candidate[half]}] = 1'b0;
+    end
+  end
+
+  assign done_first[0] = find_first128(done_search[HALF_ENTRIES-1:0]);
+  assign done_first[1] = find_first128(done_search[REQ_TRACKER_ENTRIES-1:HALF_ENTRIES]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_map <= '0;
+      candidate_valid <= '0;
+      candidate <= '0;
+      gather_priority <= 1'b0;
+    end else begin
+      done_map <= done_next;
+      for (int half = 0; half < 2; half++) begin
+        if (gather_issue[half] | ~candidate_valid[half]) begin
+          candidate_valid[half] <= done_first[half][7];
+          candidate[half] <= done_first[half][6:0];
+        end
+      end
+      if (gather_issue == 2'b01)
+        gather_priority <= 1'b1;
+      else if (gather_issue == 2'b10)
+        gather_priority <= 1'b0;
+    end
+  end
+
+  // read results
+  logic            restore_from_high;
+  logic [1:0][7:0] gather_id;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gathered_valid <= '0;
+      restore_from_high <= 1'b0;
+      gather_id <= '0;
+    end else begin
+      gathered_valid <= gather_issue;
+      if (restore_valid)
+        restore_from_high <= restore_id[7];
+      for (int half = 0; half < 2; half++) begin
+        if (gather_issue[half])
+          gather_id[half] <= {half[0], candidate[half]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      gathered_entry[half] = {1'b1, read_data[half][COUNT_BITS-1:0], read_data[half][WORD_TAG_LSB +: ID_BITS]};
+      gathered_id[half] = gather_id[half];
+    end
+    restore_tag = read_data[restore_from_high][WORD_TAG_LSB +: ID_BITS];
+  end
+
+  // the free list settles in the cycle after a retirement, hence the last term
+  assign wake = alloc_request | response_busy | (|req_ack_valid) | (|done_map) | (|gathered_valid)
+              | (~free_valid & ~full);
+
+endmodule

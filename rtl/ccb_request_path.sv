@@ -1,0 +1,151 @@
+module ccb_request_path
+  import ccb_pkg::*;
+#(
+  localparam int ENTRY_BITS = 62,
+  localparam int LINE_BITS = ADDR_BITS - SLICE_BITS
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  output logic                   wake,
+
+  // l2_out0 port register
+  input  logic                   o0_valid,
+  output logic                   o0_ready,
+  input  logic [BEAT_BITS-1:0]   o0_beat,
+
+  // request tracker
+  input  logic                   free_valid,
+  input  logic [ID_BITS-1:0]     free_id,
+  output logic                   alloc_request,
+  output logic                   alloc_valid,
+  output logic [ENTRY_BITS-1:0]  alloc_entry,
+
+  // atomic merge
+  output logic                   reduce_valid,
+  input  logic                   reduce_ready,
+  output logic [BEAT_BITS-1:0]   reduce_beat,
+  output logic                   probe_valid,
+  output logic [LINE_BITS-1:0]   probe_line,
+  output logic [3:0]             probe_mask,
+  input  logic                   probe_hit,
+  input  logic                   merged_valid,
+  output logic                   merged_ready,
+  input  logic [HDR_BITS-1:0]    merged_header,
+  input  logic [COUNT_BITS-1:0]  merged_count,
+  input  logic [SECTOR_BITS-1:0] merged_operand,
+
+  // egress request queue
+  output logic                   rq_valid,
+  input  logic                   rq_ready,
+  output logic [BEAT_BITS-1:0]   rq_beat
+);
+
+  // two stages: stage takes the port beat, head issues it
+  logic                 stage_valid;
+  logic [BEAT_BITS-1:0] stage_beat;
+  logic                 head_valid;
+  logic [BEAT_BITS-1:0] head_beat;
+
+  logic [HDR_BITS-1:0]  stage_header;
+  logic [HDR_BITS-1:0]  head_header;
+  logic                 stage_tracked;
+  logic                 head_tracked;
+  logic                 stage_ordered;
+  logic                 head_ordered;
+  logic                 head_reduce;
+  logic                 head_evict;
+
+  assign stage_header = stage_beat[BEAT_BITS-1:SECTOR_BITS];
+  assign head_header = head_beat[BEAT_BITS-1:SECTOR_BITS];
+  assign stage_tracked = (hdr_op(stage_header) == OP_READ) | (hdr_op(stage_header) == OP_WRITE);
+  assign head_tracked = (hdr_op(head_header) == OP_READ) | (hdr_op(head_header) == OP_WRITE);
+  assign head_reduce = hdr_op(head_header) == OP_REDUCE;
+  assign head_evict = hdr_op(head_header) == OP_EVICT;
+
+  // requests that keep their order behind held reductions of the same sector
+  assign stage_ordered = stage_tracked | (hdr_op(stage_header) == OP_EVICT);
+  assign head_ordered = head_tracked | head_evict;
+
+  // request queue arbitration between the head and merged reductions
+  logic head_go;
+  logic merged_go;
+  logic pick_merged;
+  logic merged_first;
+  logic rq_fire;
+  logic head_sent;
+  logic head_leave;
+  logic head_load;
+
+  // A READ, WRITE or EVICT leaves only when the registered probe of its own
+  // sectors finds no merge entry and no reduction on the way to one.
+  assign head_go = head_valid & head_ordered & ~probe_hit & (head_evict | free_valid);
+  assign merged_go = merged_valid & free_valid;
+  assign pick_merged = merged_go & (~head_go | merged_first);
+  assign rq_valid = head_go | merged_go;
+  assign rq_fire = rq_valid & rq_ready;
+  assign merged_ready = rq_fire & pick_merged;
+  assign head_sent = rq_fire & ~pick_merged;
+
+  // opcodes that never come on l2_out0 are dropped at the head
+  assign head_leave = head_sent | (head_reduce & reduce_ready)
+                    | (head_valid & ~head_tracked & ~head_reduce & ~head_evict);
+  assign head_load = stage_valid & (~head_valid | head_leave);
+  assign o0_ready = ~stage_valid | head_load;
+
+  always_comb begin
+    if (pick_merged) begin
+      rq_beat = {hdr_op(merged_header), free_id, merged_header[HDR_ID_LSB-1:0], merged_operand};
+      alloc_entry = {hdr_op(merged_header), hdr_id(merged_header), hdr_addr(merged_header),
+                     hdr_mask(merged_header), merged_count};
+    end else begin
+      rq_beat = head_beat;
+      rq_beat[SECTOR_BITS+HDR_ID_LSB +: ID_BITS] = head_evict ? '0 : free_id;
+      alloc_entry = {hdr_op(head_header), hdr_id(head_header), hdr_addr(head_header),
+                     hdr_mask(head_header), COUNT_BITS'(1)};
+    end
+  end
+
+  assign alloc_valid = rq_fire & (pick_merged | head_tracked);
+  assign alloc_request = (head_valid & head_tracked) | merged_valid;
+
+  assign reduce_valid = head_valid & head_reduce;
+  assign reduce_beat = head_beat;
+
+  // Probe the beat that will be at the head next cycle. A REDUCE held at the
+  // head leaves the stage beat probed; its result is then simply not used.
+  logic                head_ordered_hold;
+  logic [HDR_BITS-1:0] probe_header;
+
+  assign head_ordered_hold = head_valid & head_ordered & ~head_sent;
+  assign probe_header = head_ordered_hold ? head_header : stage_header;
+  assign probe_valid = head_ordered_hold | (stage_valid & stage_ordered);
+  assign probe_line = probe_header[HDR_ADDR_LSB+SLICE_BITS +: LINE_BITS];
+  assign probe_mask = hdr_mask(probe_header);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      head_valid <= 1'b0;
+      merged_first <= 1'b0;
+    end else begin
+      if (o0_ready)
+        stage_valid <= o0_valid;
+      if (head_load)
+        head_valid <= 1'b1;
+      else if (head_leave)
+        head_valid <= 1'b0;
+      if (rq_fire)
+        merged_first <= ~pick_merged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (o0_ready & o0_valid)
+      stage_beat <= o0_beat;
+    if (head_load)
+      head_beat <= stage_beat;
+  end
+
+  assign wake = o0_valid | stage_valid | head_valid | merged_valid;
+
+endmodule
