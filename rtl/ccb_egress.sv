@@ -1,0 +1,396 @@
+module ccb_egress
+  import ccb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  output logic                 wake,
+  input  logic                 link_enable,
+
+  // request queue push
+  input  logic                 rq_valid,
+  output logic                 rq_ready,
+  input  logic [BEAT_BITS-1:0] rq_beat,
+
+  // l2_out1 beats and the presence set
+  input  logic                 o1_valid,
+  output logic                 o1_ready,
+  input  logic [BEAT_BITS-1:0] o1_beat,
+  output logic                 dir_rdata_valid,
+  input  logic                 dir_rdata_ready,
+  output logic [39:0]          dir_rdata_addr,
+  output logic [3:0]           dir_rdata_mask,
+  output logic [5:0]           resp_free,
+
+  // invalidations
+  input  logic                 inval_valid,
+  input  logic [63:0]          inval_header,
+  input  logic                 iack_valid,
+  output logic                 iack_ready,
+  input  logic [7:0]           iack_id,
+
+  // credits
+  input  logic                 far_init_valid,
+  input  logic [5:0]           far_init_req_credits,
+  input  logic [5:0]           far_init_resp_credits,
+  input  logic                 far_seen,
+  input  logic                 far_credit_valid,
+  input  logic [5:0]           far_req_credit_inc,
+  input  logic [5:0]           far_resp_credit_inc,
+  input  logic [2:0]           req_freed,
+  input  logic [2:0]           resp_freed,
+
+  output logic [FLIT_BITS-1:0] tx_flit,
+  output logic                 link_up
+);
+
+  localparam int REQUEST_DEPTH = 8;
+  localparam int RESPONSE_DEPTH = 16;
+  localparam int ACK_DEPTH = 16;
+  localparam int GROUP_DEPTH = 4;
+  localparam int GROUP_LIMIT = 2;
+  localparam int GROUP_BITS = 128 + 3 + 1 + 3 + 1 + 2 + 2 + 1;
+
+  // link start-up
+  logic credits_loaded;
+  logic seen_received;
+  logic init_mode;
+  logic credit_load;
+
+  assign credit_load = far_init_valid && !credits_loaded;
+  assign init_mode = link_enable && !seen_received;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits_loaded <= 1'b0;
+      seen_received <= 1'b0;
+    end else begin
+      if (far_init_valid)
+        credits_loaded <= 1'b1;
+      // a seen bit counts only once the far credits are in, so the last init header sent carries seen
+      if (far_seen && (credits_loaded || far_init_valid))
+        seen_received <= 1'b1;
+    end
+  end
+
+  assign link_up = credits_loaded && seen_received;
+
+  logic [HDR_BITS-1:0] init_header;
+
+  always_comb begin
+    init_header = '0;
+    init_header[HDR_OP_LSB +: 4] = OP_ACK;
+    init_header[LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = CREDIT_BITS'(REQ_ENTRIES);
+    init_header[LINK_RESP_CREDIT_LSB +: CREDIT_BITS] = CREDIT_BITS'(RESP_ENTRIES);
+    init_header[LINK_INIT_BIT] = 1'b1;
+    init_header[LINK_SEEN_BIT] = credits_loaded || far_init_valid;
+  end
+
+  // request queue
+  logic [HDR_BITS-1:0]    rq_header;
+  logic                   rq_push;
+  logic                   rq_has_sector;
+  logic [HDR_BITS-1:0]    request_head;
+  logic [HDR_BITS-1:0]    request_next;
+  logic [3:0]             request_count;
+  logic [3:0]             request_count_next;
+  logic [SECTOR_BITS-1:0] request_sector;
+  logic [SECTOR_BITS-1:0] request_next_sector;
+  logic [3:0]             request_sector_count;
+  logic [3:0]             request_sector_count_next;
+  logic [1:0]             request_take;
+  logic [1:0]             request_sector_pop;
+  logic                   request_room;
+
+  assign rq_header = rq_beat[BEAT_BITS-1:SECTOR_BITS];
+  assign rq_push = rq_valid && request_room;
+  assign rq_has_sector = hdr_op(rq_header) == OP_WRITE || hdr_op(rq_header) == OP_REDUCE;
+  assign rq_ready = request_room;
+
+  ccb_egress_queue #(
+    .WIDTH(HDR_BITS),
+    .DEPTH(REQUEST_DEPTH)
+  ) u_request_headers (
+    .clk(clk),
+    .rst(rst),
+    .push_first(rq_push),
+    .first_data(rq_header),
+    .push_second(1'b0),
+    .second_data('0),
+    .pop_count(request_take),
+    .head_data(request_head),
+    .next_data(request_next),
+    .count(request_count),
+    .count_next(request_count_next)
+  );
+
+  ccb_egress_queue #(
+    .WIDTH(SECTOR_BITS),
+    .DEPTH(REQUEST_DEPTH)
+  ) u_request_sectors (
+    .clk(clk),
+    .rst(rst),
+    .push_first(rq_push && rq_has_sector),
+    .first_data(rq_beat[SECTOR_BITS-1:0]),
+    .push_second(1'b0),
+    .second_data('0),
+    .pop_count(request_sector_pop),
+    .head_data(request_sector),
+    .next_data(request_next_sector),
+    .count(request_sector_count),
+    .count_next(request_sector_count_next)
+  );
+
+  // l2_out1 decode
+  logic [HDR_BITS-1:0] o1_header;
+  logic                o1_rdata;
+  logic                o1_cont;
+  logic                o1_entries;
+  logic                o1_room;
+  logic                o1_take;
+
+  assign o1_header = o1_beat[BEAT_BITS-1:SECTOR_BITS];
+  assign o1_rdata = hdr_op(o1_header) == OP_RDATA;
+  assign o1_cont = hdr_op(o1_header) == OP_CONT;
+  assign o1_entries = o1_cont || hdr_op(o1_header) == OP_ACK;
+
+  assign dir_rdata_valid = o1_valid && o1_rdata && o1_room;
+  assign dir_rdata_addr = hdr_addr(o1_header);
+  assign dir_rdata_mask = hdr_mask(o1_header);
+  assign o1_ready = o1_room && (!o1_rdata || dir_rdata_ready);
+  assign o1_take = o1_valid && o1_ready;
+
+  // response queue
+  // An invalidation that finds the queue empty goes straight to the former, which keeps the
+  // notify-to-flit latency at two cycles through the egress.
+  logic [HDR_BITS-1:0]    response_head;
+  logic [HDR_BITS-1:0]    response_next;
+  logic [4:0]             response_count;
+  logic [4:0]             response_count_next;
+  logic [SECTOR_BITS-1:0] response_sector;
+  logic [SECTOR_BITS-1:0] response_next_sector;
+  logic [4:0]             response_sector_count;
+  logic [4:0]             response_sector_count_next;
+  logic [1:0]             response_take;
+  logic [1:0]             response_sector_pop;
+  logic                   inval_direct;
+  logic                   inval_bypassed;
+  logic                   response_sector_push;
+
+  assign inval_direct = inval_valid && response_count == 5'd0;
+  assign inval_bypassed = inval_direct && response_take != 2'd0;
+  assign response_sector_push = o1_take && (o1_rdata || o1_cont);
+
+  ccb_egress_queue #(
+    .WIDTH(HDR_BITS),
+    .DEPTH(RESPONSE_DEPTH)
+  ) u_response_headers (
+    .clk(clk),
+    .rst(rst),
+    .push_first(inval_valid && !inval_bypassed),
+    .first_data(inval_header),
+    .push_second(o1_take && o1_rdata),
+    .second_data(o1_header),
+    .pop_count(inval_bypassed ? 2'd0 : response_take),
+    .head_data(response_head),
+    .next_data(response_next),
+    .count(response_count),
+    .count_next(response_count_next)
+  );
+
+  ccb_egress_queue #(
+    .WIDTH(SECTOR_BITS),
+    .DEPTH(RESPONSE_DEPTH)
+  ) u_response_sectors (
+    .clk(clk),
+    .rst(rst),
+    .push_first(response_sector_push),
+    .first_data(o1_beat[SECTOR_BITS-1:0]),
+    .push_second(1'b0),
+    .second_data('0),
+    .pop_count(response_sector_pop),
+    .head_data(response_sector),
+    .next_data(response_next_sector),
+    .count(response_sector_count),
+    .count_next(response_sector_count_next)
+  );
+
+  // acknowledgment queue
+  logic [4:0]      ack_push_valid;
+  logic [4:0][8:0] ack_push_entry;
+  logic [3:0][8:0] ack_entry;
+  logic [4:0]      ack_count;
+  logic [4:0]      ack_count_next;
+  logic [2:0]      ack_take;
+  logic            iack_room;
+
+  always_comb begin
+    for (int k = 0; k < PORT_ACKS; k++) begin
+      ack_push_valid[k] = o1_take && o1_entries && o1_header[PORT_ACK_BITS * k + 14];
+      ack_push_entry[k] = {LINK_KIND_REQUEST, o1_header[PORT_ACK_BITS * k +: ID_BITS]};
+    end
+    ack_push_valid[4] = iack_valid && iack_room;
+    ack_push_entry[4] = {LINK_KIND_INVAL, iack_id};
+  end
+
+  assign iack_ready = iack_room;
+
+  ccb_egress_ack_queue #(
+    .DEPTH(ACK_DEPTH)
+  ) u_ack_queue (
+    .clk(clk),
+    .rst(rst),
+    .push_valid(ack_push_valid),
+    .push_entry(ack_push_entry),
+    .pop_count(ack_take),
+    .head_entry(ack_entry),
+    .count(ack_count),
+    .count_next(ack_count_next)
+  );
+
+  // room, from flops
+  // An l2_out1 beat needs five response entries, its own and four for invalidations that the directory
+  // has already issued. An l2_iack id needs five ack entries because four may come with an l2_out1 beat.
+  logic [4:0] response_header_free_next;
+  logic [4:0] response_sector_free_next;
+  logic [4:0] response_free_next;
+  logic [4:0] ack_free_next;
+  logic [2:0] group_count;
+  logic [2:0] group_count_next;
+  logic       group_room;
+
+  assign response_header_free_next = 5'(RESPONSE_DEPTH) - response_count_next;
+  assign response_sector_free_next = 5'(RESPONSE_DEPTH) - response_sector_count_next;
+  assign response_free_next = response_header_free_next < response_sector_free_next ? response_header_free_next
+                                                                                    : response_sector_free_next;
+  assign ack_free_next = 5'(ACK_DEPTH) - ack_count_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resp_free <= '0;
+      o1_room <= 1'b0;
+      iack_room <= 1'b0;
+      request_room <= 1'b0;
+      group_room <= 1'b0;
+    end else begin
+      resp_free <= 6'(response_free_next);
+      o1_room <= response_free_next >= 5'd5 && ack_free_next >= 5'd4;
+      iack_room <= ack_free_next >= 5'd5;
+      request_room <= request_count_next < 4'(REQUEST_DEPTH) && request_sector_count_next < 4'(REQUEST_DEPTH);
+      group_room <= group_count_next < 3'(GROUP_LIMIT);
+    end
+  end
+
+  // group former
+  logic                  group_push;
+  logic [127:0]          formed_header_slot;
+  logic [2:0]            formed_a_sectors;
+  logic                  formed_a_class;
+  logic [2:0]            formed_b_sectors;
+  logic                  formed_b_class;
+  logic [1:0]            formed_request_only;
+  logic [1:0]            formed_inval_count;
+  logic                  formed_has_ack;
+  logic                  former_busy;
+
+  ccb_egress_former u_former (
+    .clk(clk),
+    .rst(rst),
+    .enable(link_up),
+    .room(group_room),
+    .request_valid(request_count != 4'd0),
+    .request_header(request_head),
+    .request_next_valid(request_count >= 4'd2),
+    .request_next_header(request_next),
+    .response_valid(response_count != 5'd0 || inval_valid),
+    .response_header(inval_direct ? inval_header : response_head),
+    .response_next_valid(response_count >= 5'd2),
+    .response_next_header(response_next),
+    .response_sector_pushed(response_sector_push),
+    .ack_count(ack_count),
+    .ack_entry(ack_entry),
+    .credit_load(credit_load),
+    .load_request_credits(far_init_req_credits),
+    .load_response_credits(far_init_resp_credits),
+    .credit_valid(far_credit_valid),
+    .request_credit_inc(far_req_credit_inc),
+    .response_credit_inc(far_resp_credit_inc),
+    .request_freed(req_freed),
+    .response_freed(resp_freed),
+    .group_valid(group_push),
+    .group_header_slot(formed_header_slot),
+    .group_a_sectors(formed_a_sectors),
+    .group_a_class(formed_a_class),
+    .group_b_sectors(formed_b_sectors),
+    .group_b_class(formed_b_class),
+    .group_request_only(formed_request_only),
+    .group_inval_count(formed_inval_count),
+    .group_has_ack(formed_has_ack),
+    .request_take(request_take),
+    .response_take(response_take),
+    .ack_take(ack_take),
+    .busy(former_busy)
+  );
+
+  // formed groups
+  logic [GROUP_BITS-1:0] group_head;
+  logic [GROUP_BITS-1:0] group_next;
+  logic [1:0]            group_take;
+
+  ccb_egress_queue #(
+    .WIDTH(GROUP_BITS),
+    .DEPTH(GROUP_DEPTH)
+  ) u_groups (
+    .clk(clk),
+    .rst(rst),
+    .push_first(group_push),
+    .first_data({formed_has_ack, formed_inval_count, formed_request_only, formed_b_class, formed_b_sectors,
+                 formed_a_class, formed_a_sectors, formed_header_slot}),
+    .push_second(1'b0),
+    .second_data('0),
+    .pop_count(2'(group_take[0]) + 2'(group_take[1])),
+    .head_data(group_head),
+    .next_data(group_next),
+    .count(group_count),
+    .count_next(group_count_next)
+  );
+
+  // slot streamer and flit register
+  logic [1:0][GROUP_BITS-1:0] group_view;
+  logic                       streamer_busy;
+
+  assign group_view = {group_next, group_head};
+
+  ccb_egress_streamer u_streamer (
+    .clk(clk),
+    .rst(rst),
+    .link_enable(link_enable),
+    .init_mode(init_mode),
+    .init_header(init_header),
+    .group_valid({group_count >= 3'd2, group_count != 3'd0}),
+    .group_header_slot({group_view[1][127:0], group_view[0][127:0]}),
+    .group_a_sectors({group_view[1][130:128], group_view[0][130:128]}),
+    .group_a_class({group_view[1][131], group_view[0][131]}),
+    .group_b_sectors({group_view[1][134:132], group_view[0][134:132]}),
+    .group_b_class({group_view[1][135], group_view[0][135]}),
+    .group_request_only({group_view[1][137:136], group_view[0][137:136]}),
+    .group_inval_count({group_view[1][139:138], group_view[0][139:138]}),
+    .group_has_ack({group_view[1][140], group_view[0][140]}),
+    .request_sector(request_sector),
+    .request_next_sector(request_next_sector),
+    .response_sector(response_sector),
+    .response_next_sector(response_next_sector),
+    .group_take(group_take),
+    .request_sector_pop(request_sector_pop),
+    .response_sector_pop(response_sector_pop),
+    .tx_flit(tx_flit),
+    .busy(streamer_busy)
+  );
+
+  // clock request
+  assign wake = rq_valid || o1_valid || inval_valid || iack_valid || far_init_valid || far_credit_valid
+             || req_freed != 3'd0 || resp_freed != 3'd0 || init_mode
+             || request_count != 4'd0 || request_sector_count != 4'd0
+             || response_count != 5'd0 || response_sector_count != 5'd0
+             || ack_count != 5'd0 || group_count != 3'd0 || former_busy || streamer_busy;
+
+endmodule

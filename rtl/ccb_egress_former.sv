@@ -1,0 +1,249 @@
+module ccb_egress_former
+  import ccb_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                enable,
+  input  logic                room,
+
+  // queue heads
+  input  logic                request_valid,
+  input  logic [HDR_BITS-1:0] request_header,
+  input  logic                request_next_valid,
+  input  logic [HDR_BITS-1:0] request_next_header,
+  input  logic                response_valid,
+  input  logic [HDR_BITS-1:0] response_header,
+  input  logic                response_next_valid,
+  input  logic [HDR_BITS-1:0] response_next_header,
+  input  logic                response_sector_pushed,
+  input  logic [4:0]          ack_count,
+  input  logic [3:0][8:0]     ack_entry,
+
+  // credits
+  input  logic                credit_load,
+  input  logic [5:0]          load_request_credits,
+  input  logic [5:0]          load_response_credits,
+  input  logic                credit_valid,
+  input  logic [5:0]          request_credit_inc,
+  input  logic [5:0]          response_credit_inc,
+  input  logic [2:0]          request_freed,
+  input  logic [2:0]          response_freed,
+
+  // formed group
+  output logic                group_valid,
+  output logic [127:0]        group_header_slot,
+  output logic [2:0]          group_a_sectors,
+  output logic                group_a_class,
+  output logic [2:0]          group_b_sectors,
+  output logic                group_b_class,
+  output logic [1:0]          group_request_only,
+  output logic [1:0]          group_inval_count,
+  output logic                group_has_ack,
+  output logic [1:0]          request_take,
+  output logic [1:0]          response_take,
+  output logic [2:0]          ack_take,
+  output logic                busy
+);
+
+  logic [5:0] request_credits;
+  logic [5:0] response_credits;
+  logic [5:0] owed_request;
+  logic [5:0] owed_response;
+  logic [4:0] unclaimed_sectors;
+  logic       ack_recent;
+  logic       prefer_response;
+
+  function automatic logic [2:0] sectors(input logic [HDR_BITS-1:0] header);
+    return msg_data_slots(header)[3:1];
+  endfunction
+
+  // eligibility
+  logic [2:0] response_entries;
+  logic [2:0] response_next_entries;
+  logic [3:0] response_pair_entries;
+  logic [2:0] response_sectors;
+  logic [2:0] response_next_sectors;
+  logic [3:0] response_pair_sectors;
+  logic       request_ok;
+  logic       request_next_ok;
+  logic       response_ok;
+  logic       response_next_ok;
+  logic       ack_wanted;
+  logic       ack_ok;
+
+  assign response_entries = msg_entries(response_header);
+  assign response_next_entries = msg_entries(response_next_header);
+  assign response_pair_entries = {1'b0, response_entries} + {1'b0, response_next_entries};
+  assign response_sectors = sectors(response_header);
+  assign response_next_sectors = sectors(response_next_header);
+  assign response_pair_sectors = {1'b0, response_sectors} + {1'b0, response_next_sectors};
+
+  assign request_ok = request_valid && request_credits != 6'd0;
+  assign request_next_ok = request_next_valid && request_credits >= 6'd2;
+  assign response_ok = response_valid && response_credits >= 6'(response_entries)
+                    && unclaimed_sectors >= 5'(response_sectors);
+  assign response_next_ok = response_next_valid && response_credits >= 6'(response_pair_entries)
+                         && unclaimed_sectors >= 5'(response_pair_sectors);
+
+  // an ACK header waits a flit while other messages can go, to keep its share of the link near one header per two flits
+  assign ack_wanted = ack_count != 5'd0 || owed_request != 6'd0 || owed_response != 6'd0;
+  assign ack_ok = ack_wanted && !(ack_recent && (request_ok || response_ok));
+
+  // pairing
+  logic request_data;
+  logic response_data;
+  logic take_ack;
+  logic take_request;
+  logic take_request_next;
+  logic take_response;
+  logic take_response_next;
+
+  assign request_data = sectors(request_header) != 3'd0;
+  assign response_data = response_sectors != 3'd0;
+
+  always_comb begin
+    take_ack = 1'b0;
+    take_request = 1'b0;
+    take_request_next = 1'b0;
+    take_response = 1'b0;
+    take_response_next = 1'b0;
+    if (ack_ok) begin
+      take_ack = 1'b1;
+      if (request_ok && response_ok) begin
+        if (request_data != response_data)
+          take_response = response_data;
+        else
+          take_response = prefer_response;
+        take_request = !take_response;
+      end else begin
+        take_request = request_ok;
+        take_response = response_ok;
+      end
+    end else if (request_ok && response_ok) begin
+      take_request = 1'b1;
+      take_response = 1'b1;
+    end else if (request_ok) begin
+      take_request = 1'b1;
+      take_request_next = request_next_ok;
+    end else if (response_ok) begin
+      take_response = 1'b1;
+      take_response_next = response_next_ok;
+    end
+  end
+
+  assign group_valid = enable && room && (take_ack || take_request || take_response);
+
+  // ACK header
+  logic [2:0]          ack_ids;
+  logic [HDR_BITS-1:0] ack_header;
+
+  assign ack_ids = ack_count >= 5'd4 ? 3'd4 : ack_count[2:0];
+
+  always_comb begin
+    ack_header = '0;
+    ack_header[HDR_OP_LSB +: 4] = OP_ACK;
+    for (int k = 0; k < LINK_ACKS; k++) begin
+      if (3'(k) < ack_ids) begin
+        ack_header[LINK_ACK_VALID_LSB + k] = 1'b1;
+        ack_header[LINK_ACK_ENTRY_LSB + LINK_ACK_BITS * k +: LINK_ACK_BITS] = ack_entry[k];
+      end
+    end
+    ack_header[LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = owed_request;
+    ack_header[LINK_RESP_CREDIT_LSB +: CREDIT_BITS] = owed_response;
+    ack_header[LINK_SEEN_BIT] = 1'b1;
+  end
+
+  // group contents
+  logic [HDR_BITS-1:0] header_a;
+  logic [HDR_BITS-1:0] header_b;
+  logic                class_a;
+  logic                class_b;
+  logic                request_header_only;
+  logic                request_next_header_only;
+  logic                response_header_only;
+  logic                response_next_header_only;
+
+  assign request_header_only = !request_data;
+  assign request_next_header_only = sectors(request_next_header) == 3'd0;
+  assign response_header_only = !response_data;
+  assign response_next_header_only = response_next_sectors == 3'd0;
+
+  always_comb begin
+    header_b = '0;
+    class_b = 1'b0;
+    if (take_request) begin
+      header_a = request_header;
+      class_a = 1'b0;
+      if (take_response) begin
+        header_b = response_header;
+        class_b = 1'b1;
+      end
+    end else begin
+      header_a = response_header;
+      class_a = 1'b1;
+    end
+    if (take_request_next)
+      header_b = request_next_header;
+    if (take_response_next) begin
+      header_b = response_next_header;
+      class_b = 1'b1;
+    end
+    if (take_ack) begin
+      if (!take_request && !take_response)
+        header_a = ack_header;
+      else
+        header_b = ack_header;
+    end
+  end
+
+  assign group_header_slot = {header_b, header_a};
+  assign group_a_sectors = sectors(header_a);
+  assign group_a_class = class_a;
+  assign group_b_sectors = sectors(header_b);
+  assign group_b_class = class_b;
+  assign group_request_only = 2'(take_request && request_header_only) + 2'(take_request_next && request_next_header_only);
+  assign group_inval_count = 2'(take_response && response_header_only) + 2'(take_response_next && response_next_header_only);
+  assign group_has_ack = take_ack;
+
+  // queue pops
+  logic [2:0] request_spent;
+  logic [3:0] response_spent;
+  logic [3:0] sectors_claimed;
+
+  assign request_take = group_valid ? 2'(take_request) + 2'(take_request_next) : 2'd0;
+  assign response_take = group_valid ? 2'(take_response) + 2'(take_response_next) : 2'd0;
+  assign ack_take = group_valid && take_ack ? ack_ids : 3'd0;
+  assign request_spent = 3'(request_take);
+  assign response_spent = group_valid ? (take_response_next ? response_pair_entries : take_response ? 4'(response_entries) : 4'd0) : 4'd0;
+  assign sectors_claimed = group_valid ? (take_response_next ? response_pair_sectors : take_response ? 4'(response_sectors) : 4'd0) : 4'd0;
+
+  // credits and returns
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_credits <= '0;
+      response_credits <= '0;
+      owed_request <= '0;
+      owed_response <= '0;
+      unclaimed_sectors <= '0;
+      ack_recent <= 1'b0;
+      prefer_response <= 1'b0;
+    end else begin
+      if (credit_load) begin
+        request_credits <= load_request_credits;
+        response_credits <= load_response_credits;
+      end else begin
+        request_credits <= request_credits - 6'(request_spent) + (credit_valid ? request_credit_inc : 6'd0);
+        response_credits <= response_credits - 6'(response_spent) + (credit_valid ? response_credit_inc : 6'd0);
+      end
+      owed_request <= (group_valid && take_ack ? 6'd0 : owed_request) + 6'(request_freed);
+      owed_response <= (group_valid && take_ack ? 6'd0 : owed_response) + 6'(response_freed);
+      unclaimed_sectors <= unclaimed_sectors + 5'(response_sector_pushed) - 5'(sectors_claimed);
+      ack_recent <= group_valid && take_ack;
+      if (group_valid && take_ack && request_ok && response_ok && request_data == response_data)
+        prefer_response <= !prefer_response;
+    end
+  end
+
+  assign busy = ack_wanted || ack_recent;
+
+endmodule
