@@ -1,0 +1,275 @@
+module ccb_dir_bank
+  import ccb_pkg::*;
+#(
+  parameter logic [BANK_BITS-1:0] BANK = '0
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic                    clearing,
+  input  logic [SET_BITS-1:0]     clear_set,
+
+  input  logic                    issue,
+  input  logic                    issue_notify,
+  input  logic                    issue_evict,
+  input  logic [SET_BITS-1:0]     issue_set,
+  input  logic [DIR_TAG_BITS-1:0] issue_tag,
+  input  logic [3:0]              issue_mask,
+  input  logic [ID_BITS-1:0]      issue_notify_tag,
+  output logic                    write_busy,
+  output logic                    busy,
+
+  input  logic                    inject_parity,
+  output logic                    inject_done,
+  output logic                    parity_seen,
+
+  output logic                    alloc_valid,
+  output logic [35:0]             alloc_line,
+  output logic [3:0]              alloc_mask,
+  output logic [ID_BITS-1:0]      alloc_tag,
+  output logic                    alloc_victim,
+  output logic                    alloc_send_inval,
+  output logic                    alloc_parity
+);
+
+  localparam int MACROS = DIR_WAYS / 2;
+
+  function automatic logic [DIR_WAYS-1:0] lowest_way(input logic [DIR_WAYS-1:0] ways);
+    logic [DIR_WAYS-1:0] first;
+    logic seen;
+    first = '0;
+    seen = 1'b0;
+    for (int w = 0; w < DIR_WAYS; w++) begin
+      first[w] = ways[w] & ~seen;
+      seen = seen | ways[w];
+    end
+    return first;
+  endfunction
+
+  logic                    d1_valid;
+  logic                    d1_notify;
+  logic                    d1_evict;
+  logic [SET_BITS-1:0]     d1_set;
+  logic [DIR_TAG_BITS-1:0] d1_tag;
+  logic [3:0]              d1_mask;
+  logic [ID_BITS-1:0]      d1_notify_tag;
+
+  logic                    d2_valid;
+  logic                    d2_notify;
+  logic                    d2_evict;
+  logic [SET_BITS-1:0]     d2_set;
+  logic [DIR_TAG_BITS-1:0] d2_tag;
+  logic                    d2_tag_parity;
+  logic [3:0]              d2_mask;
+  logic [ID_BITS-1:0]      d2_notify_tag;
+  logic [63:0]             d2_word;
+  logic [MACROS-1:0]       d2_macro;
+  logic                    d2_half;
+  logic                    d2_hit;
+  logic                    d2_bad;
+  logic                    d2_victim;
+  logic                    d2_write;
+
+  logic [63:0]             write_word;
+  logic [MACROS-1:0]       ram_enable;
+  logic [MACROS-1:0]       ram_write;
+  logic [SET_BITS-1:0]     ram_address;
+  logic [63:0]             ram_write_data;
+  logic [63:0]             ram_read_data [MACROS];
+
+  // macros
+  assign write_busy = d2_valid & d2_write;
+  assign ram_address = clearing ? clear_set : (write_busy ? d2_set : issue_set);
+  assign ram_write_data = clearing ? '0 : write_word;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_ram
+    assign ram_write[m] = clearing | (write_busy & d2_macro[m]);
+    assign ram_enable[m] = ram_write[m] | issue;
+
+    ccb_dir_ram u_ram (
+      .clk        (clk),
+      .enable     (ram_enable[m]),
+      .write      (ram_write[m]),
+      .address    (ram_address),
+      .write_data (ram_write_data),
+      .read_data  (ram_read_data[m])
+    );
+  end
+
+  // D0 into D1
+  always_ff @(posedge clk) begin
+    if (rst)
+      d1_valid <= 1'b0;
+    else
+      d1_valid <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      d1_notify <= issue_notify;
+      d1_evict <= issue_evict;
+      d1_set <= issue_set;
+      d1_tag <= issue_tag;
+      d1_mask <= issue_mask;
+      d1_notify_tag <= issue_notify_tag;
+    end
+  end
+
+  // D1 lookup
+  logic [63:0]             word [MACROS];
+  logic [DIR_WAYS-1:0]     bad;
+  logic [DIR_WAYS-1:0]     present;
+  logic [DIR_WAYS-1:0]     match;
+  logic [DIR_WAYS-1:0]     free;
+  logic [DIR_WAYS-1:0]     victim_start;
+  logic [DIR_WAYS-1:0]     later_eligible;
+  logic [DIR_WAYS-1:0]     victim_way;
+  logic [DIR_WAYS-1:0]     fill_way;
+  logic [DIR_WAYS-1:0]     chosen;
+  logic [MACROS-1:0]       chosen_macro;
+  logic [63:0]             chosen_word;
+  logic [3:0]              hit_presence;
+  logic                    d1_fill;
+  logic                    hit;
+  logic                    any_free;
+  logic                    any_eligible;
+  logic                    d1_victim;
+  logic                    d1_write;
+
+  // The word that D2 writes in this cycle replaces the stale macro output, and its select comes from flops only.
+  for (genvar m = 0; m < MACROS; m++) begin : g_word
+    assign word[m] = (write_busy & d2_macro[m] & (d2_set == d1_set)) ? write_word : ram_read_data[m];
+  end
+
+  always_comb begin
+    for (int w = 0; w < DIR_WAYS; w++) begin
+      logic [30:0] entry;
+      entry = word[w / 2][32 * (w % 2) +: 31];
+      bad[w] = ^entry[30:0];
+      present[w] = |entry[29:26];
+      match[w] = present[w] & ~bad[w] & (entry[DIR_TAG_BITS-1:0] == d1_tag);
+      free[w] = ~present[w] & ~bad[w];
+    end
+  end
+
+  assign d1_fill = ~d1_notify & ~d1_evict;
+  assign hit = |match;
+  assign any_free = |free;
+  assign any_eligible = |(~bad);
+
+  // victim: first way without parity error at or after the round-robin start, else the first overall
+  assign later_eligible = ~bad & victim_start;
+  assign victim_way = |later_eligible ? lowest_way(later_eligible) : lowest_way(~bad);
+  assign fill_way = any_free ? lowest_way(free) : victim_way;
+  assign chosen = (d1_fill & ~hit) ? fill_way : match;
+
+  always_comb begin
+    hit_presence = '0;
+    for (int w = 0; w < DIR_WAYS; w++)
+      hit_presence = hit_presence | ({4{match[w]}} & word[w / 2][32 * (w % 2) + 26 +: 4]);
+  end
+
+  always_comb begin
+    chosen_word = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      chosen_macro[m] = chosen[2 * m] | chosen[2 * m + 1];
+      chosen_word = chosen_word | ({64{chosen_macro[m]}} & word[m]);
+    end
+  end
+
+  assign d1_victim = d1_fill & ~hit & ~any_free & any_eligible;
+  assign d1_write = d1_fill ? any_eligible : (hit & |(hit_presence & d1_mask));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      victim_start <= '1;
+    else if (d1_valid & d1_victim)
+      for (int w = 0; w < DIR_WAYS; w++)
+        victim_start[w] <= |(victim_way & ((DIR_WAYS'(1) << w) - 1'b1));
+  end
+
+  // D1 into D2
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d2_valid <= 1'b0;
+      d2_write <= 1'b0;
+    end else begin
+      d2_valid <= d1_valid;
+      d2_write <= d1_valid & d1_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d1_valid) begin
+      d2_notify <= d1_notify;
+      d2_evict <= d1_evict;
+      d2_set <= d1_set;
+      d2_tag <= d1_tag;
+      d2_tag_parity <= ^d1_tag;
+      d2_mask <= d1_mask;
+      d2_notify_tag <= d1_notify_tag;
+      d2_word <= chosen_word;
+      d2_macro <= chosen_macro;
+      d2_half <= |(chosen & 8'b1010_1010);
+      d2_hit <= hit;
+      d2_bad <= |bad;
+      d2_victim <= d1_victim;
+    end
+  end
+
+  // D2 merge and write
+  logic [29:0] old_entry;
+  logic [3:0]  old_presence;
+  logic [3:0]  new_presence;
+  logic [31:0] new_entry;
+  logic        d2_fill;
+  logic        inject;
+  logic [3:0]  inval_mask;
+
+  assign d2_fill = ~d2_notify & ~d2_evict;
+  assign old_entry = d2_half ? d2_word[61:32] : d2_word[29:0];
+  assign old_presence = old_entry[29:26];
+
+  always_comb begin
+    if (d2_fill)
+      new_presence = d2_hit ? (old_presence | d2_mask) : d2_mask;
+    else
+      new_presence = old_presence & ~d2_mask;
+  end
+
+  // The core registers drop inject_parity in the cycle after inject_done, before the next D2 can use it.
+  assign inject = write_busy & d2_fill & inject_parity;
+  assign new_entry = {1'b0, d2_tag_parity ^ (^new_presence) ^ inject, new_presence, d2_tag};
+  assign write_word = d2_half ? {new_entry, d2_word[31:0]} : {d2_word[63:32], new_entry};
+  assign inject_done = inject;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      parity_seen <= 1'b0;
+    else if (d2_valid & d2_bad)
+      parity_seen <= 1'b1;
+  end
+
+  // invalidation tracker entry
+  always_comb begin
+    if (d2_victim)
+      inval_mask = old_presence;
+    else if (d2_bad)
+      inval_mask = d2_mask;
+    else if (d2_hit)
+      inval_mask = old_presence & d2_mask;
+    else
+      inval_mask = '0;
+  end
+
+  assign alloc_valid = d2_valid & (d2_notify | d2_victim);
+  assign alloc_line = {d2_victim ? old_entry[DIR_TAG_BITS-1:0] : d2_tag, d2_set, BANK};
+  assign alloc_mask = inval_mask;
+  assign alloc_tag = d2_notify_tag;
+  assign alloc_victim = d2_victim;
+  assign alloc_send_inval = |inval_mask;
+  assign alloc_parity = d2_notify & d2_bad;
+
+  assign busy = d1_valid | d2_valid;
+
+endmodule

@@ -1,0 +1,261 @@
+module ccb_directory
+  import ccb_pkg::*;
+(
+  input  logic                   clk_front,
+  input  logic [DIR_BANKS-1:0]   clk_bank,
+  input  logic                   rst,
+  output logic                   wake_front,
+  output logic [DIR_BANKS-1:0]   wake_bank,
+
+  input  logic                   notify_valid,
+  output logic                   notify_ready,
+  input  logic [47:0]            notify_data,
+
+  input  logic                   rdata_valid,
+  output logic                   rdata_ready,
+  // the slice bits (3:0) are the same for every line of this slice
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [ADDR_BITS-1:0]   rdata_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]             rdata_mask,
+
+  input  logic                   evict_valid,
+  output logic                   evict_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [ADDR_BITS-1:0]   evict_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]             evict_mask,
+
+  input  logic [5:0]             resp_free,
+  input  logic                   inv_can_take,
+
+  output logic                   alloc_valid,
+  output logic [35:0]            alloc_line,
+  output logic [3:0]             alloc_mask,
+  output logic [ID_BITS-1:0]     alloc_tag,
+  output logic                   alloc_victim,
+  output logic                   alloc_send_inval,
+  output logic                   alloc_parity,
+
+  input  logic                   inject_parity,
+  output logic                   inject_done,
+  output logic                   clear_done,
+  output logic                   parity_seen
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+
+  // The line is address bits 39:4, so bank, set and tag sit at fixed offsets within it.
+  localparam int LINE_BANK_LSB = BANK_LSB - SLICE_BITS;
+  localparam int LINE_SET_LSB = SET_LSB - SLICE_BITS;
+  localparam int LINE_TAG_LSB = TAG_LSB - SLICE_BITS;
+
+  typedef struct packed {
+    logic                notify;
+    logic                evict;
+    logic [35:0]         line;
+    logic [3:0]          mask;
+    logic [ID_BITS-1:0]  tag;
+  } operation_t;
+
+  // clear after reset
+  logic [SET_BITS-1:0] clear_set;
+
+  always_ff @(posedge clk_front) begin
+    if (rst) begin
+      clear_set <= '0;
+      clear_done <= 1'b0;
+    end else if (!clear_done) begin
+      clear_set <= clear_set + 1'b1;
+      if (&clear_set)
+        clear_done <= 1'b1;
+    end
+  end
+
+  // round-robin over notify, presence set and presence clear
+  logic [2:0]  request;
+  logic [2:0]  grant;
+  logic [1:0]  first_source;
+  logic        accept_enable;
+  logic        accept;
+  operation_t  incoming;
+
+  assign request = {evict_valid, rdata_valid, notify_valid};
+
+  always_comb begin
+    case (first_source)
+      2'd1:    grant = request[1] ? 3'b010 : (request[2] ? 3'b100 : (request[0] ? 3'b001 : 3'b000));
+      2'd2:    grant = request[2] ? 3'b100 : (request[0] ? 3'b001 : (request[1] ? 3'b010 : 3'b000));
+      default: grant = request[0] ? 3'b001 : (request[1] ? 3'b010 : (request[2] ? 3'b100 : 3'b000));
+    endcase
+  end
+
+  logic queue_full;
+
+  assign accept_enable = clear_done & ~queue_full;
+  assign accept = accept_enable & |request;
+  assign notify_ready = accept_enable & grant[0];
+  assign rdata_ready = accept_enable & grant[1];
+  assign evict_ready = accept_enable & grant[2];
+
+  always_ff @(posedge clk_front) begin
+    if (rst)
+      first_source <= 2'd0;
+    else if (accept)
+      first_source <= grant[0] ? 2'd1 : (grant[1] ? 2'd2 : 2'd0);
+  end
+
+  always_comb begin
+    incoming = '0;
+    if (grant[0]) begin
+      incoming.notify = 1'b1;
+      incoming.line = notify_data[39:4];
+      incoming.mask = notify_data[3:0];
+      incoming.tag = notify_data[47:40];
+    end else if (grant[1]) begin
+      incoming.line = rdata_addr[ADDR_BITS-1:SLICE_BITS];
+      incoming.mask = rdata_mask;
+    end else begin
+      incoming.evict = 1'b1;
+      incoming.line = evict_addr[ADDR_BITS-1:SLICE_BITS];
+      incoming.mask = evict_mask;
+    end
+  end
+
+  // operation queue
+  operation_t                queue [QUEUE_DEPTH];
+  logic [POINTER_BITS-1:0]   queue_head;
+  logic [POINTER_BITS-1:0]   queue_tail;
+  logic [POINTER_BITS:0]     queue_count;
+  logic                      queue_empty;
+  logic                      push;
+  logic                      pop;
+  operation_t                head;
+  logic                      head_valid;
+  logic [BANK_BITS-1:0]      head_bank;
+  logic [DIR_BANKS-1:0]      write_busy;
+  logic                      issue;
+
+  assign queue_empty = queue_count == '0;
+  assign queue_full = queue_count == (POINTER_BITS + 1)'(QUEUE_DEPTH);
+
+  // An operation accepted into an empty queue goes straight to D0 when its bank is free.
+  assign head = queue_empty ? incoming : queue[queue_head];
+  assign head_valid = ~queue_empty | accept;
+  assign head_bank = head.line[LINE_BANK_LSB +: BANK_BITS];
+
+  // Every operation in flight may take a tracker entry and a response-queue entry, so issue waits for room for all of them.
+  assign issue = head_valid & (resp_free >= 6'd4) & inv_can_take & ~write_busy[head_bank];
+  assign push = accept & ~(queue_empty & issue);
+  assign pop = issue & ~queue_empty;
+
+  always_ff @(posedge clk_front) begin
+    if (rst) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push)
+        queue_tail <= queue_tail + 1'b1;
+      if (pop)
+        queue_head <= queue_head + 1'b1;
+      if (push & ~pop)
+        queue_count <= queue_count + 1'b1;
+      else if (pop & ~push)
+        queue_count <= queue_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_front) begin
+    if (push)
+      queue[queue_tail] <= incoming;
+  end
+
+  // banks
+  logic [DIR_BANKS-1:0]      bank_busy;
+  logic [DIR_BANKS-1:0]      bank_inject_done;
+  logic [DIR_BANKS-1:0]      bank_parity_seen;
+  logic [DIR_BANKS-1:0]      bank_alloc_valid;
+  logic [35:0]               bank_alloc_line [DIR_BANKS];
+  logic [3:0]                bank_alloc_mask [DIR_BANKS];
+  logic [ID_BITS-1:0]        bank_alloc_tag [DIR_BANKS];
+  logic [DIR_BANKS-1:0]      bank_alloc_victim;
+  logic [DIR_BANKS-1:0]      bank_alloc_send_inval;
+  logic [DIR_BANKS-1:0]      bank_alloc_parity;
+
+  for (genvar b = 0; b < DIR_BANKS; b++) begin : g_bank
+    ccb_dir_bank #(
+      .BANK (BANK_BITS'(b))
+    ) u_bank (
+      .clk              (clk_bank[b]),
+      .rst              (rst),
+      .clearing         (~clear_done),
+      .clear_set        (clear_set),
+      .issue            (issue & (head_bank == BANK_BITS'(b))),
+      .issue_notify     (head.notify),
+      .issue_evict      (head.evict),
+      .issue_set        (head.line[LINE_SET_LSB +: SET_BITS]),
+      .issue_tag        (head.line[LINE_TAG_LSB +: DIR_TAG_BITS]),
+      .issue_mask       (head.mask),
+      .issue_notify_tag (head.tag),
+      .write_busy       (write_busy[b]),
+      .busy             (bank_busy[b]),
+      .inject_parity    (inject_parity),
+      .inject_done      (bank_inject_done[b]),
+      .parity_seen      (bank_parity_seen[b]),
+      .alloc_valid      (bank_alloc_valid[b]),
+      .alloc_line       (bank_alloc_line[b]),
+      .alloc_mask       (bank_alloc_mask[b]),
+      .alloc_tag        (bank_alloc_tag[b]),
+      .alloc_victim     (bank_alloc_victim[b]),
+      .alloc_send_inval (bank_alloc_send_inval[b]),
+      .alloc_parity     (bank_alloc_parity[b])
+    );
+  end
+
+  // one D2 per cycle, so the banks share the tracker port
+  always_comb begin
+    alloc_line = '0;
+    alloc_mask = '0;
+    alloc_tag = '0;
+    alloc_victim = 1'b0;
+    alloc_send_inval = 1'b0;
+    alloc_parity = 1'b0;
+    for (int b = 0; b < DIR_BANKS; b++) begin
+      if (bank_alloc_valid[b]) begin
+        alloc_line = alloc_line | bank_alloc_line[b];
+        alloc_mask = alloc_mask | bank_alloc_mask[b];
+        alloc_tag = alloc_tag | bank_alloc_tag[b];
+        alloc_victim = alloc_victim | bank_alloc_victim[b];
+        alloc_send_inval = alloc_send_inval | bank_alloc_send_inval[b];
+        alloc_parity = alloc_parity | bank_alloc_parity[b];
+      end
+    end
+  end
+
+  assign alloc_valid = |bank_alloc_valid;
+  assign inject_done = |bank_inject_done;
+  assign parity_seen = |bank_parity_seen;
+
+  // clock enables
+  assign wake_front = ~clear_done | ~queue_empty | |request;
+
+  for (genvar b = 0; b < DIR_BANKS; b++) begin : g_wake
+    assign wake_bank[b] = ~clear_done
+                        | bank_busy[b]
+                        | (~queue_empty & (queue[queue_head].line[LINE_BANK_LSB +: BANK_BITS] == BANK_BITS'(b)))
+                        | (notify_valid & (notify_data[BANK_LSB +: BANK_BITS] == BANK_BITS'(b)))
+                        | (rdata_valid & (rdata_addr[BANK_LSB +: BANK_BITS] == BANK_BITS'(b)))
+                        | (evict_valid & (evict_addr[BANK_LSB +: BANK_BITS] == BANK_BITS'(b)));
+  end
+
+  // assertions
+  always_ff @(posedge clk_front) begin
+    if (!rst) begin
+      assert ($onehot0(bank_alloc_valid));
+      assert (!(push & queue_full));
+    end
+  end
+
+endmodule
