@@ -1,0 +1,3 @@
+# what CI runs on every landing: the README's test command
+.PHONY: ci
+ci: bench ci-place check-floorplan
