@@ -38,11 +38,12 @@ module ccb_port_in #(
     end
   end
 
-  // data
+  // skid_data is enabled from flops alone, because the late ready of the next
+  // stage already fans out to every bit of main_data
   always_ff @(posedge clk) begin
-    if (main_free & (skid_valid | pin_fire))
+    if (main_free)
       main_data <= skid_valid ? skid_data : pin_data;
-    if (~main_free & pin_fire)
+    if (ready & main_valid)
       skid_data <= pin_data;
   end
 

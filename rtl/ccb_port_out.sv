@@ -39,11 +39,12 @@ module ccb_port_out #(
     end
   end
 
-  // data
+  // skid_data is enabled from flops alone, because the late ready of the next
+  // stage already fans out to every bit of main_data
   always_ff @(posedge clk) begin
-    if (main_free & (skid_valid | in_fire))
+    if (main_free)
       main_data <= skid_valid ? skid_data : in_data;
-    if (~main_free & in_fire)
+    if (ready & main_valid)
       skid_data <= in_data;
   end
 
