@@ -1,0 +1,220 @@
+module ccb_ingress_parse
+  import ccb_pkg::*;
+#(
+  localparam int SOURCES = 2 * SLOTS,
+  localparam int OPTIONS = 2 * SLOTS + 2
+) (
+  input  logic                          clk_free,
+  input  logic                          rst,
+  input  logic                          link_enable,
+  input  logic                          rx_valid,
+  input  logic [FLIT_BITS-1:0]          rx_data,
+  output logic                          group_continues,
+
+  // entry sources in stream order, two per slot
+  output logic [SOURCES-1:0]            source_valid,
+  output logic [SOURCES-1:0]            source_response,
+  output logic [SOURCES-1:0][OPTIONS-1:0] source_option,
+  output logic [SOURCES-1:0]            source_cont,
+  output logic [SLOTS-1:0]              slot_sector,
+  output logic [SLOTS-1:0]              hold_select,
+
+  output logic                          ack_valid,
+  output logic [HDR_BITS-1:0]           ack_header
+);
+
+  localparam int HELD_A = 2 * SLOTS;
+  localparam int HELD_B = 2 * SLOTS + 1;
+
+  function automatic logic header_entry(input logic [3:0] op);
+    return op == OP_READ || op == OP_EVICT || op == OP_INVAL;
+  endfunction
+
+  function automatic logic response_class(input logic [3:0] op);
+    return op == OP_RDATA || op == OP_INVAL;
+  endfunction
+
+  // A header-only message behind a data message of its own class is written after that message's
+  // last entry, so the class buffer keeps message order. It counts in that flit toward the limit of four.
+  function automatic logic deferred(input logic [3:0] op_a, input logic [3:0] op_b, input logic [3:0] length_a);
+    return length_a != 4'd0 && header_entry(op_b) && response_class(op_a) == response_class(op_b);
+  endfunction
+
+  // group that continues from the previous flit
+  logic [4:0] remaining;
+  logic [3:0] held_length_a;
+  logic [3:0] held_length_b;
+  logic [3:0] held_op_a;
+  logic [3:0] held_op_b;
+
+  // header decode of every slot
+  logic [SLOTS-1:0][HDR_BITS-1:0] header_a;
+  logic [SLOTS-1:0][HDR_BITS-1:0] header_b;
+  logic [SLOTS-1:0][3:0]          op_a;
+  logic [SLOTS-1:0][3:0]          op_b;
+  logic [SLOTS-1:0][3:0]          length_a;
+  logic [SLOTS-1:0][3:0]          length_b;
+  logic [SLOTS-1:0][4:0]          group_length;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      header_a[k] = rx_data[SLOT_BITS * k +: HDR_BITS];
+      header_b[k] = rx_data[SLOT_BITS * k + HDR_BITS +: HDR_BITS];
+      op_a[k] = hdr_op(header_a[k]);
+      op_b[k] = hdr_op(header_b[k]);
+      length_a[k] = msg_data_slots(header_a[k]);
+      length_b[k] = msg_data_slots(header_b[k]);
+      group_length[k] = {1'b0, length_a[k]} + {1'b0, length_b[k]};
+    end
+  end
+
+  // Slot k is a header slot when the held count ends just before it or a header slot j < k has exactly
+  // k - j - 1 data slots. Every term is an equality on a locally decoded length, so the chain stays short.
+  logic [SLOTS-1:0] is_header;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      is_header[k] = remaining == 5'(k);
+      for (int j = 0; j < k; j++)
+        is_header[k] = is_header[k] | (is_header[j] && group_length[j] == 5'(k - j - 1));
+    end
+  end
+
+  // owner of each data slot
+  logic [SLOTS-1:0]            held_owner;
+  logic [SLOTS-1:0][SLOTS-1:0] slot_owner;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      held_owner[k] = remaining > 5'(k);
+      for (int j = 0; j < SLOTS; j++)
+        slot_owner[k][j] = j < k && is_header[j] && group_length[j] >= 5'(k - j);
+    end
+  end
+
+  // data slots of the held group
+  logic [SLOTS-1:0]      held_second;
+  logic [SLOTS-1:0]      held_in_a;
+  logic [SLOTS-1:0]      held_first;
+  logic [SLOTS-1:0]      held_last_a;
+  logic                  held_deferred;
+
+  assign held_deferred = deferred(held_op_a, held_op_b, held_length_a);
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      logic [4:0] left;
+      left = remaining - 5'(k);
+      held_second[k] = held_owner[k] && left[0];
+      held_in_a[k] = left > {1'b0, held_length_b};
+      held_first[k] = held_in_a[k] ? left == {1'b0, held_length_a} + {1'b0, held_length_b} - 5'd1
+                                   : left == {1'b0, held_length_b} - 5'd1;
+      held_last_a[k] = left == {1'b0, held_length_b} + 5'd1;
+    end
+  end
+
+  // sources
+  always_comb begin
+    source_valid = '0;
+    source_response = '0;
+    source_option = '0;
+    source_cont = '0;
+    slot_sector = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      // header slot: header-only messages
+      if (is_header[k]) begin
+        source_valid[2 * k] = header_entry(op_a[k]);
+        source_response[2 * k] = response_class(op_a[k]);
+        source_option[2 * k][2 * k] = 1'b1;
+        source_valid[2 * k + 1] = header_entry(op_b[k]) && !deferred(op_a[k], op_b[k], length_a[k]);
+        source_response[2 * k + 1] = response_class(op_b[k]);
+        source_option[2 * k + 1][2 * k + 1] = 1'b1;
+      end
+
+      // second half of a sector of the held group
+      if (held_second[k]) begin
+        source_valid[2 * k] = 1'b1;
+        source_response[2 * k] = response_class(held_in_a[k] ? held_op_a : held_op_b);
+        source_option[2 * k][HELD_A] = held_first[k] && held_in_a[k];
+        source_option[2 * k][HELD_B] = held_first[k] && !held_in_a[k];
+        source_cont[2 * k] = !held_first[k];
+        slot_sector[k] = 1'b1;
+        source_valid[2 * k + 1] = held_in_a[k] && held_last_a[k] && held_deferred;
+        source_response[2 * k + 1] = response_class(held_op_b);
+        source_option[2 * k + 1][HELD_B] = 1'b1;
+      end
+    end
+
+    // second half of the first sector of a group that starts two slots earlier
+    for (int k = 2; k < SLOTS; k++) begin
+      if (slot_owner[k][k - 2]) begin
+        source_valid[2 * k] = 1'b1;
+        source_response[2 * k] = response_class(length_a[k - 2] != 4'd0 ? op_a[k - 2] : op_b[k - 2]);
+        source_option[2 * k][2 * k - 4] = length_a[k - 2] != 4'd0;
+        source_option[2 * k][2 * k - 3] = length_a[k - 2] == 4'd0;
+        slot_sector[k] = 1'b1;
+        source_valid[2 * k + 1] = length_a[k - 2] == 4'd2 && deferred(op_a[k - 2], op_b[k - 2], length_a[k - 2]);
+        source_response[2 * k + 1] = response_class(op_b[k - 2]);
+        source_option[2 * k + 1][2 * k - 3] = 1'b1;
+      end
+    end
+    source_valid = source_valid & {SOURCES{rx_valid}};
+  end
+
+  // group left open at the end of the flit
+  logic [SLOTS-1:0] spill;
+  logic [4:0]       next_remaining;
+
+  always_comb begin
+    next_remaining = remaining >= 5'd4 ? remaining - 5'd4 : 5'd0;
+    for (int j = 0; j < SLOTS; j++) begin
+      spill[j] = is_header[j] && group_length[j] > 5'(SLOTS - 1 - j);
+      if (spill[j])
+        next_remaining = group_length[j] - 5'(SLOTS - 1 - j);
+    end
+  end
+
+  assign hold_select = spill & {SLOTS{rx_valid}};
+  assign group_continues = rx_valid && next_remaining != 5'd0;
+
+  always_ff @(posedge clk_free) begin
+    if (rst || !link_enable) begin
+      remaining <= '0;
+      held_length_a <= '0;
+      held_length_b <= '0;
+      held_op_a <= OP_NOP;
+      held_op_b <= OP_NOP;
+    end else if (rx_valid) begin
+      remaining <= next_remaining;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (spill[j]) begin
+          held_length_a <= length_a[j];
+          held_length_b <= length_b[j];
+          held_op_a <= op_a[j];
+          held_op_b <= op_b[j];
+        end
+      end
+    end
+  end
+
+  // acknowledgment header, at most one per flit
+  logic [SOURCES-1:0] ack_hit;
+
+  always_comb begin
+    ack_header = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      ack_hit[2 * k] = rx_valid && is_header[k] && op_a[k] == OP_ACK;
+      ack_hit[2 * k + 1] = rx_valid && is_header[k] && op_b[k] == OP_ACK;
+      ack_header = ack_header | (header_a[k] & {HDR_BITS{ack_hit[2 * k]}})
+                              | (header_b[k] & {HDR_BITS{ack_hit[2 * k + 1]}});
+    end
+  end
+
+  assign ack_valid = ack_hit != '0;
+
+  always_ff @(posedge clk_free) begin
+    if (!rst)
+      assert ($onehot0(ack_hit)) else $error("more than one ACK header in a flit");
+  end
+
+endmodule
