@@ -65,9 +65,11 @@ module ccb_inv_tracker
   logic [DEPTH-1:0]             freed;
 
   // free entry and room
-  logic [FREE_COUNT_BITS-1:0]        free_count;
+  logic [DEPTH-1:0]             free_entries;
+  logic [FREE_COUNT_BITS-1:0]   free_count;
 
-  assign alloc_entry = lowest_entry(~valid);
+  assign free_entries = ~valid;
+  assign alloc_entry = lowest_entry(free_entries);
 
   always_comb begin
     alloc_index = '0;
@@ -79,11 +81,13 @@ module ccb_inv_tracker
   always_comb begin
     free_count = '0;
     for (int i = 0; i < DEPTH; i++)
-      free_count = free_count + FREE_COUNT_BITS'(~valid[i]);
+      free_count = free_count + FREE_COUNT_BITS'(free_entries[i]);
   end
 
+  // The directory stops at fewer than four free entries and at most three lookups are in flight, so the last
+  // entry is never taken. Full therefore reports that the tracker is holding the directory.
   assign can_take = free_count >= FREE_COUNT_BITS'(4);
-  assign full = &valid;
+  assign full = ~can_take;
 
   // address match and acknowledgments
   always_comb begin
@@ -177,7 +181,7 @@ module ccb_inv_tracker
   // assertions
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(alloc_valid & full));
+      assert (!(alloc_valid & (&valid)));
     end
   end
 
