@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
 module ccb_xcheck_tb;
-  import ccb_pkg::*;
 
+  localparam int BEAT_BITS = 320;
   localparam int RESET_CYCLES = 120;
   localparam int RUN_CYCLES = 1500;
   localparam int SETTLE_CYCLES = 5;

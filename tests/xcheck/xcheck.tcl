@@ -19,41 +19,79 @@ proc fail {message} {
   exit 1
 }
 
+proc defines {file module} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return [regexp "\\mmodule\\s+$module\\M" $text]
+}
+
 set channel [open design.json]
 set design [json::json2dict [read $channel]]
 close $channel
+set top [dict get $design top]
 if {$files eq {}} {
   set files [dict get $design files]
 }
-set here tests/xcheck
-
-# the PHY black box gives way to the loopback model
-set sources {}
 foreach file $files {
   if {![file exists $file]} {
     fail "$file is missing"
   }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {\mmodule\s+d2d_phy\M} $text]} {
+}
+
+# macros stay black boxes through elaboration and get their models in simulation
+set stubs {}
+set models {}
+foreach macro [dict get $design macros] {
+  set found {}
+  foreach file $files {
+    if {[defines $file $macro]} {
+      set found $file
+    }
+  }
+  if {$found eq {} && [file exists sim/$macro.sv]} {
+    set found sim/$macro.sv
+  }
+  if {$found eq {}} {
+    fail "no module $macro in the design files or sim/"
+  }
+  lappend stubs $found
+  if {$macro ne "d2d_phy"} {
+    lappend models $found
+  }
+}
+set sources {}
+foreach file $files {
+  if {$file ni $stubs} {
     lappend sources $file
   }
 }
 
-# macros
-foreach macro [dict get $design macros] {
-  if {$macro eq "d2d_phy"} {
-    continue
-  }
-  if {![file exists sim/$macro.sv]} {
-    fail "no model of $macro in sim/"
-  }
-  lappend sources sim/$macro.sv
-}
-lappend sources $here/ccb_xcheck_tb.sv $here/d2d_phy.sv
+# Icarus cannot read every construct of the RTL, so Yosys elaborates it first. setundef replaces
+# the x that proc writes for unused branches, which would otherwise show as unknown outputs.
+file mkdir $out
+set netlist $out/${top}_elaborated.v
+set script $out/elaborate.ys
+set channel [open $script w]
+puts $channel "read_liberty -lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+puts $channel "read_verilog -lib -sv $stubs"
+puts $channel "read_slang $sources --top $top --ignore-assertions"
+puts $channel "hierarchy -top $top"
+puts $channel "proc"
+puts $channel "memory -nomap"
+puts $channel "bwmuxmap"
+puts $channel "setundef -zero"
+puts $channel "opt_clean"
+puts $channel "write_verilog -noattr $netlist"
+close $channel
 
-# kit cells instantiated in the RTL (the clock gates) come from the kit's own models
+if {[catch {exec yosys -q -l $out/elaborate.log $script >& /dev/null}]} {
+  puts [exec grep -m 10 -i error $out/elaborate.log]
+  fail "yosys could not elaborate the design (see $out/elaborate.log)"
+}
+
+# simulation with the kit's own models of the clock gate cells
+set here tests/xcheck
 set libraries {}
 foreach library [glob -nocomplain $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v] {
   lappend libraries -l $library
@@ -62,20 +100,14 @@ if {$libraries eq {}} {
   fail "no ASAP7 cell models under $::env(FLOW_HOME)"
 }
 
-set includes {}
-foreach folder [dict get $design inc] {
-  lappend includes -I$folder
-}
-
-file mkdir $out
-set program $out/ccb_xcheck.vvp
-set log $out/xcheck.log
-
-if {[catch {exec iverilog -g2012 -o $program -s ccb_xcheck_tb {*}$includes {*}$sources {*}$libraries >& $out/compile.log}]} {
+set program $out/${top}_xcheck.vvp
+set testbench [list $here/ccb_xcheck_tb.sv $here/d2d_phy.sv]
+if {[catch {exec iverilog -g2012 -o $program -s ccb_xcheck_tb {*}$testbench $netlist {*}$models {*}$libraries >& $out/compile.log}]} {
   puts [exec tail -n 20 $out/compile.log]
   fail "iverilog could not build the design (see $out/compile.log)"
 }
 
+set log $out/xcheck.log
 if {[catch {exec timeout 900 vvp -n $program >& $log}]} {
   puts [exec tail -n 20 $log]
   fail "the simulation did not finish (see $log)"
