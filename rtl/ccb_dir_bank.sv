@@ -141,15 +141,13 @@ module ccb_dir_bank
     assign word[m] = (write_busy & d2_macro[m] & (d2_set == d1_set)) ? write_word : ram_read_data[m];
   end
 
-  always_comb begin
-    for (int w = 0; w < DIR_WAYS; w++) begin
-      logic [30:0] entry;
-      entry = word[w / 2][32 * (w % 2) +: 31];
-      bad[w] = ^entry[30:0];
-      present[w] = |entry[29:26];
-      match[w] = present[w] & ~bad[w] & (entry[DIR_TAG_BITS-1:0] == d1_tag);
-      free[w] = ~present[w] & ~bad[w];
-    end
+  for (genvar w = 0; w < DIR_WAYS; w++) begin : g_way
+    logic [30:0] entry;
+    assign entry = word[w / 2][32 * (w % 2) +: 31];
+    assign bad[w] = ^entry;
+    assign present[w] = |entry[29:26];
+    assign match[w] = present[w] & ~bad[w] & (entry[DIR_TAG_BITS-1:0] == d1_tag);
+    assign free[w] = ~present[w] & ~bad[w];
   end
 
   assign d1_fill = ~d1_notify & ~d1_evict;

@@ -132,6 +132,7 @@ module ccb_directory
   logic                      push;
   logic                      pop;
   operation_t                head;
+  operation_t                queued;
   logic                      head_valid;
   logic [BANK_BITS-1:0]      head_bank;
   logic [DIR_BANKS-1:0]      write_busy;
@@ -141,7 +142,8 @@ module ccb_directory
   assign queue_full = queue_count == (POINTER_BITS + 1)'(QUEUE_DEPTH);
 
   // An operation accepted into an empty queue goes straight to D0 when its bank is free.
-  assign head = queue_empty ? incoming : queue[queue_head];
+  assign queued = queue[queue_head];
+  assign head = queue_empty ? incoming : queued;
   assign head_valid = ~queue_empty | accept;
   assign head_bank = head.line[LINE_BANK_LSB +: BANK_BITS];
 
@@ -244,7 +246,7 @@ module ccb_directory
   for (genvar b = 0; b < DIR_BANKS; b++) begin : g_wake
     assign wake_bank[b] = ~clear_done
                         | bank_busy[b]
-                        | (~queue_empty & (queue[queue_head].line[LINE_BANK_LSB +: BANK_BITS] == BANK_BITS'(b)))
+                        | (~queue_empty & (queued.line[LINE_BANK_LSB +: BANK_BITS] == BANK_BITS'(b)))
                         | (notify_valid & (notify_data[BANK_LSB +: BANK_BITS] == BANK_BITS'(b)))
                         | (rdata_valid & (rdata_addr[BANK_LSB +: BANK_BITS] == BANK_BITS'(b)))
                         | (evict_valid & (evict_addr[BANK_LSB +: BANK_BITS] == BANK_BITS'(b)));
