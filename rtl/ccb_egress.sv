@@ -47,8 +47,7 @@ module ccb_egress
   localparam int RESPONSE_DEPTH = 16;
   localparam int ACK_DEPTH = 16;
   localparam int GROUP_DEPTH = 4;
-  localparam int GROUP_LIMIT = 2;
-  localparam int GROUP_BITS = 128 + 3 + 1 + 3 + 1 + 2 + 2 + 1;
+  localparam int GROUP_BITS = 128 + 3 + 1 + 3 + 1 + 2 + 2 + 1 + 4 + 1 + 1;
 
   // link start-up
   logic credits_loaded;
@@ -160,8 +159,9 @@ module ccb_egress
   assign o1_take = o1_valid && o1_ready;
 
   // response queue
-  // An invalidation that finds the queue empty goes straight to the former, which keeps the
-  // notify-to-flit latency at two cycles through the egress.
+  // An invalidation that finds the queue empty also goes straight to the former, which keeps the
+  // notify-to-flit latency at two cycles through the egress. It is written to the queue in any case
+  // and popped in the same cycle when the former takes it, so no write enable waits for the former.
   logic [HDR_BITS-1:0]    response_head;
   logic [HDR_BITS-1:0]    response_next;
   logic [4:0]             response_count;
@@ -173,11 +173,9 @@ module ccb_egress
   logic [1:0]             response_take;
   logic [1:0]             response_sector_pop;
   logic                   inval_direct;
-  logic                   inval_bypassed;
   logic                   response_sector_push;
 
   assign inval_direct = inval_valid && response_count == 5'd0;
-  assign inval_bypassed = inval_direct && response_take != 2'd0;
   assign response_sector_push = o1_take && (o1_rdata || o1_cont);
 
   ccb_egress_queue #(
@@ -186,11 +184,11 @@ module ccb_egress
   ) u_response_headers (
     .clk(clk),
     .rst(rst),
-    .push_first(inval_valid && !inval_bypassed),
+    .push_first(inval_valid),
     .first_data(inval_header),
     .push_second(o1_take && o1_rdata),
     .second_data(o1_header),
-    .pop_count(inval_bypassed ? 2'd0 : response_take),
+    .pop_count(response_take),
     .head_data(response_head),
     .next_data(response_next),
     .count(response_count),
@@ -276,7 +274,7 @@ module ccb_egress
       o1_room <= response_free_next >= 5'd5 && ack_free_next >= 5'd4;
       iack_room <= ack_free_next >= 5'd5;
       request_room <= request_count_next < 4'(REQUEST_DEPTH) && request_sector_count_next < 4'(REQUEST_DEPTH);
-      group_room <= group_count_next < 3'(GROUP_LIMIT);
+      group_room <= group_count_next < 3'(GROUP_DEPTH);
     end
   end
 
@@ -287,10 +285,16 @@ module ccb_egress
   logic                  formed_a_class;
   logic [2:0]            formed_b_sectors;
   logic                  formed_b_class;
+  logic [3:0]            formed_sectors;
+  logic                  formed_first_class;
+  logic                  formed_second_class;
   logic [1:0]            formed_request_only;
   logic [1:0]            formed_inval_count;
   logic                  formed_has_ack;
   logic                  former_busy;
+  logic                  credits_owed;
+  logic                  ack_placed;
+  logic [2:0]            ack_pending;
 
   ccb_egress_former u_former (
     .clk(clk),
@@ -314,14 +318,17 @@ module ccb_egress
     .credit_valid(far_credit_valid),
     .request_credit_inc(far_req_credit_inc),
     .response_credit_inc(far_resp_credit_inc),
-    .request_freed(req_freed),
-    .response_freed(resp_freed),
+    .credits_owed(credits_owed),
+    .ack_pending(ack_pending != 3'd0),
     .group_valid(group_push),
     .group_header_slot(formed_header_slot),
     .group_a_sectors(formed_a_sectors),
     .group_a_class(formed_a_class),
     .group_b_sectors(formed_b_sectors),
     .group_b_class(formed_b_class),
+    .group_sectors(formed_sectors),
+    .group_first_class(formed_first_class),
+    .group_second_class(formed_second_class),
     .group_request_only(formed_request_only),
     .group_inval_count(formed_inval_count),
     .group_has_ack(formed_has_ack),
@@ -330,6 +337,14 @@ module ccb_egress
     .ack_take(ack_take),
     .busy(former_busy)
   );
+
+  // ACK headers formed and not yet placed
+  always_ff @(posedge clk) begin
+    if (rst)
+      ack_pending <= '0;
+    else
+      ack_pending <= ack_pending + 3'(group_push && formed_has_ack) - 3'(ack_placed);
+  end
 
   // formed groups
   logic [GROUP_BITS-1:0] group_head;
@@ -343,7 +358,7 @@ module ccb_egress
     .clk(clk),
     .rst(rst),
     .push_first(group_push),
-    .first_data({formed_has_ack, formed_inval_count, formed_request_only, formed_b_class, formed_b_sectors,
+    .first_data({formed_second_class, formed_first_class, formed_sectors, formed_has_ack, formed_inval_count, formed_request_only, formed_b_class, formed_b_sectors,
                  formed_a_class, formed_a_sectors, formed_header_slot}),
     .push_second(1'b0),
     .second_data('0),
@@ -366,6 +381,10 @@ module ccb_egress
     .link_enable(link_enable),
     .init_mode(init_mode),
     .init_header(init_header),
+    .request_freed(req_freed),
+    .response_freed(resp_freed),
+    .credits_owed(credits_owed),
+    .ack_placed(ack_placed),
     .group_valid({group_count >= 3'd2, group_count != 3'd0}),
     .group_header_slot({group_view[1][127:0], group_view[0][127:0]}),
     .group_a_sectors({group_view[1][130:128], group_view[0][130:128]}),
@@ -375,6 +394,9 @@ module ccb_egress
     .group_request_only({group_view[1][137:136], group_view[0][137:136]}),
     .group_inval_count({group_view[1][139:138], group_view[0][139:138]}),
     .group_has_ack({group_view[1][140], group_view[0][140]}),
+    .group_sectors({group_view[1][144:141], group_view[0][144:141]}),
+    .group_first_class({group_view[1][145], group_view[0][145]}),
+    .head_second_class(group_view[0][146]),
     .request_sector(request_sector),
     .request_next_sector(request_next_sector),
     .response_sector(response_sector),

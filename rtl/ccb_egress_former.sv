@@ -26,8 +26,8 @@ module ccb_egress_former
   input  logic                credit_valid,
   input  logic [5:0]          request_credit_inc,
   input  logic [5:0]          response_credit_inc,
-  input  logic [2:0]          request_freed,
-  input  logic [2:0]          response_freed,
+  input  logic                credits_owed,
+  input  logic                ack_pending,
 
   // formed group
   output logic                group_valid,
@@ -36,6 +36,9 @@ module ccb_egress_former
   output logic                group_a_class,
   output logic [2:0]          group_b_sectors,
   output logic                group_b_class,
+  output logic [3:0]          group_sectors,
+  output logic                group_first_class,
+  output logic                group_second_class,
   output logic [1:0]          group_request_only,
   output logic [1:0]          group_inval_count,
   output logic                group_has_ack,
@@ -47,8 +50,8 @@ module ccb_egress_former
 
   logic [5:0] request_credits;
   logic [5:0] response_credits;
-  logic [5:0] owed_request;
-  logic [5:0] owed_response;
+  logic [5:0] request_available;
+  logic [5:0] response_available;
   logic [4:0] unclaimed_sectors;
   logic       ack_recent;
   logic       prefer_response;
@@ -78,15 +81,28 @@ module ccb_egress_former
   assign response_next_sectors = sectors(response_next_header);
   assign response_pair_sectors = {1'b0, response_sectors} + {1'b0, response_next_sectors};
 
-  assign request_ok = request_valid && request_credits != 6'd0;
-  assign request_next_ok = request_next_valid && request_credits >= 6'd2;
-  assign response_ok = response_valid && response_credits >= 6'(response_entries)
+  // credits returned in this cycle count at once, because the credit loop sets the rate of each class
+  always_comb begin
+    if (credit_load) begin
+      request_available = load_request_credits;
+      response_available = load_response_credits;
+    end else begin
+      request_available = request_credits + (credit_valid ? request_credit_inc : 6'd0);
+      response_available = response_credits + (credit_valid ? response_credit_inc : 6'd0);
+    end
+  end
+
+  assign request_ok = request_valid && request_available != 6'd0;
+  assign request_next_ok = request_next_valid && request_available >= 6'd2;
+  assign response_ok = response_valid && response_available >= 6'(response_entries)
                     && unclaimed_sectors >= 5'(response_sectors);
-  assign response_next_ok = response_next_valid && response_credits >= 6'(response_pair_entries)
+  assign response_next_ok = response_next_valid && response_available >= 6'(response_pair_entries)
                          && unclaimed_sectors >= 5'(response_pair_sectors);
 
-  // an ACK header waits a flit while other messages can go, to keep its share of the link near one header per two flits
-  assign ack_wanted = ack_count != 5'd0 || owed_request != 6'd0 || owed_response != 6'd0;
+  // The streamer writes the returned credits into an ACK header as it places it, so credits alone ask for
+  // a new ACK header only when none is waiting. An ACK header also waits a flit while other messages can
+  // go, to keep its share of the link near one header per two flits.
+  assign ack_wanted = ack_count != 5'd0 || (credits_owed && !ack_pending);
   assign ack_ok = ack_wanted && !(ack_recent && (request_ok || response_ok));
 
   // pairing
@@ -148,8 +164,6 @@ module ccb_egress_former
         ack_header[LINK_ACK_ENTRY_LSB + LINK_ACK_BITS * k +: LINK_ACK_BITS] = ack_entry[k];
       end
     end
-    ack_header[LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = owed_request;
-    ack_header[LINK_RESP_CREDIT_LSB +: CREDIT_BITS] = owed_response;
     ack_header[LINK_SEEN_BIT] = 1'b1;
   end
 
@@ -201,6 +215,9 @@ module ccb_egress_former
   assign group_a_class = class_a;
   assign group_b_sectors = sectors(header_b);
   assign group_b_class = class_b;
+  assign group_sectors = {1'b0, group_a_sectors} + {1'b0, group_b_sectors};
+  assign group_first_class = group_a_sectors != 3'd0 ? class_a : class_b;
+  assign group_second_class = group_a_sectors >= 3'd2 ? class_a : class_b;
   assign group_request_only = 2'(take_request && request_header_only) + 2'(take_request_next && request_next_header_only);
   assign group_inval_count = 2'(take_response && response_header_only) + 2'(take_response_next && response_next_header_only);
   assign group_has_ack = take_ack;
@@ -222,21 +239,12 @@ module ccb_egress_former
     if (rst) begin
       request_credits <= '0;
       response_credits <= '0;
-      owed_request <= '0;
-      owed_response <= '0;
       unclaimed_sectors <= '0;
       ack_recent <= 1'b0;
       prefer_response <= 1'b0;
     end else begin
-      if (credit_load) begin
-        request_credits <= load_request_credits;
-        response_credits <= load_response_credits;
-      end else begin
-        request_credits <= request_credits - 6'(request_spent) + (credit_valid ? request_credit_inc : 6'd0);
-        response_credits <= response_credits - 6'(response_spent) + (credit_valid ? response_credit_inc : 6'd0);
-      end
-      owed_request <= (group_valid && take_ack ? 6'd0 : owed_request) + 6'(request_freed);
-      owed_response <= (group_valid && take_ack ? 6'd0 : owed_response) + 6'(response_freed);
+      request_credits <= request_available - 6'(request_spent);
+      response_credits <= response_available - 6'(response_spent);
       unclaimed_sectors <= unclaimed_sectors + 5'(response_sector_pushed) - 5'(sectors_claimed);
       ack_recent <= group_valid && take_ack;
       if (group_valid && take_ack && request_ok && response_ok && request_data == response_data)

@@ -72,7 +72,7 @@ module ccb_egress_queue #(
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (32'(pop_count) <= 32'(count))
+      assert (32'(pop_count) <= 32'(count) + 32'(push_first))
         else $error("ccb_egress_queue: pop of %0d with %0d held", pop_count, count);
       assert (32'(count) + 32'(push_first) + 32'(push_second) - 32'(pop_count) <= DEPTH)
         else $error("ccb_egress_queue: overflow");

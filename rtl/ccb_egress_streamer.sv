@@ -6,6 +6,8 @@ module ccb_egress_streamer
   input  logic                   link_enable,
   input  logic                   init_mode,
   input  logic [HDR_BITS-1:0]    init_header,
+  input  logic [2:0]             request_freed,
+  input  logic [2:0]             response_freed,
 
   // the two oldest formed groups
   input  logic [1:0]             group_valid,
@@ -14,6 +16,9 @@ module ccb_egress_streamer
   input  logic [1:0]             group_a_class,
   input  logic [1:0][2:0]        group_b_sectors,
   input  logic [1:0]             group_b_class,
+  input  logic [1:0][3:0]        group_sectors,
+  input  logic [1:0]             group_first_class,
+  input  logic                   head_second_class,
   input  logic [1:0][1:0]        group_request_only,
   input  logic [1:0][1:0]        group_inval_count,
   input  logic [1:0]             group_has_ack,
@@ -24,6 +29,8 @@ module ccb_egress_streamer
   input  logic [SECTOR_BITS-1:0] response_sector,
   input  logic [SECTOR_BITS-1:0] response_next_sector,
 
+  output logic                   credits_owed,
+  output logic                   ack_placed,
   output logic [1:0]             group_take,
   output logic [1:0]             request_sector_pop,
   output logic [1:0]             response_sector_pop,
@@ -50,140 +57,178 @@ module ccb_egress_streamer
   logic                 current_b_class;
   logic                 tx_busy;
 
-  // slot walk
-  logic [3:0][2:0] pick;
-  logic [1:0]      sector_class;
-  logic [1:0]      sector_started;
-  logic            carry_out;
-  logic            carry_from;
-  logic [2:0]      remaining_a;
-  logic            remaining_a_class;
-  logic [2:0]      remaining_b;
-  logic            remaining_b_class;
+  function automatic logic [7:0] remainder(input logic [2:0] a, input logic a_class, input logic [2:0] b,
+                                           input logic b_class, input logic [1:0] started);
+    logic [2:0] from_a;
+    from_a = a < 3'(started) ? a : 3'(started);
+    return {a - from_a, a_class, b - (3'(started) - from_a), b_class};
+  endfunction
 
-  logic [3:0][2:0] trial_pick;
-  logic [1:0]      trial_class;
-  logic [1:0]      trial_started;
-  logic            trial_carry_out;
-  logic            trial_carry_from;
-  logic [2:0]      trial_position;
-  logic [2:0]      trial_a;
-  logic            trial_a_class;
-  logic [2:0]      trial_b;
-  logic            trial_b_class;
-  logic [2:0]      trial_request_done;
-  logic [2:0]      trial_response_done;
-  logic            trial_open;
-  logic            this_class;
+  // rest of the group in flight
+  logic [3:0] current_total;
+  logic       current_one;
+  logic       current_many;
+  logic       current_first_class;
+  logic       current_second_class;
 
-  logic [2:0]      position;
-  logic [2:0]      request_done;
-  logic [2:0]      response_done;
-  logic [1:0]      headers;
-  logic            ack_placed;
+  assign current_total = {1'b0, current_a} + {1'b0, current_b};
+  assign current_one = current_total == 4'd1;
+  assign current_many = current_total >= 4'd2;
+  assign current_first_class = current_a != 3'd0 ? current_a_class : current_b_class;
+  assign current_second_class = current_a >= 3'd2 ? current_a_class : current_b_class;
 
-  // The walk fills the four slots in stream order: the carried half, the rest of the group in flight,
-  // then up to two new groups. A new group is placed only whole at a group boundary and only if the flit
-  // stays within two header slots, one ACK header and four completed entries of each class.
+  // entries completed by the carried half and the group in flight
+  logic [2:0] base_request_done;
+  logic [2:0] base_response_done;
+  logic       current_second_done;
+
+  assign current_second_done = current_many && !carry_valid;
+  assign base_request_done = 3'(carry_valid && !carry_class)
+                           + 3'((current_one || current_many) && !current_first_class)
+                           + 3'(current_second_done && !current_second_class);
+  assign base_response_done = 3'(carry_valid && carry_class)
+                            + 3'((current_one || current_many) && current_first_class)
+                            + 3'(current_second_done && current_second_class);
+
+  // first new group, at the slot after the group in flight
+  logic       open0;
+  logic [1:0] position0;
+  logic       first_done0;
+  logic [2:0] request_done0;
+  logic [2:0] response_done0;
+  logic       take0;
+
+  assign open0 = !current_many;
+  assign position0 = {current_one, carry_valid};
+  assign first_done0 = group_sectors[0] != 4'd0 && !position0[1];
+  assign request_done0 = base_request_done + 3'(group_request_only[0]) + 3'(first_done0 && !group_first_class[0]);
+  assign response_done0 = base_response_done + 3'(group_inval_count[0]) + 3'(first_done0 && group_first_class[0]);
+  assign take0 = group_valid[0] && open0 && request_done0 <= 3'd4 && response_done0 <= 3'd4;
+
+  // second new group, only after a first group without data or with one sector from slot 0
+  logic       open1;
+  logic [1:0] position1;
+  logic       first_done1;
+  logic [2:0] request_done1;
+  logic [2:0] response_done1;
+  logic       take1;
+
   always_comb begin
-    pick = {4{PICK_IDLE}};
-    this_class = 1'b0;
-    sector_class = '0;
-    sector_started = '0;
-    carry_out = 1'b0;
-    carry_from = 1'b0;
-    remaining_a = current_a;
-    remaining_a_class = current_a_class;
-    remaining_b = current_b;
-    remaining_b_class = current_b_class;
-    position = {2'b00, carry_valid};
-    request_done = {2'b00, carry_valid && !carry_class};
-    response_done = {2'b00, carry_valid && carry_class};
-    headers = '0;
-    ack_placed = 1'b0;
-    group_take = '0;
-    if (carry_valid)
-      pick[0] = PICK_CARRY;
-
-    for (int phase = 0; phase < 3; phase++) begin
-      trial_pick = pick;
-      trial_class = sector_class;
-      trial_started = sector_started;
-      trial_carry_out = carry_out;
-      trial_carry_from = carry_from;
-      trial_position = position;
-      trial_a = remaining_a;
-      trial_a_class = remaining_a_class;
-      trial_b = remaining_b;
-      trial_b_class = remaining_b_class;
-      trial_request_done = request_done;
-      trial_response_done = response_done;
-      trial_open = 1'b1;
-
-      // header slot of a new group
-      if (phase != 0) begin
-        trial_open = group_valid[phase-1] && (phase == 1 || group_take[0])
-                  && remaining_a == 3'd0 && remaining_b == 3'd0 && position < 3'd4
-                  && headers < 2'd2 && !(ack_placed && group_has_ack[phase-1]);
-        if (position < 3'd4)
-          trial_pick[position[1:0]] = phase == 1 ? PICK_HEADER0 : PICK_HEADER1;
-        trial_position = position + 3'd1;
-        trial_a = group_a_sectors[phase-1];
-        trial_a_class = group_a_class[phase-1];
-        trial_b = group_b_sectors[phase-1];
-        trial_b_class = group_b_class[phase-1];
-        trial_request_done = request_done + 3'(group_request_only[phase-1]);
-        trial_response_done = response_done + 3'(group_inval_count[phase-1]);
-      end
-
-      // sectors of the group, A first
-      for (int step = 0; step < 2; step++) begin
-        if (trial_position < 3'd4 && (trial_a != 3'd0 || trial_b != 3'd0)) begin
-          this_class = trial_a != 3'd0 ? trial_a_class : trial_b_class;
-          if (trial_a != 3'd0)
-            trial_a = trial_a - 3'd1;
-          else
-            trial_b = trial_b - 3'd1;
-          trial_class[trial_started[0]] = this_class;
-          trial_pick[trial_position[1:0]] = trial_started[0] ? PICK_LOW1 : PICK_LOW0;
-          if (trial_position < 3'd3) begin
-            trial_pick[trial_position[1:0] + 2'd1] = trial_started[0] ? PICK_HIGH1 : PICK_HIGH0;
-            if (this_class)
-              trial_response_done = trial_response_done + 3'd1;
-            else
-              trial_request_done = trial_request_done + 3'd1;
-          end else begin
-            trial_carry_out = 1'b1;
-            trial_carry_from = trial_started[0];
-          end
-          trial_started[trial_started[0]] = 1'b1;
-          trial_position = trial_position + 3'd2;
-        end
-      end
-
-      if (phase != 0)
-        trial_open = trial_open && trial_request_done <= 3'd4 && trial_response_done <= 3'd4;
-
-      if (trial_open) begin
-        pick = trial_pick;
-        sector_class = trial_class;
-        sector_started = trial_started;
-        carry_out = trial_carry_out;
-        carry_from = trial_carry_from;
-        position = trial_position;
-        remaining_a = trial_a;
-        remaining_a_class = trial_a_class;
-        remaining_b = trial_b;
-        remaining_b_class = trial_b_class;
-        request_done = trial_request_done;
-        response_done = trial_response_done;
-        if (phase != 0) begin
-          group_take[phase-1] = 1'b1;
-          headers = headers + 2'd1;
-          ack_placed = ack_placed || group_has_ack[phase-1];
-        end
-      end
+    open1 = 1'b0;
+    position1 = 2'd3;
+    if (group_sectors[0] == 4'd0 && position0 != 2'd3) begin
+      open1 = 1'b1;
+      position1 = position0 + 2'd1;
+    end else if (group_sectors[0] == 4'd1 && position0 == 2'd0) begin
+      open1 = 1'b1;
+      position1 = 2'd3;
     end
+  end
+
+  assign first_done1 = group_sectors[1] != 4'd0 && position1 == 2'd1;
+  assign request_done1 = request_done0 + 3'(group_request_only[1]) + 3'(first_done1 && !group_first_class[1]);
+  assign response_done1 = response_done0 + 3'(group_inval_count[1]) + 3'(first_done1 && group_first_class[1]);
+  assign take1 = take0 && open1 && group_valid[1] && request_done1 <= 3'd4 && response_done1 <= 3'd4
+              && !(group_has_ack[0] && group_has_ack[1]);
+
+  assign group_take = {take1, take0};
+  assign ack_placed = (take0 && group_has_ack[0]) || (take1 && group_has_ack[1]);
+
+  // sectors started in this flit, at most two
+  logic [1:0]      sector_started;
+  logic [1:0]      sector_class;
+  logic [1:0][1:0] sector_position;
+  logic [1:0]      started_current;
+  logic [1:0]      started0;
+  logic            started1;
+
+  always_comb begin
+    sector_started = '0;
+    sector_class = '0;
+    sector_position = '0;
+    started_current = '0;
+    started0 = '0;
+    started1 = 1'b0;
+    if (current_many) begin
+      sector_started = 2'b11;
+      sector_class = {current_second_class, current_first_class};
+      sector_position = {carry_valid ? 2'd3 : 2'd2, {1'b0, carry_valid}};
+      started_current = 2'd2;
+    end else if (current_one) begin
+      sector_started[0] = 1'b1;
+      sector_class[0] = current_first_class;
+      sector_position[0] = {1'b0, carry_valid};
+      started_current = 2'd1;
+      if (take0 && group_sectors[0] != 4'd0 && !carry_valid) begin
+        sector_started[1] = 1'b1;
+        sector_class[1] = group_first_class[0];
+        sector_position[1] = 2'd3;
+        started0 = 2'd1;
+      end
+    end else if (take0 && group_sectors[0] != 4'd0 && position0 != 2'd3) begin
+      sector_started[0] = 1'b1;
+      sector_class[0] = group_first_class[0];
+      sector_position[0] = position0 + 2'd1;
+      started0 = 2'd1;
+      if (position0 == 2'd0 && group_sectors[0] != 4'd1) begin
+        sector_started[1] = 1'b1;
+        sector_class[1] = head_second_class;
+        sector_position[1] = 2'd3;
+        started0 = 2'd2;
+      end else if (take1 && group_sectors[1] != 4'd0 && position1 != 2'd3) begin
+        sector_started[1] = 1'b1;
+        sector_class[1] = group_first_class[1];
+        sector_position[1] = position1 + 2'd1;
+        started1 = 1'b1;
+      end
+    end else if (take1 && group_sectors[1] != 4'd0 && position1 != 2'd3) begin
+      sector_started[0] = 1'b1;
+      sector_class[0] = group_first_class[1];
+      sector_position[0] = position1 + 2'd1;
+      started1 = 1'b1;
+    end
+  end
+
+  // slot picks
+  logic [3:0][2:0] pick;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      pick[k] = PICK_IDLE;
+      if (carry_valid && k == 0)
+        pick[k] = PICK_CARRY;
+      else if (take0 && position0 == 2'(k))
+        pick[k] = PICK_HEADER0;
+      else if (take1 && position1 == 2'(k))
+        pick[k] = PICK_HEADER1;
+      else if (sector_started[0] && sector_position[0] == 2'(k))
+        pick[k] = PICK_LOW0;
+      else if (sector_started[0] && sector_position[0] + 2'd1 == 2'(k) && sector_position[0] != 2'd3)
+        pick[k] = PICK_HIGH0;
+      else if (sector_started[1] && sector_position[1] == 2'(k))
+        pick[k] = PICK_LOW1;
+      else if (sector_started[1] && sector_position[1] + 2'd1 == 2'(k) && sector_position[1] != 2'd3)
+        pick[k] = PICK_HIGH1;
+    end
+  end
+
+  // the sector whose lower half takes slot 3 leaves its upper half for the next flit
+  logic carry_out;
+  logic carry_from;
+
+  assign carry_out = (sector_started[0] && sector_position[0] == 2'd3) || (sector_started[1] && sector_position[1] == 2'd3);
+  assign carry_from = sector_started[1] && sector_position[1] == 2'd3;
+
+  // group in flight after this flit
+  logic [7:0] remaining;
+
+  always_comb begin
+    if (take1)
+      remaining = remainder(group_a_sectors[1], group_a_class[1], group_b_sectors[1], group_b_class[1], {1'b0, started1});
+    else if (take0)
+      remaining = remainder(group_a_sectors[0], group_a_class[0], group_b_sectors[0], group_b_class[0], started0);
+    else
+      remaining = remainder(current_a, current_a_class, current_b, current_b_class, started_current);
   end
 
   // sector sources
@@ -201,6 +246,37 @@ module ccb_egress_streamer
   assign request_sector_pop = 2'(sector_started[0] && !sector_class[0]) + 2'(sector_started[1] && !sector_class[1]);
   assign response_sector_pop = 2'(sector_started[0] && sector_class[0]) + 2'(sector_started[1] && sector_class[1]);
 
+  // returned credits go into the ACK header of the group being placed
+  logic [5:0]              owed_request;
+  logic [5:0]              owed_response;
+  logic [1:0][127:0]       header_slot;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      header_slot[g] = group_header_slot[g];
+      if (hdr_op(group_header_slot[g][HDR_BITS-1:0]) == OP_ACK) begin
+        header_slot[g][LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = owed_request;
+        header_slot[g][LINK_RESP_CREDIT_LSB +: CREDIT_BITS] = owed_response;
+      end
+      if (hdr_op(group_header_slot[g][127:HDR_BITS]) == OP_ACK) begin
+        header_slot[g][HDR_BITS + LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = owed_request;
+        header_slot[g][HDR_BITS + LINK_RESP_CREDIT_LSB +: CREDIT_BITS] = owed_response;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_request <= '0;
+      owed_response <= '0;
+    end else begin
+      owed_request <= (ack_placed ? 6'd0 : owed_request) + 6'(request_freed);
+      owed_response <= (ack_placed ? 6'd0 : owed_response) + 6'(response_freed);
+    end
+  end
+
+  assign credits_owed = owed_request != 6'd0 || owed_response != 6'd0;
+
   // slot data
   logic [3:0][SLOT_BITS-1:0] slot;
   logic                      placed;
@@ -209,8 +285,8 @@ module ccb_egress_streamer
     for (int k = 0; k < SLOTS; k++) begin
       case (pick[k])
         PICK_CARRY: slot[k] = carry_data;
-        PICK_HEADER0: slot[k] = group_header_slot[0];
-        PICK_HEADER1: slot[k] = group_header_slot[1];
+        PICK_HEADER0: slot[k] = header_slot[0];
+        PICK_HEADER1: slot[k] = header_slot[1];
         PICK_LOW0: slot[k] = sector0[SLOT_BITS-1:0];
         PICK_HIGH0: slot[k] = sector0[SECTOR_BITS-1:SLOT_BITS];
         PICK_LOW1: slot[k] = sector1[SLOT_BITS-1:0];
@@ -244,10 +320,7 @@ module ccb_egress_streamer
     end else begin
       carry_valid <= carry_out;
       carry_class <= sector_class[carry_from];
-      current_a <= remaining_a;
-      current_a_class <= remaining_a_class;
-      current_b <= remaining_b;
-      current_b_class <= remaining_b_class;
+      {current_a, current_a_class, current_b, current_b_class} <= remaining;
       tx_busy <= link_enable && (init_mode || placed);
     end
   end
@@ -257,6 +330,6 @@ module ccb_egress_streamer
       carry_data <= carry_from ? sector1[SECTOR_BITS-1:SLOT_BITS] : sector0[SECTOR_BITS-1:SLOT_BITS];
   end
 
-  assign busy = tx_busy || carry_valid || current_a != 3'd0 || current_b != 3'd0;
+  assign busy = tx_busy || carry_valid || current_a != 3'd0 || current_b != 3'd0 || credits_owed;
 
 endmodule
