@@ -58,20 +58,6 @@ module ccb_atomic
     return index;
   endfunction
 
-  function automatic logic [31:0] combine_lane(input logic [2:0] operator, input logic [31:0] held,
-                                               input logic [31:0] operand);
-    case (operator)
-      RED_ADD: return held + operand;
-      RED_SMIN: return ($signed(operand) < $signed(held)) ? operand : held;
-      RED_SMAX: return ($signed(operand) > $signed(held)) ? operand : held;
-      RED_UMIN: return (operand < held) ? operand : held;
-      RED_UMAX: return (operand > held) ? operand : held;
-      RED_AND: return held & operand;
-      RED_OR: return held | operand;
-      default: return held ^ operand;
-    endcase
-  endfunction
-
   // {found, age, index}, the older of two
   function automatic logic [13:0] older(input logic [13:0] first, input logic [13:0] second);
     if (second[13] & (~first[13] | (second[12:5] > first[12:5])))
@@ -125,7 +111,6 @@ module ccb_atomic
   logic                     m1_full;
   logic                     m1_update;
   logic                     m1_advance;
-  logic                     m1_hold;
   logic                     m1_load;
   logic                     drain_issue;
   logic                     any_closing;
@@ -142,32 +127,24 @@ module ccb_atomic
   assign m1_full = m1_valid & ~m1_hit & ~m1_conflict & ~free_first[INDEX_BITS];
   assign m1_update = m1_hit & ~drain_issue;
   assign m1_advance = m1_update | m1_open;
-  assign m1_hold = m1_valid & ~m1_advance;
   assign reduce_ready = ~m1_valid | m1_advance;
   assign m1_load = reduce_valid & reduce_ready;
 
-  // Match the reduction that sits in M1 next cycle. An entry opened by M1 in
-  // this cycle is not in the table yet, so it is compared directly.
-  logic [LINE_BITS-1:0]     compare_line;
-  logic [3:0]               compare_mask;
-  logic [2:0]               compare_operator;
-  logic [ID_BITS-1:0]       compare_tag;
+  // Match the incoming reduction. An entry opened by M1 in this cycle is not
+  // in the table yet, so it is compared directly. While M1 holds, only M1 can
+  // open an entry, so its registered match stays valid and is kept.
   logic [MERGE_ENTRIES-1:0] key_match;
   logic [MERGE_ENTRIES-1:0] sector_match;
   logic                     bypass_sector;
   logic                     bypass_key;
 
-  assign compare_line = m1_hold ? m1_line : in_line;
-  assign compare_mask = m1_hold ? m1_mask : in_mask;
-  assign compare_operator = m1_hold ? m1_operator : in_operator;
-  assign compare_tag = m1_hold ? m1_tag : in_tag;
   assign bypass_sector = m1_open & (m1_line == in_line) & (m1_mask == in_mask);
   assign bypass_key = bypass_sector & (m1_operator == in_operator) & (m1_tag == in_tag);
 
   always_comb begin
     for (int i = 0; i < MERGE_ENTRIES; i++) begin
-      sector_match[i] = entry_valid[i] & (entry_line[i] == compare_line) & (entry_mask[i] == compare_mask);
-      key_match[i] = sector_match[i] & (entry_operator[i] == compare_operator) & (entry_tag[i] == compare_tag);
+      sector_match[i] = entry_valid[i] & (entry_line[i] == in_line) & (entry_mask[i] == in_mask);
+      key_match[i] = sector_match[i] & (entry_operator[i] == in_operator) & (entry_tag[i] == in_tag);
     end
     sector_match[free_first[INDEX_BITS-1:0]] = sector_match[free_first[INDEX_BITS-1:0]] | bypass_sector;
     key_match[free_first[INDEX_BITS-1:0]] = key_match[free_first[INDEX_BITS-1:0]] | bypass_key;
@@ -179,10 +156,11 @@ module ccb_atomic
       m1_key_hit <= '0;
       m1_sector_hit <= '0;
     end else begin
-      if (reduce_ready)
+      if (reduce_ready) begin
         m1_valid <= reduce_valid;
-      m1_key_hit <= key_match;
-      m1_sector_hit <= sector_match;
+        m1_key_hit <= key_match;
+        m1_sector_hit <= sector_match;
+      end
     end
   end
 
@@ -233,13 +211,19 @@ module ccb_atomic
   logic                     a2_valid;
   logic                     a2_update;
   logic [INDEX_BITS-1:0]    a2_entry;
-  logic [2:0]               a2_operator;
+  logic                     a2_from_a3;
+  logic                     a2_from_a4;
+  logic                     a2_add;
+  logic                     a2_compare;
+  logic                     a2_signed;
+  logic                     a2_max;
+  logic                     a2_and;
+  logic                     a2_or;
   logic [SECTOR_BITS-1:0]   a2_operand;
   logic                     a3_valid;
   logic [INDEX_BITS-1:0]    a3_entry;
   logic [SECTOR_BITS-1:0]   a3_result;
   logic                     a4_valid;
-  logic [INDEX_BITS-1:0]    a4_entry;
   logic [SECTOR_BITS-1:0]   a4_result;
 
   logic [MERGE_ENTRIES-1:0] in_flight;
@@ -362,20 +346,43 @@ module ccb_atomic
 
   // An update two cycles behind another of the same entry reads the macro in
   // the cycle of that write and gets the old word, so A4 keeps the result one
-  // more cycle for it.
+  // more cycle for it. Both selects are decided in A1.
   logic [SECTOR_BITS-1:0] held;
   logic [SECTOR_BITS-1:0] a2_result;
 
   always_comb begin
-    if (a3_valid & (a3_entry == a2_entry))
+    if (a2_from_a3)
       held = a3_result;
-    else if (a4_valid & (a4_entry == a2_entry))
+    else if (a2_from_a4)
       held = a4_result;
     else
       held = read_word[SECTOR_BITS-1:0];
-    for (int lane = 0; lane < LANES; lane++)
-      a2_result[32*lane +: 32] = a2_update ? combine_lane(a2_operator, held[32*lane +: 32], a2_operand[32*lane +: 32])
-                                           : a2_operand[32*lane +: 32];
+  end
+
+  // one unsigned compare per lane serves all four minimum and maximum operators
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic        below;
+    logic        take_new;
+
+    assign old_value = held[32*lane +: 32];
+    assign new_value = a2_operand[32*lane +: 32];
+    assign below = {new_value[31] ^ a2_signed, new_value[30:0]} < {old_value[31] ^ a2_signed, old_value[30:0]};
+    assign take_new = ~a2_update | (a2_compare & (below ^ a2_max));
+
+    always_comb begin
+      if (a2_update & a2_add)
+        a2_result[32*lane +: 32] = old_value + new_value;
+      else if (a2_update & a2_and)
+        a2_result[32*lane +: 32] = old_value & new_value;
+      else if (a2_update & a2_or)
+        a2_result[32*lane +: 32] = old_value | new_value;
+      else if (a2_update & ~a2_compare)
+        a2_result[32*lane +: 32] = old_value ^ new_value;
+      else
+        a2_result[32*lane +: 32] = take_new ? new_value : old_value;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -392,20 +399,22 @@ module ccb_atomic
     end
   end
 
+  // stage data is qualified by the valid bits and loads every cycle
   always_ff @(posedge clk) begin
-    if (m1_advance) begin
-      a2_entry <= m1_update ? hit_index : open_index;
-      a2_operator <= m1_operator;
-      a2_operand <= m1_operand;
-    end
-    if (a2_valid) begin
-      a3_entry <= a2_entry;
-      a3_result <= a2_result;
-    end
-    if (a3_valid) begin
-      a4_entry <= a3_entry;
-      a4_result <= a3_result;
-    end
+    a2_entry <= m1_update ? hit_index : open_index;
+    a2_from_a3 <= a2_valid & (a2_entry == hit_index);
+    a2_from_a4 <= a3_valid & (a3_entry == hit_index);
+    a2_add <= m1_operator == RED_ADD;
+    a2_compare <= (m1_operator == RED_SMIN) | (m1_operator == RED_SMAX) | (m1_operator == RED_UMIN)
+                | (m1_operator == RED_UMAX);
+    a2_signed <= (m1_operator == RED_SMIN) | (m1_operator == RED_SMAX);
+    a2_max <= (m1_operator == RED_SMAX) | (m1_operator == RED_UMAX);
+    a2_and <= m1_operator == RED_AND;
+    a2_or <= m1_operator == RED_OR;
+    a2_operand <= m1_operand;
+    a3_entry <= a2_entry;
+    a3_result <= a2_result;
+    a4_result <= a3_result;
   end
 
   // merged reduction out, operand from the drain read

@@ -40,30 +40,28 @@ module ccb_request_path
   output logic [BEAT_BITS-1:0]   rq_beat
 );
 
-  // two stages: stage takes the port beat, head issues it
-  logic                 stage_valid;
-  logic [BEAT_BITS-1:0] stage_beat;
+  // The port register output comes from flops, so it is probed before it
+  // is taken into the head register.
   logic                 head_valid;
   logic [BEAT_BITS-1:0] head_beat;
 
-  logic [HDR_BITS-1:0]  stage_header;
+  logic [HDR_BITS-1:0]  port_header;
   logic [HDR_BITS-1:0]  head_header;
-  logic                 stage_tracked;
+  logic                 port_ordered;
   logic                 head_tracked;
-  logic                 stage_ordered;
   logic                 head_ordered;
   logic                 head_reduce;
   logic                 head_evict;
 
-  assign stage_header = stage_beat[BEAT_BITS-1:SECTOR_BITS];
+  assign port_header = o0_beat[BEAT_BITS-1:SECTOR_BITS];
   assign head_header = head_beat[BEAT_BITS-1:SECTOR_BITS];
-  assign stage_tracked = (hdr_op(stage_header) == OP_READ) | (hdr_op(stage_header) == OP_WRITE);
   assign head_tracked = (hdr_op(head_header) == OP_READ) | (hdr_op(head_header) == OP_WRITE);
   assign head_reduce = hdr_op(head_header) == OP_REDUCE;
   assign head_evict = hdr_op(head_header) == OP_EVICT;
 
   // requests that keep their order behind held reductions of the same sector
-  assign stage_ordered = stage_tracked | (hdr_op(stage_header) == OP_EVICT);
+  assign port_ordered = (hdr_op(port_header) == OP_READ) | (hdr_op(port_header) == OP_WRITE)
+                      | (hdr_op(port_header) == OP_EVICT);
   assign head_ordered = head_tracked | head_evict;
 
   // request queue arbitration between the head and merged reductions
@@ -74,7 +72,6 @@ module ccb_request_path
   logic rq_fire;
   logic head_sent;
   logic head_leave;
-  logic head_load;
 
   // A READ, WRITE or EVICT leaves only when the registered probe of its own
   // sectors finds no merge entry and no reduction on the way to one.
@@ -89,8 +86,7 @@ module ccb_request_path
   // opcodes that never come on l2_out0 are dropped at the head
   assign head_leave = head_sent | (head_reduce & reduce_ready)
                     | (head_valid & ~head_tracked & ~head_reduce & ~head_evict);
-  assign head_load = stage_valid & (~head_valid | head_leave);
-  assign o0_ready = ~stage_valid | head_load;
+  assign o0_ready = ~head_valid | head_leave;
 
   always_comb begin
     if (pick_merged) begin
@@ -112,28 +108,23 @@ module ccb_request_path
   assign reduce_beat = head_beat;
 
   // Probe the beat that will be at the head next cycle. A REDUCE held at the
-  // head leaves the stage beat probed; its result is then simply not used.
+  // head leaves the port beat probed, and its result is then not used.
   logic                head_ordered_hold;
   logic [HDR_BITS-1:0] probe_header;
 
   assign head_ordered_hold = head_valid & head_ordered & ~head_sent;
-  assign probe_header = head_ordered_hold ? head_header : stage_header;
-  assign probe_valid = head_ordered_hold | (stage_valid & stage_ordered);
+  assign probe_header = head_ordered_hold ? head_header : port_header;
+  assign probe_valid = head_ordered_hold | (o0_valid & port_ordered);
   assign probe_line = probe_header[HDR_ADDR_LSB+SLICE_BITS +: LINE_BITS];
   assign probe_mask = hdr_mask(probe_header);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= 1'b0;
       head_valid <= 1'b0;
       merged_first <= 1'b0;
     end else begin
       if (o0_ready)
-        stage_valid <= o0_valid;
-      if (head_load)
-        head_valid <= 1'b1;
-      else if (head_leave)
-        head_valid <= 1'b0;
+        head_valid <= o0_valid;
       if (rq_fire)
         merged_first <= ~pick_merged;
     end
@@ -141,11 +132,9 @@ module ccb_request_path
 
   always_ff @(posedge clk) begin
     if (o0_ready & o0_valid)
-      stage_beat <= o0_beat;
-    if (head_load)
-      head_beat <= stage_beat;
+      head_beat <= o0_beat;
   end
 
-  assign wake = o0_valid | stage_valid | head_valid | merged_valid;
+  assign wake = o0_valid | head_valid | merged_valid;
 
 endmodule
