@@ -144,7 +144,10 @@ module ccb_egress
   logic                o1_rdata;
   logic                o1_cont;
   logic                o1_entries;
-  logic                o1_room;
+  logic [3:0]          rdata_room;
+  logic                o1_ack_room;
+  logic                o1_first_room;
+  logic [1:0]          o1_later_beats;
   logic                o1_take;
 
   assign o1_header = o1_beat[BEAT_BITS-1:SECTOR_BITS];
@@ -152,10 +155,13 @@ module ccb_egress
   assign o1_cont = hdr_op(o1_header) == OP_CONT;
   assign o1_entries = o1_cont || hdr_op(o1_header) == OP_ACK;
 
-  assign dir_rdata_valid = o1_valid && o1_rdata && o1_room;
+  assign o1_later_beats = 2'(popcount4(hdr_mask(o1_header))) - 2'd1;
+  assign o1_first_room = rdata_room[o1_later_beats];
+
+  assign dir_rdata_valid = o1_valid && o1_rdata && o1_first_room;
   assign dir_rdata_addr = hdr_addr(o1_header);
   assign dir_rdata_mask = hdr_mask(o1_header);
-  assign o1_ready = o1_room && (!o1_rdata || dir_rdata_ready);
+  assign o1_ready = o1_rdata ? o1_first_room && dir_rdata_ready : o1_ack_room;
   assign o1_take = o1_valid && o1_ready;
 
   // response queue
@@ -246,8 +252,12 @@ module ccb_egress
   );
 
   // room, from flops
-  // An l2_out1 beat needs five response entries, its own and four for invalidations that the directory
-  // has already issued. An l2_iack id needs five ack entries because four may come with an l2_out1 beat.
+  // The first beat of an RDATA takes room for all its beats and for four invalidations that the directory
+  // may already have issued. The rest of its beats are then held back from resp_free, so that
+  // invalidations cannot fill the queue behind an RDATA that is not yet whole and that may not leave.
+  // An l2_iack id needs five ack entries because four may come with an l2_out1 beat.
+  logic [1:0] cont_pending;
+  logic [1:0] cont_pending_next;
   logic [4:0] response_header_free_next;
   logic [4:0] response_sector_free_next;
   logic [4:0] response_free_next;
@@ -257,21 +267,34 @@ module ccb_egress
   logic       group_room;
 
   assign response_header_free_next = 5'(RESPONSE_DEPTH) - response_count_next;
-  assign response_sector_free_next = 5'(RESPONSE_DEPTH) - response_sector_count_next;
+  assign response_sector_free_next = 5'(RESPONSE_DEPTH) - response_sector_count_next - 5'(cont_pending_next);
   assign response_free_next = response_header_free_next < response_sector_free_next ? response_header_free_next
                                                                                     : response_sector_free_next;
   assign ack_free_next = 5'(ACK_DEPTH) - ack_count_next;
 
+  always_comb begin
+    cont_pending_next = cont_pending;
+    if (o1_take && o1_rdata)
+      cont_pending_next = o1_later_beats;
+    else if (o1_take && o1_cont && cont_pending != 2'd0)
+      cont_pending_next = cont_pending - 2'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      cont_pending <= '0;
       resp_free <= '0;
-      o1_room <= 1'b0;
+      rdata_room <= '0;
+      o1_ack_room <= 1'b0;
       iack_room <= 1'b0;
       request_room <= 1'b0;
       group_room <= 1'b0;
     end else begin
+      cont_pending <= cont_pending_next;
       resp_free <= 6'(response_free_next);
-      o1_room <= response_free_next >= 5'd5 && ack_free_next >= 5'd4;
+      for (int k = 0; k < 4; k++)
+        rdata_room[k] <= response_free_next >= 5'(k + 5);
+      o1_ack_room <= ack_free_next >= 5'd4;
       iack_room <= ack_free_next >= 5'd5;
       request_room <= request_count_next < 4'(REQUEST_DEPTH) && request_sector_count_next < 4'(REQUEST_DEPTH);
       group_room <= group_count_next < 3'(GROUP_DEPTH);

@@ -65,52 +65,34 @@ module ccb_egress_streamer
   endfunction
 
   // rest of the group in flight
-  logic [3:0] current_total;
-  logic       current_one;
-  logic       current_many;
-  logic       current_first_class;
-  logic       current_second_class;
+  logic current_one;
+  logic current_many;
+  logic current_first_class;
+  logic current_second_class;
 
-  assign current_total = {1'b0, current_a} + {1'b0, current_b};
-  assign current_one = current_total == 4'd1;
-  assign current_many = current_total >= 4'd2;
+  assign current_one = (current_a == 3'd1 && current_b == 3'd0) || (current_a == 3'd0 && current_b == 3'd1);
+  assign current_many = !current_one && (current_a != 3'd0 || current_b != 3'd0);
   assign current_first_class = current_a != 3'd0 ? current_a_class : current_b_class;
   assign current_second_class = current_a >= 3'd2 ? current_a_class : current_b_class;
 
-  // entries completed by the carried half and the group in flight
-  logic [2:0] base_request_done;
-  logic [2:0] base_response_done;
-  logic       current_second_done;
-
-  assign current_second_done = current_many && !carry_valid;
-  assign base_request_done = 3'(carry_valid && !carry_class)
-                           + 3'((current_one || current_many) && !current_first_class)
-                           + 3'(current_second_done && !current_second_class);
-  assign base_response_done = 3'(carry_valid && carry_class)
-                            + 3'((current_one || current_many) && current_first_class)
-                            + 3'(current_second_done && current_second_class);
-
-  // first new group, at the slot after the group in flight
+  // The first new group never breaks the four-entry limit: the carried half and the group in flight
+  // complete at most two entries, and when they complete two the group gets no data slot. Only a
+  // second group in the same flit needs the count.
   logic       open0;
   logic [1:0] position0;
-  logic       first_done0;
-  logic [2:0] request_done0;
-  logic [2:0] response_done0;
   logic       take0;
 
   assign open0 = !current_many;
   assign position0 = {current_one, carry_valid};
-  assign first_done0 = group_sectors[0] != 4'd0 && !position0[1];
-  assign request_done0 = base_request_done + 3'(group_request_only[0]) + 3'(first_done0 && !group_first_class[0]);
-  assign response_done0 = base_response_done + 3'(group_inval_count[0]) + 3'(first_done0 && group_first_class[0]);
-  assign take0 = group_valid[0] && open0 && request_done0 <= 3'd4 && response_done0 <= 3'd4;
+  assign take0 = group_valid[0] && open0;
 
-  // second new group, only after a first group without data or with one sector from slot 0
+  // second new group, only after a first group without data or with one sector from slot 1
   logic       open1;
   logic [1:0] position1;
   logic       first_done1;
-  logic [2:0] request_done1;
-  logic [2:0] response_done1;
+  logic [1:0] base_done;
+  logic [3:0] request_done;
+  logic [3:0] response_done;
   logic       take1;
 
   always_comb begin
@@ -125,10 +107,17 @@ module ccb_egress_streamer
     end
   end
 
+  // with a second group, the entries completed before it are the carried half or the sector in
+  // flight, of either class, or the one sector of the first group
+  assign base_done = {current_one && current_first_class, current_one && !current_first_class}
+                   | {carry_valid && carry_class, carry_valid && !carry_class}
+                   | {group_sectors[0] == 4'd1 && group_first_class[0], group_sectors[0] == 4'd1 && !group_first_class[0]};
   assign first_done1 = group_sectors[1] != 4'd0 && position1 == 2'd1;
-  assign request_done1 = request_done0 + 3'(group_request_only[1]) + 3'(first_done1 && !group_first_class[1]);
-  assign response_done1 = response_done0 + 3'(group_inval_count[1]) + 3'(first_done1 && group_first_class[1]);
-  assign take1 = take0 && open1 && group_valid[1] && request_done1 <= 3'd4 && response_done1 <= 3'd4
+  assign request_done = 4'(base_done[0]) + 4'(group_request_only[0]) + 4'(group_request_only[1])
+                      + 4'(first_done1 && !group_first_class[1]);
+  assign response_done = 4'(base_done[1]) + 4'(group_inval_count[0]) + 4'(group_inval_count[1])
+                       + 4'(first_done1 && group_first_class[1]);
+  assign take1 = take0 && open1 && group_valid[1] && request_done <= 4'd4 && response_done <= 4'd4
               && !(group_has_ack[0] && group_has_ack[1]);
 
   assign group_take = {take1, take0};
