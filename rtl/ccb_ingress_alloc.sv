@@ -7,30 +7,17 @@ module ccb_ingress_alloc
   localparam int ROW_BITS = $clog2(ROWS),
   localparam int SOURCES = 2 * SLOTS
 ) (
-  input  logic                            clk_free,
+  input  logic                            clk,
   input  logic                            rst,
-  input  logic                            link_enable,
-  input  logic [SOURCES-1:0]              source_valid,
+  input  logic [SOURCES-1:0][3:0]         source_rank,
+  input  logic [3:0]                      write_count,
   output logic [BANKS-1:0][SOURCES-1:0]   bank_source,
-  output logic [ENTRIES-1:0]              entry_write,
-  output logic [3:0]                      write_count
+  output logic [ENTRIES-1:0]              entry_write
 );
 
   // tail of the buffer as bank and row
   logic [1:0]          tail_bank;
   logic [ROW_BITS-1:0] tail_row;
-
-  // rank of each source among this flit's writes
-  logic [SOURCES-1:0][3:0] rank;
-
-  always_comb begin
-    for (int i = 0; i < SOURCES; i++) begin
-      rank[i] = '0;
-      for (int j = 0; j < i; j++)
-        rank[i] = rank[i] + 4'(source_valid[j]);
-    end
-    write_count = rank[SOURCES - 1] + 4'(source_valid[SOURCES - 1]);
-  end
 
   // Consecutive positions fall in consecutive banks, so the write of rank r lands in bank
   // tail_bank + r, in the tail row or, past the last bank, in the next row.
@@ -46,7 +33,7 @@ module ccb_ingress_alloc
       if (2'(b) < tail_bank)
         bank_row[b] = tail_row == ROW_BITS'(ROWS - 1) ? '0 : tail_row + 1'b1;
       for (int i = 0; i < SOURCES; i++)
-        bank_source[b][i] = source_valid[i] && rank[i] == {2'b00, bank_rank[b]};
+        bank_source[b][i] = source_rank[i][bank_rank[b]];
     end
     for (int e = 0; e < ENTRIES; e++)
       entry_write[e] = bank_write[e % BANKS] && bank_row[e % BANKS] == ROW_BITS'(e / BANKS);
@@ -61,8 +48,8 @@ module ccb_ingress_alloc
   assign row_step = {1'b0, bank_sum[3:2]};
   assign row_sum = 4'(tail_row) + 4'(row_step);
 
-  always_ff @(posedge clk_free) begin
-    if (rst || !link_enable) begin
+  always_ff @(posedge clk) begin
+    if (rst) begin
       tail_bank <= '0;
       tail_row <= '0;
     end else begin

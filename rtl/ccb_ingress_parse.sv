@@ -11,9 +11,11 @@ module ccb_ingress_parse
   input  logic [FLIT_BITS-1:0]          rx_data,
   output logic                          group_continues,
 
-  // entry sources in stream order, two per slot
-  output logic [SOURCES-1:0]            source_valid,
-  output logic [SOURCES-1:0]            source_response,
+  // entry sources in stream order, two per slot, ranked within each class
+  output logic [SOURCES-1:0][3:0]       request_rank,
+  output logic [3:0]                    request_count,
+  output logic [SOURCES-1:0][3:0]       response_rank,
+  output logic [3:0]                    response_count,
   output logic [SOURCES-1:0][OPTIONS-1:0] source_option,
   output logic [SOURCES-1:0]            source_cont,
   output logic [SLOTS-1:0]              slot_sector,
@@ -55,6 +57,7 @@ module ccb_ingress_parse
   logic [SLOTS-1:0][3:0]          length_a;
   logic [SLOTS-1:0][3:0]          length_b;
   logic [SLOTS-1:0][4:0]          group_length;
+  logic [SLOTS-1:0][16:0]         group_slots;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -65,30 +68,37 @@ module ccb_ingress_parse
       length_a[k] = msg_data_slots(header_a[k]);
       length_b[k] = msg_data_slots(header_b[k]);
       group_length[k] = {1'b0, length_a[k]} + {1'b0, length_b[k]};
+      group_slots[k] = '0;
+      for (int x = 0; x <= 8; x += 2)
+        for (int y = 0; y <= 8; y += 2)
+          group_slots[k][x + y] = group_slots[k][x + y] | (length_a[k] == 4'(x) && length_b[k] == 4'(y));
     end
   end
 
   // Slot k is a header slot when the held count ends just before it or a header slot j < k has exactly
-  // k - j - 1 data slots. Every term is an equality on a locally decoded length, so the chain stays short.
+  // k - j - 1 data slots. The group lengths are decoded one-hot, so each step of the chain is an AND-OR.
   logic [SLOTS-1:0] is_header;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       is_header[k] = remaining == 5'(k);
       for (int j = 0; j < k; j++)
-        is_header[k] = is_header[k] | (is_header[j] && group_length[j] == 5'(k - j - 1));
+        is_header[k] = is_header[k] | (is_header[j] && group_slots[j][k - j - 1]);
     end
   end
 
   // owner of each data slot
   logic [SLOTS-1:0]            held_owner;
   logic [SLOTS-1:0][SLOTS-1:0] slot_owner;
+  logic [SLOTS-1:0]            spill;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       held_owner[k] = remaining > 5'(k);
-      for (int j = 0; j < SLOTS; j++)
-        slot_owner[k][j] = j < k && is_header[j] && group_length[j] >= 5'(k - j);
+      slot_owner[k] = '0;
+      for (int j = 0; j < k; j++)
+        slot_owner[k][j] = is_header[j] && (group_slots[j] & 17'((1 << (k - j)) - 1)) == '0;
+      spill[k] = is_header[k] && (group_slots[k] & 17'((1 << (SLOTS - k)) - 1)) == '0;
     end
   end
 
@@ -114,6 +124,9 @@ module ccb_ingress_parse
   end
 
   // sources
+  logic [SOURCES-1:0] source_valid;
+  logic [SOURCES-1:0] source_response;
+
   always_comb begin
     source_valid = '0;
     source_response = '0;
@@ -161,21 +174,39 @@ module ccb_ingress_parse
     source_valid = source_valid & {SOURCES{rx_valid}};
   end
 
+  // rank within each class
+  always_comb begin
+    logic [3:0] request_before;
+    logic [3:0] response_before;
+    request_before = '0;
+    response_before = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      request_rank[i] = '0;
+      response_rank[i] = '0;
+      if (source_valid[i] && !source_response[i] && request_before < 4'd4)
+        request_rank[i][request_before[1:0]] = 1'b1;
+      if (source_valid[i] && source_response[i] && response_before < 4'd4)
+        response_rank[i][response_before[1:0]] = 1'b1;
+      request_before = request_before + 4'(source_valid[i] && !source_response[i]);
+      response_before = response_before + 4'(source_valid[i] && source_response[i]);
+    end
+    request_count = request_before;
+    response_count = response_before;
+  end
+
   // group left open at the end of the flit
-  logic [SLOTS-1:0] spill;
-  logic [4:0]       next_remaining;
+  logic [4:0] next_remaining;
 
   always_comb begin
     next_remaining = remaining >= 5'd4 ? remaining - 5'd4 : 5'd0;
     for (int j = 0; j < SLOTS; j++) begin
-      spill[j] = is_header[j] && group_length[j] > 5'(SLOTS - 1 - j);
       if (spill[j])
         next_remaining = group_length[j] - 5'(SLOTS - 1 - j);
     end
   end
 
   assign hold_select = spill & {SLOTS{rx_valid}};
-  assign group_continues = rx_valid && next_remaining != 5'd0;
+  assign group_continues = rx_valid && (remaining > 5'd4 || spill != '0);
 
   always_ff @(posedge clk_free) begin
     if (rst || !link_enable) begin
@@ -214,7 +245,7 @@ module ccb_ingress_parse
 
   always_ff @(posedge clk_free) begin
     if (!rst)
-      assert ($onehot0(ack_hit)) else $error("more than one ACK header in a flit");
+      assert ((ack_hit & (ack_hit - 1'b1)) == '0) else $error("more than one ACK header in a flit");
   end
 
 endmodule
