@@ -374,17 +374,16 @@ module ccb_egress
   logic [GROUP_BITS-1:0] group_next;
   logic [1:0]            group_take;
 
-  ccb_egress_queue #(
+  ccb_egress_group_queue #(
     .WIDTH(GROUP_BITS),
     .DEPTH(GROUP_DEPTH)
   ) u_groups (
     .clk(clk),
     .rst(rst),
-    .push_first(group_push),
-    .first_data({formed_second_class, formed_first_class, formed_sectors, formed_has_ack, formed_inval_count, formed_request_only, formed_b_class, formed_b_sectors,
-                 formed_a_class, formed_a_sectors, formed_header_slot}),
-    .push_second(1'b0),
-    .second_data('0),
+    .push(group_push),
+    .push_data({formed_second_class, formed_first_class, formed_sectors, formed_has_ack, formed_inval_count,
+                formed_request_only, formed_b_class, formed_b_sectors, formed_a_class, formed_a_sectors,
+                formed_header_slot}),
     .pop_count(2'(group_take[0]) + 2'(group_take[1])),
     .head_data(group_head),
     .next_data(group_next),
