@@ -57,7 +57,7 @@ module ccb_egress_former
   logic       prefer_response;
 
   function automatic logic [2:0] sectors(input logic [HDR_BITS-1:0] header);
-    return msg_data_slots(header)[3:1];
+    return 3'(msg_data_slots(header) >> 1);
   endfunction
 
   // eligibility

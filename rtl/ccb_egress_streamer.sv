@@ -240,14 +240,20 @@ module ccb_egress_streamer
   logic [5:0]              owed_response;
   logic [1:0][127:0]       header_slot;
 
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
+  for (genvar g = 0; g < 2; g++) begin : g_credit_fields
+    logic ack_low;
+    logic ack_high;
+
+    assign ack_low = group_header_slot[g][HDR_OP_LSB +: 4] == OP_ACK;
+    assign ack_high = group_header_slot[g][HDR_BITS + HDR_OP_LSB +: 4] == OP_ACK;
+
+    always_comb begin
       header_slot[g] = group_header_slot[g];
-      if (hdr_op(group_header_slot[g][HDR_BITS-1:0]) == OP_ACK) begin
+      if (ack_low) begin
         header_slot[g][LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = owed_request;
         header_slot[g][LINK_RESP_CREDIT_LSB +: CREDIT_BITS] = owed_response;
       end
-      if (hdr_op(group_header_slot[g][127:HDR_BITS]) == OP_ACK) begin
+      if (ack_high) begin
         header_slot[g][HDR_BITS + LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = owed_request;
         header_slot[g][HDR_BITS + LINK_RESP_CREDIT_LSB +: CREDIT_BITS] = owed_response;
       end
