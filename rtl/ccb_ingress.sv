@@ -43,7 +43,7 @@ module ccb_ingress
   output logic [2:0]           resp_freed
 );
 
-  localparam int BANKS = 4;
+  localparam int BANKS = 5;
   localparam int SOURCES = 2 * SLOTS;
   localparam int OPTIONS = 2 * SLOTS + 2;
 
@@ -74,10 +74,10 @@ module ccb_ingress
   end
 
   // slot parse
-  logic [SOURCES-1:0][3:0]         request_rank;
-  logic [3:0]                      request_count;
-  logic [SOURCES-1:0][3:0]         response_rank;
-  logic [3:0]                      response_count;
+  logic [SOURCES-1:0][BANKS-1:0]   request_rank;
+  logic [SOURCES:0]                request_count;
+  logic [SOURCES-1:0][BANKS-1:0]   response_rank;
+  logic [SOURCES:0]                response_count;
   logic [SOURCES-1:0][OPTIONS-1:0] source_option;
   logic [SOURCES-1:0]              source_cont;
   logic [SLOTS-1:0]                slot_sector;
@@ -85,7 +85,9 @@ module ccb_ingress
   logic                            ack_valid;
   logic [HDR_BITS-1:0]             ack_header;
 
-  ccb_ingress_parse u_parse (
+  ccb_ingress_parse #(
+    .BANKS (BANKS)
+  ) u_parse (
     .clk_free        (clk_free),
     .rst             (rst),
     .link_enable     (link_enable),
@@ -104,19 +106,54 @@ module ccb_ingress
     .ack_header      (ack_header)
   );
 
+  // positions in the two class buffers
+  logic [BANKS-1:0][SOURCES-1:0] request_bank_source;
+  logic [REQ_ENTRIES-1:0]        request_entry_write;
+  logic [3:0]                    request_write_count;
+  logic [BANKS-1:0][SOURCES-1:0] response_bank_source;
+  logic [RESP_ENTRIES-1:0]       response_entry_write;
+  logic [3:0]                    response_write_count;
+
+  ccb_ingress_alloc #(
+    .ENTRIES (REQ_ENTRIES),
+    .BANKS   (BANKS)
+  ) u_request_alloc (
+    .clk          (clk),
+    .rst          (rst),
+    .source_rank  (request_rank),
+    .source_count (request_count),
+    .bank_source  (request_bank_source),
+    .entry_write  (request_entry_write),
+    .write_count  (request_write_count)
+  );
+
+  ccb_ingress_alloc #(
+    .ENTRIES (RESP_ENTRIES),
+    .BANKS   (BANKS)
+  ) u_response_alloc (
+    .clk          (clk),
+    .rst          (rst),
+    .source_rank  (response_rank),
+    .source_count (response_count),
+    .bank_source  (response_bank_source),
+    .entry_write  (response_entry_write),
+    .write_count  (response_write_count)
+  );
+
   // steering register
-  logic                            steer_valid;
-  logic [FLIT_BITS-1:0]            steer_data;
-  logic [SOURCES-1:0][3:0]         steer_request_rank;
-  logic [3:0]                      steer_request_count;
-  logic [SOURCES-1:0][3:0]         steer_response_rank;
-  logic [3:0]                      steer_response_count;
-  logic [SOURCES-1:0][OPTIONS-1:0] steer_option;
-  logic [SOURCES-1:0]              steer_cont;
-  logic [SLOTS-1:0]                steer_sector;
-  logic [SLOTS-1:0]                steer_hold;
-  logic                            steer_ack;
-  logic [HDR_BITS-1:0]             steer_ack_header;
+  logic                               steer_valid;
+  logic [FLIT_BITS-1:0]               steer_data;
+  logic [SOURCES-1:0][OPTIONS-1:0]    steer_option;
+  logic [SOURCES-1:0]                 steer_cont;
+  logic [SLOTS-1:0]                   steer_sector;
+  logic [SLOTS-1:0]                   steer_hold;
+  logic [1:0][BANKS-1:0][SOURCES-1:0] steer_bank_source;
+  logic [REQ_ENTRIES-1:0]             steer_request_write;
+  logic [3:0]                         steer_request_count;
+  logic [RESP_ENTRIES-1:0]            steer_response_write;
+  logic [3:0]                         steer_response_count;
+  logic                               steer_ack;
+  logic [HDR_BITS-1:0]                steer_ack_header;
 
   always_ff @(posedge clk) begin
     steer_data <= rx_data;
@@ -129,49 +166,24 @@ module ccb_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       steer_valid <= 1'b0;
-      steer_request_rank <= '0;
-      steer_request_count <= '0;
-      steer_response_rank <= '0;
-      steer_response_count <= '0;
       steer_hold <= '0;
+      steer_bank_source <= '0;
+      steer_request_write <= '0;
+      steer_request_count <= '0;
+      steer_response_write <= '0;
+      steer_response_count <= '0;
       steer_ack <= 1'b0;
     end else begin
       steer_valid <= rx_valid;
-      steer_request_rank <= request_rank;
-      steer_request_count <= request_count;
-      steer_response_rank <= response_rank;
-      steer_response_count <= response_count;
       steer_hold <= hold_select;
+      steer_bank_source <= {response_bank_source, request_bank_source};
+      steer_request_write <= request_entry_write;
+      steer_request_count <= request_write_count;
+      steer_response_write <= response_entry_write;
+      steer_response_count <= response_write_count;
       steer_ack <= ack_valid;
     end
   end
-
-  // positions in the two class buffers
-  logic [1:0][BANKS-1:0][SOURCES-1:0] steer_bank_source;
-  logic [REQ_ENTRIES-1:0]             request_entry_write;
-  logic [RESP_ENTRIES-1:0]            response_entry_write;
-
-  ccb_ingress_alloc #(
-    .ENTRIES (REQ_ENTRIES)
-  ) u_request_alloc (
-    .clk          (clk),
-    .rst          (rst),
-    .source_rank  (steer_request_rank),
-    .write_count  (steer_request_count),
-    .bank_source  (steer_bank_source[0]),
-    .entry_write  (request_entry_write)
-  );
-
-  ccb_ingress_alloc #(
-    .ENTRIES (RESP_ENTRIES)
-  ) u_response_alloc (
-    .clk          (clk),
-    .rst          (rst),
-    .source_rank  (steer_response_rank),
-    .write_count  (steer_response_count),
-    .bank_source  (steer_bank_source[1]),
-    .entry_write  (response_entry_write)
-  );
 
   // header slot and half sector held for a group that crosses the flit boundary
   logic [SLOT_BITS-1:0] held_header;
@@ -240,13 +252,14 @@ module ccb_ingress
   logic                 response_pop;
 
   ccb_ingress_buffer #(
-    .ENTRIES (REQ_ENTRIES)
+    .ENTRIES (REQ_ENTRIES),
+    .BANKS   (BANKS)
   ) u_request_buffer (
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
     .bank_data   (bank_data[0]),
-    .entry_write (request_entry_write),
+    .entry_write (steer_request_write),
     .write_count (steer_request_count),
     .pop         (request_pop),
     .head_valid  (request_valid),
@@ -254,13 +267,14 @@ module ccb_ingress
   );
 
   ccb_ingress_buffer #(
-    .ENTRIES (RESP_ENTRIES)
+    .ENTRIES (RESP_ENTRIES),
+    .BANKS   (BANKS)
   ) u_response_buffer (
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
     .bank_data   (bank_data[1]),
-    .entry_write (response_entry_write),
+    .entry_write (steer_response_write),
     .write_count (steer_response_count),
     .pop         (response_pop),
     .head_valid  (rsp_valid),

@@ -2,36 +2,40 @@ module ccb_ingress_alloc
   import ccb_pkg::*;
 #(
   parameter int ENTRIES = 20,
-  localparam int BANKS = 4,
+  parameter int BANKS = 5,
   localparam int ROWS = ENTRIES / BANKS,
   localparam int ROW_BITS = $clog2(ROWS),
+  localparam int BANK_INDEX_BITS = $clog2(BANKS),
   localparam int SOURCES = 2 * SLOTS
 ) (
   input  logic                            clk,
   input  logic                            rst,
-  input  logic [SOURCES-1:0][3:0]         source_rank,
-  input  logic [3:0]                      write_count,
+  input  logic [SOURCES-1:0][BANKS-1:0]   source_rank,
+  input  logic [SOURCES:0]                source_count,
   output logic [BANKS-1:0][SOURCES-1:0]   bank_source,
-  output logic [ENTRIES-1:0]              entry_write
+  output logic [ENTRIES-1:0]              entry_write,
+  output logic [3:0]                      write_count
 );
 
   // tail of the buffer as bank and row
-  logic [1:0]          tail_bank;
-  logic [ROW_BITS-1:0] tail_row;
+  logic [BANK_INDEX_BITS-1:0] tail_bank;
+  logic [ROW_BITS-1:0]        tail_row;
 
   // Consecutive positions fall in consecutive banks, so the write of rank r lands in bank
   // tail_bank + r, in the tail row or, past the last bank, in the next row.
-  logic [BANKS-1:0][1:0]          bank_rank;
-  logic [BANKS-1:0]               bank_write;
-  logic [BANKS-1:0][ROW_BITS-1:0] bank_row;
+  logic [BANKS-1:0][BANK_INDEX_BITS-1:0] bank_rank;
+  logic [BANKS-1:0]                      bank_write;
+  logic [BANKS-1:0][ROW_BITS-1:0]        bank_row;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_rank[b] = 2'(b) - tail_bank;
-      bank_write[b] = write_count > {2'b00, bank_rank[b]};
+      bank_rank[b] = BANK_INDEX_BITS'(b) - tail_bank;
       bank_row[b] = tail_row;
-      if (2'(b) < tail_bank)
+      if (BANK_INDEX_BITS'(b) < tail_bank) begin
+        bank_rank[b] = BANK_INDEX_BITS'(4'(b + BANKS) - 4'(tail_bank));
         bank_row[b] = tail_row == ROW_BITS'(ROWS - 1) ? '0 : tail_row + 1'b1;
+      end
+      bank_write[b] = (source_count >> (bank_rank[b] + 1'b1)) != '0;
       for (int i = 0; i < SOURCES; i++)
         bank_source[b][i] = source_rank[i][bank_rank[b]];
     end
@@ -39,22 +43,36 @@ module ccb_ingress_alloc
       entry_write[e] = bank_write[e % BANKS] && bank_row[e % BANKS] == ROW_BITS'(e / BANKS);
   end
 
-  // advance the tail
-  logic [3:0] bank_sum;
-  logic [2:0] row_step;
-  logic [3:0] row_sum;
+  always_comb begin
+    write_count = '0;
+    for (int n = 0; n <= SOURCES; n++)
+      write_count = write_count | (4'(n) & {4{source_count[n]}});
+  end
 
-  assign bank_sum = {2'b00, tail_bank} + write_count;
-  assign row_step = {1'b0, bank_sum[3:2]};
-  assign row_sum = 4'(tail_row) + 4'(row_step);
+  // The tail for every possible count is prepared from the flops, and the late one-hot count selects it.
+  logic [BANK_INDEX_BITS-1:0] next_bank;
+  logic [ROW_BITS-1:0]        next_row;
+
+  always_comb begin
+    next_bank = '0;
+    next_row = '0;
+    for (int n = 0; n <= SOURCES; n++) begin
+      logic [5:0] position;
+      position = 6'(tail_row) * 6'(BANKS) + 6'(tail_bank) + 6'(n);
+      if (position >= 6'(ENTRIES))
+        position = position - 6'(ENTRIES);
+      next_bank = next_bank | (BANK_INDEX_BITS'(position % 6'(BANKS)) & {BANK_INDEX_BITS{source_count[n]}});
+      next_row = next_row | (ROW_BITS'(position / 6'(BANKS)) & {ROW_BITS{source_count[n]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tail_bank <= '0;
       tail_row <= '0;
     end else begin
-      tail_bank <= bank_sum[1:0];
-      tail_row <= row_sum >= 4'(ROWS) ? ROW_BITS'(row_sum - 4'(ROWS)) : ROW_BITS'(row_sum);
+      tail_bank <= next_bank;
+      tail_row <= next_row;
     end
   end
 

@@ -2,7 +2,7 @@ module ccb_ingress_buffer
   import ccb_pkg::*;
 #(
   parameter int ENTRIES = 20,
-  localparam int BANKS = 4,
+  parameter int BANKS = 5,
   localparam int COUNT_WIDTH = $clog2(ENTRIES + 1)
 ) (
   input  logic                          clk,
@@ -64,7 +64,7 @@ module ccb_ingress_buffer
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (write_count <= 4'd4) else $error("class buffer took more than four entries in one cycle");
+      assert (write_count <= 4'(BANKS)) else $error("class buffer took more entries in one cycle than it has banks");
       assert (next_count <= (COUNT_WIDTH + 2)'(ENTRIES)) else $error("class buffer overflow: the far side spent more credits than it had");
     end
   end

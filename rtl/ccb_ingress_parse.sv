@@ -1,6 +1,7 @@
 module ccb_ingress_parse
   import ccb_pkg::*;
 #(
+  parameter int BANKS = 5,
   localparam int SOURCES = 2 * SLOTS,
   localparam int OPTIONS = 2 * SLOTS + 2
 ) (
@@ -12,10 +13,10 @@ module ccb_ingress_parse
   output logic                          group_continues,
 
   // entry sources in stream order, two per slot, ranked within each class
-  output logic [SOURCES-1:0][3:0]       request_rank,
-  output logic [3:0]                    request_count,
-  output logic [SOURCES-1:0][3:0]       response_rank,
-  output logic [3:0]                    response_count,
+  output logic [SOURCES-1:0][BANKS-1:0] request_rank,
+  output logic [SOURCES:0]              request_count,
+  output logic [SOURCES-1:0][BANKS-1:0] response_rank,
+  output logic [SOURCES:0]              response_count,
   output logic [SOURCES-1:0][OPTIONS-1:0] source_option,
   output logic [SOURCES-1:0]            source_cont,
   output logic [SLOTS-1:0]              slot_sector,
@@ -37,7 +38,8 @@ module ccb_ingress_parse
   endfunction
 
   // A header-only message behind a data message of its own class is written after that message's
-  // last entry, so the class buffer keeps message order. It counts in that flit toward the limit of four.
+  // last entry, so the class buffer keeps message order. The packer counts it in its header's flit,
+  // so a flit can bring one entry more than the link allows, and the buffers have five banks.
   function automatic logic deferred(input logic [3:0] op_a, input logic [3:0] op_b, input logic [3:0] length_a);
     return length_a != 4'd0 && header_entry(op_b) && response_class(op_a) == response_class(op_b);
   endfunction
@@ -174,24 +176,24 @@ module ccb_ingress_parse
     source_valid = source_valid & {SOURCES{rx_valid}};
   end
 
-  // rank within each class
+  // rank within each class, kept one-hot to stay off an adder chain
   always_comb begin
-    logic [3:0] request_before;
-    logic [3:0] response_before;
-    request_before = '0;
-    response_before = '0;
+    logic [SOURCES:0] request_seen;
+    logic [SOURCES:0] response_seen;
+    request_seen = (SOURCES + 1)'(1);
+    response_seen = (SOURCES + 1)'(1);
     for (int i = 0; i < SOURCES; i++) begin
-      request_rank[i] = '0;
-      response_rank[i] = '0;
-      if (source_valid[i] && !source_response[i] && request_before < 4'd4)
-        request_rank[i][request_before[1:0]] = 1'b1;
-      if (source_valid[i] && source_response[i] && response_before < 4'd4)
-        response_rank[i][response_before[1:0]] = 1'b1;
-      request_before = request_before + 4'(source_valid[i] && !source_response[i]);
-      response_before = response_before + 4'(source_valid[i] && source_response[i]);
+      logic request_source;
+      logic response_source;
+      request_source = source_valid[i] && !source_response[i];
+      response_source = source_valid[i] && source_response[i];
+      request_rank[i] = request_seen[BANKS-1:0] & {BANKS{request_source}};
+      response_rank[i] = response_seen[BANKS-1:0] & {BANKS{response_source}};
+      request_seen = request_source ? request_seen << 1 : request_seen;
+      response_seen = response_source ? response_seen << 1 : response_seen;
     end
-    request_count = request_before;
-    response_count = response_before;
+    request_count = request_seen;
+    response_count = response_seen;
   end
 
   // group left open at the end of the flit
@@ -243,9 +245,26 @@ module ccb_ingress_parse
 
   assign ack_valid = ack_hit != '0;
 
+  // link rules, with a header-only message counted in the flit of its header
   always_ff @(posedge clk_free) begin
-    if (!rst)
+    if (!rst && rx_valid) begin
+      automatic int request_link = 0;
+      automatic int response_link = 0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (is_header[k]) begin
+          request_link += int'(header_entry(op_a[k]) && !response_class(op_a[k]));
+          request_link += int'(header_entry(op_b[k]) && !response_class(op_b[k]));
+          response_link += int'(header_entry(op_a[k]) && response_class(op_a[k]));
+          response_link += int'(header_entry(op_b[k]) && response_class(op_b[k]));
+        end
+        if (slot_sector[k]) begin
+          request_link += int'(!source_response[2 * k]);
+          response_link += int'(source_response[2 * k]);
+        end
+      end
+      assert (request_link <= 4 && response_link <= 4) else $error("more than four entries of a class complete in one flit");
       assert ((ack_hit & (ack_hit - 1'b1)) == '0) else $error("more than one ACK header in a flit");
+    end
   end
 
 endmodule
