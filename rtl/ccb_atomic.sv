@@ -12,15 +12,17 @@ module ccb_atomic
   output logic                   wake,
   input  logic [7:0]             merge_window,
 
-  // reductions from the request path
+  // beat taken into the request path head this cycle
+  input  logic                   load_valid,
+  input  logic [HDR_BITS-1:0]    load_header,
+
+  // reduction at the head, which is stage M1
   input  logic                   reduce_valid,
   output logic                   reduce_ready,
   input  logic [BEAT_BITS-1:0]   reduce_beat,
 
-  // sector probe of the READ or WRITE at the request path head
+  // READ, WRITE or EVICT at the head
   input  logic                   probe_valid,
-  input  logic [LINE_BITS-1:0]   probe_line,
-  input  logic [3:0]             probe_mask,
   output logic                   probe_hit,
 
   // merged reductions back to the request path
@@ -65,18 +67,29 @@ module ccb_atomic
     return first;
   endfunction
 
-  // incoming reduction
-  logic [HDR_BITS-1:0]    in_header;
-  logic [LINE_BITS-1:0]   in_line;
-  logic [3:0]             in_mask;
-  logic [2:0]             in_operator;
-  logic [ID_BITS-1:0]     in_tag;
+  // beat entering the head
+  logic [LINE_BITS-1:0]   load_line;
+  logic [3:0]             load_mask;
+  logic [2:0]             load_operator;
+  logic [ID_BITS-1:0]     load_tag;
 
-  assign in_header = reduce_beat[BEAT_BITS-1:SECTOR_BITS];
-  assign in_line = in_header[HDR_ADDR_LSB+SLICE_BITS +: LINE_BITS];
-  assign in_mask = hdr_mask(in_header);
-  assign in_operator = in_header[HDR_AUX_LSB +: 3];
-  assign in_tag = hdr_id(in_header);
+  assign load_line = load_header[HDR_ADDR_LSB+SLICE_BITS +: LINE_BITS];
+  assign load_mask = hdr_mask(load_header);
+  assign load_operator = load_header[HDR_AUX_LSB +: 3];
+  assign load_tag = hdr_id(load_header);
+
+  // reduction at the head
+  logic [HDR_BITS-1:0]    m1_header;
+  logic [LINE_BITS-1:0]   m1_line;
+  logic [3:0]             m1_mask;
+  logic [2:0]             m1_operator;
+  logic [ID_BITS-1:0]     m1_tag;
+
+  assign m1_header = reduce_beat[BEAT_BITS-1:SECTOR_BITS];
+  assign m1_line = m1_header[HDR_ADDR_LSB+SLICE_BITS +: LINE_BITS];
+  assign m1_mask = hdr_mask(m1_header);
+  assign m1_operator = m1_header[HDR_AUX_LSB +: 3];
+  assign m1_tag = hdr_id(m1_header);
 
   // open entries
   logic [MERGE_ENTRIES-1:0]                   entry_valid;
@@ -89,91 +102,83 @@ module ccb_atomic
   logic [MERGE_ENTRIES-1:0][7:0]              entry_age;
   logic [MERGE_ENTRIES-1:0][COUNT_BITS-1:0]   entry_count;
 
-  // M1, the reduction being matched (also stage A1)
-  logic                     m1_valid;
-  logic [LINE_BITS-1:0]     m1_line;
-  logic [SLICE_BITS-1:0]    m1_slice;
-  logic [3:0]               m1_mask;
-  logic [2:0]               m1_operator;
-  logic [ID_BITS-1:0]       m1_tag;
-  logic [SECTOR_BITS-1:0]   m1_operand;
-  logic [MERGE_ENTRIES-1:0] m1_key_hit;
-  logic [MERGE_ENTRIES-1:0] m1_sector_hit;
+  // matches of the head beat, registered as it is taken
+  logic [MERGE_ENTRIES-1:0] key_hit;
+  logic [MERGE_ENTRIES-1:0] sector_hit;
+  logic [MERGE_ENTRIES-1:0] probe_vector;
+  logic [INDEX_BITS-1:0]    hit_index;
 
   // decision
   logic [MERGE_ENTRIES-1:0] hit_vector;
   logic [MERGE_ENTRIES-1:0] conflict_vector;
-  logic [INDEX_BITS-1:0]    hit_index;
   logic [INDEX_BITS:0]      free_first;
+  logic [INDEX_BITS-1:0]    open_index;
+  logic                     any_closing;
+  logic                     read_busy;
   logic                     m1_hit;
   logic                     m1_conflict;
   logic                     m1_open;
   logic                     m1_full;
   logic                     m1_update;
   logic                     m1_advance;
-  logic                     m1_load;
-  logic                     drain_issue;
-  logic                     any_closing;
 
-  assign hit_vector = m1_key_hit & entry_valid & ~entry_closing;
-  assign conflict_vector = m1_sector_hit & entry_valid;
-  assign hit_index = encode(hit_vector);
+  assign hit_vector = key_hit & entry_valid & ~entry_closing;
+  assign conflict_vector = sector_hit & entry_valid;
   assign free_first = find_first(~entry_valid);
+  assign open_index = free_first[INDEX_BITS-1:0];
   assign any_closing = |entry_closing;
 
-  assign m1_hit = m1_valid & (|hit_vector);
-  assign m1_conflict = m1_valid & ~m1_hit & (|conflict_vector);
-  assign m1_open = m1_valid & ~m1_hit & ~m1_conflict & free_first[INDEX_BITS];
-  assign m1_full = m1_valid & ~m1_hit & ~m1_conflict & ~free_first[INDEX_BITS];
-  assign m1_update = m1_hit & ~drain_issue;
+  assign m1_hit = reduce_valid & (|hit_vector);
+  assign m1_conflict = reduce_valid & ~m1_hit & (|conflict_vector);
+  assign m1_open = reduce_valid & ~m1_hit & ~m1_conflict & free_first[INDEX_BITS];
+  assign m1_full = reduce_valid & ~m1_hit & ~m1_conflict & ~free_first[INDEX_BITS];
+  assign m1_update = m1_hit & ~read_busy;
   assign m1_advance = m1_update | m1_open;
-  assign reduce_ready = ~m1_valid | m1_advance;
-  assign m1_load = reduce_valid & reduce_ready;
+  assign reduce_ready = m1_advance;
 
-  // Match the incoming reduction. An entry opened by M1 in this cycle is not
-  // in the table yet, so it is compared directly. While M1 holds, only M1 can
-  // open an entry, so its registered match stays valid and is kept.
-  logic [MERGE_ENTRIES-1:0] key_match;
+  // Compare the beat entering the head against the table. An entry opened
+  // by the head in this cycle is not in the table yet, so it is compared
+  // directly. While the head holds, only the head can open an entry, so the
+  // registered match stays valid and entries can only leave it.
+  logic [MERGE_ENTRIES-1:0] line_match;
   logic [MERGE_ENTRIES-1:0] sector_match;
-  logic                     bypass_sector;
-  logic                     bypass_key;
+  logic [MERGE_ENTRIES-1:0] key_match;
+  logic [MERGE_ENTRIES-1:0] probe_match;
+  logic                     bypass_line;
 
-  assign bypass_sector = m1_open & (m1_line == in_line) & (m1_mask == in_mask);
-  assign bypass_key = bypass_sector & (m1_operator == in_operator) & (m1_tag == in_tag);
+  assign bypass_line = m1_open & (m1_line == load_line);
 
   always_comb begin
     for (int i = 0; i < MERGE_ENTRIES; i++) begin
-      sector_match[i] = entry_valid[i] & (entry_line[i] == in_line) & (entry_mask[i] == in_mask);
-      key_match[i] = sector_match[i] & (entry_operator[i] == in_operator) & (entry_tag[i] == in_tag);
+      line_match[i] = entry_valid[i] & (entry_line[i] == load_line);
+      sector_match[i] = line_match[i] & (entry_mask[i] == load_mask);
+      key_match[i] = sector_match[i] & (entry_operator[i] == load_operator) & (entry_tag[i] == load_tag);
+      probe_match[i] = line_match[i] & (|(entry_mask[i] & load_mask));
     end
-    sector_match[free_first[INDEX_BITS-1:0]] = sector_match[free_first[INDEX_BITS-1:0]] | bypass_sector;
-    key_match[free_first[INDEX_BITS-1:0]] = key_match[free_first[INDEX_BITS-1:0]] | bypass_key;
+    sector_match[open_index] = sector_match[open_index] | (bypass_line & (m1_mask == load_mask));
+    key_match[open_index] = key_match[open_index]
+                          | (bypass_line & (m1_mask == load_mask) & (m1_operator == load_operator) & (m1_tag == load_tag));
+    probe_match[open_index] = probe_match[open_index] | (bypass_line & (|(m1_mask & load_mask)));
   end
 
+  // The clock is gated only with no entry valid, and every use of these is
+  // masked by entry_valid, so a load missed while gated does no harm.
   always_ff @(posedge clk) begin
     if (rst) begin
-      m1_valid <= 1'b0;
-      m1_key_hit <= '0;
-      m1_sector_hit <= '0;
-    end else begin
-      if (reduce_ready) begin
-        m1_valid <= reduce_valid;
-        m1_key_hit <= key_match;
-        m1_sector_hit <= sector_match;
-      end
+      key_hit <= '0;
+      sector_hit <= '0;
+      probe_vector <= '0;
+      hit_index <= '0;
+    end else if (load_valid) begin
+      key_hit <= key_match;
+      sector_hit <= sector_match;
+      probe_vector <= probe_match;
+      hit_index <= encode(key_match);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m1_load) begin
-      m1_line <= in_line;
-      m1_slice <= in_header[HDR_ADDR_LSB +: SLICE_BITS];
-      m1_mask <= in_mask;
-      m1_operator <= in_operator;
-      m1_tag <= in_tag;
-      m1_operand <= reduce_beat[SECTOR_BITS-1:0];
-    end
-  end
+  // the ordered request waits until every matched entry has entered the request queue
+  assign probe_hit = |(probe_vector & entry_valid);
 
   // oldest open entry, three stages of eight, two and one
   logic [7:0][13:0]      oldest_of_four;
@@ -181,6 +186,9 @@ module ccb_atomic
   logic                  oldest_second;
   logic                  oldest_found;
   logic [INDEX_BITS-1:0] oldest_index;
+
+  assign oldest_second = oldest_of_sixteen[1][13]
+                       & (~oldest_of_sixteen[0][13] | (oldest_of_sixteen[1][12:5] > oldest_of_sixteen[0][12:5]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -204,10 +212,7 @@ module ccb_atomic
     end
   end
 
-  assign oldest_second = oldest_of_sixteen[1][13]
-                       & (~oldest_of_sixteen[0][13] | (oldest_of_sixteen[1][12:5] > oldest_of_sixteen[0][12:5]));
-
-  // drain of closing entries, once no update of them is in A2 or A3
+  // operand pipeline
   logic                     a2_valid;
   logic                     a2_update;
   logic [INDEX_BITS-1:0]    a2_entry;
@@ -226,57 +231,49 @@ module ccb_atomic
   logic                     a4_valid;
   logic [SECTOR_BITS-1:0]   a4_result;
 
-  logic [MERGE_ENTRIES-1:0] in_flight;
+  // Drain a closing entry once no update of it is in A2 or A3. The candidate
+  // is chosen a cycle ahead: a closing entry takes no new update, so only the
+  // update now in A2 (next in A3) and the entry now leaving are excluded.
+  logic [MERGE_ENTRIES-1:0] drain_mask;
   logic [INDEX_BITS:0]      drain_first;
+  logic                     drain_found;
   logic [INDEX_BITS-1:0]    drain_index;
-  logic                     out_pending;
+  logic                     drain_issue;
+  logic [INDEX_BITS-1:0]    out_index;
+  logic                     merged_fire;
 
   always_comb begin
-    in_flight = '0;
+    drain_mask = entry_closing;
     if (a2_valid)
-      in_flight[a2_entry] = 1'b1;
-    if (a3_valid)
-      in_flight[a3_entry] = 1'b1;
+      drain_mask[a2_entry] = 1'b0;
+    if (merged_valid)
+      drain_mask[out_index] = 1'b0;
   end
 
-  assign drain_first = find_first(entry_closing & ~in_flight);
-  assign drain_index = drain_first[INDEX_BITS-1:0];
-  assign drain_issue = drain_first[INDEX_BITS] & ~out_pending & ~merged_valid;
-
-  // probe
-  logic [MERGE_ENTRIES-1:0] probe_match;
-  logic                     probe_pipe;
-  logic [MERGE_ENTRIES-1:0] probe_close;
-  logic [LINE_BITS-1:0]     out_line;
-  logic [SLICE_BITS-1:0]    out_slice;
-  logic [3:0]               out_mask;
-  logic [2:0]               out_operator;
-  logic [ID_BITS-1:0]       out_tag;
-
-  always_comb begin
-    for (int i = 0; i < MERGE_ENTRIES; i++)
-      probe_match[i] = probe_valid & entry_valid[i] & (entry_line[i] == probe_line) & (|(probe_mask & entry_mask[i]));
-  end
-
-  assign probe_pipe = probe_valid & ((m1_valid & (m1_line == probe_line) & (|(probe_mask & m1_mask)))
-                    | ((out_pending | merged_valid) & (out_line == probe_line) & (|(probe_mask & out_mask)))
-                    | (reduce_valid & (in_line == probe_line) & (|(probe_mask & in_mask))));
+  assign drain_first = find_first(drain_mask);
+  assign drain_issue = drain_found & ~merged_valid;
+  assign read_busy = drain_issue | merged_valid;
+  assign merged_fire = merged_valid & merged_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      probe_hit <= 1'b0;
-      probe_close <= '0;
+      drain_found <= 1'b0;
+      drain_index <= '0;
+      merged_valid <= 1'b0;
+      out_index <= '0;
     end else begin
-      probe_hit <= (|probe_match) | probe_pipe;
-      probe_close <= probe_match;
+      drain_found <= drain_first[INDEX_BITS];
+      drain_index <= drain_first[INDEX_BITS-1:0];
+      if (drain_issue) begin
+        merged_valid <= 1'b1;
+        out_index <= drain_index;
+      end else if (merged_fire) begin
+        merged_valid <= 1'b0;
+      end
     end
   end
 
   // entry table
-  logic [INDEX_BITS-1:0] open_index;
-
-  assign open_index = free_first[INDEX_BITS-1:0];
-
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
@@ -290,7 +287,7 @@ module ccb_atomic
           entry_closing[i] <= merge_window == 8'd0;
           entry_age[i] <= 8'd1;
           entry_count[i] <= COUNT_BITS'(1);
-        end else if (drain_issue & (drain_index == INDEX_BITS'(i))) begin
+        end else if (merged_fire & (out_index == INDEX_BITS'(i))) begin
           entry_valid[i] <= 1'b0;
           entry_closing[i] <= 1'b0;
         end else if (entry_valid[i]) begin
@@ -301,7 +298,7 @@ module ccb_atomic
           if ((entry_age[i] >= merge_window)
               | (m1_update & (hit_index == INDEX_BITS'(i)) & (entry_count[i] == COUNT_BITS'(MERGE_ENTRIES - 1)))
               | (m1_conflict & conflict_vector[i])
-              | probe_close[i]
+              | (probe_valid & probe_vector[i])
               | (m1_full & ~any_closing & oldest_found & (oldest_index == INDEX_BITS'(i))))
             entry_closing[i] <= 1'b1;
         end
@@ -312,7 +309,7 @@ module ccb_atomic
   always_ff @(posedge clk) begin
     if (m1_open) begin
       entry_line[open_index] <= m1_line;
-      entry_slice[open_index] <= m1_slice;
+      entry_slice[open_index] <= m1_header[HDR_ADDR_LSB +: SLICE_BITS];
       entry_mask[open_index] <= m1_mask;
       entry_operator[open_index] <= m1_operator;
       entry_tag[open_index] <= m1_tag;
@@ -328,8 +325,10 @@ module ccb_atomic
   /* verilator lint_on UNUSEDSIGNAL */
   logic [RAMS*RAM_BITS-1:0]           write_word;
 
-  assign read_enable = drain_issue | m1_update;
-  assign read_address = drain_issue ? drain_index : hit_index;
+  // The merged operand is taken straight from the macros, so the leaving
+  // entry is read again in every cycle that it waits.
+  assign read_enable = read_busy | m1_update;
+  assign read_address = drain_issue ? drain_index : merged_valid ? out_index : hit_index;
   assign write_word = {{(RAMS*RAM_BITS-SECTOR_BITS){1'b0}}, a3_result};
 
   for (genvar k = 0; k < RAMS; k++) begin : g_ram
@@ -411,44 +410,19 @@ module ccb_atomic
     a2_max <= (m1_operator == RED_SMAX) | (m1_operator == RED_UMAX);
     a2_and <= m1_operator == RED_AND;
     a2_or <= m1_operator == RED_OR;
-    a2_operand <= m1_operand;
+    a2_operand <= reduce_beat[SECTOR_BITS-1:0];
     a3_entry <= a2_entry;
     a3_result <= a2_result;
     a4_result <= a3_result;
   end
 
-  // merged reduction out, operand from the drain read
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_pending <= 1'b0;
-      merged_valid <= 1'b0;
-    end else begin
-      out_pending <= drain_issue;
-      if (out_pending)
-        merged_valid <= 1'b1;
-      else if (merged_ready)
-        merged_valid <= 1'b0;
-    end
-  end
+  // merged reduction, freed once it enters the request queue
+  assign merged_header = make_header(OP_REDUCE, entry_tag[out_index], {entry_line[out_index], entry_slice[out_index]},
+                                     entry_mask[out_index], {5'b00000, entry_operator[out_index]});
+  assign merged_count = entry_count[out_index];
+  assign merged_operand = read_word[SECTOR_BITS-1:0];
 
-  always_ff @(posedge clk) begin
-    if (drain_issue) begin
-      out_line <= entry_line[drain_index];
-      out_slice <= entry_slice[drain_index];
-      out_mask <= entry_mask[drain_index];
-      out_operator <= entry_operator[drain_index];
-      out_tag <= entry_tag[drain_index];
-      merged_count <= entry_count[drain_index];
-    end
-    if (out_pending)
-      merged_operand <= read_word[SECTOR_BITS-1:0];
-  end
-
-  assign merged_header = make_header(OP_REDUCE, out_tag, {out_line, out_slice}, out_mask,
-                                     {5'b00000, out_operator});
-
-  // open entries age every cycle, and a set probe result must be refreshed
-  assign wake = reduce_valid | m1_valid | a2_valid | a3_valid | a4_valid | (|entry_valid)
-              | out_pending | merged_valid | probe_hit;
+  // open entries age every cycle
+  assign wake = reduce_valid | a2_valid | a3_valid | a4_valid | (|entry_valid);
 
 endmodule

@@ -1,8 +1,7 @@
 module ccb_request_path
   import ccb_pkg::*;
 #(
-  localparam int ENTRY_BITS = 62,
-  localparam int LINE_BITS = ADDR_BITS - SLICE_BITS
+  localparam int ENTRY_BITS = 62
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -21,12 +20,12 @@ module ccb_request_path
   output logic [ENTRY_BITS-1:0]  alloc_entry,
 
   // atomic merge
+  output logic                   load_valid,
+  output logic [HDR_BITS-1:0]    load_header,
   output logic                   reduce_valid,
   input  logic                   reduce_ready,
   output logic [BEAT_BITS-1:0]   reduce_beat,
   output logic                   probe_valid,
-  output logic [LINE_BITS-1:0]   probe_line,
-  output logic [3:0]             probe_mask,
   input  logic                   probe_hit,
   input  logic                   merged_valid,
   output logic                   merged_ready,
@@ -40,28 +39,21 @@ module ccb_request_path
   output logic [BEAT_BITS-1:0]   rq_beat
 );
 
-  // The port register output comes from flops, so it is probed before it
-  // is taken into the head register.
   logic                 head_valid;
   logic [BEAT_BITS-1:0] head_beat;
 
-  logic [HDR_BITS-1:0]  port_header;
   logic [HDR_BITS-1:0]  head_header;
-  logic                 port_ordered;
   logic                 head_tracked;
   logic                 head_ordered;
   logic                 head_reduce;
   logic                 head_evict;
 
-  assign port_header = o0_beat[BEAT_BITS-1:SECTOR_BITS];
   assign head_header = head_beat[BEAT_BITS-1:SECTOR_BITS];
   assign head_tracked = (hdr_op(head_header) == OP_READ) | (hdr_op(head_header) == OP_WRITE);
   assign head_reduce = hdr_op(head_header) == OP_REDUCE;
   assign head_evict = hdr_op(head_header) == OP_EVICT;
 
   // requests that keep their order behind held reductions of the same sector
-  assign port_ordered = (hdr_op(port_header) == OP_READ) | (hdr_op(port_header) == OP_WRITE)
-                      | (hdr_op(port_header) == OP_EVICT);
   assign head_ordered = head_tracked | head_evict;
 
   // request queue arbitration between the head and merged reductions
@@ -73,8 +65,8 @@ module ccb_request_path
   logic head_sent;
   logic head_leave;
 
-  // A READ, WRITE or EVICT leaves only when the registered probe of its own
-  // sectors finds no merge entry and no reduction on the way to one.
+  // A READ, WRITE or EVICT leaves only when no merge entry holds one of its
+  // sectors.
   assign head_go = head_valid & head_ordered & ~probe_hit & (head_evict | free_valid);
   assign merged_go = merged_valid & free_valid;
   assign pick_merged = merged_go & (~head_go | merged_first);
@@ -107,16 +99,10 @@ module ccb_request_path
   assign reduce_valid = head_valid & head_reduce;
   assign reduce_beat = head_beat;
 
-  // Probe the beat that will be at the head next cycle. A REDUCE held at the
-  // head leaves the port beat probed, and its result is then not used.
-  logic                head_ordered_hold;
-  logic [HDR_BITS-1:0] probe_header;
-
-  assign head_ordered_hold = head_valid & head_ordered & ~head_sent;
-  assign probe_header = head_ordered_hold ? head_header : port_header;
-  assign probe_valid = head_ordered_hold | (o0_valid & port_ordered);
-  assign probe_line = probe_header[HDR_ADDR_LSB+SLICE_BITS +: LINE_BITS];
-  assign probe_mask = hdr_mask(probe_header);
+  // the atomic unit matches each beat as it enters the head
+  assign load_valid = o0_valid & o0_ready;
+  assign load_header = o0_beat[BEAT_BITS-1:SECTOR_BITS];
+  assign probe_valid = head_valid & head_ordered;
 
   always_ff @(posedge clk) begin
     if (rst) begin
