@@ -60,6 +60,26 @@ module ccb_atomic
     return index;
   endfunction
 
+  // Sklansky prefix adder, {carry out, sum}
+  function automatic logic [32:0] prefix_add(input logic [31:0] left, input logic [31:0] right,
+                                             input logic carry_in);
+    logic [32:0] generate_bits;
+    logic [32:0] propagate_bits;
+    logic [31:0] half_sum;
+    half_sum = left ^ right;
+    generate_bits = {left & right, carry_in};
+    propagate_bits = {half_sum, 1'b0};
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 33; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[((i >> level) << level) - 1]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[((i >> level) << level) - 1];
+        end
+      end
+    end
+    return {generate_bits[32], half_sum ^ generate_bits[31:0]};
+  endfunction
+
   // {found, age, index}, the older of two
   function automatic logic [13:0] older(input logic [13:0] first, input logic [13:0] second);
     if (second[13] & (~first[13] | (second[12:5] > first[12:5])))
@@ -358,21 +378,24 @@ module ccb_atomic
       held = read_word[SECTOR_BITS-1:0];
   end
 
-  // one unsigned compare per lane serves all four minimum and maximum operators
+  // One adder per lane also gives the compare for the four minimum and
+  // maximum operators: new - old, with the sign bits inverted when signed.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [31:0] old_value;
     logic [31:0] new_value;
-    logic        below;
+    logic [31:0] addend;
+    logic [32:0] sum;
     logic        take_new;
 
     assign old_value = held[32*lane +: 32];
     assign new_value = a2_operand[32*lane +: 32];
-    assign below = {new_value[31] ^ a2_signed, new_value[30:0]} < {old_value[31] ^ a2_signed, old_value[30:0]};
-    assign take_new = ~a2_update | (a2_compare & (below ^ a2_max));
+    assign addend = a2_compare ? ~{old_value[31] ^ a2_signed, old_value[30:0]} : old_value;
+    assign sum = prefix_add({new_value[31] ^ a2_signed, new_value[30:0]}, addend, a2_compare);
+    assign take_new = ~a2_update | (a2_compare & (sum[32] ~^ a2_max));
 
     always_comb begin
       if (a2_update & a2_add)
-        a2_result[32*lane +: 32] = old_value + new_value;
+        a2_result[32*lane +: 32] = sum[31:0];
       else if (a2_update & a2_and)
         a2_result[32*lane +: 32] = old_value & new_value;
       else if (a2_update & a2_or)
