@@ -65,7 +65,7 @@ module ccb_egress
     end else begin
       if (far_init_valid)
         credits_loaded <= 1'b1;
-      // a seen bit counts only once the far credits are in, so the last init header sent carries seen
+      // far_seen counts only with the far credits in, so init stops only after a header with seen has gone out
       if (far_seen && (credits_loaded || far_init_valid))
         seen_received <= 1'b1;
     end
@@ -91,11 +91,9 @@ module ccb_egress
   logic [HDR_BITS-1:0]    request_head;
   logic [HDR_BITS-1:0]    request_next;
   logic [3:0]             request_count;
-  logic [3:0]             request_count_next;
   logic [SECTOR_BITS-1:0] request_sector;
   logic [SECTOR_BITS-1:0] request_next_sector;
   logic [3:0]             request_sector_count;
-  logic [3:0]             request_sector_count_next;
   logic [1:0]             request_take;
   logic [1:0]             request_sector_pop;
   logic                   request_room;
@@ -118,8 +116,7 @@ module ccb_egress
     .pop_count(request_take),
     .head_data(request_head),
     .next_data(request_next),
-    .count(request_count),
-    .count_next(request_count_next)
+    .count(request_count)
   );
 
   ccb_egress_queue #(
@@ -135,8 +132,7 @@ module ccb_egress
     .pop_count(request_sector_pop),
     .head_data(request_sector),
     .next_data(request_next_sector),
-    .count(request_sector_count),
-    .count_next(request_sector_count_next)
+    .count(request_sector_count)
   );
 
   // l2_out1 decode
@@ -171,11 +167,9 @@ module ccb_egress
   logic [HDR_BITS-1:0]    response_head;
   logic [HDR_BITS-1:0]    response_next;
   logic [4:0]             response_count;
-  logic [4:0]             response_count_next;
   logic [SECTOR_BITS-1:0] response_sector;
   logic [SECTOR_BITS-1:0] response_next_sector;
   logic [4:0]             response_sector_count;
-  logic [4:0]             response_sector_count_next;
   logic [1:0]             response_take;
   logic [1:0]             response_sector_pop;
   logic                   inval_direct;
@@ -197,8 +191,7 @@ module ccb_egress
     .pop_count(response_take),
     .head_data(response_head),
     .next_data(response_next),
-    .count(response_count),
-    .count_next(response_count_next)
+    .count(response_count)
   );
 
   ccb_egress_queue #(
@@ -214,8 +207,7 @@ module ccb_egress
     .pop_count(response_sector_pop),
     .head_data(response_sector),
     .next_data(response_next_sector),
-    .count(response_sector_count),
-    .count_next(response_sector_count_next)
+    .count(response_sector_count)
   );
 
   // acknowledgment queue
@@ -223,7 +215,6 @@ module ccb_egress
   logic [4:0][8:0] ack_push_entry;
   logic [3:0][8:0] ack_entry;
   logic [4:0]      ack_count;
-  logic [4:0]      ack_count_next;
   logic [2:0]      ack_take;
   logic            iack_room;
 
@@ -247,8 +238,7 @@ module ccb_egress
     .push_entry(ack_push_entry),
     .pop_count(ack_take),
     .head_entry(ack_entry),
-    .count(ack_count),
-    .count_next(ack_count_next)
+    .count(ack_count)
   );
 
   // room, from flops
@@ -256,21 +246,25 @@ module ccb_egress
   // may already have issued. The rest of its beats are then held back from resp_free, so that
   // invalidations cannot fill the queue behind an RDATA that is not yet whole and that may not leave.
   // An l2_iack id needs five ack entries because four may come with an l2_out1 beat.
+  // Room counts the entries freed in a cycle only from the next cycle on, which keeps the former and
+  // the streamer out of these paths.
   logic [1:0] cont_pending;
   logic [1:0] cont_pending_next;
   logic [4:0] response_header_free_next;
   logic [4:0] response_sector_free_next;
   logic [4:0] response_free_next;
   logic [4:0] ack_free_next;
+  logic [2:0] ack_push_count;
   logic [2:0] group_count;
-  logic [2:0] group_count_next;
   logic       group_room;
 
-  assign response_header_free_next = 5'(RESPONSE_DEPTH) - response_count_next;
-  assign response_sector_free_next = 5'(RESPONSE_DEPTH) - response_sector_count_next - 5'(cont_pending_next);
+  assign response_header_free_next = 5'(RESPONSE_DEPTH) - response_count - 5'(inval_valid) - 5'(o1_take && o1_rdata);
+  assign response_sector_free_next = 5'(RESPONSE_DEPTH) - response_sector_count - 5'(response_sector_push)
+                                   - 5'(cont_pending_next);
   assign response_free_next = response_header_free_next < response_sector_free_next ? response_header_free_next
                                                                                     : response_sector_free_next;
-  assign ack_free_next = 5'(ACK_DEPTH) - ack_count_next;
+  assign ack_push_count = 3'(popcount4(ack_push_valid[3:0])) + 3'(ack_push_valid[4]);
+  assign ack_free_next = 5'(ACK_DEPTH) - ack_count - 5'(ack_push_count);
 
   always_comb begin
     cont_pending_next = cont_pending;
@@ -296,8 +290,9 @@ module ccb_egress
         rdata_room[k] <= response_free_next >= 5'(k + 5);
       o1_ack_room <= ack_free_next >= 5'd4;
       iack_room <= ack_free_next >= 5'd5;
-      request_room <= request_count_next < 4'(REQUEST_DEPTH) && request_sector_count_next < 4'(REQUEST_DEPTH);
-      group_room <= group_count_next < 3'(GROUP_DEPTH);
+      request_room <= request_count + 4'(rq_push) < 4'(REQUEST_DEPTH)
+                   && request_sector_count + 4'(rq_push && rq_has_sector) < 4'(REQUEST_DEPTH);
+      group_room <= group_count + 3'(group_push) < 3'(GROUP_DEPTH);
     end
   end
 
@@ -387,8 +382,7 @@ module ccb_egress
     .pop_count(2'(group_take[0]) + 2'(group_take[1])),
     .head_data(group_head),
     .next_data(group_next),
-    .count(group_count),
-    .count_next(group_count_next)
+    .count(group_count)
   );
 
   // slot streamer and flit register

@@ -7,8 +7,7 @@ module ccb_egress_ack_queue #(
   input  logic [4:0][8:0]        push_entry,
   input  logic [2:0]             pop_count,
   output logic [3:0][8:0]        head_entry,
-  output logic [$clog2(DEPTH):0] count,
-  output logic [$clog2(DEPTH):0] count_next
+  output logic [$clog2(DEPTH):0] count
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -18,6 +17,7 @@ module ccb_egress_ack_queue #(
   logic [INDEX_BITS-1:0] tail;
   logic [4:0][2:0]       offset;
   logic [2:0]            push_count;
+  logic [INDEX_BITS:0]   count_next;
 
   // pack the valid entries of this cycle behind the tail
   always_comb begin

@@ -9,8 +9,7 @@ module ccb_egress_group_queue #(
   input  logic [1:0]             pop_count,
   output logic [WIDTH-1:0]       head_data,
   output logic [WIDTH-1:0]       next_data,
-  output logic [$clog2(DEPTH):0] count,
-  output logic [$clog2(DEPTH):0] count_next
+  output logic [$clog2(DEPTH):0] count
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH) + 1;
@@ -18,6 +17,7 @@ module ccb_egress_group_queue #(
   // entries move toward entry 0 as groups leave, so the two oldest come straight from flops
   logic [WIDTH-1:0]      entries [DEPTH];
   logic [COUNT_BITS-1:0] kept;
+  logic [COUNT_BITS-1:0] count_next;
 
   assign kept = count - COUNT_BITS'(pop_count);
   assign count_next = kept + COUNT_BITS'(push);

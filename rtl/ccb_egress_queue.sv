@@ -11,8 +11,7 @@ module ccb_egress_queue #(
   input  logic [1:0]             pop_count,
   output logic [WIDTH-1:0]       head_data,
   output logic [WIDTH-1:0]       next_data,
-  output logic [$clog2(DEPTH):0] count,
-  output logic [$clog2(DEPTH):0] count_next
+  output logic [$clog2(DEPTH):0] count
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -30,6 +29,7 @@ module ccb_egress_queue #(
   logic [ROW_BITS-1:0]   odd_row;
   logic [WIDTH-1:0]      even_read;
   logic [WIDTH-1:0]      odd_read;
+  logic [INDEX_BITS:0]   count_next;
 
   // write side
   assign first_index = tail;
