@@ -60,7 +60,7 @@ module ccb_atomic
     return index;
   endfunction
 
-  // Sklansky prefix adder, {carry out, sum}
+  // sklansky prefix adder, {carry out, sum}
   function automatic logic [32:0] prefix_add(input logic [31:0] left, input logic [31:0] right,
                                              input logic carry_in);
     logic [32:0] generate_bits;
@@ -156,7 +156,7 @@ module ccb_atomic
   assign m1_advance = m1_update | m1_open;
   assign reduce_ready = m1_advance;
 
-  // Compare the beat entering the head against the table. An entry opened
+  // compare the beat entering the head against the table. An entry opened
   // by the head in this cycle is not in the table yet, so it is compared
   // directly. While the head holds, only the head can open an entry, so the
   // registered match stays valid and entries can only leave it.
@@ -181,7 +181,7 @@ module ccb_atomic
     probe_match[open_index] = probe_match[open_index] | (bypass_line & (|(m1_mask & load_mask)));
   end
 
-  // The clock is gated only with no entry valid, and every use of these is
+  // the clock is gated only with no entry valid, and every use of these is
   // masked by entry_valid, so a load missed while gated does no harm.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -251,7 +251,7 @@ module ccb_atomic
   logic                     a4_valid;
   logic [SECTOR_BITS-1:0]   a4_result;
 
-  // Drain a closing entry once no update of it is in A2 or A3. The candidate
+  // drain a closing entry once no update of it is in A2 or A3. The candidate
   // is chosen a cycle ahead: a closing entry takes no new update, so only the
   // update now in A2 (next in A3) and the entry now leaving are excluded.
   logic [MERGE_ENTRIES-1:0] drain_mask;
@@ -293,7 +293,8 @@ module ccb_atomic
     end
   end
 
-  // entry table
+  // entry table. An entry takes the updates that reach M1 up to merge_window
+  // cycles after the one that opened it, and a window of 0 opens it closing.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
@@ -345,7 +346,7 @@ module ccb_atomic
   /* verilator lint_on UNUSEDSIGNAL */
   logic [RAMS*RAM_BITS-1:0]           write_word;
 
-  // The merged operand is taken straight from the macros, so the leaving
+  // the merged operand is taken straight from the macros, so the leaving
   // entry is read again in every cycle that it waits.
   assign read_enable = read_busy | m1_update;
   assign read_address = drain_issue ? drain_index : merged_valid ? out_index : hit_index;
@@ -363,7 +364,7 @@ module ccb_atomic
     );
   end
 
-  // An update two cycles behind another of the same entry reads the macro in
+  // an update two cycles behind another of the same entry reads the macro in
   // the cycle of that write and gets the old word, so A4 keeps the result one
   // more cycle for it. Both selects are decided in A1.
   logic [SECTOR_BITS-1:0] held;
@@ -378,7 +379,7 @@ module ccb_atomic
       held = read_word[SECTOR_BITS-1:0];
   end
 
-  // One adder per lane also gives the compare for the four minimum and
+  // one adder per lane also gives the compare for the four minimum and
   // maximum operators: new - old, with the sign bits inverted when signed.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [31:0] old_value;

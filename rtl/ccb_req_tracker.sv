@@ -91,7 +91,7 @@ module ccb_req_tracker
     end
   end
 
-  // The offered id is excluded from the search, so a new one is ready in the
+  // the offered id is excluded from the search, so a new one is ready in the
   // cycle after an allocation. Retired ids are seen one cycle later.
   always_comb begin
     free_search = free_map;

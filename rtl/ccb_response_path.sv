@@ -81,7 +81,7 @@ module ccb_response_path
   logic hold_leave;
   logic rsp_fire;
 
-  // An ACK beat never splits an RDATA, and it also waits behind an INVAL so
+  // an ACK beat never splits an RDATA, and it also waits behind an INVAL so
   // that in1_empty can rise and the INVAL is not starved.
   assign data_beat = hold_valid & (hold_first | hold_cont);
   assign ack_beat = ~hold_valid & (cont_left == 3'd0) & (|stage_valid);
@@ -195,7 +195,7 @@ module ccb_response_path
     end
   end
 
-  // Reads already in flight are counted against the room, so a gathered entry
+  // reads already in flight are counted against the room, so a gathered entry
   // always finds a slot even if no beat leaves.
   assign stage_count = {2'b00, stage_valid[0]} + {2'b00, stage_valid[1]} + {2'b00, stage_valid[2]}
                      + {2'b00, stage_valid[3]} + {2'b00, gathered_valid[0]} + {2'b00, gathered_valid[1]};
