@@ -179,17 +179,9 @@ module ccb_req_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       done_map <= '0;
-      candidate_valid <= '0;
-      candidate <= '0;
       gather_priority <= 1'b0;
     end else begin
       done_map <= done_next;
-      for (int half = 0; half < 2; half++) begin
-        if (gather_issue[half] | ~candidate_valid[half]) begin
-          candidate_valid[half] <= done_first[half][7];
-          candidate[half] <= done_first[half][6:0];
-        end
-      end
       if (gather_issue == 2'b01)
         gather_priority <= 1'b1;
       else if (gather_issue == 2'b10)
@@ -197,33 +189,47 @@ module ccb_req_tracker
     end
   end
 
+  for (genvar half = 0; half < 2; half++) begin : g_gather
+    logic       found;
+    logic [6:0] index;
+    logic [7:0] read_id;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        found <= 1'b0;
+        index <= '0;
+        read_id <= '0;
+      end else begin
+        if (gather_issue[half] | ~found) begin
+          found <= done_first[half][7];
+          index <= done_first[half][6:0];
+        end
+        if (gather_issue[half])
+          read_id <= {1'(half), index};
+      end
+    end
+
+    assign candidate_valid[half] = found;
+    assign candidate[half] = index;
+    assign gathered_id[half] = read_id;
+    assign gathered_entry[half] = {1'b1, read_data[half][COUNT_BITS-1:0], read_data[half][WORD_TAG_LSB +: ID_BITS]};
+  end
+
   // read results
-  logic            restore_from_high;
-  logic [1:0][7:0] gather_id;
+  logic restore_from_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       gathered_valid <= '0;
       restore_from_high <= 1'b0;
-      gather_id <= '0;
     end else begin
       gathered_valid <= gather_issue;
       if (restore_valid)
         restore_from_high <= restore_id[7];
-      for (int half = 0; half < 2; half++) begin
-        if (gather_issue[half])
-          gather_id[half] <= {half[0], candidate[half]};
-      end
     end
   end
 
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      gathered_entry[half] = {1'b1, read_data[half][COUNT_BITS-1:0], read_data[half][WORD_TAG_LSB +: ID_BITS]};
-      gathered_id[half] = gather_id[half];
-    end
-    restore_tag = read_data[restore_from_high][WORD_TAG_LSB +: ID_BITS];
-  end
+  assign restore_tag = restore_from_high ? read_data[1][WORD_TAG_LSB +: ID_BITS] : read_data[0][WORD_TAG_LSB +: ID_BITS];
 
   // the free list settles in the cycle after a retirement, hence the last term
   assign wake = alloc_request | response_busy | (|req_ack_valid) | (|done_map) | (|gathered_valid)
