@@ -256,6 +256,7 @@ module ccb_egress
   logic [4:0] ack_free_next;
   logic [2:0] ack_push_count;
   logic [2:0] group_count;
+  logic       group_push;
   logic       group_room;
 
   assign response_header_free_next = 5'(RESPONSE_DEPTH) - response_count - 5'(inval_valid) - 5'(o1_take && o1_rdata);
@@ -297,7 +298,6 @@ module ccb_egress
   end
 
   // group former
-  logic                  group_push;
   logic [127:0]          formed_header_slot;
   logic [2:0]            formed_a_sectors;
   logic                  formed_a_class;
