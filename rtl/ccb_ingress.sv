@@ -107,12 +107,11 @@ module ccb_ingress
   );
 
   // positions in the two class buffers
-  logic [BANKS-1:0][SOURCES-1:0] request_bank_source;
-  logic [REQ_ENTRIES-1:0]        request_entry_write;
-  logic [3:0]                    request_write_count;
-  logic [BANKS-1:0][SOURCES-1:0] response_bank_source;
-  logic [RESP_ENTRIES-1:0]       response_entry_write;
-  logic [3:0]                    response_write_count;
+  logic [1:0][BANKS-1:0][SOURCES-1:0] steer_bank_source;
+  logic [REQ_ENTRIES-1:0]             request_entry_write;
+  logic [3:0]                         request_write_count;
+  logic [RESP_ENTRIES-1:0]            response_entry_write;
+  logic [3:0]                         response_write_count;
 
   ccb_ingress_alloc #(
     .ENTRIES (REQ_ENTRIES),
@@ -122,7 +121,7 @@ module ccb_ingress
     .rst          (rst),
     .source_rank  (request_rank),
     .source_count (request_count),
-    .bank_source  (request_bank_source),
+    .bank_source  (steer_bank_source[0]),
     .entry_write  (request_entry_write),
     .write_count  (request_write_count)
   );
@@ -135,7 +134,7 @@ module ccb_ingress
     .rst          (rst),
     .source_rank  (response_rank),
     .source_count (response_count),
-    .bank_source  (response_bank_source),
+    .bank_source  (steer_bank_source[1]),
     .entry_write  (response_entry_write),
     .write_count  (response_write_count)
   );
@@ -147,11 +146,6 @@ module ccb_ingress
   logic [SOURCES-1:0]                 steer_cont;
   logic [SLOTS-1:0]                   steer_sector;
   logic [SLOTS-1:0]                   steer_hold;
-  logic [1:0][BANKS-1:0][SOURCES-1:0] steer_bank_source;
-  logic [REQ_ENTRIES-1:0]             steer_request_write;
-  logic [3:0]                         steer_request_count;
-  logic [RESP_ENTRIES-1:0]            steer_response_write;
-  logic [3:0]                         steer_response_count;
   logic                               steer_ack;
   logic [HDR_BITS-1:0]                steer_ack_header;
 
@@ -167,20 +161,10 @@ module ccb_ingress
     if (rst) begin
       steer_valid <= 1'b0;
       steer_hold <= '0;
-      steer_bank_source <= '0;
-      steer_request_write <= '0;
-      steer_request_count <= '0;
-      steer_response_write <= '0;
-      steer_response_count <= '0;
       steer_ack <= 1'b0;
     end else begin
       steer_valid <= rx_valid;
       steer_hold <= hold_select;
-      steer_bank_source <= {response_bank_source, request_bank_source};
-      steer_request_write <= request_entry_write;
-      steer_request_count <= request_write_count;
-      steer_response_write <= response_entry_write;
-      steer_response_count <= response_write_count;
       steer_ack <= ack_valid;
     end
   end
@@ -259,8 +243,8 @@ module ccb_ingress
     .rst         (rst),
     .test_enable (test_enable),
     .bank_data   (bank_data[0]),
-    .entry_write (steer_request_write),
-    .write_count (steer_request_count),
+    .entry_write (request_entry_write),
+    .write_count (request_write_count),
     .pop         (request_pop),
     .head_valid  (request_valid),
     .head_data   (request_head)
@@ -274,8 +258,8 @@ module ccb_ingress
     .rst         (rst),
     .test_enable (test_enable),
     .bank_data   (bank_data[1]),
-    .entry_write (steer_response_write),
-    .write_count (steer_response_count),
+    .entry_write (response_entry_write),
+    .write_count (response_write_count),
     .pop         (response_pop),
     .head_valid  (rsp_valid),
     .head_data   (rsp_beat)
