@@ -65,8 +65,7 @@ module ccb_request_path
   logic head_sent;
   logic head_leave;
 
-  // A READ, WRITE or EVICT leaves only when no merge entry holds one of its
-  // sectors.
+  // a READ, WRITE or EVICT waits while a merge entry holds one of its sectors
   assign head_go = head_valid & head_ordered & ~probe_hit & (head_evict | free_valid);
   assign merged_go = merged_valid & free_valid;
   assign pick_merged = merged_go & (~head_go | merged_first);
