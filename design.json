@@ -59,13 +59,34 @@
   "bench": {
     "top": "ccb_tb",
     "files": [
+      "tb/ccb_tb_pkg.sv",
+      "model/ccb_model.sv",
+      "model/ccb_far_link.sv",
+      "model/ccb_far_l2.sv",
+      "model/ccb_local_l2.sv",
+      "tb/d2d_phy_model.sv",
+      "model/ccb_far_die.sv",
+      "model/ccb_requester_l2.sv",
+      "model/ccb_home_l2.sv",
       "tb/ccb_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=collide",
+      "+test=atomic",
+      "+test=backpressure",
+      "+test=directory",
+      "+test=packing",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=far_reset"
     ]
   },
   "spec": "doc/spec.rst",

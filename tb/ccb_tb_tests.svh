@@ -1,0 +1,590 @@
+localparam logic [11:0] ADDR_ID = 12'h000;
+localparam logic [11:0] ADDR_SCRATCH = 12'h004;
+localparam logic [11:0] ADDR_CONTROL = 12'h100;
+localparam logic [11:0] ADDR_STATUS = 12'h104;
+localparam logic [11:0] ADDR_INVAL_COUNT = 12'h108;
+localparam logic [11:0] ADDR_RELEASE_COUNT = 12'h10C;
+localparam logic [11:0] ADDR_WINDOW = 12'h800;
+
+function automatic void first_cycle_offers();
+  void'(ccb_local_l2::read(make_line(1, 1, 200, 999), 4'b0110));
+  void'(ccb_local_l2::notify(make_line(0, 2, 201, 999), 4'b0011));
+endfunction
+
+function automatic real per_cycle(input int unsigned count, input longint unsigned span);
+  return real'(count) / real'(span);
+endfunction
+
+// sustained workload with both L2 channels busy on both dies, then an idle link
+task automatic test_workload();
+  longint unsigned window_start;
+  longint unsigned window_end;
+  int unsigned in1_start;
+  int unsigned in1_ack_start;
+  int unsigned cont_start;
+  int unsigned ack_start;
+  real egress;
+  real ingress;
+  watchdog = 16000;
+  paced = 1;
+  paced_region = 3;
+  max_dut_requests = 200;
+  max_far_requests = 200;
+  home_read_delay = 2;
+  window_start = cycle + 1200;
+  window_end = window_start + 4000;
+  ccb_far_link::window_start = window_start;
+  ccb_far_link::window_end = window_end;
+  while (cycle < window_start)
+    cycles(1);
+  in1_start = in1_beats;
+  in1_ack_start = in1_ack_beats;
+  cont_start = ack_entries_in_cont;
+  ack_start = ack_entries_in_ack;
+  while (cycle < window_end + PHY_DELAY + 2)
+    cycles(1);
+  egress = per_cycle(ccb_far_link::egress_sectors, window_end - window_start);
+  ingress = per_cycle(ccb_far_link::ingress_slots, window_end - window_start) / 2.0;
+  $display("FIGURE egress_sectors_per_cycle %0.3f", egress);
+  $display("FIGURE ingress_sectors_per_cycle %0.3f", ingress);
+  $display("FIGURE full_start_ns %0.1f", real'(window_start) * period_ns);
+  $display("FIGURE full_end_ns %0.1f", real'(window_end) * period_ns);
+  $display("FIGURE l2_in1_beats_per_cycle %0.3f", per_cycle(in1_beats - in1_start, window_end - window_start));
+  $display("FIGURE l2_in1_ack_beats_per_cycle %0.3f", per_cycle(in1_ack_beats - in1_ack_start, window_end - window_start));
+  if (ack_entries_in_cont - cont_start < ack_entries_in_ack - ack_start)
+    fail($sformatf("l2_in1 carried %0d acknowledgments in CONT beats and %0d in ACK beats under read traffic",
+                   ack_entries_in_cont - cont_start, ack_entries_in_ack - ack_start));
+  note($sformatf("far die waited for credits in %0d flits (request %0d, response %0d); largest far buffer fill %0d request, %0d response",
+                 ccb_far_link::credit_stalls, ccb_far_link::request_credit_stalls, ccb_far_link::response_credit_stalls,
+                 ccb_far_link::most_request_occupancy, ccb_far_link::most_response_occupancy));
+  note($sformatf("acknowledgments on l2_in1 in the window: %0d in CONT beats, %0d in ACK beats", ack_entries_in_cont - cont_start,
+                 ack_entries_in_ack - ack_start));
+  note($sformatf("requests sent: dut %0d reads, far %0d reads and %0d writes", ccb_local_l2::read_index, ccb_far_l2::read_index,
+                 ccb_far_l2::write_index));
+  drain("workload");
+
+  // idle link with the clock running
+  ccb_far_link::idle_start = cycle + 20;
+  ccb_far_link::idle_end = cycle + 1020;
+  $display("FIGURE idle_start_ns %0.1f", real'(cycle + 20) * period_ns);
+  $display("FIGURE idle_end_ns %0.1f", real'(cycle + 1020) * period_ns);
+  cycles(1030);
+  if (ccb_far_link::idle_violations != 0)
+    fail($sformatf("dut sent %0d flits that are not idle with the link at rest", ccb_far_link::idle_violations));
+endtask
+
+// one notify at a time to a sector that the far die holds
+task automatic test_latency();
+  int worst_inval;
+  int worst_release;
+  watchdog = 8000;
+  worst_inval = -1;
+  worst_release = -1;
+  for (int bank = 0; bank < 4; bank++) begin
+    line_t line;
+    line = make_line(0, bank, 17 + bank, 40 + bank);
+    far_read(line, 4'b0001 << bank);
+    cycles(40);
+    notify_to_inval = -1;
+    ack_to_release = -1;
+    void'(ccb_local_l2::notify(line, 4'b0001 << bank, 1, 0, 1));
+    wait_released("latency");
+    cycles(40);
+    if (notify_to_inval < 0 || ack_to_release < 0)
+      fail($sformatf("latency of bank %0d not measured", bank));
+    note($sformatf("bank %0d: notify to INVAL %0d cycles, ACK to release %0d cycles", bank, notify_to_inval, ack_to_release));
+    if (notify_to_inval > worst_inval)
+      worst_inval = notify_to_inval;
+    if (ack_to_release > worst_release)
+      worst_release = ack_to_release;
+  end
+  $display("FIGURE notify_to_invalidate_cycles %0d", worst_inval);
+  $display("FIGURE ack_to_release_cycles %0d", worst_release);
+  drain("latency");
+endtask
+
+// both dies on a few lines of one set, after the directed cases of requests that meet
+task automatic test_collide();
+  watchdog = 30000;
+  meeting_cases();
+  defaults();
+  dut_home_lines.delete();
+  far_home_lines.delete();
+  for (int index = 0; index < 3; index++) begin
+    dut_home_lines.push_back(make_line(0, 1, 7, 100 + index));
+    far_home_lines.push_back(make_line(1, 1, 7, 100 + index));
+  end
+  dut_home_lines.push_back(make_line(0, 2, 7, 100));
+  far_home_lines.push_back(make_line(1, 2, 7, 100));
+  random_traffic(12);
+  in0_ready_percent = 80;
+  in1_ready_percent = 80;
+  inval_ready_percent = 70;
+  release_ready_percent = 80;
+  stall_percent = 2;
+  cycles(14000);
+  drain("collide");
+  if (released_writes == 0 || ccb_far_l2::far_local_writes == 0 || merged_reductions == 0)
+    fail("collide: a kind of traffic never completed");
+endtask
+
+// reductions merged in the atomic unit
+task automatic test_atomic();
+  int base;
+  watchdog = 16000;
+  use_lines(5, 8, 0, 40);
+
+  // spacings of 1, 2 and 3 cycles, every operator
+  for (int spacing = 1; spacing <= 3; spacing++)
+    for (int operator = 0; operator < 8; operator++) begin
+      for (int index = 0; index < 6; index++)
+        void'(ccb_local_l2::reduce(make_line(1, operator % 4, 50 + spacing, operator), spacing - 1, 3'(operator), -1, index * spacing));
+      wait_dut_idle("atomic spacings");
+    end
+  if (merged_groups == merged_reductions)
+    fail("no reductions were merged at spacings of 1 to 3 cycles");
+
+  // merge window of 4 expiring while an update is in flight
+  apb_write(ADDR_CONTROL, 32'd4);
+  for (int offset = 2; offset <= 6; offset++) begin
+    int tag;
+    tag = ccb_local_l2::reduce(make_line(1, 2, 60 + offset, 1), 1, RED_ADD, -2, 0);
+    void'(ccb_local_l2::reduce(make_line(1, 2, 60 + offset, 1), 1, RED_ADD, tag, offset - 1));
+    void'(ccb_local_l2::reduce(make_line(1, 2, 60 + offset, 1), 1, RED_ADD, tag, offset));
+    void'(ccb_local_l2::reduce(make_line(1, 2, 60 + offset, 1), 1, RED_ADD, tag, offset + 1));
+    wait_dut_idle("atomic window");
+  end
+
+  // 32 open entries and one more, with a long window
+  apb_write(ADDR_CONTROL, 32'd255);
+  for (int index = 0; index < 33; index++)
+    void'(ccb_local_l2::reduce(make_line(1, index % 4, 90 + index / 4, 3), index % 4, RED_XOR, -2, 0));
+  cycles(100);
+  if (ccb_local_l2::tags_in_use() > 33)
+    fail("more reductions outstanding than were sent");
+  wait_dut_idle("atomic 33 entries");
+
+  // one tag reused across merged reductions still in flight, and a second tag on the same sector
+  apb_write(ADDR_CONTROL, 32'd2);
+  base = ccb_local_l2::reduce(make_line(1, 3, 130, 4), 2, RED_UMAX, -2, 0);
+  for (int index = 1; index < 20; index++)
+    void'(ccb_local_l2::reduce(make_line(1, 3, 130, 4), 2, RED_UMAX, base, index * 2));
+  for (int index = 0; index < 6; index++)
+    void'(ccb_local_l2::reduce(make_line(1, 3, 131, 4), 0, RED_ADD, (index % 2 == 0) ? -1 : -2, index));
+  wait_dut_idle("atomic tag reuse");
+
+  // a READ and a WRITE behind open entries of their sector
+  apb_write(ADDR_CONTROL, 32'd20);
+  for (int index = 0; index < 4; index++)
+    void'(ccb_local_l2::reduce(make_line(1, 0, 140, 5), 1, RED_SMIN, -1, index));
+  void'(ccb_local_l2::read(make_line(1, 0, 140, 5), 4'b0011, 5));
+  for (int index = 0; index < 3; index++)
+    void'(ccb_local_l2::reduce(make_line(1, 1, 141, 5), 3, RED_OR, -1, index));
+  void'(ccb_local_l2::write(make_line(1, 1, 141, 5), 3, random_sector(), 4));
+  wait_dut_idle("atomic ordering");
+
+  // window 0 sends each reduction alone
+  apb_write(ADDR_CONTROL, 32'd0);
+  base = merged_groups;
+  for (int index = 0; index < 6; index++)
+    void'(ccb_local_l2::reduce(make_line(1, 2, 150, 6), 0, RED_SMAX, -1, index));
+  wait_dut_idle("atomic window 0");
+  if (merged_groups - base != 6)
+    fail($sformatf("with a merge window of 0, 6 reductions left as %0d", merged_groups - base));
+
+  apb_write(ADDR_CONTROL, 32'd8);
+  note($sformatf("%0d reductions left in %0d merged reductions, at most %0d in one", merged_reductions, merged_groups, largest_merge));
+  drain("atomic");
+endtask
+
+// ready toggled and held low on every L2 port; far response credits withheld
+task automatic test_backpressure();
+  line_t lines[16];
+  watchdog = 16000;
+
+  // the far die stops draining responses, so read data queues in the dut and l2_out1 stalls
+  home_read_delay = 0;
+  far_response_drain = 0;
+  for (int index = 0; index < 16; index++) begin
+    lines[index] = make_line(0, index % 4, 70 + index / 4, 60 + index);
+    ccb_far_l2::ask(OP_READ, lines[index], 4'b1111, 3'd0);
+  end
+  begin
+    longint unsigned start;
+    int stalled;
+    start = cycle;
+    stalled = 0;
+    while (stalled < 8 && cycle < start + 400) begin
+      cycles(1);
+      stalled = (home.rdata_active && !l2_out1_ready) ? stalled + 1 : 0;
+    end
+    if (stalled < 8)
+      fail("l2_out1 never stalled in the middle of read data");
+    else
+      void'(ccb_local_l2::notify(home.rdata_line, 4'b0100, 1));
+  end
+  void'(ccb_local_l2::notify(lines[0], 4'b1000, 1));
+  cycles(250);
+  if (ccb_far_link::most_response_occupancy < 16)
+    fail($sformatf("dut sent only %0d response entries into a far buffer of 20", ccb_far_link::most_response_occupancy));
+  far_response_drain = 1;
+  wait_released("backpressure rdata");
+  if (notify_held_by_rdata == 0)
+    fail("no notify waited behind read data of its line on a stalled l2_out1");
+  drain("backpressure rdata");
+
+  // random traffic against random ready
+  use_lines(6, 12, 0, 90);
+  random_traffic(10);
+  in0_ready_percent = 50;
+  in1_ready_percent = 50;
+  inval_ready_percent = 50;
+  release_ready_percent = 50;
+  stall_percent = 6;
+  cycles(5000);
+  drain("backpressure");
+endtask
+
+// sharer directory: consecutive lookups, victims, parity, a write overtaking a far read
+task automatic test_directory();
+  line_t line;
+  logic [31:0] value;
+  int victims;
+  watchdog = 20000;
+  home_read_delay = 0;
+
+  // presence set by read data and a notify of the same line in consecutive cycles, on a hit and on a miss
+  for (int hit = 1; hit >= 0; hit--) begin
+    line = make_line(0, 0, 60 + hit, 450);
+    if (hit)
+      far_read(line, 4'b0010);
+    cycles(20);
+    notify_behind_rdata(line, 4'b0001, 4'b0011);
+    cycles(20);
+    notify_behind_rdata(make_line(0, 0, 62 + hit, 451), 4'b0110, 4'b0110, 1);
+    cycles(20);
+    notify_behind_rdata(make_line(0, 0, 64 + hit, 452), 4'b1101, 4'b1100, 1);
+    cycles(20);
+  end
+
+  // eight ways of one set allocated back to back, so both ways of every macro word change in consecutive lookups
+  for (int way = 0; way < 8; way++)
+    ccb_far_l2::ask(OP_READ, make_line(0, 1, 12, 200 + way), 4'b0001 << (way % 4), 3'd0);
+  for (int way = 0; way < 8; way++)
+    wait_far_installed(make_line(0, 1, 12, 200 + way), 4'b0001 << (way % 4));
+  cycles(20);
+  for (int way = 0; way < 8; way++)
+    void'(ccb_local_l2::notify(make_line(0, 1, 12, 200 + way), 4'b1111, 1));
+  wait_released("directory ways");
+
+  // lookups to one bank, same set and other sets, with notifies in between
+  for (int index = 0; index < 6; index++)
+    ccb_far_l2::ask(OP_READ, make_line(0, 2, (index % 2 == 0) ? 30 : 31 + index, 210 + index), 4'b0011, 3'd0);
+  cycles(60);
+  for (int index = 0; index < 6; index++) begin
+    void'(ccb_local_l2::notify(make_line(0, 2, (index % 2 == 0) ? 30 : 31 + index, 210 + index), 4'b0001, 1));
+    if (index < 4)
+      ccb_far_l2::ask(OP_READ, make_line(0, 2, 30, 220 + index), 4'b0100, 3'd0);
+  end
+  wait_released("directory bank");
+  cycles(60);
+  for (int index = 0; index < 4; index++)
+    void'(ccb_local_l2::notify(make_line(0, 2, 30, 220 + index), 4'b0100, 1));
+  wait_released("directory bank reads");
+
+  // twelve lines in one set: four victims
+  victims = victim_count;
+  for (int index = 0; index < 12; index++) begin
+    ccb_far_l2::ask(OP_READ, make_line(0, 3, 44, 300 + index), 4'b0011, 3'd0);
+    cycles(12);
+  end
+  cycles(100);
+  if (victim_count - victims < 4)
+    fail($sformatf("twelve lines in one set gave %0d victim invalidations, expected at least 4", victim_count - victims));
+  for (int index = 0; index < 12; index++)
+    void'(ccb_local_l2::notify(make_line(0, 3, 44, 300 + index), 4'b0011));
+  wait_released("directory victims");
+
+  // parity error injected into the next entry a presence set writes
+  apb_expect(ADDR_STATUS, 32'h0, 32'h4);
+  apb_write(ADDR_CONTROL, 32'h108);
+  line = make_line(0, 1, 77, 500);
+  far_read(line, 4'b0001);
+  cycles(20);
+  apb_expect(ADDR_CONTROL, 32'h008, 32'h1FF);
+  void'(ccb_local_l2::notify(make_line(0, 1, 77, 501), 4'b0110, 1, 1));
+  wait_released("directory parity");
+  apb_expect(ADDR_STATUS, 32'h4, 32'h4);
+  for (int index = 0; index < 9; index++) begin
+    ccb_far_l2::ask(OP_READ, make_line(0, 1, 77, 510 + index), 4'b1000, 3'd0);
+    cycles(12);
+  end
+  cycles(80);
+  void'(ccb_local_l2::notify(line, 4'b0001, 1, 1));
+  void'(ccb_local_l2::notify(make_line(0, 1, 77, 502), 4'b1000, 1, 1));
+  wait_released("directory parity way kept");
+  drain("directory");
+endtask
+
+// order between read data and invalidations, and between notifies of one line
+task automatic meeting_cases();
+  line_t line;
+  int prior;
+
+  // at the dut as requester: an INVAL behind read data waits while l2_in1 is held low, for the same line and another
+  for (int same = 1; same >= 0; same--) begin
+    line_t other;
+    int tag;
+    line = make_line(1, 1, 20 + same, 600);
+    other = make_line(1, 2, 22, 600 + same);
+    if (same == 0) begin
+      void'(ccb_local_l2::read(other, 4'b0001));
+      wait_dut_idle("ordering first read");
+    end
+    in1_ready_percent = 0;
+    void'(ccb_local_l2::read(line, 4'b1111));
+    tag = requester_tag(line);
+    while (tag >= 0 && !read_expect_valid[tag])
+      cycles(1);
+    ccb_far_l2::local_write(same == 1 ? line : other, 4'b0011);
+    cycles(200);
+    if (ccb_far_l2::pending_writes.size() == 0)
+      fail("the far write did not wait for an invalidation");
+    in1_ready_percent = 100;
+    wait_dut_idle("ordering inval behind rdata");
+    cycles(60);
+    if (ccb_far_l2::pending_writes.size() != 0)
+      fail("the far write was never acknowledged");
+  end
+
+  // at the dut as home: read data handed over, then a notify of its line
+  home_read_delay = 0;
+  for (int index = 0; index < 4; index++)
+    notify_behind_rdata(make_line(0, index, 24, 610), 4'b1111, 4'b0001 << index);
+  drain("ordering rdata");
+
+  // a notify behind a pending invalidation of its line, and a second notify of the same sectors
+  line = make_line(0, 3, 25, 620);
+  far_read(line, 4'b0011);
+  far_ack_delay = 120;
+  prior = inval_count;
+  void'(ccb_local_l2::notify(line, 4'b0001, 1));
+  cycles(20);
+  void'(ccb_local_l2::notify(line, 4'b0100));
+  void'(ccb_local_l2::notify(line, 4'b0001));
+  wait_released("ordering pending invalidation");
+  if (inval_count - prior != 1)
+    fail($sformatf("three notifies of a line held once gave %0d invalidations, expected 1", inval_count - prior));
+  far_ack_delay = 0;
+
+  // an EVICT and a READ of the same sectors right behind it
+  line = make_line(0, 2, 26, 630);
+  far_read(line, 4'b0001);
+  ccb_far_l2::ask(OP_EVICT, line, 4'b0001, 3'd0);
+  ccb_far_l2::ask(OP_READ, line, 4'b0001, 3'd0);
+  wait_far_installed(line, 4'b0001);
+  cycles(30);
+  void'(ccb_local_l2::notify(line, 4'b0001, 1));
+  wait_released("ordering evict then read");
+
+  // a local write that overtakes a queued far read must still leave presence set for the next write
+  line = make_line(0, 0, 99, 400);
+  held_read_line = line;
+  hold_home_reads = 1;
+  ccb_far_l2::ask(OP_READ, line, 4'b0011, 3'd0);
+  cycles(40);
+  void'(ccb_local_l2::notify(line, 4'b0011));
+  wait_released("overtaking write");
+  hold_home_reads = 0;
+  wait_far_installed(line, 4'b0011);
+  cycles(20);
+  void'(ccb_local_l2::notify(line, 4'b0001, 1));
+  wait_released("write after the overtaking one");
+
+  drain("requests that meet");
+endtask
+
+function automatic int requester_tag(input line_t line);
+  for (int tag = 0; tag < 256; tag++)
+    if (tag_kind[tag] == KIND_READ && tag_line[tag] == line)
+      return tag;
+  return -1;
+endfunction
+
+// the densest legal flits from the far die
+task automatic test_packing();
+  watchdog = 12000;
+  use_lines(7, 16, 0, 110);
+  far_read_per_mille = 450;
+  far_write_per_mille = 200;
+  far_evict_per_mille = 200;
+  far_local_write_per_mille = 300;
+  dut_read_per_mille = 500;
+  dut_write_per_mille = 200;
+  max_far_requests = 200;
+  max_dut_requests = 120;
+  cycles(5000);
+  note($sformatf("far flits at the entry limit %0d (%0d with a split group), split groups %0d, back-to-back header-only groups %0d",
+                 ccb_far_link::flits_at_limit, ccb_far_link::flits_at_limit_with_carry, ccb_far_link::split_groups,
+                 ccb_far_link::header_only_pairs));
+  if (ccb_far_link::flits_at_limit_with_carry == 0 || ccb_far_link::header_only_pairs == 0 || ccb_far_link::split_groups == 0)
+    fail("the far die never sent the worst legal packing");
+  drain("packing");
+endtask
+
+// registers and the PHY window
+task automatic test_apb();
+  logic [31:0] value;
+  logic [31:0] expected [PHY_REGISTERS];
+  int unsigned writes;
+  watchdog = 40000;
+  apb_expect(ADDR_ID, 32'h0CCB_0001);
+  apb_expect(ADDR_SCRATCH, 32'h0);
+  apb_write(ADDR_SCRATCH, 32'hA5A5_5A5A);
+  apb_expect(ADDR_SCRATCH, 32'hA5A5_5A5A);
+  apb_write(ADDR_SCRATCH | 12'h3, 32'h1234_5678);
+  apb_expect(ADDR_SCRATCH, 32'h1234_5678);
+  apb_expect(ADDR_CONTROL, 32'h0000_0008, 32'h0000_01FF);
+  apb_write(ADDR_CONTROL, 32'h0000_0011);
+  apb_expect(ADDR_CONTROL, 32'h0000_0011, 32'h0000_01FF);
+  apb_write(ADDR_CONTROL, 32'h0000_0008);
+  apb_expect(ADDR_STATUS, 32'h3, 32'h1F);
+  apb_expect(ADDR_INVAL_COUNT, 32'h0);
+  apb_expect(ADDR_RELEASE_COUNT, 32'h0);
+
+  // unmapped addresses
+  apb_expect(12'h008, 32'h0, 32'h0, 1);
+  apb_expect(12'h0FC, 32'h0, 32'h0, 1);
+  apb_expect(12'h110, 32'h0, 32'h0, 1);
+  apb_expect(12'h7FC, 32'h0, 32'h0, 1);
+  apb_write(12'h200, 32'hFFFF_FFFF, 1);
+  apb_expect(ADDR_ID, 32'h0CCB_0001);
+
+  // counters after invalidated and plain releases
+  for (int index = 0; index < 4; index++)
+    far_read(make_line(0, index, 55, 700), 4'b0001);
+  for (int index = 0; index < 4; index++)
+    void'(ccb_local_l2::notify(make_line(0, index, 55, 700), 4'b0011, 1));
+  for (int index = 0; index < 3; index++)
+    void'(ccb_local_l2::notify(make_line(0, index, 56, 701), 4'b0001));
+  wait_released("apb counters");
+  cycles(20);
+  apb_expect(ADDR_INVAL_COUNT, inval_count);
+  apb_expect(ADDR_RELEASE_COUNT, release_count);
+
+  // PHY window with a random completion delay
+  phy_max_wait = 12;
+  for (int index = 0; index < PHY_REGISTERS; index++)
+    expected[index] = phy_registers[index];
+  writes = phy_writes;
+  for (int index = 0; index < 24; index++) begin
+    int slot;
+    slot = (index < 2) ? index * (PHY_REGISTERS - 1) : $urandom_range(0, PHY_REGISTERS - 1);
+    if (index % 3 != 2) begin
+      value = $urandom;
+      apb_write(ADDR_WINDOW + 12'(slot * 4), value);
+      expected[slot] = value;
+      if (phy_registers[slot] != value)
+        fail($sformatf("window write to PHY register %0d left %08h, expected %08h", slot, phy_registers[slot], value));
+    end
+    apb_expect(ADDR_WINDOW + 12'(slot * 4), expected[slot]);
+  end
+  if (phy_writes - writes != 16)
+    fail($sformatf("16 window writes reached the PHY %0d times", phy_writes - writes));
+  drain("apb");
+endtask
+
+// link reset in mid-traffic, with accesses offered in the first cycle after it
+task automatic test_reset_core();
+  logic [31:0] value;
+  bit error;
+  watchdog = 16000;
+  use_lines(8, 8, 0, 120);
+  random_traffic(12);
+  apb_write(ADDR_CONTROL, 32'd12);
+  cycles(2500);
+
+  offer_after_reset = 1;
+  fork
+    link_reset(0);
+    begin
+      repeat (30) @(negedge clk);
+      apb(0, ADDR_CONTROL, '0, value, error);
+      if (!error)
+        fail("APB read of CONTROL during rst_n completed without apb_pslverr");
+    end
+  join
+  offer_after_reset = 0;
+
+  // traffic after the reset uses other lines, so any answer to an old request shows
+  use_lines(9, 8, 0, 121);
+  wait_link("reset_core");
+  apb_expect(ADDR_CONTROL, 32'h0000_0008, 32'h0000_01FF);
+  cycles(2500);
+  drain("reset_core");
+  apb_expect(ADDR_INVAL_COUNT, inval_count);
+  apb_expect(ADDR_RELEASE_COUNT, release_count);
+endtask
+
+// APB reset alone in mid-traffic
+task automatic test_reset_apb();
+  logic [31:0] value;
+  bit error;
+  int unsigned prior;
+  watchdog = 16000;
+  use_lines(10, 8, 0, 130);
+  random_traffic(12);
+  apb_write(ADDR_SCRATCH, 32'hCAFE_0042);
+  apb_write(ADDR_CONTROL, 32'd12);
+  cycles(500);
+
+  // a PHY window access in flight is abandoned
+  phy_min_wait = 80;
+  phy_max_wait = 80;
+  prior = completed_dut_requests + completed_far_requests;
+  fork
+    apb(0, ADDR_WINDOW + 12'h040, '0, value, error, 0, 1);
+    begin
+      repeat (4) @(negedge pclk);
+      preset_n = 0;
+    end
+  join
+  repeat (4) @(negedge pclk);
+  preset_n = 1;
+  apb_expect(ADDR_SCRATCH, 32'h0, '1, 0, 1);
+  phy_min_wait = 0;
+  phy_max_wait = 4;
+  apb_expect(ADDR_ID, 32'h0CCB_0001);
+  apb_expect(ADDR_CONTROL, 32'd12, 32'h1FF);
+  apb_expect(ADDR_WINDOW + 12'h080, phy_registers[32]);
+  apb_write(ADDR_WINDOW + 12'h084, 32'h5EED_0001);
+  apb_expect(ADDR_WINDOW + 12'h084, 32'h5EED_0001);
+  if (completed_dut_requests + completed_far_requests == prior)
+    fail("core traffic stopped during the APB reset");
+  cycles(1000);
+  drain("reset_apb");
+  apb_write(ADDR_CONTROL, 32'd8);
+endtask
+
+// the far die leaves reset 100 cycles prior, then 100 cycles after, the dut
+task automatic test_far_reset();
+  watchdog = 16000;
+  use_lines(11, 8, 0, 140);
+  random_traffic(12);
+  link_reset(-100);
+  wait_link("far first");
+  cycles(2000);
+  drain("far first");
+  if (completed_dut_requests == 0 || completed_far_requests == 0)
+    fail("no traffic completed with the far die out of reset first");
+  completed_dut_requests = 0;
+  completed_far_requests = 0;
+  use_lines(12, 8, 0, 141);
+  stop_traffic = 0;
+  link_reset(100);
+  wait_link("dut first");
+  cycles(2000);
+  drain("dut first");
+  if (completed_dut_requests == 0 || completed_far_requests == 0)
+    fail("no traffic completed with the dut out of reset first");
+endtask
