@@ -4,8 +4,6 @@ module ccb_ingress_alloc
   parameter int ENTRIES = 20,
   parameter int BANKS = 5,
   localparam int ROWS = ENTRIES / BANKS,
-  localparam int ROW_BITS = $clog2(ROWS),
-  localparam int BANK_INDEX_BITS = $clog2(BANKS),
   localparam int SOURCES = 2 * SLOTS
 ) (
   input  logic                            clk,
@@ -21,54 +19,48 @@ module ccb_ingress_alloc
   output logic [3:0]                      write_count
 );
 
-  // The tail register holds the position of the first entry of the flit in the write cycle, and its
-  // one-hot entry count is registered beside it. The parse cycle starts at their sum, so the late
-  // count of the flit being parsed only reaches a register.
-  logic [BANK_INDEX_BITS-1:0] tail_bank;
-  logic [ROW_BITS-1:0]        tail_row;
-  logic [SOURCES:0]           pending;
-
-  function automatic logic [BANK_INDEX_BITS+ROW_BITS-1:0] advance(input logic [BANK_INDEX_BITS-1:0] bank,
-                                                                  input logic [ROW_BITS-1:0] row,
-                                                                  input logic [SOURCES:0] count);
-    logic [BANK_INDEX_BITS-1:0] next_bank;
-    logic [ROW_BITS-1:0]        next_row;
-    next_bank = '0;
-    next_row = '0;
-    for (int n = 0; n <= SOURCES; n++) begin
-      logic [5:0] position;
-      position = 6'(row) * 6'(BANKS) + 6'(bank) + 6'(n);
-      if (position >= 6'(ENTRIES))
-        position = position - 6'(ENTRIES);
-      next_bank = next_bank | (BANK_INDEX_BITS'(position % 6'(BANKS)) & {BANK_INDEX_BITS{count[n]}});
-      next_row = next_row | (ROW_BITS'(position / 6'(BANKS)) & {ROW_BITS{count[n]}});
-    end
-    return {next_row, next_bank};
-  endfunction
-
-  // Consecutive positions fall in consecutive banks, so the write of rank r lands in bank
-  // start + r, in the start row or, past the last bank, in the next row.
-  function automatic logic [BANK_INDEX_BITS-1:0] bank_rank(input int b, input logic [BANK_INDEX_BITS-1:0] first);
-    return BANK_INDEX_BITS'(b) >= first ? BANK_INDEX_BITS'(b) - first : BANK_INDEX_BITS'(4'(b + BANKS) - 4'(first));
-  endfunction
+  // The tail registers hold the first position of the flit in the write cycle, one-hot by bank and
+  // row, and its one-hot entry count is registered beside them. The parse cycle starts at their sum,
+  // so the late count of the flit being parsed only reaches a register.
+  logic [BANKS-1:0] tail_bank;
+  logic [ROWS-1:0]  tail_row;
+  logic [SOURCES:0] pending;
 
   // parse cycle
-  logic [BANK_INDEX_BITS-1:0]         start_bank;
-  logic [ROW_BITS-1:0]                start_row;
-  logic [BANKS-1:0][SOURCES-1:0]      next_bank_source;
-
-  assign {start_row, start_bank} = advance(tail_bank, tail_row, pending);
+  logic [BANKS-1:0]              start_bank;
+  logic [2:0]                    start_wraps;
+  logic [ROWS-1:0]               start_row;
+  logic [BANKS-1:0][SOURCES-1:0] next_bank_source;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++)
-      for (int i = 0; i < SOURCES; i++)
-        next_bank_source[b][i] = source_rank[i][bank_rank(b, start_bank)];
+    start_bank = '0;
+    start_wraps = '0;
+    for (int n = 0; n <= SOURCES; n++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        start_bank[(b + n) % BANKS] = start_bank[(b + n) % BANKS] | (pending[n] && tail_bank[b]);
+        start_wraps[(b + n) / BANKS] = start_wraps[(b + n) / BANKS] | (pending[n] && tail_bank[b]);
+      end
+    end
+    start_row = (tail_row & {ROWS{start_wraps[0]}})
+              | ({tail_row[ROWS-2:0], tail_row[ROWS-1]} & {ROWS{start_wraps[1]}})
+              | ({tail_row[ROWS-3:0], tail_row[ROWS-1:ROWS-2]} & {ROWS{start_wraps[2]}});
+  end
+
+  // Consecutive positions fall in consecutive banks, so the write of rank r lands in bank start + r.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < SOURCES; i++) begin
+        next_bank_source[b][i] = 1'b0;
+        for (int r = 0; r < BANKS; r++)
+          next_bank_source[b][i] = next_bank_source[b][i] | (start_bank[(b - r + BANKS) % BANKS] && source_rank[i][r]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tail_bank <= '0;
-      tail_row <= '0;
+      tail_bank <= BANKS'(1);
+      tail_row <= ROWS'(1);
       pending <= (SOURCES + 1)'(1);
       bank_source <= '0;
     end else begin
@@ -79,16 +71,18 @@ module ccb_ingress_alloc
     end
   end
 
-  // write cycle
+  // write cycle: banks before the tail bank are written in the next row
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      logic [BANK_INDEX_BITS-1:0] rank;
-      logic [ROW_BITS-1:0]        row;
-      rank = bank_rank(e % BANKS, tail_bank);
-      row = tail_row;
-      if (BANK_INDEX_BITS'(e % BANKS) < tail_bank)
-        row = tail_row == ROW_BITS'(ROWS - 1) ? '0 : tail_row + 1'b1;
-      entry_write[e] = (pending >> (rank + 1'b1)) != '0 && row == ROW_BITS'(e / BANKS);
+      logic rank_hit;
+      logic wrapped;
+      rank_hit = 1'b0;
+      wrapped = 1'b0;
+      for (int r = 0; r < BANKS; r++)
+        rank_hit = rank_hit | (tail_bank[(e % BANKS - r + BANKS) % BANKS] && (pending >> (r + 1)) != '0);
+      for (int b = e % BANKS + 1; b < BANKS; b++)
+        wrapped = wrapped | tail_bank[b];
+      entry_write[e] = rank_hit && (wrapped ? tail_row[(e / BANKS + ROWS - 1) % ROWS] : tail_row[e / BANKS]);
     end
   end
 
