@@ -4,10 +4,10 @@ module ccb_egress_queue #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   push_first,
-  input  logic [WIDTH-1:0]       first_data,
-  input  logic                   push_second,
-  input  logic [WIDTH-1:0]       second_data,
+  input  logic                   early_push,
+  input  logic [WIDTH-1:0]       early_data,
+  input  logic                   late_push,
+  input  logic [WIDTH-1:0]       late_data,
   input  logic [1:0]             pop_count,
   output logic [WIDTH-1:0]       head_data,
   output logic [WIDTH-1:0]       next_data,
@@ -23,8 +23,9 @@ module ccb_egress_queue #(
   logic [WIDTH-1:0]      odd_entries [ROWS];
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
-  logic [INDEX_BITS-1:0] first_index;
-  logic [INDEX_BITS-1:0] second_index;
+  logic [INDEX_BITS-1:0] early_index;
+  logic [INDEX_BITS-1:0] late_index;
+  logic                  late_free;
   logic [ROW_BITS-1:0]   even_row;
   logic [ROW_BITS-1:0]   odd_row;
   logic [WIDTH-1:0]      even_read;
@@ -32,18 +33,21 @@ module ccb_egress_queue #(
   logic [INDEX_BITS:0]   count_next;
 
   // write side
-  assign first_index = tail;
-  assign second_index = tail + INDEX_BITS'(push_first);
+  // The late beat is written into its free entry in every cycle and counted only when late_push is
+  // asserted, so the write enables of the whole array never wait for the handshake.
+  assign early_index = tail;
+  assign late_index = tail + INDEX_BITS'(early_push);
+  assign late_free = 32'(count) + 32'(early_push) < DEPTH;
 
   always_ff @(posedge clk) begin
-    if (push_first && !first_index[0])
-      even_entries[first_index[INDEX_BITS-1:1]] <= first_data;
-    if (push_first && first_index[0])
-      odd_entries[first_index[INDEX_BITS-1:1]] <= first_data;
-    if (push_second && !second_index[0])
-      even_entries[second_index[INDEX_BITS-1:1]] <= second_data;
-    if (push_second && second_index[0])
-      odd_entries[second_index[INDEX_BITS-1:1]] <= second_data;
+    if (early_push && !early_index[0])
+      even_entries[early_index[INDEX_BITS-1:1]] <= early_data;
+    if (early_push && early_index[0])
+      odd_entries[early_index[INDEX_BITS-1:1]] <= early_data;
+    if (late_free && !late_index[0])
+      even_entries[late_index[INDEX_BITS-1:1]] <= late_data;
+    if (late_free && late_index[0])
+      odd_entries[late_index[INDEX_BITS-1:1]] <= late_data;
   end
 
   // read side
@@ -55,7 +59,7 @@ module ccb_egress_queue #(
   assign next_data = head[0] ? even_read : odd_read;
 
   // pointers
-  assign count_next = count + ($clog2(DEPTH) + 1)'(push_first) + ($clog2(DEPTH) + 1)'(push_second)
+  assign count_next = count + ($clog2(DEPTH) + 1)'(early_push) + ($clog2(DEPTH) + 1)'(late_push)
                     - ($clog2(DEPTH) + 1)'(pop_count);
 
   always_ff @(posedge clk) begin
@@ -65,16 +69,16 @@ module ccb_egress_queue #(
       count <= '0;
     end else begin
       head <= head + INDEX_BITS'(pop_count);
-      tail <= tail + INDEX_BITS'(push_first) + INDEX_BITS'(push_second);
+      tail <= tail + INDEX_BITS'(early_push) + INDEX_BITS'(late_push);
       count <= count_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (32'(pop_count) <= 32'(count) + 32'(push_first))
+      assert (32'(pop_count) <= 32'(count) + 32'(early_push))
         else $error("ccb_egress_queue: pop of %0d with %0d held", pop_count, count);
-      assert (32'(count) + 32'(push_first) + 32'(push_second) - 32'(pop_count) <= DEPTH)
+      assert (32'(count) + 32'(early_push) + 32'(late_push) <= DEPTH)
         else $error("ccb_egress_queue: overflow");
     end
   end
