@@ -48,13 +48,13 @@ module ccb_ingress
   localparam int OPTIONS = 2 * SLOTS + 2;
 
   // RX register
-  logic                 group_continues;
+  logic                 group_may_continue;
   logic                 rx_enable;
   logic                 rx_clk;
   logic                 rx_valid;
   logic [FLIT_BITS-1:0] rx_data;
 
-  assign rx_enable = link_enable && (rx_flit != '0 || group_continues);
+  assign rx_enable = link_enable && (rx_flit != '0 || group_may_continue);
 
   ccb_clock_gate u_rx_gate (
     .clk         (clk_free),
@@ -93,7 +93,7 @@ module ccb_ingress
     .link_enable     (link_enable),
     .rx_valid        (rx_valid),
     .rx_data         (rx_data),
-    .group_continues (group_continues),
+    .group_may_continue (group_may_continue),
     .request_rank    (request_rank),
     .request_count   (request_count),
     .response_rank   (response_rank),

@@ -39,9 +39,12 @@ module ccb_ingress_buffer
   // head and occupancy
   logic [ENTRIES-1:0]     head_select;
   logic [COUNT_WIDTH-1:0] count;
+  logic [COUNT_WIDTH+1:0] written_count;
   logic [COUNT_WIDTH+1:0] next_count;
 
-  assign next_count = (COUNT_WIDTH + 2)'(count) + (COUNT_WIDTH + 2)'(write_count) - (COUNT_WIDTH + 2)'(pop);
+  // pop comes late through the head opcode and the port ready, so it only selects between two sums
+  assign written_count = (COUNT_WIDTH + 2)'(count) + (COUNT_WIDTH + 2)'(write_count);
+  assign next_count = pop ? written_count - 1'b1 : written_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -10,7 +10,7 @@ module ccb_ingress_parse
   input  logic                          link_enable,
   input  logic                          rx_valid,
   input  logic [FLIT_BITS-1:0]          rx_data,
-  output logic                          group_continues,
+  output logic                          group_may_continue,
 
   // entry sources in stream order, two per slot, ranked within each class
   output logic [SOURCES-1:0][BANKS-1:0] request_rank,
@@ -208,7 +208,18 @@ module ccb_ingress_parse
   end
 
   assign hold_select = spill & {SLOTS{rx_valid}};
-  assign group_continues = rx_valid && (remaining > 5'd4 || spill != '0);
+
+  // The RX gate opens for any slot that would start a group reaching past the flit, header slot or
+  // not, which keeps the header chain off the gate enable. Data that only looks like such a header
+  // costs one capture of an idle flit.
+  logic [SLOTS-1:0] long_group;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++)
+      long_group[k] = (group_slots[k] & 17'((1 << (SLOTS - k)) - 1)) == '0;
+  end
+
+  assign group_may_continue = rx_valid && (remaining > 5'd4 || long_group != '0);
 
   always_ff @(posedge clk_free) begin
     if (rst || !link_enable) begin
