@@ -12,7 +12,7 @@ module ccb_egress_group_queue #(
   output logic [$clog2(DEPTH):0] count
 );
 
-  localparam int STORED = DEPTH - 1;
+  localparam int STORED = DEPTH;
   localparam int COUNT_BITS = $clog2(DEPTH) + 1;
 
   // A new group first lands in its own register, so the former drives one flop per bit and the
