@@ -197,7 +197,7 @@ module ccb_ingress
     option_header[2 * SLOTS + 1] = held_header[SLOT_BITS-1:HDR_BITS];
   end
 
-  // A flit completes at most one sector in slots 0 and 1 and one in slots 2 and 3.
+  // a flit completes at most one sector in slots 0 and 1 and one in slots 2 and 3
   assign lane_low = steer_sector[0] ? {slot[0], held_half} : {slot[1], slot[0]};
   assign lane_high = steer_sector[2] ? {slot[2], slot[1]} : {slot[3], slot[2]};
 
@@ -278,7 +278,7 @@ module ccb_ingress
   assign request_pop = (in0_valid && in0_ready) || (evict_valid && evict_ready);
   assign response_pop = rsp_valid && rsp_ready;
 
-  // Freed entries are registered, to keep the directory arbiter out of the egress credit path.
+  // freed counts are registered to keep the directory arbiter out of the egress credit path
   always_ff @(posedge clk) begin
     if (rst) begin
       req_freed <= '0;

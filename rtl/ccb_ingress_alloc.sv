@@ -19,9 +19,8 @@ module ccb_ingress_alloc
   output logic [3:0]                      write_count
 );
 
-  // The tail registers hold the first position of the flit in the write cycle, one-hot by bank and
-  // row, and its one-hot entry count is registered beside them. The parse cycle starts at their sum,
-  // so the late count of the flit being parsed only reaches a register.
+  // the parse cycle starts at the tail of the flit in the write cycle plus that flit's registered
+  // count, so the late count of the flit being parsed only reaches a register
   logic [BANKS-1:0] tail_bank;
   logic [ROWS-1:0]  tail_row;
   logic [SOURCES:0] pending;
@@ -46,7 +45,7 @@ module ccb_ingress_alloc
               | ({tail_row[ROWS-3:0], tail_row[ROWS-1:ROWS-2]} & {ROWS{start_wraps[2]}});
   end
 
-  // Consecutive positions fall in consecutive banks, so the write of rank r lands in bank start + r.
+  // consecutive positions fall in consecutive banks, so the write of rank r lands in bank start + r
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < SOURCES; i++) begin
@@ -71,7 +70,7 @@ module ccb_ingress_alloc
     end
   end
 
-  // write cycle: banks before the tail bank are written in the next row
+  // write cycle, with banks before the tail bank in the next row
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic rank_hit;

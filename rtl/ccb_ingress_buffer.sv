@@ -16,7 +16,7 @@ module ccb_ingress_buffer
   output logic [BEAT_BITS-1:0]          head_data
 );
 
-  // Every entry has its own clock gate in place of a load mux on each of its 320 flops.
+  // each entry has its own clock gate in place of a load mux on each of its 320 flops
   logic [ENTRIES-1:0][BEAT_BITS-1:0] storage;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry

@@ -37,9 +37,9 @@ module ccb_ingress_parse
     return op == OP_RDATA || op == OP_INVAL;
   endfunction
 
-  // A header-only message behind a data message of its own class is written after that message's
-  // last entry, so the class buffer keeps message order. The packer counts it in its header's flit,
-  // so a flit can bring one entry more than the link allows, and the buffers have five banks.
+  // a header-only message behind a data message of its own class waits for that message's last entry
+  // to keep message order, and because the packer counts it in the flit of its header, a flit can
+  // bring five entries of one class
   function automatic logic deferred(input logic [3:0] op_a, input logic [3:0] op_b, input logic [3:0] length_a);
     return length_a != 4'd0 && header_entry(op_b) && response_class(op_a) == response_class(op_b);
   endfunction
@@ -77,8 +77,8 @@ module ccb_ingress_parse
     end
   end
 
-  // Slot k is a header slot when the held count ends just before it or a header slot j < k has exactly
-  // k - j - 1 data slots. The group lengths are decoded one-hot, so each step of the chain is an AND-OR.
+  // slot k is a header slot when the held count ends just before it or a header slot j < k has exactly
+  // k - j - 1 data slots, and the one-hot group lengths make each step of the chain an AND-OR
   logic [SLOTS-1:0] is_header;
 
   always_comb begin
@@ -136,7 +136,7 @@ module ccb_ingress_parse
     source_cont = '0;
     slot_sector = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      // header slot: header-only messages
+      // header-only messages of a header slot
       if (is_header[k]) begin
         source_valid[2 * k] = header_entry(op_a[k]);
         source_response[2 * k] = response_class(op_a[k]);
@@ -209,9 +209,8 @@ module ccb_ingress_parse
 
   assign hold_select = spill & {SLOTS{rx_valid}};
 
-  // The RX gate opens for any slot that would start a group reaching past the flit, header slot or
-  // not, which keeps the header chain off the gate enable. Data that only looks like such a header
-  // costs one capture of an idle flit.
+  // the RX gate opens for any slot that would start a group reaching past the flit, header slot or
+  // not, which keeps the header chain off the gate enable at the cost of an occasional idle capture
   logic [SLOTS-1:0] long_group;
 
   always_comb begin
