@@ -86,7 +86,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=far_reset"
+      "+test=far_reset",
+      "+test=collide +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

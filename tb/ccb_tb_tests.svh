@@ -261,9 +261,25 @@ task automatic test_directory();
     cycles(20);
     notify_behind_rdata(line, 4'b0001, 4'b0011);
     cycles(20);
-    notify_behind_rdata(make_line(0, 0, 62 + hit, 451), 4'b0110, 4'b0110, 1);
-    cycles(20);
-    notify_behind_rdata(make_line(0, 0, 64 + hit, 452), 4'b1101, 4'b1100, 1);
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      line_t neighbour;
+      line = make_line(0, 0, 62 + hit, 451 + pattern);
+      neighbour = make_line(0, 0, 62 + hit, 460 + pattern);
+      if (hit) begin
+        far_read(line, 4'b0001);
+        far_read(neighbour, 4'b0001);
+      end
+      if (pattern % 2 == 1)
+        ccb_far_l2::ask(OP_READ, neighbour, 4'b0010, 3'd0);
+      notify_behind_rdata(line, pattern < 2 ? 4'b0110 : 4'b1110, 4'b1111, 1);
+      cycles(20);
+    end
+
+    // four presence sets of one line in consecutive cycles, then a notify of the sector set last but one
+    line = make_line(0, 1, 66 + hit, 470);
+    if (hit)
+      far_read(line, 4'b0001);
+    notify_behind_rdata(line, hit ? 4'b1110 : 4'b1111, 4'b0100, 1);
     cycles(20);
   end
 
