@@ -12,6 +12,7 @@
     "rtl/ccb_egress.sv",
     "rtl/ccb_egress_ack_queue.sv",
     "rtl/ccb_egress_former.sv",
+    "rtl/ccb_egress_group_queue.sv",
     "rtl/ccb_egress_queue.sv",
     "rtl/ccb_egress_streamer.sv",
     "rtl/ccb_ingress.sv",

@@ -516,7 +516,6 @@ module ccb
 
   // request path, merge unit, tracker and response path
   localparam int TRACKER_ENTRY_BITS = 62;
-  localparam int LINE_BITS = ADDR_BITS - SLICE_BITS;
 
   logic                                   free_valid;
   logic [ID_BITS-1:0]                     free_id;
@@ -526,9 +525,9 @@ module ccb
   logic                                   reduce_valid;
   logic                                   reduce_ready;
   logic [BEAT_BITS-1:0]                   reduce_beat;
+  logic                                   load_valid;
+  logic [HDR_BITS-1:0]                    load_header;
   logic                                   probe_valid;
-  logic [LINE_BITS-1:0]                   probe_line;
-  logic [3:0]                             probe_mask;
   logic                                   probe_hit;
   logic                                   merged_valid;
   logic                                   merged_ready;
@@ -558,12 +557,12 @@ module ccb
     .alloc_request  (alloc_request),
     .alloc_valid    (tracker_alloc_valid),
     .alloc_entry    (tracker_alloc_entry),
+    .load_valid     (load_valid),
+    .load_header    (load_header),
     .reduce_valid   (reduce_valid),
     .reduce_ready   (reduce_ready),
     .reduce_beat    (reduce_beat),
     .probe_valid    (probe_valid),
-    .probe_line     (probe_line),
-    .probe_mask     (probe_mask),
     .probe_hit      (probe_hit),
     .merged_valid   (merged_valid),
     .merged_ready   (merged_ready),
@@ -580,12 +579,12 @@ module ccb
     .rst            (reset_atomic),
     .wake           (wake_atomic),
     .merge_window   (merge_window),
+    .load_valid     (load_valid),
+    .load_header    (load_header),
     .reduce_valid   (reduce_valid),
     .reduce_ready   (reduce_ready),
     .reduce_beat    (reduce_beat),
     .probe_valid    (probe_valid),
-    .probe_line     (probe_line),
-    .probe_mask     (probe_mask),
     .probe_hit      (probe_hit),
     .merged_valid   (merged_valid),
     .merged_ready   (merged_ready),
