@@ -34,16 +34,22 @@ module ccb_dir_bank
 
   localparam int MACROS = DIR_WAYS / 2;
 
+  // balanced tree, because a chain of 30 XORs does not fit the D1 cycle
+  function automatic logic parity(input logic [30:0] bits);
+    logic [31:0] level;
+    level = {1'b0, bits};
+    for (int width = 16; width >= 1; width = width / 2)
+      for (int i = 0; i < width; i++)
+        level[i] = level[2 * i] ^ level[2 * i + 1];
+    return level[0];
+  endfunction
+
   function automatic logic [DIR_WAYS-1:0] lowest_way(input logic [DIR_WAYS-1:0] ways);
-    logic [DIR_WAYS-1:0] first;
-    logic seen;
-    first = '0;
-    seen = 1'b0;
-    for (int w = 0; w < DIR_WAYS; w++) begin
-      first[w] = ways[w] & ~seen;
-      seen = seen | ways[w];
-    end
-    return first;
+    logic [DIR_WAYS-1:0] below;
+    below = ways << 1;
+    for (int shift = 1; shift < DIR_WAYS; shift = shift * 2)
+      below = below | (below << shift);
+    return ways & ~below;
   endfunction
 
   logic                    d1_valid;
@@ -136,15 +142,18 @@ module ccb_dir_bank
   logic                    d1_victim;
   logic                    d1_write;
 
-  // The word that D2 writes in this cycle replaces the stale macro output, and its select comes from flops only.
+  // The word that D2 writes in this cycle replaces the stale macro output. Its select is registered at D0 so
+  // that the macro path gains only the mux.
+  logic [MACROS-1:0] bypass;
+
   for (genvar m = 0; m < MACROS; m++) begin : g_word
-    assign word[m] = (write_busy & d2_macro[m] & (d2_set == d1_set)) ? write_word : ram_read_data[m];
+    assign word[m] = bypass[m] ? write_word : ram_read_data[m];
   end
 
   for (genvar w = 0; w < DIR_WAYS; w++) begin : g_way
     logic [30:0] entry;
     assign entry = word[w / 2][32 * (w % 2) +: 31];
-    assign bad[w] = ^entry;
+    assign bad[w] = parity(entry);
     assign present[w] = |entry[29:26];
     assign match[w] = present[w] & ~bad[w] & (entry[DIR_TAG_BITS-1:0] == d1_tag);
     assign free[w] = ~present[w] & ~bad[w];
@@ -184,6 +193,13 @@ module ccb_dir_bank
     else if (d1_valid & d1_victim)
       for (int w = 0; w < DIR_WAYS; w++)
         victim_start[w] <= |(victim_way & ((DIR_WAYS'(1) << w) - 1'b1));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bypass <= '0;
+    else
+      bypass <= (d1_valid & d1_write & (issue_set == d1_set)) ? chosen_macro : '0;
   end
 
   // D1 into D2

@@ -255,7 +255,7 @@ module ccb_directory
   // assertions
   always_ff @(posedge clk_front) begin
     if (!rst) begin
-      assert ($onehot0(bank_alloc_valid));
+      assert ((bank_alloc_valid & (bank_alloc_valid - 1'b1)) == '0);
       assert (!(push & queue_full));
     end
   end

@@ -35,15 +35,23 @@ module ccb_inv_tracker
   localparam int FREE_COUNT_BITS = $clog2(DEPTH + 1);
 
   function automatic logic [DEPTH-1:0] lowest_entry(input logic [DEPTH-1:0] entries);
-    logic [DEPTH-1:0] first;
-    logic seen;
-    first = '0;
-    seen = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      first[i] = entries[i] & ~seen;
-      seen = seen | entries[i];
-    end
-    return first;
+    logic [DEPTH-1:0] below;
+    below = entries << 1;
+    for (int shift = 1; shift < DEPTH; shift = shift * 2)
+      below = below | (below << shift);
+    return entries & ~below;
+  endfunction
+
+  // the upper half repeats the entries so that the search wraps round
+  function automatic logic [DEPTH-1:0] lowest_from(input logic [DEPTH-1:0] entries, input logic [DEPTH-1:0] start);
+    logic [2*DEPTH-1:0] both;
+    logic [2*DEPTH-1:0] below;
+    both = {entries, entries & start};
+    below = both << 1;
+    for (int shift = 1; shift < 2 * DEPTH; shift = shift * 2)
+      below = below | (below << shift);
+    below = both & ~below;
+    return below[2*DEPTH-1:DEPTH] | below[DEPTH-1:0];
   endfunction
 
   // entries
@@ -63,6 +71,7 @@ module ccb_inv_tracker
   logic [DEPTH-1:0]             settled;
   logic [DEPTH-1:0]             releasable;
   logic [DEPTH-1:0]             freed;
+  logic [DEPTH-1:0]             released;
 
   // free entry and room
   logic [DEPTH-1:0]             free_entries;
@@ -101,18 +110,16 @@ module ccb_inv_tracker
 
   // release selection, round-robin from the entry after the last one released
   logic [DEPTH-1:0]             release_start;
-  logic [DEPTH-1:0]             later_releasable;
   logic [DEPTH-1:0]             release_pick;
   logic                         release_take;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
-      settled[i] = valid[i] & ~outstanding[i] & ~|wait_mask[i];
+      settled[i] = valid[i] & ~released[i] & ~outstanding[i] & ~|wait_mask[i];
   end
 
   assign releasable = settled & ~victim;
-  assign later_releasable = releasable & release_start;
-  assign release_pick = |later_releasable ? lowest_entry(later_releasable) : lowest_entry(releasable);
+  assign release_pick = lowest_from(releasable, release_start);
   assign release_valid = |releasable;
   assign release_take = release_valid & release_ready;
 
@@ -131,8 +138,16 @@ module ccb_inv_tracker
         release_start[i] <= |(release_pick & ((DEPTH'(1) << i) - 1'b1));
   end
 
+  // A released entry is freed one cycle after its release, which keeps the selection off the wait-mask update.
   // A victim entry leaves without a release once settled.
-  assign freed = (settled & victim) | (release_pick & {DEPTH{release_take}});
+  always_ff @(posedge clk) begin
+    if (rst)
+      released <= '0;
+    else
+      released <= release_pick & {DEPTH{release_take}};
+  end
+
+  assign freed = (settled & victim) | released;
 
   // entry state
   always_ff @(posedge clk) begin
@@ -176,7 +191,7 @@ module ccb_inv_tracker
   assign inval_sent = inval_valid;
   assign release_sent = release_take;
 
-  assign wake = alloc_valid | |ack_valid | inval_valid | |settled;
+  assign wake = alloc_valid | |ack_valid | inval_valid | |settled | |released;
 
   // assertions
   always_ff @(posedge clk) begin
