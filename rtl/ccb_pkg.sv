@@ -57,8 +57,8 @@ package ccb_pkg;
   localparam logic LINK_KIND_INVAL = 1'b1;
 
   // ingress class buffers, in 320-bit entries; one credit is one entry
-  localparam int REQ_ENTRIES = 20;
-  localparam int RESP_ENTRIES = 20;
+  localparam int REQ_ENTRIES = 25;
+  localparam int RESP_ENTRIES = 25;
 
   // line address split
   localparam int SLICE_BITS = 4;
