@@ -33,7 +33,7 @@ A group with one message has a NOP as header B. A header slot of two NOPs is an 
 Classes and credits
 ~~~~~~~~~~~~~~~~~~~
 
-Requests, responses and acknowledgments are three classes, each in order on the link. Requests and responses flow under credits. One credit is one 320-bit entry of the receiver's class buffer, so a four-sector RDATA spends four credits and a READ spends one. Each receiving class buffer holds 20 entries. Credits return in the combined acknowledgment header as the entries leave the buffer. Acknowledgments spend no credits and never wait, which keeps the loop of requests and responses across the two dies free of deadlock.
+Requests, responses and acknowledgments are three classes, each in order on the link. Requests and responses flow under credits. One credit is one 320-bit entry of the receiver's class buffer, so a four-sector RDATA spends four credits and a READ spends one. Each receiving class buffer holds 25 entries. Credits return in the combined acknowledgment header as the entries leave the buffer. Acknowledgments spend no credits and never wait, which keeps the loop of requests and responses across the two dies free of deadlock.
 
 The combined acknowledgment header (op ACK on the link) carries up to four acknowledgment ids and the returned credits.
 
@@ -50,12 +50,14 @@ bits     field
 5:0      zero
 =======  ================================================================
 
-Credits reset to zero. After reset, once its directory is clear, a bridge sends an ACK header with init set and both credit fields at 20 in every flit, until it receives a header with seen set. It loads the far credits from the first init header that it receives after its own reset, ignores later init headers, and sets seen in every header it sends from then on. It sends nothing else until the far credits are loaded. The two dies may leave reset in any order and at any distance apart, because the bridge that leaves first keeps repeating its initial credits until the other confirms them.
+Credits reset to zero. After reset, once its directory is clear, a bridge sends an ACK header with init set and both credit fields at 25 in every flit that has room for a header, until it receives a header with seen set. It loads the far credits from the first init header that it receives after its own reset, ignores later init headers, and sets seen in every header it sends from then on. It answers an init header with at least one header flagged seen even when it has nothing to acknowledge, because a far bridge whose first init header already carried seen would otherwise never learn that its credits arrived. Init headers carry no acknowledgment ids and no returned credits. A bridge sends no request or response until it has loaded the far credits and received seen. The two dies may leave reset in any order and at any distance apart, because the bridge that leaves first keeps repeating its initial credits until the other confirms them. Each die's ``rst_n`` must last longer than a flit's flight (8 cycles), so that no init header sent before a reset is loaded after it.
 
 Credit loop and buffer size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A credit returns about 21 cycles after it is spent: packer and flit register (2), PHY (6), RX register and unpack (2), buffer and L2 port (2), credit return into an ACK header and flit register (3), PHY (6). At the throughput workload below, a class buffer takes at most 0.9 entries per cycle, which needs 19 entries in flight, so 20 entries per class sustain it.
+A credit returns about 24 cycles after it is spent: packer and flit register (2), PHY (6), RX register, parse and buffer write (2), head to the L2 port (1), freed count (1), credit return into an ACK header and flit register (3), PHY (6), RX register and credit count (3). A four-sector RDATA also holds its credits while its later sectors stream. At the throughput workload below, a class buffer takes at most 0.9 entries per cycle, which needs about 22 entries in flight, so 25 entries per class sustain it.
+
+A header-only message that follows a data message in its group (a READ behind a WRITE, an INVAL behind an RDATA) completes in its header's flit, but it is written into its class buffer behind the data message ahead of it, so that the buffer keeps message order. A class buffer can therefore take one entry more in a cycle than the link limit counts, and each buffer takes up to five entries per cycle (five banks of five entries).
 
 Throughput
 ~~~~~~~~~~
