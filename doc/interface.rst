@@ -16,7 +16,7 @@ port                    direction  function
 ``scan_en``             in         scan shift enable; held low in functional operation
 ======================  =========  ============================================================
 
-``rst_n`` must be held low for at least 8 ``pclk`` cycles (80 ``clk`` cycles), and ``preset_n`` for at least 2 ``pclk`` cycles. Both are synchronized inside the block, so a port sees the reset take effect up to 3 cycles of its clock after the pin falls, and leave effect 3 cycles after it rises.
+``rst_n`` must be held low for at least 8 ``pclk`` cycles (80 ``clk`` cycles, well above the 16 that the link start-up needs), and ``preset_n`` for at least 2 ``pclk`` cycles. Both are synchronized inside the block, so a port sees the reset take effect up to 3 cycles of its clock after the pin falls, and leave effect 3 cycles after it rises.
 
 ``rst_n`` is a link reset. It must be asserted together with the L2 slices that the bridge serves, on both dies, and released on each die in any order and at any time. No transaction and no tracker ID survives it. Resetting the bridge without its L2 slices is not allowed, because an acknowledgment or a read response issued before the reset would complete a new transaction after it.
 
@@ -117,8 +117,9 @@ The protocol is correct only if the L2 slices keep these rules.
 1. The home L2 presents a write-notify for a line only after every read response it has issued for that line has completed its ``l2_out1`` handshake.
 2. Between the handshake of a write-notify and the release of that tag, the home L2 presents no read response for the written line. A held read is served afterwards with the new data.
 3. The requesting L2 applies an invalidation after every response that it accepted on ``l2_in1`` before the invalidation's handshake.
-4. The L2 accepts ``l2_in1``, ``l2_inval`` and ``l2_release`` traffic eventually, without waiting for any transfer on another port of the bridge.
-5. Tags in flight are unique per port, except for reductions (above).
+4. The L2 accepts ``l2_in1``, ``l2_inval`` and ``l2_release`` traffic eventually, without waiting for any transfer on another port of the bridge. In particular it accepts an invalidation of a line while its own read of that line is outstanding.
+5. The requesting L2 acknowledges an invalidation of a sector that it no longer holds, or is reading again, with no change.
+6. Tags in flight are unique per port, except for reductions (above).
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -150,7 +151,7 @@ While ``rst_n`` is in effect and for the 256 cycles that follow (the directory i
 APB registers
 -------------
 
-The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Addresses are byte addresses of 32-bit registers, and ``apb_paddr[1:0]`` is ignored. Core registers and the PHY window are reached through a request/acknowledge handshake into the ``clk`` domain, so their accesses take about 8 ``pclk`` cycles. Unmapped addresses complete with ``apb_pslverr`` high.
+The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Addresses are byte addresses of 32-bit registers, and ``apb_paddr[1:0]`` is ignored. ``ID``, ``SCRATCH``, unmapped addresses and the error during ``rst_n`` take one wait state. Core registers and the PHY window are reached through a four-phase request/acknowledge handshake into the ``clk`` domain, so their accesses take about 5 wait states, more while the PHY holds ``reg_ready`` low. Unmapped addresses complete with ``apb_pslverr`` high. Writes to read-only registers are ignored and complete without an error. A PHY window access drives ``reg_addr`` with ``{1'b0, apb_paddr[10:2], 2'b00}`` and holds ``reg_valid`` until ``reg_ready``.
 
 =============  =================  ======  ======  ==================================================================
 address        name               domain  access  contents
