@@ -142,7 +142,7 @@ module ccb_dir_bank
   logic                    d1_victim;
   logic                    d1_write;
 
-  // The word that D2 writes in this cycle replaces the stale macro output. Its select is registered at D0 so
+  // the word that D2 writes in this cycle replaces the stale macro output. Its select is registered at D0 so
   // that the macro path gains only the mux.
   logic [MACROS-1:0] bypass;
 
@@ -251,7 +251,7 @@ module ccb_dir_bank
       new_presence = old_presence & ~d2_mask;
   end
 
-  // The core registers drop inject_parity in the cycle after inject_done, before the next D2 can use it.
+  // the core registers drop inject_parity in the cycle after inject_done, before the next D2 can use it.
   assign inject = write_busy & d2_fill & inject_parity;
   assign new_entry = {1'b0, d2_tag_parity ^ (^new_presence) ^ inject, new_presence, d2_tag};
   assign write_word = d2_half ? {new_entry, d2_word[31:0]} : {d2_word[63:32], new_entry};

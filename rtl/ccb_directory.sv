@@ -46,7 +46,7 @@ module ccb_directory
   localparam int QUEUE_DEPTH = 4;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
-  // The line is address bits 39:4, so bank, set and tag sit at fixed offsets within it.
+  // the line is address bits 39:4, so bank, set and tag sit at fixed offsets within it.
   localparam int LINE_BANK_LSB = BANK_LSB - SLICE_BITS;
   localparam int LINE_SET_LSB = SET_LSB - SLICE_BITS;
   localparam int LINE_TAG_LSB = TAG_LSB - SLICE_BITS;
@@ -141,13 +141,13 @@ module ccb_directory
   assign queue_empty = queue_count == '0;
   assign queue_full = queue_count == (POINTER_BITS + 1)'(QUEUE_DEPTH);
 
-  // An operation accepted into an empty queue goes straight to D0 when its bank is free.
+  // an operation accepted into an empty queue goes straight to D0 when its bank is free.
   assign queued = queue[queue_head];
   assign head = queue_empty ? incoming : queued;
   assign head_valid = ~queue_empty | accept;
   assign head_bank = head.line[LINE_BANK_LSB +: BANK_BITS];
 
-  // Every operation in flight may take a tracker entry and a response-queue entry, so issue waits for room for all of them.
+  // every operation in flight may take a tracker entry and a response-queue entry, so issue waits for room for all of them.
   assign issue = head_valid & (resp_free >= 6'd4) & inv_can_take & ~write_busy[head_bank];
   assign push = accept & ~(queue_empty & issue);
   assign pop = issue & ~queue_empty;

@@ -93,7 +93,7 @@ module ccb_inv_tracker
       free_count = free_count + FREE_COUNT_BITS'(free_entries[i]);
   end
 
-  // The directory stops at fewer than four free entries and at most three lookups are in flight, so the last
+  // the directory stops at fewer than four free entries and at most three lookups are in flight, so the last
   // entry is never taken. Full therefore reports that the tracker is holding the directory.
   assign can_take = free_count >= FREE_COUNT_BITS'(4);
   assign full = ~can_take;
@@ -138,8 +138,8 @@ module ccb_inv_tracker
         release_start[i] <= |(release_pick & ((DEPTH'(1) << i) - 1'b1));
   end
 
-  // A released entry is freed one cycle after its release, which keeps the selection off the wait-mask update.
-  // A victim entry leaves without a release once settled.
+  // a released entry is freed one cycle after its release, which keeps the selection off the wait-mask update.
+  // a victim entry leaves without a release once settled.
   always_ff @(posedge clk) begin
     if (rst)
       released <= '0;
