@@ -13,7 +13,8 @@
     "rtl/ccb_egress_ack_queue.sv",
     "rtl/ccb_egress_former.sv",
     "rtl/ccb_egress_group_queue.sv",
-    "rtl/ccb_egress_queue.sv",
+    "rtl/ccb_egress_header_queue.sv",
+    "rtl/ccb_egress_sector_queue.sv",
     "rtl/ccb_egress_streamer.sv",
     "rtl/ccb_ingress.sv",
     "rtl/ccb_ingress_alloc.sv",

@@ -4,6 +4,7 @@ module ccb_egress
   input  logic                 clk,
   input  logic                 rst,
   output logic                 wake,
+  input  logic                 test_enable,
   input  logic                 link_enable,
 
   // request queue push
@@ -73,6 +74,21 @@ module ccb_egress
 
   assign link_up = credits_loaded && seen_received;
 
+  // The far bridge may have sent its first init header with seen already set, and it repeats init
+  // until a header with seen comes back. Loading the far credits therefore owes one ACK header even
+  // with nothing to acknowledge. Later init headers are not reported by the ingress.
+  logic reply_owed;
+  logic ack_placed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reply_owed <= 1'b0;
+    else if (credit_load)
+      reply_owed <= 1'b1;
+    else if (ack_placed)
+      reply_owed <= 1'b0;
+  end
+
   logic [HDR_BITS-1:0] init_header;
 
   always_comb begin
@@ -85,53 +101,61 @@ module ccb_egress
   end
 
   // request queue
-  logic [HDR_BITS-1:0]    rq_header;
-  logic                   rq_push;
-  logic                   rq_has_sector;
-  logic [HDR_BITS-1:0]    request_head;
-  logic [HDR_BITS-1:0]    request_next;
-  logic [3:0]             request_count;
-  logic [SECTOR_BITS-1:0] request_sector;
-  logic [SECTOR_BITS-1:0] request_next_sector;
-  logic [3:0]             request_sector_count;
-  logic [1:0]             request_take;
-  logic [1:0]             request_sector_pop;
-  logic                   request_room;
+  logic [HDR_BITS-1:0] rq_header;
+  logic                rq_push;
+  logic                rq_has_sector;
+  logic                request_valid;
+  logic [HDR_BITS:0]   request_head;
+  logic                request_next_valid;
+  logic [HDR_BITS:0]   request_next;
+  logic [3:0]          request_count;
+  logic [3:0]          request_sector_count;
+  logic [1:0]          request_take;
+  logic [1:0]          request_sector_pop;
+  logic                request_room;
 
   assign rq_header = rq_beat[BEAT_BITS-1:SECTOR_BITS];
   assign rq_push = rq_valid && request_room;
   assign rq_has_sector = hdr_op(rq_header) == OP_WRITE || hdr_op(rq_header) == OP_REDUCE;
   assign rq_ready = request_room;
 
-  ccb_egress_queue #(
-    .WIDTH(HDR_BITS),
+  ccb_egress_header_queue #(
+    .WIDTH(HDR_BITS + 1),
     .DEPTH(REQUEST_DEPTH)
   ) u_request_headers (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .early_push(1'b0),
     .early_data('0),
+    .late_write(rq_valid),
     .late_push(rq_push),
-    .late_data(rq_header),
+    .late_data({rq_has_sector, rq_header}),
     .pop_count(request_take),
+    .head_valid(request_valid),
     .head_data(request_head),
+    .next_valid(request_next_valid),
     .next_data(request_next),
     .count(request_count)
   );
 
-  ccb_egress_queue #(
-    .WIDTH(SECTOR_BITS),
+  logic [SECTOR_BITS-1:0] request_even;
+  logic [SECTOR_BITS-1:0] request_odd;
+  logic                   request_head_odd;
+
+  ccb_egress_sector_queue #(
     .DEPTH(REQUEST_DEPTH)
   ) u_request_sectors (
     .clk(clk),
     .rst(rst),
-    .early_push(1'b0),
-    .early_data('0),
-    .late_push(rq_push && rq_has_sector),
-    .late_data(rq_beat[SECTOR_BITS-1:0]),
+    .test_enable(test_enable),
+    .write(rq_valid && rq_has_sector),
+    .push(rq_push && rq_has_sector),
+    .push_data(rq_beat[SECTOR_BITS-1:0]),
     .pop_count(request_sector_pop),
-    .head_data(request_sector),
-    .next_data(request_next_sector),
+    .even_data(request_even),
+    .odd_data(request_odd),
+    .head_odd(request_head_odd),
     .count(request_sector_count)
   );
 
@@ -163,50 +187,56 @@ module ccb_egress
   // response queue
   // An invalidation that finds the queue empty also goes straight to the former, which keeps the
   // notify-to-flit latency at two cycles through the egress. It is written to the queue in any case
-  // and popped in the same cycle when the former takes it, so no write enable waits for the former.
-  logic [HDR_BITS-1:0]    response_head;
-  logic [HDR_BITS-1:0]    response_next;
-  logic [4:0]             response_count;
-  logic [SECTOR_BITS-1:0] response_sector;
-  logic [SECTOR_BITS-1:0] response_next_sector;
-  logic [4:0]             response_sector_count;
-  logic [1:0]             response_take;
-  logic [1:0]             response_sector_pop;
-  logic                   inval_direct;
-  logic                   response_sector_push;
+  // and popped in the same cycle when the former takes it.
+  logic                response_valid;
+  logic [HDR_BITS+2:0] response_head;
+  logic                response_next_valid;
+  logic [HDR_BITS+2:0] response_next;
+  logic [4:0]          response_count;
+  logic [4:0]          response_sector_count;
+  logic [1:0]          response_take;
+  logic [1:0]          response_sector_pop;
+  logic                response_sector_push;
 
-  assign inval_direct = inval_valid && response_count == 5'd0;
   assign response_sector_push = o1_take && (o1_rdata || o1_cont);
 
-  ccb_egress_queue #(
-    .WIDTH(HDR_BITS),
+  ccb_egress_header_queue #(
+    .WIDTH(HDR_BITS + 3),
     .DEPTH(RESPONSE_DEPTH)
   ) u_response_headers (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .early_push(inval_valid),
-    .early_data(inval_header),
+    .early_data({3'd0, inval_header}),
+    .late_write(o1_valid && o1_rdata),
     .late_push(o1_take && o1_rdata),
-    .late_data(o1_header),
+    .late_data({popcount4(hdr_mask(o1_header)), o1_header}),
     .pop_count(response_take),
+    .head_valid(response_valid),
     .head_data(response_head),
+    .next_valid(response_next_valid),
     .next_data(response_next),
     .count(response_count)
   );
 
-  ccb_egress_queue #(
-    .WIDTH(SECTOR_BITS),
+  logic [SECTOR_BITS-1:0] response_even;
+  logic [SECTOR_BITS-1:0] response_odd;
+  logic                   response_head_odd;
+
+  ccb_egress_sector_queue #(
     .DEPTH(RESPONSE_DEPTH)
   ) u_response_sectors (
     .clk(clk),
     .rst(rst),
-    .early_push(1'b0),
-    .early_data('0),
-    .late_push(response_sector_push),
-    .late_data(o1_beat[SECTOR_BITS-1:0]),
+    .test_enable(test_enable),
+    .write(o1_valid && (o1_rdata || o1_cont)),
+    .push(response_sector_push),
+    .push_data(o1_beat[SECTOR_BITS-1:0]),
     .pop_count(response_sector_pop),
-    .head_data(response_sector),
-    .next_data(response_next_sector),
+    .even_data(response_even),
+    .odd_data(response_odd),
+    .head_odd(response_head_odd),
     .count(response_sector_count)
   );
 
@@ -311,7 +341,6 @@ module ccb_egress
   logic                  formed_has_ack;
   logic                  former_busy;
   logic                  credits_owed;
-  logic                  ack_placed;
   logic [2:0]            ack_pending;
 
   ccb_egress_former u_former (
@@ -319,14 +348,18 @@ module ccb_egress
     .rst(rst),
     .enable(link_up),
     .room(group_room),
-    .request_valid(request_count != 4'd0),
-    .request_header(request_head),
-    .request_next_valid(request_count >= 4'd2),
-    .request_next_header(request_next),
-    .response_valid(response_count != 5'd0 || inval_valid),
-    .response_header(inval_direct ? inval_header : response_head),
-    .response_next_valid(response_count >= 5'd2),
-    .response_next_header(response_next),
+    .request_valid(request_valid),
+    .request_header(request_head[HDR_BITS-1:0]),
+    .request_data(request_head[HDR_BITS]),
+    .request_next_valid(request_next_valid),
+    .request_next_header(request_next[HDR_BITS-1:0]),
+    .request_next_data(request_next[HDR_BITS]),
+    .response_valid(response_valid || inval_valid),
+    .response_header(response_valid ? response_head[HDR_BITS-1:0] : inval_header),
+    .response_sectors(response_valid ? response_head[HDR_BITS +: 3] : 3'd0),
+    .response_next_valid(response_next_valid),
+    .response_next_header(response_next[HDR_BITS-1:0]),
+    .response_next_sectors(response_next[HDR_BITS +: 3]),
     .response_sector_pushed(response_sector_push),
     .ack_count(ack_count),
     .ack_entry(ack_entry),
@@ -338,6 +371,7 @@ module ccb_egress
     .response_credit_inc(far_resp_credit_inc),
     .credits_owed(credits_owed),
     .ack_pending(ack_pending != 3'd0),
+    .reply_owed(reply_owed),
     .group_valid(group_push),
     .group_header_slot(formed_header_slot),
     .group_a_sectors(formed_a_sectors),
@@ -413,10 +447,12 @@ module ccb_egress
     .group_sectors({group_view[1][144:141], group_view[0][144:141]}),
     .group_first_class({group_view[1][145], group_view[0][145]}),
     .head_second_class(group_view[0][146]),
-    .request_sector(request_sector),
-    .request_next_sector(request_next_sector),
-    .response_sector(response_sector),
-    .response_next_sector(response_next_sector),
+    .request_even(request_even),
+    .request_odd(request_odd),
+    .request_head_odd(request_head_odd),
+    .response_even(response_even),
+    .response_odd(response_odd),
+    .response_head_odd(response_head_odd),
     .group_take(group_take),
     .request_sector_pop(request_sector_pop),
     .response_sector_pop(response_sector_pop),

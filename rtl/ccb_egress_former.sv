@@ -9,12 +9,16 @@ module ccb_egress_former
   // queue heads
   input  logic                request_valid,
   input  logic [HDR_BITS-1:0] request_header,
+  input  logic                request_data,
   input  logic                request_next_valid,
   input  logic [HDR_BITS-1:0] request_next_header,
+  input  logic                request_next_data,
   input  logic                response_valid,
   input  logic [HDR_BITS-1:0] response_header,
+  input  logic [2:0]          response_sectors,
   input  logic                response_next_valid,
   input  logic [HDR_BITS-1:0] response_next_header,
+  input  logic [2:0]          response_next_sectors,
   input  logic                response_sector_pushed,
   input  logic [4:0]          ack_count,
   input  logic [3:0][8:0]     ack_entry,
@@ -28,6 +32,7 @@ module ccb_egress_former
   input  logic [5:0]          response_credit_inc,
   input  logic                credits_owed,
   input  logic                ack_pending,
+  input  logic                reply_owed,
 
   // formed group
   output logic                group_valid,
@@ -56,16 +61,10 @@ module ccb_egress_former
   logic       ack_recent;
   logic       prefer_response;
 
-  function automatic logic [2:0] sectors(input logic [HDR_BITS-1:0] header);
-    return 3'(msg_data_slots(header) >> 1);
-  endfunction
-
   // eligibility
   logic [2:0] response_entries;
   logic [2:0] response_next_entries;
   logic [3:0] response_pair_entries;
-  logic [2:0] response_sectors;
-  logic [2:0] response_next_sectors;
   logic [3:0] response_pair_sectors;
   logic       request_ok;
   logic       request_next_ok;
@@ -74,11 +73,10 @@ module ccb_egress_former
   logic       ack_wanted;
   logic       ack_ok;
 
-  assign response_entries = msg_entries(response_header);
-  assign response_next_entries = msg_entries(response_next_header);
+  // an invalidation has no sector and takes one entry
+  assign response_entries = response_sectors == 3'd0 ? 3'd1 : response_sectors;
+  assign response_next_entries = response_next_sectors == 3'd0 ? 3'd1 : response_next_sectors;
   assign response_pair_entries = {1'b0, response_entries} + {1'b0, response_next_entries};
-  assign response_sectors = sectors(response_header);
-  assign response_next_sectors = sectors(response_next_header);
   assign response_pair_sectors = {1'b0, response_sectors} + {1'b0, response_next_sectors};
 
   // credits returned in this cycle count at once, because the credit loop sets the rate of each class
@@ -102,11 +100,10 @@ module ccb_egress_former
   // The streamer writes the returned credits into an ACK header as it places it, so credits alone ask for
   // a new ACK header only when none is waiting. An ACK header also waits a flit while other messages can
   // go, to keep its share of the link near one header per two flits.
-  assign ack_wanted = ack_count != 5'd0 || (credits_owed && !ack_pending);
+  assign ack_wanted = ack_count != 5'd0 || ((credits_owed || reply_owed) && !ack_pending);
   assign ack_ok = ack_wanted && !(ack_recent && (request_ok || response_ok));
 
   // pairing
-  logic request_data;
   logic response_data;
   logic take_ack;
   logic take_request;
@@ -114,7 +111,6 @@ module ccb_egress_former
   logic take_response;
   logic take_response_next;
 
-  assign request_data = sectors(request_header) != 3'd0;
   assign response_data = response_sectors != 3'd0;
 
   always_comb begin
@@ -172,54 +168,56 @@ module ccb_egress_former
   logic [HDR_BITS-1:0] header_b;
   logic                class_a;
   logic                class_b;
-  logic                request_header_only;
-  logic                request_next_header_only;
-  logic                response_header_only;
-  logic                response_next_header_only;
-
-  assign request_header_only = !request_data;
-  assign request_next_header_only = sectors(request_next_header) == 3'd0;
-  assign response_header_only = !response_data;
-  assign response_next_header_only = response_next_sectors == 3'd0;
+  logic [2:0]          sectors_a;
+  logic [2:0]          sectors_b;
 
   always_comb begin
     header_b = '0;
     class_b = 1'b0;
+    sectors_b = '0;
     if (take_request) begin
       header_a = request_header;
       class_a = 1'b0;
+      sectors_a = {2'b00, request_data};
       if (take_response) begin
         header_b = response_header;
         class_b = 1'b1;
+        sectors_b = response_sectors;
       end
     end else begin
       header_a = response_header;
       class_a = 1'b1;
+      sectors_a = response_sectors;
     end
-    if (take_request_next)
+    if (take_request_next) begin
       header_b = request_next_header;
+      sectors_b = {2'b00, request_next_data};
+    end
     if (take_response_next) begin
       header_b = response_next_header;
       class_b = 1'b1;
+      sectors_b = response_next_sectors;
     end
     if (take_ack) begin
-      if (!take_request && !take_response)
+      if (!take_request && !take_response) begin
         header_a = ack_header;
-      else
+        sectors_a = '0;
+      end else begin
         header_b = ack_header;
+      end
     end
   end
 
   assign group_header_slot = {header_b, header_a};
-  assign group_a_sectors = sectors(header_a);
+  assign group_a_sectors = sectors_a;
   assign group_a_class = class_a;
-  assign group_b_sectors = sectors(header_b);
+  assign group_b_sectors = sectors_b;
   assign group_b_class = class_b;
   assign group_sectors = {1'b0, group_a_sectors} + {1'b0, group_b_sectors};
   assign group_first_class = group_a_sectors != 3'd0 ? class_a : class_b;
   assign group_second_class = group_a_sectors >= 3'd2 ? class_a : class_b;
-  assign group_request_only = 2'(take_request && request_header_only) + 2'(take_request_next && request_next_header_only);
-  assign group_inval_count = 2'(take_response && response_header_only) + 2'(take_response_next && response_next_header_only);
+  assign group_request_only = 2'(take_request && !request_data) + 2'(take_request_next && !request_next_data);
+  assign group_inval_count = 2'(take_response && !response_data) + 2'(take_response_next && response_next_sectors == 3'd0);
   assign group_has_ack = take_ack;
 
   // queue pops

@@ -23,11 +23,13 @@ module ccb_egress_streamer
   input  logic [1:0][1:0]        group_inval_count,
   input  logic [1:0]             group_has_ack,
 
-  // sector queue heads
-  input  logic [SECTOR_BITS-1:0] request_sector,
-  input  logic [SECTOR_BITS-1:0] request_next_sector,
-  input  logic [SECTOR_BITS-1:0] response_sector,
-  input  logic [SECTOR_BITS-1:0] response_next_sector,
+  // sector queue banks
+  input  logic [SECTOR_BITS-1:0] request_even,
+  input  logic [SECTOR_BITS-1:0] request_odd,
+  input  logic                   request_head_odd,
+  input  logic [SECTOR_BITS-1:0] response_even,
+  input  logic [SECTOR_BITS-1:0] response_odd,
+  input  logic                   response_head_odd,
 
   output logic                   credits_owed,
   output logic                   ack_placed,
@@ -224,13 +226,21 @@ module ccb_egress_streamer
   logic [SECTOR_BITS-1:0] sector0;
   logic [SECTOR_BITS-1:0] sector1;
 
-  assign sector0 = sector_class[0] ? response_sector : request_sector;
-  always_comb begin
-    if (sector_class[1])
-      sector1 = sector_class[0] ? response_next_sector : response_sector;
-    else
-      sector1 = sector_class[0] ? request_sector : request_next_sector;
-  end
+  // A second sector of the same class is that queue's next entry, which sits in the other bank.
+  logic       odd0;
+  logic       odd1;
+  logic [3:0] select0;
+  logic [3:0] select1;
+
+  assign odd0 = sector_class[0] ? response_head_odd : request_head_odd;
+  assign odd1 = (sector_class[1] ? response_head_odd : request_head_odd) ^ (sector_class[1] == sector_class[0]);
+  assign select0 = {sector_class[0] && odd0, sector_class[0] && !odd0, !sector_class[0] && odd0, !sector_class[0] && !odd0};
+  assign select1 = {sector_class[1] && odd1, sector_class[1] && !odd1, !sector_class[1] && odd1, !sector_class[1] && !odd1};
+
+  assign sector0 = {SECTOR_BITS{select0[0]}} & request_even | {SECTOR_BITS{select0[1]}} & request_odd
+                 | {SECTOR_BITS{select0[2]}} & response_even | {SECTOR_BITS{select0[3]}} & response_odd;
+  assign sector1 = {SECTOR_BITS{select1[0]}} & request_even | {SECTOR_BITS{select1[1]}} & request_odd
+                 | {SECTOR_BITS{select1[2]}} & response_even | {SECTOR_BITS{select1[3]}} & response_odd;
 
   assign request_sector_pop = 2'(sector_started[0] && !sector_class[0]) + 2'(sector_started[1] && !sector_class[1]);
   assign response_sector_pop = 2'(sector_started[0] && sector_class[0]) + 2'(sector_started[1] && sector_class[1]);
