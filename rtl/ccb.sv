@@ -200,6 +200,7 @@ module ccb
   ccb_port_in #(.WIDTH(BEAT_BITS)) u_port_out0 (
     .clk       (clk_ports),
     .rst       (reset_request_port),
+    .test_enable (scan_en),
     .pin_valid (l2_out0_valid),
     .pin_ready (l2_out0_ready),
     .pin_data  (l2_out0_data),
@@ -211,6 +212,7 @@ module ccb
   ccb_port_in #(.WIDTH(BEAT_BITS)) u_port_out1 (
     .clk       (clk_ports),
     .rst       (reset_request_port),
+    .test_enable (scan_en),
     .pin_valid (l2_out1_valid),
     .pin_ready (l2_out1_ready),
     .pin_data  (l2_out1_data),
@@ -222,6 +224,7 @@ module ccb
   ccb_port_in #(.WIDTH(48)) u_port_wnotify (
     .clk       (clk_ports),
     .rst       (reset_notify_port),
+    .test_enable (scan_en),
     .pin_valid (l2_wnotify_valid),
     .pin_ready (l2_wnotify_ready),
     .pin_data  (l2_wnotify_data),
@@ -233,6 +236,7 @@ module ccb
   ccb_port_in #(.WIDTH(16)) u_port_iack (
     .clk       (clk_ports),
     .rst       (reset_notify_port),
+    .test_enable (scan_en),
     .pin_valid (l2_iack_valid),
     .pin_ready (l2_iack_ready),
     .pin_data  (l2_iack_data),
@@ -262,6 +266,7 @@ module ccb
   ccb_port_out #(.WIDTH(BEAT_BITS)) u_port_in0 (
     .clk       (clk_ports),
     .rst       (reset_ports),
+    .test_enable (scan_en),
     .in_valid  (in0_valid),
     .in_ready  (in0_ready),
     .in_data   (in0_beat),
@@ -274,6 +279,7 @@ module ccb
   ccb_port_out #(.WIDTH(BEAT_BITS)) u_port_in1 (
     .clk       (clk_ports),
     .rst       (reset_ports),
+    .test_enable (scan_en),
     .in_valid  (in1_valid),
     .in_ready  (in1_ready),
     .in_data   (in1_beat),
@@ -286,6 +292,7 @@ module ccb
   ccb_port_out #(.WIDTH(16)) u_port_release (
     .clk       (clk_ports),
     .rst       (reset_ports),
+    .test_enable (scan_en),
     .in_valid  (release_valid),
     .in_ready  (release_ready),
     .in_data   (release_data),
@@ -298,6 +305,7 @@ module ccb
   ccb_port_out #(.WIDTH(48)) u_port_inval (
     .clk       (clk_ports),
     .rst       (reset_ports),
+    .test_enable (scan_en),
     .in_valid  (inval_port_valid),
     .in_ready  (inval_port_ready),
     .in_data   (inval_port_data),
