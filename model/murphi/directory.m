@@ -2,10 +2,10 @@
 -- D1 reads the macros, compares and selects, D2 decides, allocates and writes back
 
 const
-  -- two ways to a macro word, one line more than the ways
-  WAYS: 4;
+  -- ways 0 and 1 share word 0, way 2 is in word 1, and one line more than the ways
+  WAYS: 3;
   WORDS: 2;
-  LINES: 5;
+  LINES: 4;
   SECTORS: 1;
   FULL_MASK: 1;
   TRACKER_DEPTH: 2;
@@ -53,7 +53,6 @@ type
     parity: boolean;
   end;
 
-  entry_state_t: enum {FREE, INVALIDATING, HOLDING};
 
 var
   macro: macro_data_t;
@@ -70,9 +69,10 @@ var
   d2_match: array[entry_t] of boolean;
 
   tracker: array[entry_t] of record
-    state: entry_state_t;
+    valid: boolean;
+    outstanding: boolean;
+    victim: boolean;
     line: line_t;
-    has_write: boolean;
     write: write_t;
     waits: array[entry_t] of boolean;
   end;
@@ -88,8 +88,11 @@ var
     needs: array[entry_t] of boolean;
   end;
 
-  -- victims that D1 may choose in the coming cycle, derived from the registers
+  -- choices open in the coming cycle, derived from the registers
   victims: array[way_t] of boolean;
+  acks_open: array[ack_set_t] of boolean;
+  release_open: array[0..TRACKER_DEPTH] of boolean;
+  admit_open: array[op_kind_t] of boolean;
 
   upset_done: boolean;
 
@@ -385,7 +388,7 @@ var n: 0..TRACKER_DEPTH;
 begin
   n := 0;
   for e: entry_t do
-    if tracker[e].state = FREE then
+    if !tracker[e].valid then
       n := n + 1;
     end;
   end;
@@ -424,22 +427,6 @@ begin
   return forall e: entry_t do in_set(a, e) -> outstanding[e].valid end;
 end;
 
-procedure plan_victims();
-var data: macro_data_t;
-begin
-  for v: way_t do
-    victims[v] := v = 0;
-  end;
-  if d1_valid then
-    data := d1_view(true);
-    if needs_victim(data, d1) then
-      for v: way_t do
-        victims[v] := legal_victim(data, v);
-      end;
-    end;
-  end;
-end;
-
 -- upsets land only between lookups, in a way that has none yet
 function upset_allowed(u: way_or_none_t; has_op: boolean): boolean;
 begin
@@ -459,11 +446,51 @@ begin
   end;
 end;
 
+function settled(e: entry_t): boolean;
+begin
+  return tracker[e].valid & !tracker[e].outstanding & !exists x: entry_t do tracker[e].waits[x] end;
+end;
+
+-- l2_release takes at most one settled write entry a cycle, when the L2 is ready
+function release_allowed(r: 0..TRACKER_DEPTH): boolean;
+begin
+  if r = TRACKER_DEPTH then
+    return true;
+  end;
+  return settled(r) & !tracker[r].victim;
+end;
+
+procedure plan();
+var data: macro_data_t;
+begin
+  for a: ack_set_t do
+    acks_open[a] := acks_allowed(a);
+  end;
+  for r: 0..TRACKER_DEPTH do
+    release_open[r] := release_allowed(r);
+  end;
+  for k: op_kind_t do
+    admit_open[k] := admits(k);
+  end;
+  for v: way_t do
+    victims[v] := v = 0;
+  end;
+  if d1_valid then
+    data := d1_view(true);
+    if needs_victim(data, d1) then
+      for v: way_t do
+        victims[v] := legal_victim(data, v);
+      end;
+    end;
+  end;
+end;
+
 procedure clear_entry(e: entry_t);
 begin
   undefine tracker[e];
-  tracker[e].state := FREE;
-  tracker[e].has_write := false;
+  tracker[e].valid := false;
+  tracker[e].outstanding := false;
+  tracker[e].victim := false;
   for x: entry_t do
     tracker[e].waits[x] := false;
   end;
@@ -471,7 +498,7 @@ end;
 
 -- one clock cycle
 
-procedure cycle(has_op: boolean; op: op_t; acks: ack_set_t; v: way_t; u: way_or_none_t);
+procedure cycle(has_op: boolean; op: op_t; acks: ack_set_t; r: 0..TRACKER_DEPTH; v: way_t; u: way_or_none_t);
 var
   before: macro_data_t;
   word: word_data_t;
@@ -486,13 +513,18 @@ var
   expect_line: line_t;
   expect_mask: mask_t;
   match: array[entry_t] of boolean;
-  held: boolean;
+  freed: array[entry_t] of boolean;
   allocated: boolean;
   new_entry: entry_t;
   h: half_t;
 begin
   before := macro;
   allocated := false;
+
+  -- entries that leave at the end of this cycle: a settled victim, and the one released
+  for e: entry_t do
+    freed[e] := (settled(e) & tracker[e].victim) | e = r;
+  end;
   undefine new_entry;
   undefine word;
 
@@ -534,23 +566,23 @@ begin
       assert word[1 - h] = before[d2_lookup.way / 2][1 - h] "write-back changed the other way of its word";
     end;
 
+    -- wait mask: older valid entries of the line, less those freed in this cycle
     for e: entry_t do
       if FAULT = 5 then
         match[e] := d2_match[e];
       else
-        match[e] := tracker[e].state = INVALIDATING & tracker[e].line = d2.line;
+        match[e] := tracker[e].valid & tracker[e].line = d2.line;
       end;
-      if FAULT != 6 & in_set(acks, e) then
+      if FAULT != 6 & freed[e] then
         match[e] := false;
       end;
     end;
 
-    held := d2.kind = WNOTIFY & exists e: entry_t do match[e] end;
-    if inval | held then
-      assert exists e: entry_t do tracker[e].state = FREE end "no tracker entry for D2";
+    if d2.kind = WNOTIFY | inval then
+      assert exists e: entry_t do !tracker[e].valid end "no tracker entry for D2";
       allocated := true;
       for e: entry_t do
-        if isundefined(new_entry) & tracker[e].state = FREE then
+        if isundefined(new_entry) & !tracker[e].valid then
           new_entry := e;
         end;
       end;
@@ -568,20 +600,17 @@ begin
       undefine next_word;
     end;
     for e: entry_t do
-      next_match[e] := tracker[e].state = INVALIDATING & tracker[e].line = d1.line;
+      next_match[e] := tracker[e].valid & tracker[e].line = d1.line;
     end;
   end;
 
   -- acknowledgments of this cycle
   for e: entry_t do
     if in_set(acks, e) then
-      if tracker[e].state != INVALIDATING then
+      if !(tracker[e].valid & tracker[e].outstanding) then
         error "acknowledgment for an entry with no invalidation outstanding";
       end;
-      tracker[e].state := HOLDING;
-      for x: entry_t do
-        tracker[x].waits[e] := false;
-      end;
+      tracker[e].outstanding := false;
       undefine outstanding[e];
       outstanding[e].valid := false;
       for w: write_t do
@@ -590,45 +619,43 @@ begin
     end;
   end;
 
-  -- D2 allocation, invalidation and release
-  if d2_valid then
-    if allocated then
-      if d2.kind = WNOTIFY then
-        tracker[new_entry].line := d2.line;
-        tracker[new_entry].has_write := true;
-        tracker[new_entry].write := d2.write;
+  -- release and free
+  for e: entry_t do
+    if freed[e] then
+      if e = r then
+        release(tracker[e].write);
       end;
-      for e: entry_t do
-        tracker[new_entry].waits[e] := match[e];
-      end;
-      if d2.kind = PRESENCE_SET then
-        tracker[new_entry].line := inval_line;
-      end;
-      if inval then
-        tracker[new_entry].state := INVALIDATING;
-        outstanding[new_entry].valid := true;
-        outstanding[new_entry].line := inval_line;
-      else
-        tracker[new_entry].state := HOLDING;
-      end;
-    end;
-    if d2.kind = WNOTIFY then
-      for e: entry_t do
-        writes[d2.write].needs[e] := outstanding[e].valid & outstanding[e].line = d2.line;
-      end;
-      if !allocated then
-        release(d2.write);
+      clear_entry(e);
+      for x: entry_t do
+        tracker[x].waits[e] := false;
       end;
     end;
   end;
 
-  -- entries with nothing left to wait for release their write
-  for e: entry_t do
-    if tracker[e].state = HOLDING & !exists x: entry_t do tracker[e].waits[x] end then
-      if tracker[e].has_write then
-        release(tracker[e].write);
+  -- D2 allocation and invalidation
+  if allocated then
+    tracker[new_entry].valid := true;
+    tracker[new_entry].outstanding := inval;
+    tracker[new_entry].victim := d2.kind = PRESENCE_SET;
+    if d2.kind = WNOTIFY then
+      tracker[new_entry].line := d2.line;
+      tracker[new_entry].write := d2.write;
+    else
+      tracker[new_entry].line := inval_line;
+    end;
+    for e: entry_t do
+      tracker[new_entry].waits[e] := match[e];
+    end;
+    if inval then
+      outstanding[new_entry].valid := true;
+      outstanding[new_entry].line := inval_line;
+    end;
+  end;
+  if d2_valid then
+    if d2.kind = WNOTIFY then
+      for e: entry_t do
+        writes[d2.write].needs[e] := outstanding[e].valid & outstanding[e].line = d2.line;
       end;
-      clear_entry(e);
     end;
   end;
 
@@ -673,7 +700,7 @@ begin
     undefine d1;
     undefine d1_read;
   end;
-  plan_victims();
+  plan();
 end;
 
 startstate
@@ -708,23 +735,23 @@ begin
   end;
   upset_done := false;
   quiet := false;
-  plan_victims();
+  plan();
 end;
 
-ruleset a: ack_set_t; v: way_t; u: way_or_none_t do
+ruleset a: ack_set_t; r: 0..TRACKER_DEPTH; v: way_t; u: way_or_none_t do
   rule "cycle without an operation"
-    acks_allowed(a) & victims[v] & upset_allowed(u, false)
+    victims[v] & release_open[r] & acks_open[a] & upset_allowed(u, false)
   ==>
   var op: op_t;
   begin
     undefine op;
-    cycle(false, op, a, v, u);
+    cycle(false, op, a, r, v, u);
   end;
 end;
 
-ruleset l: line_t; s: sector_t; w: write_t; a: ack_set_t; v: way_t do
+ruleset l: line_t; s: sector_t; w: write_t; a: ack_set_t; r: 0..TRACKER_DEPTH; v: way_t do
   rule "cycle with a write-notify"
-    admits(WNOTIFY) & !writes[w].busy & acks_allowed(a) & victims[v]
+    victims[v] & release_open[r] & acks_open[a] & admit_open[WNOTIFY] & !writes[w].busy
   ==>
   var op: op_t;
   begin
@@ -732,13 +759,13 @@ ruleset l: line_t; s: sector_t; w: write_t; a: ack_set_t; v: way_t do
     op.line := l;
     op.mask := bit(s);
     op.write := w;
-    cycle(true, op, a, v, WAYS);
+    cycle(true, op, a, r, v, WAYS);
   end;
 end;
 
-ruleset l: line_t; m: 1..FULL_MASK; a: ack_set_t; v: way_t do
+ruleset l: line_t; m: 1..FULL_MASK; a: ack_set_t; r: 0..TRACKER_DEPTH; v: way_t do
   rule "cycle with a presence-set"
-    admits(PRESENCE_SET) & line_unwritten(l) & acks_allowed(a) & victims[v]
+    victims[v] & release_open[r] & acks_open[a] & admit_open[PRESENCE_SET] & line_unwritten(l)
   ==>
   var op: op_t;
   begin
@@ -746,11 +773,11 @@ ruleset l: line_t; m: 1..FULL_MASK; a: ack_set_t; v: way_t do
     op.kind := PRESENCE_SET;
     op.line := l;
     op.mask := m;
-    cycle(true, op, a, v, WAYS);
+    cycle(true, op, a, r, v, WAYS);
   end;
 
   rule "cycle with a presence-clear"
-    admits(PRESENCE_CLEAR) & acks_allowed(a) & victims[v]
+    victims[v] & release_open[r] & acks_open[a] & admit_open[PRESENCE_CLEAR]
   ==>
   var op: op_t;
   begin
@@ -758,7 +785,7 @@ ruleset l: line_t; m: 1..FULL_MASK; a: ack_set_t; v: way_t do
     op.kind := PRESENCE_CLEAR;
     op.line := l;
     op.mask := m;
-    cycle(true, op, a, v, WAYS);
+    cycle(true, op, a, r, v, WAYS);
   end;
 end;
 
@@ -767,6 +794,7 @@ rule "operations and upsets stop"
 ==>
 begin
   quiet := true;
+  plan();
 end;
 
 invariant "directory equals the sequential reference"
@@ -774,11 +802,11 @@ invariant "directory equals the sequential reference"
 
 invariant "every invalidating entry is on the link"
   forall e: entry_t do
-    tracker[e].state = INVALIDATING -> outstanding[e].valid
+    tracker[e].valid & tracker[e].outstanding -> outstanding[e].valid
   end;
 
 -- once operations stop, every write is released and every entry freed
 liveness "no write or entry is stuck"
   quiet & !d1_valid & !d2_valid
   & (forall w: write_t do !writes[w].busy end)
-  & (forall e: entry_t do tracker[e].state = FREE end);
+  & (forall e: entry_t do !tracker[e].valid end);

@@ -24,7 +24,8 @@ var
   in_reset: array[bridge_t] of boolean;
   sending_init: array[bridge_t] of boolean;
   loaded: array[bridge_t] of boolean;
-  owes_seen: array[bridge_t] of boolean;
+  seen_received: array[bridge_t] of boolean;
+  sent_seen: array[bridge_t] of boolean;
   credits: array[bridge_t] of count_t;
   buffer: array[bridge_t] of count_t;
   returns: array[bridge_t] of count_t;
@@ -58,12 +59,22 @@ begin
   undefine link[b][link_count[b]];
 end;
 
+-- init stops once seen has come in and a header flagged seen has gone out,
+-- so that the far bridge is sure to stop its own init too
+procedure end_init(b: bridge_t);
+begin
+  if seen_received[b] & (sent_seen[b] | FAULT = 2) then
+    sending_init[b] := false;
+  end;
+end;
+
 procedure hold_in_reset(b: bridge_t);
 begin
   in_reset[b] := true;
   sending_init[b] := false;
   loaded[b] := false;
-  owes_seen[b] := false;
+  seen_received[b] := false;
+  sent_seen[b] := false;
   credits[b] := 0;
   buffer[b] := 0;
   returns[b] := 0;
@@ -122,11 +133,9 @@ ruleset b: bridge_t do
     send(b, item);
   end;
 
-  -- an init header carries the buffer size, so returned credits wait until
-  -- init stops; a bridge answers every init header it takes
+  -- an init header carries the buffer size, so returned credits wait until init stops
   rule "send acknowledgment header"
-    !in_reset[b] & link_count[b] < LINK_DEPTH
-    & (sending_init[b] | returns[b] > 0 | owes_seen[b] & FAULT != 2)
+    !in_reset[b] & link_count[b] < LINK_DEPTH & (sending_init[b] | returns[b] > 0)
   ==>
   var item: item_t;
   begin
@@ -136,12 +145,15 @@ ruleset b: bridge_t do
     item.seen := loaded[b];
     if sending_init[b] then
       item.credits := BUFFER;
+      if loaded[b] then
+        sent_seen[b] := true;
+      end;
     else
       item.credits := returns[b];
       returns[b] := 0;
     end;
-    owes_seen[b] := false;
     send(b, item);
+    end_init(b);
   end;
 
   rule "L2 takes message"
@@ -174,7 +186,6 @@ ruleset b: bridge_t do
           credits[b] := item.credits;
           loaded[b] := true;
         end;
-        owes_seen[b] := true;
       else
         if !loaded[b] then
           error "credit return before the initial credits";
@@ -184,8 +195,9 @@ ruleset b: bridge_t do
         end;
         credits[b] := credits[b] + item.credits;
       end;
-      if item.seen then
-        sending_init[b] := false;
+      if item.seen & loaded[b] then
+        seen_received[b] := true;
+        end_init(b);
       end;
     end;
   end;

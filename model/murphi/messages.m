@@ -51,12 +51,12 @@ type
     mask: mask_t;
   end;
 
-  entry_state_t: enum {FREE, INVALIDATING, HOLDING};
   tracker_entry_t: record
-    state: entry_state_t;
+    valid: boolean;
+    outstanding: boolean;
+    victim: boolean;
     line: line_t;
     mask: mask_t;
-    has_write: boolean;
     write: write_t;
     waits: array[entry_t] of boolean;
   end;
@@ -238,11 +238,6 @@ begin
   return way_present != 0 & way_tag = l & has(way_present, s);
 end;
 
-function matched(l: line_t): boolean;
-begin
-  return exists e: entry_t do tracker[e].state = INVALIDATING & tracker[e].line = l end;
-end;
-
 function needs_victim(l: line_t): boolean;
 begin
   return way_present != 0 & way_tag != l;
@@ -250,17 +245,36 @@ end;
 
 function free_entry(e: entry_t): boolean;
 begin
-  return tracker[e].state = FREE;
+  return !tracker[e].valid;
 end;
 
 procedure clear_entry(e: entry_t);
 begin
   undefine tracker[e];
-  tracker[e].state := FREE;
-  tracker[e].has_write := false;
+  tracker[e].valid := false;
+  tracker[e].outstanding := false;
+  tracker[e].victim := false;
   for x: entry_t do
     tracker[e].waits[x] := false;
   end;
+end;
+
+procedure free(e: entry_t);
+begin
+  clear_entry(e);
+  for x: entry_t do
+    tracker[x].waits[e] := false;
+  end;
+end;
+
+-- the older valid entries of the line, as the address match finds them
+procedure take_entry(e: entry_t; l: line_t);
+begin
+  for x: entry_t do
+    tracker[e].waits[x] := FAULT != 4 & tracker[x].valid & tracker[x].line = l;
+  end;
+  tracker[e].valid := true;
+  tracker[e].line := l;
 end;
 
 procedure clear_presence(l: line_t; m: mask_t);
@@ -276,8 +290,9 @@ end;
 procedure evict_victim(e: entry_t);
 begin
   assert free_entry(e) "victim without a free tracker entry";
-  tracker[e].state := INVALIDATING;
-  tracker[e].line := way_tag;
+  take_entry(e, way_tag);
+  tracker[e].outstanding := true;
+  tracker[e].victim := true;
   tracker[e].mask := way_present;
   push_inval(way_tag, way_present, e);
   way_present := 0;
@@ -555,49 +570,42 @@ begin
   undefine parked_evict;
 end;
 
--- home L2 write and its write-notify
+-- home L2 write and its write-notify, which always takes a tracker entry
 
-ruleset w: write_t; l: line_t; s: sector_t do
-  rule "home write-notify released at once"
+ruleset w: write_t; l: line_t; s: sector_t; e: entry_t do
+  rule "home write-notify"
     !quiet & !writes[w].waiting
     & (!(out1_valid & out1.line = l) | FAULT = 2)
-    & !hit(l, s) & (!matched(l) | FAULT = 4)
+    & free_entry(e)
+    & (!hit(l, s) | response_count < RESPONSE_CREDITS)
   ==>
   begin
     age_copies(l, s, CURRENT, OLDER);
+    writes[w].waiting := true;
     writes[w].line := l;
     writes[w].sector := s;
-    release(w);
-  end;
-
-  ruleset e: entry_t do
-    rule "home write-notify held"
-      !quiet & !writes[w].waiting
-      & (!(out1_valid & out1.line = l) | FAULT = 2)
-      & free_entry(e)
-      & (hit(l, s) & response_count < RESPONSE_CREDITS | !hit(l, s) & matched(l) & FAULT != 4)
-    ==>
-    begin
-      age_copies(l, s, CURRENT, OLDER);
-      writes[w].waiting := true;
-      writes[w].line := l;
-      writes[w].sector := s;
-      for x: entry_t do
-        tracker[e].waits[x] := tracker[x].state = INVALIDATING & tracker[x].line = l;
-      end;
-      tracker[e].line := l;
-      tracker[e].has_write := true;
-      tracker[e].write := w;
-      if hit(l, s) then
-        clear_presence(l, bit(s));
-        tracker[e].state := INVALIDATING;
-        tracker[e].mask := bit(s);
-        push_inval(l, bit(s), e);
-      else
-        tracker[e].state := HOLDING;
-        tracker[e].mask := 0;
-      end;
+    take_entry(e, l);
+    tracker[e].write := w;
+    if hit(l, s) then
+      clear_presence(l, bit(s));
+      tracker[e].outstanding := true;
+      tracker[e].mask := bit(s);
+      push_inval(l, bit(s), e);
+    else
+      tracker[e].mask := 0;
     end;
+  end;
+end;
+
+-- an entry is released once acknowledged with nothing left to wait for
+ruleset e: entry_t do
+  rule "home bridge releases write"
+    tracker[e].valid & !tracker[e].victim & !tracker[e].outstanding
+    & !exists x: entry_t do tracker[e].waits[x] end
+  ==>
+  begin
+    release(tracker[e].write);
+    free(e);
   end;
 end;
 
@@ -617,20 +625,12 @@ begin
   iack_count := iack_count - 1;
   undefine iacks[iack_count];
 
-  if tracker[e].state != INVALIDATING then
+  if !(tracker[e].valid & tracker[e].outstanding) then
     error "acknowledgment for an entry with no invalidation outstanding";
   end;
-  for x: entry_t do
-    tracker[x].waits[e] := false;
-  end;
-  tracker[e].state := HOLDING;
-  for x: entry_t do
-    if tracker[x].state = HOLDING & !exists y: entry_t do tracker[x].waits[y] end then
-      if tracker[x].has_write then
-        release(tracker[x].write);
-      end;
-      clear_entry(x);
-    end;
+  tracker[e].outstanding := false;
+  if tracker[e].victim then
+    free(e);
   end;
 end;
 
@@ -646,14 +646,9 @@ invariant "ownership: every far copy is present or being invalidated"
     far[l][s].state = VALID ->
       (hit(l, s)
        | exists e: entry_t do
-           tracker[e].state = INVALIDATING & tracker[e].line = l & has(tracker[e].mask, s)
+           tracker[e].valid & tracker[e].outstanding & tracker[e].line = l & has(tracker[e].mask, s)
          end)
   end end;
-
-invariant "tracker: a holding entry waits for something"
-  forall e: entry_t do
-    tracker[e].state = HOLDING -> exists x: entry_t do tracker[e].waits[x] end
-  end;
 
 -- once the L2s stop issuing, every write is released and every read completes
 liveness "no transaction is stuck"
