@@ -22,6 +22,7 @@
     "rtl/ccb_ingress_parse.sv",
     "rtl/ccb_inv_tracker.sv",
     "rtl/ccb_merge_ram.sv",
+    "rtl/ccb_notify_order.sv",
     "rtl/ccb_port_in.sv",
     "rtl/ccb_port_out.sv",
     "rtl/ccb_req_tracker.sv",

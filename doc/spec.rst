@@ -131,6 +131,8 @@ write-notify      ``l2_wnotify``                      clears the present sectors
                                                       invalidation for them
 ================  ==================================  ===============================================================
 
+Presence sets and write-notifies enter the operation queue in the order of their handshakes at the pins. Both wait in two-entry port registers before the directory, and a notify that overtook an earlier read response there would miss the presence that the response sets, so a small order queue at the ports records which came first and the directory takes the two sources in that order (a presence set first when both handshakes fall in one cycle).
+
 Presence is set when the home L2 hands over the read data, not when the far READ arrives, because a local write that overtook a queued far read would otherwise leave a far copy that the directory does not know. Presence is cleared when the invalidation is sent, never when it is acknowledged, because a far re-read may set it again in between. Far write-throughs leave the directory as it is. An EVICT leaves the ingress request buffer only when it enters the operation queue, so the READ behind it reaches the home L2 after the EVICT has been applied.
 
 Victims are chosen from the ways without a parity error, by a free-running round-robin pointer of the bank. A way with a parity error counts as a hit with every sector present for each write-notify to its set, so the notify always invalidates its written sectors. Such a way is never chosen as a victim or rewritten until reset, and it sets ``STATUS[2]``, because its tag can no longer be trusted. ``CONTROL[8]`` inverts the parity bit of the next entry written by a presence set, which is how the testbench injects the error.

@@ -315,11 +315,31 @@ module ccb
     .empty     (inval_empty)
   );
 
+  // the directory takes presence sets and write-notifies in the order of their pin handshakes, because a notify
+  // that overtook an earlier read response in the port registers would miss the presence that response sets
+  logic dir_rdata_valid;
+  logic dir_rdata_ready;
+  logic rdata_turn;
+  logic notify_turn;
+  logic order_busy;
+
+  ccb_notify_order u_notify_order (
+    .clk         (clk_ports),
+    .rst         (reset_ports),
+    .pin_rdata   (l2_out1_valid && l2_out1_ready && l2_out1_data[BEAT_BITS-1 -: 4] == OP_RDATA),
+    .pin_notify  (l2_wnotify_valid && l2_wnotify_ready),
+    .take_rdata  (dir_rdata_valid && rdata_turn && dir_rdata_ready),
+    .take_notify (notify_valid && notify_turn && notify_ready),
+    .rdata_turn  (rdata_turn),
+    .notify_turn (notify_turn),
+    .busy        (order_busy)
+  );
+
   // the port registers hold work while any side offers a beat or a stage is full
   assign wake_ports = l2_out0_valid || l2_out1_valid || l2_wnotify_valid || l2_iack_valid
                    || o0_valid || o1_valid || notify_valid || iack_valid
                    || in0_valid || in1_valid || release_valid || inval_port_valid
-                   || !in0_empty || !in1_empty || !release_empty || !inval_empty;
+                   || !in0_empty || !in1_empty || !release_empty || !inval_empty || order_busy;
 
   // PHY
   logic [FLIT_BITS-1:0] tx_flit;
@@ -344,8 +364,6 @@ module ccb
   );
 
   // directory
-  logic                 dir_rdata_valid;
-  logic                 dir_rdata_ready;
   logic [ADDR_BITS-1:0] dir_rdata_addr;
   logic [3:0]           dir_rdata_mask;
   logic                 evict_valid;
@@ -371,10 +389,10 @@ module ccb
     .rst              (reset_front),
     .wake_front       (wake_front),
     .wake_bank        (wake_bank),
-    .notify_valid     (notify_valid),
+    .notify_valid     (notify_valid && notify_turn),
     .notify_ready     (notify_ready),
     .notify_data      (notify_data),
-    .rdata_valid      (dir_rdata_valid),
+    .rdata_valid      (dir_rdata_valid && rdata_turn),
     .rdata_ready      (dir_rdata_ready),
     .rdata_addr       (dir_rdata_addr),
     .rdata_mask       (dir_rdata_mask),
