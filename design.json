@@ -12,7 +12,6 @@
     "rtl/ccb_egress.sv",
     "rtl/ccb_egress_ack_queue.sv",
     "rtl/ccb_egress_former.sv",
-    "rtl/ccb_egress_group_queue.sv",
     "rtl/ccb_egress_header_queue.sv",
     "rtl/ccb_egress_sector_queue.sv",
     "rtl/ccb_egress_streamer.sv",

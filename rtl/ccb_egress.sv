@@ -48,7 +48,7 @@ module ccb_egress
   localparam int RESPONSE_DEPTH = 16;
   localparam int ACK_DEPTH = 16;
   localparam int GROUP_DEPTH = 4;
-  localparam int GROUP_BITS = 128 + 3 + 1 + 3 + 1 + 2 + 2 + 1 + 4 + 1 + 1;
+  localparam int GROUP_INFO = 3 + 1 + 3 + 1 + 2 + 2 + 1 + 4 + 1 + 1;
 
   // link start-up
   logic credits_loaded;
@@ -105,9 +105,11 @@ module ccb_egress
   logic                rq_push;
   logic                rq_has_sector;
   logic                request_valid;
-  logic [HDR_BITS:0]   request_head;
+  logic [HDR_BITS-1:0] request_head;
+  logic                request_head_data;
   logic                request_next_valid;
-  logic [HDR_BITS:0]   request_next;
+  logic [HDR_BITS-1:0] request_next;
+  logic                request_next_data;
   logic [3:0]          request_count;
   logic [3:0]          request_sector_count;
   logic [1:0]          request_take;
@@ -120,7 +122,8 @@ module ccb_egress
   assign rq_ready = request_room;
 
   ccb_egress_header_queue #(
-    .WIDTH(HDR_BITS + 1),
+    .DATA_WIDTH(HDR_BITS),
+    .INFO_WIDTH(1),
     .DEPTH(REQUEST_DEPTH)
   ) u_request_headers (
     .clk(clk),
@@ -128,14 +131,18 @@ module ccb_egress
     .test_enable(test_enable),
     .early_push(1'b0),
     .early_data('0),
+    .early_info('0),
     .late_write(rq_valid),
     .late_push(rq_push),
-    .late_data({rq_has_sector, rq_header}),
+    .late_data(rq_header),
+    .late_info(rq_has_sector),
     .pop_count(request_take),
     .head_valid(request_valid),
     .head_data(request_head),
+    .head_info(request_head_data),
     .next_valid(request_next_valid),
     .next_data(request_next),
+    .next_info(request_next_data),
     .count(request_count)
   );
 
@@ -189,9 +196,11 @@ module ccb_egress
   // notify-to-flit latency at two cycles through the egress. It is written to the queue in any case
   // and popped in the same cycle when the former takes it.
   logic                response_valid;
-  logic [HDR_BITS+2:0] response_head;
+  logic [HDR_BITS-1:0] response_head;
+  logic [2:0]          response_head_sectors;
   logic                response_next_valid;
-  logic [HDR_BITS+2:0] response_next;
+  logic [HDR_BITS-1:0] response_next;
+  logic [2:0]          response_next_sectors;
   logic [4:0]          response_count;
   logic [4:0]          response_sector_count;
   logic [1:0]          response_take;
@@ -201,22 +210,27 @@ module ccb_egress
   assign response_sector_push = o1_take && (o1_rdata || o1_cont);
 
   ccb_egress_header_queue #(
-    .WIDTH(HDR_BITS + 3),
+    .DATA_WIDTH(HDR_BITS),
+    .INFO_WIDTH(3),
     .DEPTH(RESPONSE_DEPTH)
   ) u_response_headers (
     .clk(clk),
     .rst(rst),
     .test_enable(test_enable),
     .early_push(inval_valid),
-    .early_data({3'd0, inval_header}),
+    .early_data(inval_header),
+    .early_info(3'd0),
     .late_write(o1_valid && o1_rdata),
     .late_push(o1_take && o1_rdata),
-    .late_data({popcount4(hdr_mask(o1_header)), o1_header}),
+    .late_data(o1_header),
+    .late_info(popcount4(hdr_mask(o1_header))),
     .pop_count(response_take),
     .head_valid(response_valid),
     .head_data(response_head),
+    .head_info(response_head_sectors),
     .next_valid(response_next_valid),
     .next_data(response_next),
+    .next_info(response_next_sectors),
     .count(response_count)
   );
 
@@ -349,17 +363,17 @@ module ccb_egress
     .enable(link_up),
     .room(group_room),
     .request_valid(request_valid),
-    .request_header(request_head[HDR_BITS-1:0]),
-    .request_data(request_head[HDR_BITS]),
+    .request_header(request_head),
+    .request_data(request_head_data),
     .request_next_valid(request_next_valid),
-    .request_next_header(request_next[HDR_BITS-1:0]),
-    .request_next_data(request_next[HDR_BITS]),
+    .request_next_header(request_next),
+    .request_next_data(request_next_data),
     .response_valid(response_valid || inval_valid),
-    .response_header(response_valid ? response_head[HDR_BITS-1:0] : inval_header),
-    .response_sectors(response_valid ? response_head[HDR_BITS +: 3] : 3'd0),
+    .response_header(response_valid ? response_head : inval_header),
+    .response_sectors(response_valid ? response_head_sectors : 3'd0),
     .response_next_valid(response_next_valid),
-    .response_next_header(response_next[HDR_BITS-1:0]),
-    .response_next_sectors(response_next[HDR_BITS +: 3]),
+    .response_next_header(response_next),
+    .response_next_sectors(response_next_sectors),
     .response_sector_pushed(response_sector_push),
     .ack_count(ack_count),
     .ack_entry(ack_entry),
@@ -399,31 +413,40 @@ module ccb_egress
   end
 
   // formed groups
-  logic [GROUP_BITS-1:0] group_head;
-  logic [GROUP_BITS-1:0] group_next;
-  logic [1:0]            group_take;
+  logic [1:0][SLOT_BITS-1:0]  group_header_slot;
+  logic [1:0][GROUP_INFO-1:0] group_info;
+  logic                       group_head_valid;
+  logic                       group_next_valid;
+  logic [1:0]                 group_take;
 
-  ccb_egress_group_queue #(
-    .WIDTH(GROUP_BITS),
+  ccb_egress_header_queue #(
+    .DATA_WIDTH(SLOT_BITS),
+    .INFO_WIDTH(GROUP_INFO),
     .DEPTH(GROUP_DEPTH)
   ) u_groups (
     .clk(clk),
     .rst(rst),
-    .push(group_push),
-    .push_data({formed_second_class, formed_first_class, formed_sectors, formed_has_ack, formed_inval_count,
-                formed_request_only, formed_b_class, formed_b_sectors, formed_a_class, formed_a_sectors,
-                formed_header_slot}),
+    .test_enable(test_enable),
+    .early_push(1'b0),
+    .early_data('0),
+    .early_info('0),
+    .late_write(1'b1),
+    .late_push(group_push),
+    .late_data(formed_header_slot),
+    .late_info({formed_second_class, formed_first_class, formed_sectors, formed_has_ack, formed_inval_count,
+                formed_request_only, formed_b_class, formed_b_sectors, formed_a_class, formed_a_sectors}),
     .pop_count(2'(group_take[0]) + 2'(group_take[1])),
-    .head_data(group_head),
-    .next_data(group_next),
+    .head_valid(group_head_valid),
+    .head_data(group_header_slot[0]),
+    .head_info(group_info[0]),
+    .next_valid(group_next_valid),
+    .next_data(group_header_slot[1]),
+    .next_info(group_info[1]),
     .count(group_count)
   );
 
   // slot streamer and flit register
-  logic [1:0][GROUP_BITS-1:0] group_view;
-  logic                       streamer_busy;
-
-  assign group_view = {group_next, group_head};
+  logic streamer_busy;
 
   ccb_egress_streamer u_streamer (
     .clk(clk),
@@ -435,18 +458,18 @@ module ccb_egress
     .response_freed(resp_freed),
     .credits_owed(credits_owed),
     .ack_placed(ack_placed),
-    .group_valid({group_count >= 3'd2, group_count != 3'd0}),
-    .group_header_slot({group_view[1][127:0], group_view[0][127:0]}),
-    .group_a_sectors({group_view[1][130:128], group_view[0][130:128]}),
-    .group_a_class({group_view[1][131], group_view[0][131]}),
-    .group_b_sectors({group_view[1][134:132], group_view[0][134:132]}),
-    .group_b_class({group_view[1][135], group_view[0][135]}),
-    .group_request_only({group_view[1][137:136], group_view[0][137:136]}),
-    .group_inval_count({group_view[1][139:138], group_view[0][139:138]}),
-    .group_has_ack({group_view[1][140], group_view[0][140]}),
-    .group_sectors({group_view[1][144:141], group_view[0][144:141]}),
-    .group_first_class({group_view[1][145], group_view[0][145]}),
-    .head_second_class(group_view[0][146]),
+    .group_valid({group_next_valid, group_head_valid}),
+    .group_header_slot(group_header_slot),
+    .group_a_sectors({group_info[1][2:0], group_info[0][2:0]}),
+    .group_a_class({group_info[1][3], group_info[0][3]}),
+    .group_b_sectors({group_info[1][6:4], group_info[0][6:4]}),
+    .group_b_class({group_info[1][7], group_info[0][7]}),
+    .group_request_only({group_info[1][9:8], group_info[0][9:8]}),
+    .group_inval_count({group_info[1][11:10], group_info[0][11:10]}),
+    .group_has_ack({group_info[1][12], group_info[0][12]}),
+    .group_sectors({group_info[1][16:13], group_info[0][16:13]}),
+    .group_first_class({group_info[1][17], group_info[0][17]}),
+    .head_second_class(group_info[0][18]),
     .request_even(request_even),
     .request_odd(request_odd),
     .request_head_odd(request_head_odd),
@@ -465,6 +488,6 @@ module ccb_egress
              || req_freed != 3'd0 || resp_freed != 3'd0 || init_mode
              || request_count != 4'd0 || request_sector_count != 4'd0
              || response_count != 5'd0 || response_sector_count != 5'd0
-             || ack_count != 5'd0 || group_count != 3'd0 || former_busy || streamer_busy;
+             || ack_count != 5'd0 || group_head_valid || former_busy || streamer_busy;
 
 endmodule

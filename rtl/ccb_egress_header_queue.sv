@@ -1,23 +1,29 @@
 module ccb_egress_header_queue #(
-  parameter int WIDTH = 64,
+  parameter int DATA_WIDTH = 64,
+  parameter int INFO_WIDTH = 1,
   parameter int DEPTH = 8
 ) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   test_enable,
   input  logic                   early_push,
-  input  logic [WIDTH-1:0]       early_data,
+  input  logic [DATA_WIDTH-1:0]  early_data,
+  input  logic [INFO_WIDTH-1:0]  early_info,
   input  logic                   late_write,
   input  logic                   late_push,
-  input  logic [WIDTH-1:0]       late_data,
+  input  logic [DATA_WIDTH-1:0]  late_data,
+  input  logic [INFO_WIDTH-1:0]  late_info,
   input  logic [1:0]             pop_count,
   output logic                   head_valid,
-  output logic [WIDTH-1:0]       head_data,
+  output logic [DATA_WIDTH-1:0]  head_data,
+  output logic [INFO_WIDTH-1:0]  head_info,
   output logic                   next_valid,
-  output logic [WIDTH-1:0]       next_data,
+  output logic [DATA_WIDTH-1:0]  next_data,
+  output logic [INFO_WIDTH-1:0]  next_info,
   output logic [$clog2(DEPTH):0] count
 );
 
+  localparam int WIDTH = DATA_WIDTH + INFO_WIDTH;
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_WIDTH = INDEX_BITS + 1;
   localparam int ROWS = DEPTH / 2;
@@ -29,8 +35,10 @@ module ccb_egress_header_queue #(
   logic                  late_room;
 
   // storage
-  // Every entry has its own clock gate and takes either push. The late entry is written whenever
-  // late_write is asserted and counted only on late_push, so no gate enable waits for the handshake.
+  // Every entry has its own clock gate. The late entry is written whenever late_write is asserted and
+  // counted only on late_push, so no gate enable waits for the handshake. The tail entry takes the
+  // first push and the one after it the second, and these always sit in opposite banks, so each bank
+  // needs one write mux and no entry has its own.
   assign late_room = 32'(count) + 32'(early_push) < DEPTH;
 
   always_comb begin
@@ -39,46 +47,47 @@ module ccb_egress_header_queue #(
     late_select = early_push ? {tail_select[DEPTH-2:0], tail_select[DEPTH-1]} : tail_select;
   end
 
+  logic [WIDTH-1:0] first_write;
+  logic [WIDTH-1:0] even_write;
+  logic [WIDTH-1:0] odd_write;
+
+  assign first_write = early_push ? {early_info, early_data} : {late_info, late_data};
+  assign even_write = tail[0] ? {late_info, late_data} : first_write;
+  assign odd_write = tail[0] ? first_write : {late_info, late_data};
+
   logic [WIDTH-1:0] entries [DEPTH];
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic             entry_clk;
-    logic             early_here;
     logic [WIDTH-1:0] entry;
-
-    assign early_here = early_push && tail_select[e];
 
     ccb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (early_here || (late_write && late_select[e] && late_room)),
+      .enable      ((early_push && tail_select[e]) || (late_write && late_select[e] && late_room)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk)
-      entry <= early_here ? early_data : late_data;
+    if (e % 2 == 0) begin : g_even
+      always_ff @(posedge entry_clk)
+        entry <= even_write;
+    end else begin : g_odd
+      always_ff @(posedge entry_clk)
+        entry <= odd_write;
+    end
 
     assign entries[e] = entry;
   end
 
-  // third and fourth held, read from even and odd banks
-  logic [INDEX_BITS-1:0] third;
-  logic [INDEX_BITS-2:0] third_even_row;
-  logic [ROWS-1:0]       even_row;
-  logic [ROWS-1:0]       odd_row;
-  logic [WIDTH-1:0]      even_read;
-  logic [WIDTH-1:0]      odd_read;
-  logic [WIDTH-1:0]      third_data;
-  logic [WIDTH-1:0]      fourth_data;
-
-  assign third = head + INDEX_BITS'(2);
-  assign third_even_row = third[INDEX_BITS-1:1] + (INDEX_BITS - 1)'(third[0]);
+  // head and next data, read from opposite banks
+  logic [ROWS-1:0]        even_row;
+  logic [ROWS-1:0]        odd_row;
+  logic [WIDTH-1:0]       even_read;
+  logic [WIDTH-1:0]       odd_read;
+  logic [INDEX_BITS-1:0]  head_next;
+  logic [INDEX_BITS-2:0]  even_next_row;
 
   always_comb begin
-    even_row = '0;
-    odd_row = '0;
-    even_row[third_even_row] = 1'b1;
-    odd_row[third[INDEX_BITS-1:1]] = 1'b1;
     even_read = '0;
     odd_read = '0;
     for (int r = 0; r < ROWS; r++) begin
@@ -87,47 +96,62 @@ module ccb_egress_header_queue #(
     end
   end
 
-  assign third_data = third[0] ? odd_read : even_read;
-  assign fourth_data = third[0] ? even_read : odd_read;
+  assign head_data = head[0] ? odd_read[DATA_WIDTH-1:0] : even_read[DATA_WIDTH-1:0];
+  assign next_data = head[0] ? even_read[DATA_WIDTH-1:0] : odd_read[DATA_WIDTH-1:0];
+
+  assign head_next = head + INDEX_BITS'(pop_count);
+  assign even_next_row = head_next[INDEX_BITS-1:1] + (INDEX_BITS - 1)'(head_next[0]);
+
+  // third and fourth info, for the head and next info registers
+  logic [INDEX_BITS-1:0] third;
+  logic [INDEX_BITS-2:0] third_even_row;
+  logic [INFO_WIDTH-1:0] third_even;
+  logic [INFO_WIDTH-1:0] third_odd;
+  logic [INFO_WIDTH-1:0] third_info;
+  logic [INFO_WIDTH-1:0] fourth_info;
+
+  assign third = head + INDEX_BITS'(2);
+  assign third_even_row = third[INDEX_BITS-1:1] + (INDEX_BITS - 1)'(third[0]);
+  assign third_even = entries[2 * third_even_row][WIDTH-1:DATA_WIDTH];
+  assign third_odd = entries[2 * third[INDEX_BITS-1:1] + 1][WIDTH-1:DATA_WIDTH];
+  assign third_info = third[0] ? third_odd : third_even;
+  assign fourth_info = third[0] ? third_even : third_odd;
 
   // the first four after this cycle's pushes
-  logic [3:0][WIDTH-1:0] element;
-  logic [WIDTH-1:0]      first_pushed;
-
-  assign first_pushed = early_push ? early_data : late_data;
+  logic [3:0][INFO_WIDTH-1:0] element;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       if (COUNT_WIDTH'(i) < count)
-        element[i] = i == 0 ? head_data : i == 1 ? next_data : i == 2 ? third_data : fourth_data;
-      else if (COUNT_WIDTH'(i) == count)
-        element[i] = first_pushed;
+        element[i] = i == 0 ? head_info : i == 1 ? next_info : i == 2 ? third_info : fourth_info;
+      else if (COUNT_WIDTH'(i) == count && early_push)
+        element[i] = early_info;
       else
-        element[i] = late_data;
+        element[i] = late_info;
     end
   end
-
-  // head and next registers
-  logic [COUNT_WIDTH-1:0] count_next;
-
-  assign count_next = count + COUNT_WIDTH'(early_push) + COUNT_WIDTH'(late_push) - COUNT_WIDTH'(pop_count);
 
   always_ff @(posedge clk) begin
     case (pop_count)
       2'd0: begin
-        head_data <= element[0];
-        next_data <= element[1];
+        head_info <= element[0];
+        next_info <= element[1];
       end
       2'd1: begin
-        head_data <= element[1];
-        next_data <= element[2];
+        head_info <= element[1];
+        next_info <= element[2];
       end
       default: begin
-        head_data <= element[2];
-        next_data <= element[3];
+        head_info <= element[2];
+        next_info <= element[3];
       end
     endcase
   end
+
+  // pointers
+  logic [COUNT_WIDTH-1:0] count_next;
+
+  assign count_next = count + COUNT_WIDTH'(early_push) + COUNT_WIDTH'(late_push) - COUNT_WIDTH'(pop_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -136,12 +160,16 @@ module ccb_egress_header_queue #(
       count <= '0;
       head_valid <= 1'b0;
       next_valid <= 1'b0;
+      even_row <= ROWS'(1);
+      odd_row <= ROWS'(1);
     end else begin
-      head <= head + INDEX_BITS'(pop_count);
+      head <= head_next;
       tail <= tail + INDEX_BITS'(early_push) + INDEX_BITS'(late_push);
       count <= count_next;
       head_valid <= count_next != '0;
       next_valid <= count_next > COUNT_WIDTH'(1);
+      even_row <= ROWS'(1) << even_next_row;
+      odd_row <= ROWS'(1) << head_next[INDEX_BITS-1:1];
     end
   end
 

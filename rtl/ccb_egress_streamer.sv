@@ -286,18 +286,34 @@ module ccb_egress_streamer
   logic [3:0][SLOT_BITS-1:0] slot;
   logic                      placed;
 
+  // Only these picks can reach each slot, so each slot mux is built from its own sources alone.
+  localparam logic [SLOTS-1:0][7:0] SLOT_SOURCES = {8'b1111_1100, 8'b0111_1100, 8'b0011_1100, 8'b0001_0110};
+
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      case (pick[k])
-        PICK_CARRY: slot[k] = carry_data;
-        PICK_HEADER0: slot[k] = header_slot[0];
-        PICK_HEADER1: slot[k] = header_slot[1];
-        PICK_LOW0: slot[k] = sector0[SLOT_BITS-1:0];
-        PICK_HIGH0: slot[k] = sector0[SECTOR_BITS-1:SLOT_BITS];
-        PICK_LOW1: slot[k] = sector1[SLOT_BITS-1:0];
-        PICK_HIGH1: slot[k] = sector1[SECTOR_BITS-1:SLOT_BITS];
-        default: slot[k] = '0;
-      endcase
+      slot[k] = '0;
+      if (SLOT_SOURCES[k][PICK_CARRY] && pick[k] == PICK_CARRY)
+        slot[k] = carry_data;
+      if (SLOT_SOURCES[k][PICK_HEADER0] && pick[k] == PICK_HEADER0)
+        slot[k] = header_slot[0];
+      if (SLOT_SOURCES[k][PICK_HEADER1] && pick[k] == PICK_HEADER1)
+        slot[k] = header_slot[1];
+      if (SLOT_SOURCES[k][PICK_LOW0] && pick[k] == PICK_LOW0)
+        slot[k] = sector0[SLOT_BITS-1:0];
+      if (SLOT_SOURCES[k][PICK_HIGH0] && pick[k] == PICK_HIGH0)
+        slot[k] = sector0[SECTOR_BITS-1:SLOT_BITS];
+      if (SLOT_SOURCES[k][PICK_LOW1] && pick[k] == PICK_LOW1)
+        slot[k] = sector1[SLOT_BITS-1:0];
+      if (SLOT_SOURCES[k][PICK_HIGH1] && pick[k] == PICK_HIGH1)
+        slot[k] = sector1[SECTOR_BITS-1:SLOT_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int k = 0; k < SLOTS; k++)
+        assert (pick[k] == PICK_IDLE || SLOT_SOURCES[k][pick[k]])
+          else $error("ccb_egress_streamer: pick %0d cannot reach slot %0d", pick[k], k);
     end
   end
 
