@@ -95,6 +95,7 @@ module ccb_egress_streamer
   logic [1:0] base_done;
   logic [3:0] request_done;
   logic [3:0] response_done;
+  logic       try1;
   logic       take1;
 
   always_comb begin
@@ -119,8 +120,10 @@ module ccb_egress_streamer
                       + 4'(first_done1 && !group_first_class[1]);
   assign response_done = 4'(base_done[1]) + 4'(group_inval_count[0]) + 4'(group_inval_count[1])
                        + 4'(first_done1 && group_first_class[1]);
-  assign take1 = take0 && open1 && group_valid[1] && request_done <= 4'd4 && response_done <= 4'd4
-              && !(group_has_ack[0] && group_has_ack[1]);
+  // The flit is laid out for try1, which leaves out the entry counts, and the slots of the second
+  // group are cleared afterwards if it is not taken. This keeps the counts off the slot selects.
+  assign try1 = take0 && open1 && group_valid[1];
+  assign take1 = try1 && request_done <= 4'd4 && response_done <= 4'd4 && !(group_has_ack[0] && group_has_ack[1]);
 
   assign group_take = {take1, take0};
   assign ack_placed = (take0 && group_has_ack[0]) || (take1 && group_has_ack[1]);
@@ -166,13 +169,13 @@ module ccb_egress_streamer
         sector_class[1] = head_second_class;
         sector_position[1] = 2'd3;
         started0 = 2'd2;
-      end else if (take1 && group_sectors[1] != 4'd0 && position1 != 2'd3) begin
+      end else if (try1 && group_sectors[1] != 4'd0 && position1 != 2'd3) begin
         sector_started[1] = 1'b1;
         sector_class[1] = group_first_class[1];
         sector_position[1] = position1 + 2'd1;
         started1 = 1'b1;
       end
-    end else if (take1 && group_sectors[1] != 4'd0 && position1 != 2'd3) begin
+    end else if (try1 && group_sectors[1] != 4'd0 && position1 != 2'd3) begin
       sector_started[0] = 1'b1;
       sector_class[0] = group_first_class[1];
       sector_position[0] = position1 + 2'd1;
@@ -190,7 +193,7 @@ module ccb_egress_streamer
         pick[k] = PICK_CARRY;
       else if (take0 && position0 == 2'(k))
         pick[k] = PICK_HEADER0;
-      else if (take1 && position1 == 2'(k))
+      else if (try1 && position1 == 2'(k))
         pick[k] = PICK_HEADER1;
       else if (sector_started[0] && sector_position[0] == 2'(k))
         pick[k] = PICK_LOW0;
@@ -203,11 +206,25 @@ module ccb_egress_streamer
     end
   end
 
+  // slots of the second group, cleared when it is not taken
+  logic [SLOTS-1:0] second_slots;
+  logic             drop1;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++)
+      second_slots[k] = try1 && (position1 == 2'(k)
+                                 || (started1 && position1 + 2'd1 == 2'(k))
+                                 || (started1 && position1 == 2'd1 && k == 3));
+  end
+
+  assign drop1 = try1 && !take1;
+
   // the sector whose lower half takes slot 3 leaves its upper half for the next flit
   logic carry_out;
   logic carry_from;
 
-  assign carry_out = (sector_started[0] && sector_position[0] == 2'd3) || (sector_started[1] && sector_position[1] == 2'd3);
+  assign carry_out = ((sector_started[0] && sector_position[0] == 2'd3) || (sector_started[1] && sector_position[1] == 2'd3))
+                  && !(drop1 && second_slots[3]);
   assign carry_from = sector_started[1] && sector_position[1] == 2'd3;
 
   // group in flight after this flit
@@ -242,8 +259,10 @@ module ccb_egress_streamer
   assign sector1 = {SECTOR_BITS{select1[0]}} & request_even | {SECTOR_BITS{select1[1]}} & request_odd
                  | {SECTOR_BITS{select1[2]}} & response_even | {SECTOR_BITS{select1[3]}} & response_odd;
 
-  assign request_sector_pop = 2'(sector_started[0] && !sector_class[0]) + 2'(sector_started[1] && !sector_class[1]);
-  assign response_sector_pop = 2'(sector_started[0] && sector_class[0]) + 2'(sector_started[1] && sector_class[1]);
+  assign request_sector_pop = 2'(sector_started[0] && !sector_class[0]) + 2'(sector_started[1] && !sector_class[1])
+                            - 2'(drop1 && started1 && !group_first_class[1]);
+  assign response_sector_pop = 2'(sector_started[0] && sector_class[0]) + 2'(sector_started[1] && sector_class[1])
+                             - 2'(drop1 && started1 && group_first_class[1]);
 
   // returned credits go into the ACK header of the group being placed
   logic [5:0]              owed_request;
@@ -306,6 +325,8 @@ module ccb_egress_streamer
         slot[k] = sector1[SLOT_BITS-1:0];
       if (SLOT_SOURCES[k][PICK_HIGH1] && pick[k] == PICK_HIGH1)
         slot[k] = sector1[SECTOR_BITS-1:SLOT_BITS];
+      if (drop1 && second_slots[k])
+        slot[k] = '0;
     end
   end
 
