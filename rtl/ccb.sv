@@ -427,6 +427,7 @@ module ccb
   ccb_inv_tracker #(.DEPTH(INV_TRACKER_DEPTH)) u_inv_tracker (
     .clk              (clk_inv),
     .rst              (reset_inv),
+    .test_enable      (scan_en),
     .wake             (wake_inv),
     .alloc_valid      (alloc_valid),
     .alloc_line       (alloc_line),
@@ -574,6 +575,7 @@ module ccb
   ccb_request_path u_request_path (
     .clk            (clk_tracker),
     .rst            (reset_tracker),
+    .test_enable    (scan_en),
     .wake           (wake_request),
     .o0_valid       (o0_valid),
     .o0_ready       (o0_ready),
@@ -603,6 +605,7 @@ module ccb
   ccb_atomic u_atomic (
     .clk            (clk_atomic),
     .rst            (reset_atomic),
+    .test_enable    (scan_en),
     .wake           (wake_atomic),
     .merge_window   (merge_window),
     .load_valid     (load_valid),
@@ -646,6 +649,7 @@ module ccb
   ccb_response_path u_response_path (
     .clk            (clk_tracker),
     .rst            (reset_tracker),
+    .test_enable    (scan_en),
     .wake           (wake_response),
     .rsp_valid      (rsp_valid),
     .rsp_ready      (rsp_ready),

@@ -9,6 +9,7 @@ module ccb_atomic
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_enable,
   output logic                   wake,
   input  logic [7:0]             merge_window,
 
@@ -238,6 +239,7 @@ module ccb_atomic
   logic [INDEX_BITS-1:0]    a2_entry;
   logic                     a2_from_a3;
   logic                     a2_from_a4;
+  logic                     a2_from_a5;
   logic                     a2_add;
   logic                     a2_compare;
   logic                     a2_signed;
@@ -247,13 +249,25 @@ module ccb_atomic
   logic [SECTOR_BITS-1:0]   a2_operand;
   logic                     a3_valid;
   logic [INDEX_BITS-1:0]    a3_entry;
+  logic                     a3_pick_sum;
+  logic                     a3_pick_and;
+  logic                     a3_pick_or;
+  logic                     a3_pick_xor;
+  logic                     a3_pick_new;
+  logic                     a3_compare;
+  logic                     a3_signed;
+  logic                     a3_max;
+  logic [SECTOR_BITS-1:0]   a3_old;
+  logic [SECTOR_BITS-1:0]   a3_operand;
   logic [SECTOR_BITS-1:0]   a3_result;
   logic                     a4_valid;
+  logic [INDEX_BITS-1:0]    a4_entry;
   logic [SECTOR_BITS-1:0]   a4_result;
+  logic [SECTOR_BITS-1:0]   a5_result;
 
-  // drain a closing entry once no update of it is in A2 or A3. The candidate
+  // drain a closing entry once no update of it is in A2 to A4. The candidate
   // is chosen a cycle ahead: a closing entry takes no new update, so only the
-  // update now in A2 (next in A3) and the entry now leaving are excluded.
+  // updates now in A2 and A3 and the entry now leaving are excluded.
   logic [MERGE_ENTRIES-1:0] drain_mask;
   logic [INDEX_BITS:0]      drain_first;
   logic                     drain_found;
@@ -266,6 +280,8 @@ module ccb_atomic
     drain_mask = entry_closing;
     if (a2_valid)
       drain_mask[a2_entry] = 1'b0;
+    if (a3_valid)
+      drain_mask[a3_entry] = 1'b0;
     if (merged_valid)
       drain_mask[out_index] = 1'b0;
   end
@@ -327,17 +343,38 @@ module ccb_atomic
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m1_open) begin
-      entry_line[open_index] <= m1_line;
-      entry_slice[open_index] <= m1_header[HDR_ADDR_LSB +: SLICE_BITS];
-      entry_mask[open_index] <= m1_mask;
-      entry_operator[open_index] <= m1_operator;
-      entry_tag[open_index] <= m1_tag;
+  // each entry key sits behind its own clock gate, which saves a hold mux on its 55 flops
+  for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_key
+    logic                  key_clk;
+    logic [LINE_BITS-1:0]  line;
+    logic [SLICE_BITS-1:0] slice;
+    logic [3:0]            mask;
+    logic [2:0]            operator;
+    logic [ID_BITS-1:0]    tag;
+
+    ccb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (m1_open & (open_index == INDEX_BITS'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      line <= m1_line;
+      slice <= m1_header[HDR_ADDR_LSB +: SLICE_BITS];
+      mask <= m1_mask;
+      operator <= m1_operator;
+      tag <= m1_tag;
     end
+
+    assign entry_line[i] = line;
+    assign entry_slice[i] = slice;
+    assign entry_mask[i] = mask;
+    assign entry_operator[i] = operator;
+    assign entry_tag[i] = tag;
   end
 
-  // operand macros, read in A1, combined in A2, written in A3
+  // operand macros, read in A1, registered in A2, combined in A3 and written in A4
   logic                               read_enable;
   logic [INDEX_BITS-1:0]              read_address;
   // the top 20 bits of the six macros are spare, written zero and never read
@@ -350,7 +387,7 @@ module ccb_atomic
   // entry is read again in every cycle that it waits.
   assign read_enable = read_busy | m1_update;
   assign read_address = drain_issue ? drain_index : merged_valid ? out_index : hit_index;
-  assign write_word = {{(RAMS*RAM_BITS-SECTOR_BITS){1'b0}}, a3_result};
+  assign write_word = {{(RAMS*RAM_BITS-SECTOR_BITS){1'b0}}, a4_result};
 
   for (genvar k = 0; k < RAMS; k++) begin : g_ram
     ccb_merge_ram u_ram (
@@ -358,54 +395,67 @@ module ccb_atomic
       .read_enable(read_enable),
       .read_address(read_address),
       .read_data(read_word[k*RAM_BITS +: RAM_BITS]),
-      .write_enable(a3_valid),
-      .write_address(a3_entry),
+      .write_enable(a4_valid),
+      .write_address(a4_entry),
       .write_data(write_word[k*RAM_BITS +: RAM_BITS])
     );
   end
 
-  // an update two cycles behind another of the same entry reads the macro in
-  // the cycle of that write and gets the old word, so A4 keeps the result one
-  // more cycle for it. Both selects are decided in A1.
-  logic [SECTOR_BITS-1:0] held;
-  logic [SECTOR_BITS-1:0] a2_result;
+  // an update one, two or three cycles behind another of the same entry reads
+  // the macro before that write lands, so A2 takes the newer word from the
+  // combine, from A4 or from A5. The selects are decided in A1.
+  logic [SECTOR_BITS-1:0] a2_old;
 
   always_comb begin
     if (a2_from_a3)
-      held = a3_result;
+      a2_old = a3_result;
     else if (a2_from_a4)
-      held = a4_result;
+      a2_old = a4_result;
+    else if (a2_from_a5)
+      a2_old = a5_result;
     else
-      held = read_word[SECTOR_BITS-1:0];
+      a2_old = read_word[SECTOR_BITS-1:0];
+  end
+
+  // a compare enters A3 as old - new, with the operand inverted here and the
+  // sign bits flipped when signed, so the lane adder starts from flops
+  logic [SECTOR_BITS-1:0] a2_addend;
+  logic                   a2_invert;
+
+  assign a2_invert = a2_update & a2_compare;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_addend
+    logic [31:0] value;
+
+    assign value = a2_operand[32*lane +: 32];
+    assign a2_addend[32*lane +: 32] = a2_invert ? ~{value[31] ^ a2_signed, value[30:0]} : value;
   end
 
   // one adder per lane also gives the compare for the four minimum and
-  // maximum operators: new - old, with the sign bits inverted when signed.
+  // maximum operators, whose carry out is old >= new
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [31:0] old_value;
-    logic [31:0] new_value;
     logic [31:0] addend;
+    logic [31:0] new_value;
     logic [32:0] sum;
     logic        take_new;
+    logic [31:0] early;
+    logic [31:0] chosen;
 
-    assign old_value = held[32*lane +: 32];
-    assign new_value = a2_operand[32*lane +: 32];
-    assign addend = a2_compare ? ~{old_value[31] ^ a2_signed, old_value[30:0]} : old_value;
-    assign sum = prefix_add({new_value[31] ^ a2_signed, new_value[30:0]}, addend, a2_compare);
-    assign take_new = ~a2_update | (a2_compare & (sum[32] ~^ a2_max));
+    assign old_value = a3_old[32*lane +: 32];
+    assign addend = a3_operand[32*lane +: 32];
+    assign new_value = a3_compare ? ~{addend[31] ^ a3_signed, addend[30:0]} : addend;
+    assign sum = prefix_add({old_value[31] ^ a3_signed, old_value[30:0]}, addend, a3_compare);
+    assign take_new = sum[32] ^ a3_max;
 
-    always_comb begin
-      if (a2_update & a2_add)
-        a2_result[32*lane +: 32] = sum[31:0];
-      else if (a2_update & a2_and)
-        a2_result[32*lane +: 32] = old_value & new_value;
-      else if (a2_update & a2_or)
-        a2_result[32*lane +: 32] = old_value | new_value;
-      else if (a2_update & ~a2_compare)
-        a2_result[32*lane +: 32] = old_value ^ new_value;
-      else
-        a2_result[32*lane +: 32] = take_new ? new_value : old_value;
-    end
+    // the bitwise results are ready long before the sum and the carry out, so
+    // they are merged first and the late terms enter the last gate
+    assign early = (old_value & new_value & {32{a3_pick_and}})
+                 | ((old_value | new_value) & {32{a3_pick_or}})
+                 | ((old_value ^ new_value) & {32{a3_pick_xor}})
+                 | (new_value & {32{a3_pick_new}});
+    assign chosen = take_new ? new_value : old_value;
+    assign a3_result[32*lane +: 32] = early | (sum[31:0] & {32{a3_pick_sum}}) | (chosen & {32{a3_compare}});
   end
 
   always_ff @(posedge clk) begin
@@ -427,6 +477,7 @@ module ccb_atomic
     a2_entry <= m1_update ? hit_index : open_index;
     a2_from_a3 <= a2_valid & (a2_entry == hit_index);
     a2_from_a4 <= a3_valid & (a3_entry == hit_index);
+    a2_from_a5 <= a4_valid & (a4_entry == hit_index);
     a2_add <= m1_operator == RED_ADD;
     a2_compare <= (m1_operator == RED_SMIN) | (m1_operator == RED_SMAX) | (m1_operator == RED_UMIN)
                 | (m1_operator == RED_UMAX);
@@ -435,9 +486,22 @@ module ccb_atomic
     a2_and <= m1_operator == RED_AND;
     a2_or <= m1_operator == RED_OR;
     a2_operand <= reduce_beat[SECTOR_BITS-1:0];
+
     a3_entry <= a2_entry;
-    a3_result <= a2_result;
+    a3_pick_sum <= a2_update & a2_add;
+    a3_pick_and <= a2_update & a2_and;
+    a3_pick_or <= a2_update & a2_or;
+    a3_pick_xor <= a2_update & ~a2_add & ~a2_compare & ~a2_and & ~a2_or;
+    a3_pick_new <= ~a2_update;
+    a3_compare <= a2_invert;
+    a3_signed <= a2_invert & a2_signed;
+    a3_max <= a2_max;
+    a3_old <= a2_old;
+    a3_operand <= a2_addend;
+
+    a4_entry <= a3_entry;
     a4_result <= a3_result;
+    a5_result <= a4_result;
   end
 
   // merged reduction, freed once it enters the request queue

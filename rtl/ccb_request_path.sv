@@ -5,6 +5,7 @@ module ccb_request_path
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_enable,
   output logic                   wake,
 
   // l2_out0 port register
@@ -115,10 +116,18 @@ module ccb_request_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (o0_ready & o0_valid)
-      head_beat <= o0_beat;
-  end
+  // the head beat is clocked through its own gate in place of a hold mux on each of its 320 flops
+  logic head_clk;
+
+  ccb_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (load_valid),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk)
+    head_beat <= o0_beat;
 
   assign wake = o0_valid | head_valid | merged_valid;
 

@@ -3,6 +3,7 @@ module ccb_response_path
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              test_enable,
   output logic                              wake,
 
   // response buffer head from the ingress
@@ -148,10 +149,18 @@ module ccb_response_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rsp_fire)
-      hold_beat <= rsp_beat;
-  end
+  // the held beat is clocked through its own gate in place of a hold mux on each of its 320 flops
+  logic hold_clk;
+
+  ccb_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (rsp_fire),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk)
+    hold_beat <= rsp_beat;
 
   // staging fill, up to two arrivals into the lowest free slots
   logic [PORT_ACKS-1:0] stage_base;
