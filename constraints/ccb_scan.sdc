@@ -1,0 +1,29 @@
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_in*]
+set_load 10 [get_ports scan_out*]
+
+source /opt/signoff/sdc.tcl
+
+# chains by clock domain, named after their clock
+foreach clock {clk pclk} {
+  set edge [at_mean_arrival $clock]
+  set_input_delay {*}$edge -max 4000 [get_ports scan_in_${clock}*]
+  set_input_delay {*}$edge -min 0 [get_ports scan_in_${clock}*]
+  set_output_delay {*}$edge -max 4000 [get_ports scan_out_${clock}*]
+  set_output_delay {*}$edge -min 0 [get_ports scan_out_${clock}*]
+}
+
+# the chains carry data only in shift; elsewhere a scan output just follows
+# the last flop of its chain, and nothing outside samples it
+if {$sdc_mode ne "shift"} {
+  set_false_path -to [get_ports scan_out*]
+}
+
+# the flow times the chains at the functional period, for their hold repair,
+# where the scan inputs' 4 ns budget cannot fit; shift times them at 10 ns
+if {$sdc_mode eq "flow"} {
+  set_false_path -from [get_ports scan_in*]
+}

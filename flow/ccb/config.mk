@@ -1,0 +1,72 @@
+export DESIGN_NAME = ccb
+export DESIGN_NICKNAME = ccb
+export PLATFORM = asap7
+
+CCB_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+CCB_ROOT := $(abspath $(CCB_DIR)/../..)
+
+# synthesis
+export VERILOG_FILES ?= $(addprefix $(CCB_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(CCB_ROOT)/design.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(CCB_ROOT)/constraints/ccb.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# flop arrays (class buffers, tracker entries) are meant to map to flops
+export SYNTH_MEMORY_MAX_BITS = 65536
+
+# macros and the PHY
+CCB_SRAMS = fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46
+CCB_SRAM_LIBS = $(foreach m,$(CCB_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(CCB_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(CCB_ROOT)/views/d2d_phy.lef
+export ADDITIONAL_LIBS = $(CCB_SRAM_LIBS) $(CCB_ROOT)/views/d2d_phy_slow.lib
+export GDS_ALLOW_EMPTY = (fake.*|d2d_phy)
+
+# corners, each with the typical-only SRAM views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CCB_SRAM_LIBS) $(CCB_ROOT)/views/d2d_phy_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CCB_SRAM_LIBS) $(CCB_ROOT)/views/d2d_phy_fast.lib
+
+# floorplan
+export CCB_CORE_UTILIZATION = 53
+export CCB_UTILIZATION_LIMIT = 65
+export CCB_ASPECT_RATIO = 1.6
+export CCB_EDGE_MARGIN = 1.08
+export CCB_SOUTH_MARGIN = 2.16
+export CCB_PHY_KEEPOUT = 5
+export CCB_BANK_CHANNEL = 12
+export CCB_POCKET_CHANNEL = 8
+export CCB_WING_EDGE_GAP = 5.4
+export CCB_POCKET_GAP = 2.16
+export FOOTPRINT_TCL = $(CCB_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(CCB_DIR)/macros.tcl
+export POST_TAPCELL_TCL = $(CCB_DIR)/clock.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(CCB_DIR)/pdn.tcl
+export POST_PDN_TCL = $(CCB_DIR)/supply.tcl
+
+# power grid straps, in um: width spacing pitch offset
+export CCB_PDN_M5 = 0.12 0.072 10.8 2.7
+export CCB_PDN_M6 = 0.288 0.096 10.8 5.4
+export CCB_PDN_M7 = 0.544 0.544 43.2 10.8
+export CCB_PDN_M8 = 1.6 1.6 12.0 3.0
+export CCB_PDN_M9 = 1.6 1.6 21.6 5.4
+
+# scan
+export CCB_SCAN_CHAINS = clk 8 pclk 1
+export CCB_SYNC_FLOPS = *stage_first* *stage_second*
+
+# placement
+# the placer's congestion estimate stops short of its default target on the
+# wide class-buffer muxes and then spends most of its time in inflation rounds
+export PLACE_DENSITY = 0.60
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.25
+export POST_GLOBAL_PLACE_TCL = $(CCB_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(CCB_DIR)/supply.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,82 @@
+# physical flow of ccb through placement, with ORFS as the engine
+FLOW_BUILD ?= build/flow-ccb
+FLOW_THREADS ?= 8
+FLOW_CONFIG := $(abspath flow/ccb/config.mk)
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/ccb/base
+FLOW_OBJECTS = $(FLOW_BUILD)/objects/asap7/ccb/base
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# the platform overwrites DONT_USE_CELLS from the design's setup, so it goes on the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(abspath $(FLOW_RTL))'
+FLOW_ENV = . $(FLOW_OBJECTS)/vars.sh &&
+FLOW_OPENROAD = openroad -no_splash -exit -threads $(FLOW_THREADS)
+
+# a stage reruns only when the content of its inputs changes
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/ccb/config.mk constraints/ccb.sdc $(wildcard views/*.lib) mk/flow.mk
+FLOW_FLOORPLAN_INPUTS = $(wildcard flow/lib/*.tcl) $(wildcard flow/ccb/*.tcl) flow/ccb/config.mk \
+  $(wildcard constraints/*.sdc) $(wildcard views/*.lef views/*.lib)
+FLOW_PLACE_INPUTS = $(wildcard flow/lib/*.tcl) flow/ccb/place.tcl flow/ccb/supply.tcl flow/ccb/config.mk
+
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(FLOW_RTL)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place ci-place check-floorplan early views flow-stamps
+
+flow-stamps:
+
+$(FLOW_STAMPS)/synth.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_SYNTH_INPUTS))
+
+$(FLOW_STAMPS)/floorplan.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_FLOORPLAN_INPUTS))
+
+$(FLOW_STAMPS)/place.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_PLACE_INPUTS))
+
+# synthesis
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.md5
+	rm -f $(FLOW_RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# floorplan: outline from the synthesized area, then PHY, scan, pins, macros, taps and grid
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.md5
+	$(ORFS) vars
+	$(FLOW_ENV) CCB_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb CCB_OUTLINE_FILE=$(FLOW_BUILD)/outline.env \
+	  $(FLOW_OPENROAD) flow/ccb/outline.tcl
+	. $(FLOW_BUILD)/outline.env && $(ORFS) DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" do-floorplan
+
+# placement: global placement, scan stitching, repair and legalization
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.md5
+	$(ORFS) do-place
+
+FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) vars
+	$(FLOW_ENV) CCB_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb CCB_CHECK_ODB=$(FLOW_CHECK_ODB) \
+	  $(FLOW_OPENROAD) flow/check_floorplan.tcl
+
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/ccb.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# CI: the flow through placement on a fresh build folder, then the checks
+ci-place:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) --no-print-directory check-floorplan early
+
+views:
+	tclsh views/d2d_phy_views.tcl build/flow-views
