@@ -240,8 +240,9 @@ module ccb_egress_streamer
   end
 
   // sector sources
-  logic [SECTOR_BITS-1:0] sector0;
-  logic [SECTOR_BITS-1:0] sector1;
+  logic [3:0][SECTOR_BITS-1:0] bank;
+
+  assign bank = {response_odd, response_even, request_odd, request_even};
 
   // A second sector of the same class is that queue's next entry, which sits in the other bank.
   logic       odd0;
@@ -253,11 +254,6 @@ module ccb_egress_streamer
   assign odd1 = (sector_class[1] ? response_head_odd : request_head_odd) ^ (sector_class[1] == sector_class[0]);
   assign select0 = {sector_class[0] && odd0, sector_class[0] && !odd0, !sector_class[0] && odd0, !sector_class[0] && !odd0};
   assign select1 = {sector_class[1] && odd1, sector_class[1] && !odd1, !sector_class[1] && odd1, !sector_class[1] && !odd1};
-
-  assign sector0 = {SECTOR_BITS{select0[0]}} & request_even | {SECTOR_BITS{select0[1]}} & request_odd
-                 | {SECTOR_BITS{select0[2]}} & response_even | {SECTOR_BITS{select0[3]}} & response_odd;
-  assign sector1 = {SECTOR_BITS{select1[0]}} & request_even | {SECTOR_BITS{select1[1]}} & request_odd
-                 | {SECTOR_BITS{select1[2]}} & response_even | {SECTOR_BITS{select1[3]}} & response_odd;
 
   assign request_sector_pop = 2'(sector_started[0] && !sector_class[0]) + 2'(sector_started[1] && !sector_class[1])
                             - 2'(drop1 && started1 && !group_first_class[1]);
@@ -302,31 +298,35 @@ module ccb_egress_streamer
   assign credits_owed = owed_request != 6'd0 || owed_response != 6'd0;
 
   // slot data
+  // Each slot takes its sector halves straight from the bank outputs, so the bank selects and the
+  // picks meet in one enable per slot and source.
+  localparam logic [SLOTS-1:0][7:0] SLOT_SOURCES = {8'b1111_1100, 8'b0111_1100, 8'b0011_1100, 8'b0001_0110};
+
+  logic [SLOTS-1:0]          use_carry;
+  logic [SLOTS-1:0]          use_header0;
+  logic [SLOTS-1:0]          use_header1;
+  logic [SLOTS-1:0][3:0]     use_low;
+  logic [SLOTS-1:0][3:0]     use_high;
   logic [3:0][SLOT_BITS-1:0] slot;
   logic                      placed;
 
-  // Only these picks can reach each slot, so each slot mux is built from its own sources alone.
-  localparam logic [SLOTS-1:0][7:0] SLOT_SOURCES = {8'b1111_1100, 8'b0111_1100, 8'b0011_1100, 8'b0001_0110};
-
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      slot[k] = '0;
-      if (SLOT_SOURCES[k][PICK_CARRY] && pick[k] == PICK_CARRY)
-        slot[k] = carry_data;
-      if (SLOT_SOURCES[k][PICK_HEADER0] && pick[k] == PICK_HEADER0)
-        slot[k] = header_slot[0];
-      if (SLOT_SOURCES[k][PICK_HEADER1] && pick[k] == PICK_HEADER1)
-        slot[k] = header_slot[1];
-      if (SLOT_SOURCES[k][PICK_LOW0] && pick[k] == PICK_LOW0)
-        slot[k] = sector0[SLOT_BITS-1:0];
-      if (SLOT_SOURCES[k][PICK_HIGH0] && pick[k] == PICK_HIGH0)
-        slot[k] = sector0[SECTOR_BITS-1:SLOT_BITS];
-      if (SLOT_SOURCES[k][PICK_LOW1] && pick[k] == PICK_LOW1)
-        slot[k] = sector1[SLOT_BITS-1:0];
-      if (SLOT_SOURCES[k][PICK_HIGH1] && pick[k] == PICK_HIGH1)
-        slot[k] = sector1[SECTOR_BITS-1:SLOT_BITS];
-      if (drop1 && second_slots[k])
-        slot[k] = '0;
+      logic keep;
+      keep = !(drop1 && second_slots[k]);
+      use_carry[k] = keep && SLOT_SOURCES[k][PICK_CARRY] && pick[k] == PICK_CARRY;
+      use_header0[k] = keep && SLOT_SOURCES[k][PICK_HEADER0] && pick[k] == PICK_HEADER0;
+      use_header1[k] = keep && SLOT_SOURCES[k][PICK_HEADER1] && pick[k] == PICK_HEADER1;
+      use_low[k] = {4{keep && SLOT_SOURCES[k][PICK_LOW0] && pick[k] == PICK_LOW0}} & select0
+                 | {4{keep && SLOT_SOURCES[k][PICK_LOW1] && pick[k] == PICK_LOW1}} & select1;
+      use_high[k] = {4{keep && SLOT_SOURCES[k][PICK_HIGH0] && pick[k] == PICK_HIGH0}} & select0
+                  | {4{keep && SLOT_SOURCES[k][PICK_HIGH1] && pick[k] == PICK_HIGH1}} & select1;
+      slot[k] = {SLOT_BITS{use_carry[k]}} & carry_data
+              | {SLOT_BITS{use_header0[k]}} & header_slot[0]
+              | {SLOT_BITS{use_header1[k]}} & header_slot[1];
+      for (int b = 0; b < 4; b++)
+        slot[k] |= {SLOT_BITS{use_low[k][b]}} & bank[b][SLOT_BITS-1:0]
+                 | {SLOT_BITS{use_high[k][b]}} & bank[b][SECTOR_BITS-1:SLOT_BITS];
     end
   end
 
@@ -367,10 +367,20 @@ module ccb_egress_streamer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (carry_out)
-      carry_data <= carry_from ? sector1[SECTOR_BITS-1:SLOT_BITS] : sector0[SECTOR_BITS-1:SLOT_BITS];
+  // loaded in every cycle, and read only when carry_valid is set
+  logic [3:0]           carry_select;
+  logic [SLOT_BITS-1:0] carry_next;
+
+  assign carry_select = carry_from ? select1 : select0;
+
+  always_comb begin
+    carry_next = '0;
+    for (int b = 0; b < 4; b++)
+      carry_next |= {SLOT_BITS{carry_select[b]}} & bank[b][SECTOR_BITS-1:SLOT_BITS];
   end
+
+  always_ff @(posedge clk)
+    carry_data <= carry_next;
 
   assign busy = tx_busy || carry_valid || current_a != 3'd0 || current_b != 3'd0 || credits_owed;
 
