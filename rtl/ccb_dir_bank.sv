@@ -57,6 +57,7 @@ module ccb_dir_bank
   logic                    d1_evict;
   logic [SET_BITS-1:0]     d1_set;
   logic [DIR_TAG_BITS-1:0] d1_tag;
+  logic                    d1_tag_parity;
   logic [3:0]              d1_mask;
   logic [ID_BITS-1:0]      d1_notify_tag;
 
@@ -103,6 +104,7 @@ module ccb_dir_bank
   end
 
   // D0 into D1
+  // the stage registers load in every cycle, because each field is read only under the valid bit of its stage
   always_ff @(posedge clk) begin
     if (rst)
       d1_valid <= 1'b0;
@@ -111,14 +113,13 @@ module ccb_dir_bank
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      d1_notify <= issue_notify;
-      d1_evict <= issue_evict;
-      d1_set <= issue_set;
-      d1_tag <= issue_tag;
-      d1_mask <= issue_mask;
-      d1_notify_tag <= issue_notify_tag;
-    end
+    d1_notify <= issue_notify;
+    d1_evict <= issue_evict;
+    d1_set <= issue_set;
+    d1_tag <= issue_tag;
+    d1_tag_parity <= ^issue_tag;
+    d1_mask <= issue_mask;
+    d1_notify_tag <= issue_notify_tag;
   end
 
   // D1 lookup
@@ -131,31 +132,40 @@ module ccb_dir_bank
   logic [DIR_WAYS-1:0]     later_eligible;
   logic [DIR_WAYS-1:0]     victim_way;
   logic [DIR_WAYS-1:0]     fill_way;
-  logic [DIR_WAYS-1:0]     chosen;
+  logic [MACROS-1:0]       hit_macro;
+  logic [MACROS-1:0]       fill_macro;
   logic [MACROS-1:0]       chosen_macro;
   logic [63:0]             chosen_word;
+  logic                    chosen_half;
   logic [3:0]              hit_presence;
   logic                    d1_fill;
+  logic                    fill_miss;
   logic                    hit;
   logic                    any_free;
   logic                    any_eligible;
   logic                    d1_victim;
   logic                    d1_write;
 
-  // the word that D2 writes in this cycle replaces the stale macro output. Its select is registered at D0 so
-  // that the macro path gains only the mux.
-  logic [MACROS-1:0] bypass;
+  // the word that D2 writes in this cycle replaces the stale macro output, but only its changed half is taken
+  // from the new entry. The writing lookup read the other half one cycle earlier, and a write blocks D0, so no
+  // write falls between the two reads and the macro output already holds that half.
+  logic [MACROS-1:0][1:0] bypass;
+  logic [31:0]            new_entry;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_word
-    assign word[m] = bypass[m] ? write_word : ram_read_data[m];
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign word[m][32 * h +: 32] = bypass[m][h] ? new_entry : ram_read_data[m][32 * h +: 32];
+    end
   end
 
+  // a matching tag has the parity of d1_tag, so the hit needs the parity of bits 30:26 only and the full tree
+  // stays on the fill side
   for (genvar w = 0; w < DIR_WAYS; w++) begin : g_way
     logic [30:0] entry;
     assign entry = word[w / 2][32 * (w % 2) +: 31];
     assign bad[w] = parity(entry);
     assign present[w] = |entry[29:26];
-    assign match[w] = present[w] & ~bad[w] & (entry[DIR_TAG_BITS-1:0] == d1_tag);
+    assign match[w] = present[w] & (entry[DIR_TAG_BITS-1:0] == d1_tag) & (d1_tag_parity == ^entry[30:26]);
     assign free[w] = ~present[w] & ~bad[w];
   end
 
@@ -163,12 +173,12 @@ module ccb_dir_bank
   assign hit = |match;
   assign any_free = |free;
   assign any_eligible = |(~bad);
+  assign fill_miss = d1_fill & ~hit;
 
   // victim: first way without parity error at or after the round-robin start, else the first overall
   assign later_eligible = ~bad & victim_start;
   assign victim_way = |later_eligible ? lowest_way(later_eligible) : lowest_way(~bad);
   assign fill_way = any_free ? lowest_way(free) : victim_way;
-  assign chosen = (d1_fill & ~hit) ? fill_way : match;
 
   always_comb begin
     hit_presence = '0;
@@ -176,15 +186,20 @@ module ccb_dir_bank
       hit_presence = hit_presence | ({4{match[w]}} & word[w / 2][32 * (w % 2) + 26 +: 4]);
   end
 
+  // hit is known well before the fill way, so it only gates the fill side of the select
   always_comb begin
     chosen_word = '0;
     for (int m = 0; m < MACROS; m++) begin
-      chosen_macro[m] = chosen[2 * m] | chosen[2 * m + 1];
+      hit_macro[m] = match[2 * m] | match[2 * m + 1];
+      fill_macro[m] = fill_way[2 * m] | fill_way[2 * m + 1];
+      chosen_macro[m] = hit_macro[m] | (fill_miss & fill_macro[m]);
       chosen_word = chosen_word | ({64{chosen_macro[m]}} & word[m]);
     end
   end
 
-  assign d1_victim = d1_fill & ~hit & ~any_free & any_eligible;
+  assign chosen_half = fill_miss ? |(fill_way & 8'b1010_1010) : |(match & 8'b1010_1010);
+
+  assign d1_victim = fill_miss & ~any_free & any_eligible;
   assign d1_write = d1_fill ? any_eligible : (hit & |(hit_presence & d1_mask));
 
   always_ff @(posedge clk) begin
@@ -195,11 +210,16 @@ module ccb_dir_bank
         victim_start[w] <= |(victim_way & ((DIR_WAYS'(1) << w) - 1'b1));
   end
 
+  logic same_word;
+
+  assign same_word = d1_valid & d1_write & (issue_set == d1_set);
+
   always_ff @(posedge clk) begin
     if (rst)
       bypass <= '0;
     else
-      bypass <= (d1_valid & d1_write & (issue_set == d1_set)) ? chosen_macro : '0;
+      for (int m = 0; m < MACROS; m++)
+        bypass[m] <= {2{same_word & chosen_macro[m]}} & {chosen_half, ~chosen_half};
   end
 
   // D1 into D2
@@ -214,28 +234,25 @@ module ccb_dir_bank
   end
 
   always_ff @(posedge clk) begin
-    if (d1_valid) begin
-      d2_notify <= d1_notify;
-      d2_evict <= d1_evict;
-      d2_set <= d1_set;
-      d2_tag <= d1_tag;
-      d2_tag_parity <= ^d1_tag;
-      d2_mask <= d1_mask;
-      d2_notify_tag <= d1_notify_tag;
-      d2_word <= chosen_word;
-      d2_macro <= chosen_macro;
-      d2_half <= |(chosen & 8'b1010_1010);
-      d2_hit <= hit;
-      d2_bad <= |bad;
-      d2_victim <= d1_victim;
-    end
+    d2_notify <= d1_notify;
+    d2_evict <= d1_evict;
+    d2_set <= d1_set;
+    d2_tag <= d1_tag;
+    d2_tag_parity <= d1_tag_parity;
+    d2_mask <= d1_mask;
+    d2_notify_tag <= d1_notify_tag;
+    d2_word <= chosen_word;
+    d2_macro <= chosen_macro;
+    d2_half <= chosen_half;
+    d2_hit <= hit;
+    d2_bad <= |bad;
+    d2_victim <= d1_victim;
   end
 
   // D2 merge and write
   logic [29:0] old_entry;
   logic [3:0]  old_presence;
   logic [3:0]  new_presence;
-  logic [31:0] new_entry;
   logic        d2_fill;
   logic        inject;
   logic [3:0]  inval_mask;

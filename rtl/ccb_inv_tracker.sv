@@ -5,6 +5,7 @@ module ccb_inv_tracker
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_enable,
   output logic                             wake,
 
   input  logic                             alloc_valid,
@@ -32,7 +33,7 @@ module ccb_inv_tracker
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
-  localparam int FREE_COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int FREE_BITS = $clog2(DEPTH + 1);
 
   function automatic logic [DEPTH-1:0] lowest_entry(input logic [DEPTH-1:0] entries);
     logic [DEPTH-1:0] below;
@@ -54,74 +55,112 @@ module ccb_inv_tracker
     return below[2*DEPTH-1:DEPTH] | below[DEPTH-1:0];
   endfunction
 
-  // entries
+  function automatic logic [INDEX_BITS-1:0] index_of(input logic [DEPTH-1:0] one_hot);
+    logic [INDEX_BITS-1:0] index;
+    index = '0;
+    for (int i = 0; i < DEPTH; i++)
+      if (one_hot[i])
+        index = index | INDEX_BITS'(i);
+    return index;
+  endfunction
+
+  // entry state
   logic [DEPTH-1:0]             valid;
   logic [DEPTH-1:0]             outstanding;
+  logic [DEPTH-1:0]             newest;
+  logic [DEPTH-1:0]             waiting;
+
+  // entry contents, written only when the entry is taken
+  logic [35:0]                  line [DEPTH];
+  logic [ID_BITS-1:0]           tag [DEPTH];
+  logic [INDEX_BITS-1:0]        link [DEPTH];
   logic [DEPTH-1:0]             victim;
   logic [DEPTH-1:0]             sent;
   logic [DEPTH-1:0]             parity;
-  logic [35:0]                  line [DEPTH];
-  logic [ID_BITS-1:0]           tag [DEPTH];
-  logic [DEPTH-1:0]             wait_mask [DEPTH];
 
   logic [DEPTH-1:0]             alloc_entry;
   logic [INDEX_BITS-1:0]        alloc_index;
-  logic [DEPTH-1:0]             same_line;
+  logic [DEPTH-1:0]             taken;
+  logic [DEPTH-1:0]             older;
+  logic                         alloc_waits;
+  logic [INDEX_BITS-1:0]        alloc_link;
   logic [DEPTH-1:0]             acked;
   logic [DEPTH-1:0]             settled;
-  logic [DEPTH-1:0]             releasable;
   logic [DEPTH-1:0]             freed;
-  logic [DEPTH-1:0]             released;
+  logic [DEPTH-1:0]             link_freed;
+
+  // entries leave one cycle after they are chosen, a release and a settled victim at most in each cycle
+  logic                         release_leaving;
+  logic [INDEX_BITS-1:0]        release_index;
+  logic                         victim_leaving;
+  logic [INDEX_BITS-1:0]        victim_index;
+
+  assign freed = ({DEPTH{release_leaving}} & (DEPTH'(1) << release_index))
+               | ({DEPTH{victim_leaving}} & (DEPTH'(1) << victim_index));
 
   // free entry and room
-  logic [DEPTH-1:0]             free_entries;
-  logic [FREE_COUNT_BITS-1:0]   free_count;
+  logic [FREE_BITS-1:0]        free_count;
+  logic [FREE_BITS-1:0]        free_count_next;
 
-  assign free_entries = ~valid;
-  assign alloc_entry = lowest_entry(free_entries);
+  assign alloc_entry = lowest_entry(~valid);
+  assign alloc_index = index_of(alloc_entry);
+  assign taken = alloc_entry & {DEPTH{alloc_valid}};
 
-  always_comb begin
-    alloc_index = '0;
-    for (int i = 0; i < DEPTH; i++)
-      if (alloc_entry[i])
-        alloc_index = alloc_index | INDEX_BITS'(i);
-  end
-
-  always_comb begin
-    free_count = '0;
-    for (int i = 0; i < DEPTH; i++)
-      free_count = free_count + FREE_COUNT_BITS'(free_entries[i]);
-  end
+  assign free_count_next = free_count
+                         + FREE_BITS'(release_leaving)
+                         + FREE_BITS'(victim_leaving)
+                         - FREE_BITS'(alloc_valid);
 
   // the directory stops at fewer than four free entries and at most three lookups are in flight, so the last
   // entry is never taken. Full therefore reports that the tracker is holding the directory.
-  assign can_take = free_count >= FREE_COUNT_BITS'(4);
-  assign full = ~can_take;
-
-  // address match and acknowledgments
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      same_line[i] = valid[i] & (line[i] == alloc_line);
-      acked[i] = 1'b0;
-      for (int k = 0; k < LINK_ACKS; k++)
-        acked[i] = acked[i] | (ack_valid[k] & (ack_id[k] == ID_BITS'(i)));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count <= FREE_BITS'(DEPTH);
+      can_take <= 1'b1;
+    end else begin
+      free_count <= free_count_next;
+      can_take <= free_count_next >= FREE_BITS'(4);
     end
   end
 
-  // release selection, round-robin from the entry after the last one released
-  logic [DEPTH-1:0]             release_start;
-  logic [DEPTH-1:0]             release_pick;
-  logic                         release_take;
+  assign full = ~can_take;
+
+  // the older entries of a line form a chain, each entry waiting for the newest older one. Entries leave in
+  // chain order, so waiting for that one entry covers every older entry of the line.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      older[i] = valid[i] & newest[i] & ~freed[i] & (line[i] == alloc_line);
+  end
+
+  assign alloc_waits = |older;
+  assign alloc_link = index_of(older);
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
-      settled[i] = valid[i] & ~released[i] & ~outstanding[i] & ~|wait_mask[i];
+      link_freed[i] = (release_leaving & (link[i] == release_index)) | (victim_leaving & (link[i] == victim_index));
   end
 
+  // acknowledgments, decoded from the link ids
+  always_comb begin
+    acked = '0;
+    for (int k = 0; k < LINK_ACKS; k++)
+      if (ack_valid[k] && ack_id[k] < ID_BITS'(DEPTH))
+        acked = acked | (DEPTH'(1) << ack_id[k][INDEX_BITS-1:0]);
+  end
+
+  // release selection, round-robin from the entry after the last one released
+  logic [DEPTH-1:0]             releasable;
+  logic [DEPTH-1:0]             release_start;
+  logic [DEPTH-1:0]             release_pick;
+  logic                         release_take;
+  logic [DEPTH-1:0]             victim_pick;
+
+  assign settled = valid & ~outstanding & ~waiting & ~freed;
   assign releasable = settled & ~victim;
   assign release_pick = lowest_from(releasable, release_start);
   assign release_valid = |releasable;
   assign release_take = release_valid & release_ready;
+  assign victim_pick = lowest_entry(settled & victim);
 
   always_comb begin
     release_data = '0;
@@ -138,41 +177,68 @@ module ccb_inv_tracker
         release_start[i] <= |(release_pick & ((DEPTH'(1) << i) - 1'b1));
   end
 
-  // a released entry is freed one cycle after its release, which keeps the selection off the wait-mask update.
-  // a victim entry leaves without a release once settled.
   always_ff @(posedge clk) begin
-    if (rst)
-      released <= '0;
-    else
-      released <= release_pick & {DEPTH{release_take}};
+    if (rst) begin
+      release_leaving <= 1'b0;
+      victim_leaving <= 1'b0;
+    end else begin
+      release_leaving <= release_take;
+      victim_leaving <= |victim_pick;
+    end
   end
 
-  assign freed = (settled & victim) | released;
+  always_ff @(posedge clk) begin
+    release_index <= index_of(release_pick);
+    victim_index <= index_of(victim_pick);
+  end
 
   // entry state
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
       outstanding <= '0;
+      newest <= '0;
+      waiting <= '0;
     end else begin
-      valid <= (valid & ~freed) | (alloc_entry & {DEPTH{alloc_valid}});
-      outstanding <= (outstanding & ~acked) | (alloc_entry & {DEPTH{alloc_valid & alloc_send_inval}});
+      valid <= (valid & ~freed) | taken;
+      outstanding <= (outstanding & ~acked) | (taken & {DEPTH{alloc_send_inval}});
+      newest <= (newest & ~(older & {DEPTH{alloc_valid}})) | taken;
+      waiting <= (waiting & ~link_freed & ~taken) | (taken & {DEPTH{alloc_waits}});
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (alloc_valid & alloc_entry[i]) begin
-        victim[i] <= alloc_victim;
-        sent[i] <= alloc_send_inval;
-        parity[i] <= alloc_parity;
-        line[i] <= alloc_line;
-        tag[i] <= alloc_tag;
-        wait_mask[i] <= same_line & ~freed;
-      end else begin
-        wait_mask[i] <= wait_mask[i] & ~freed;
-      end
+  // entry contents on their own clock gates, to avoid a hold mux on every bit
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                  entry_clk;
+    logic [35:0]           entry_line;
+    logic [ID_BITS-1:0]    entry_tag;
+    logic [INDEX_BITS-1:0] entry_link;
+    logic                  entry_victim;
+    logic                  entry_sent;
+    logic                  entry_parity;
+
+    ccb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (taken[i]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_line <= alloc_line;
+      entry_tag <= alloc_tag;
+      entry_link <= alloc_link;
+      entry_victim <= alloc_victim;
+      entry_sent <= alloc_send_inval;
+      entry_parity <= alloc_parity;
     end
+
+    assign line[i] = entry_line;
+    assign tag[i] = entry_tag;
+    assign link[i] = entry_link;
+    assign victim[i] = entry_victim;
+    assign sent[i] = entry_sent;
+    assign parity[i] = entry_parity;
   end
 
   // invalidation to the egress
@@ -184,19 +250,19 @@ module ccb_inv_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_valid)
-      inval_header <= make_header(OP_INVAL, ID_BITS'(alloc_index), {alloc_line, 4'b0000}, alloc_mask, 8'h00);
+    inval_header <= make_header(OP_INVAL, ID_BITS'(alloc_index), {alloc_line, 4'b0000}, alloc_mask, 8'h00);
   end
 
   assign inval_sent = inval_valid;
   assign release_sent = release_take;
 
-  assign wake = alloc_valid | |ack_valid | inval_valid | |settled | |released;
+  assign wake = alloc_valid | |ack_valid | inval_valid | |settled | release_leaving | victim_leaving;
 
   // assertions
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(alloc_valid & (&valid)));
+      assert (free_count == FREE_BITS'($countones(~valid)));
     end
   end
 
