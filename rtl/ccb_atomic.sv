@@ -255,6 +255,7 @@ module ccb_atomic
   logic                     a3_pick_xor;
   logic                     a3_pick_new;
   logic                     a3_compare;
+  logic                     a3_carry_in;
   logic                     a3_signed;
   logic                     a3_max;
   logic [SECTOR_BITS-1:0]   a3_old;
@@ -274,6 +275,7 @@ module ccb_atomic
   logic [INDEX_BITS-1:0]    drain_index;
   logic                     drain_issue;
   logic [INDEX_BITS-1:0]    out_index;
+  logic [MERGE_ENTRIES-1:0] out_select;
   logic                     merged_fire;
 
   always_comb begin
@@ -297,12 +299,14 @@ module ccb_atomic
       drain_index <= '0;
       merged_valid <= 1'b0;
       out_index <= '0;
+      out_select <= '0;
     end else begin
       drain_found <= drain_first[INDEX_BITS];
       drain_index <= drain_first[INDEX_BITS-1:0];
       if (drain_issue) begin
         merged_valid <= 1'b1;
         out_index <= drain_index;
+        out_select <= MERGE_ENTRIES'(1) << drain_index;
       end else if (merged_fire) begin
         merged_valid <= 1'b0;
       end
@@ -324,7 +328,7 @@ module ccb_atomic
           entry_closing[i] <= merge_window == 8'd0;
           entry_age[i] <= 8'd1;
           entry_count[i] <= COUNT_BITS'(1);
-        end else if (merged_fire & (out_index == INDEX_BITS'(i))) begin
+        end else if (merged_fire & out_select[i]) begin
           entry_valid[i] <= 1'b0;
           entry_closing[i] <= 1'b0;
         end else if (entry_valid[i]) begin
@@ -445,7 +449,7 @@ module ccb_atomic
     assign old_value = a3_old[32*lane +: 32];
     assign addend = a3_operand[32*lane +: 32];
     assign new_value = a3_compare ? ~{addend[31] ^ a3_signed, addend[30:0]} : addend;
-    assign sum = prefix_add({old_value[31] ^ a3_signed, old_value[30:0]}, addend, a3_compare);
+    assign sum = prefix_add({old_value[31] ^ a3_signed, old_value[30:0]}, addend, a3_carry_in);
     assign take_new = sum[32] ^ a3_max;
 
     // the bitwise results are ready long before the sum and the carry out, so
@@ -494,6 +498,9 @@ module ccb_atomic
     a3_pick_xor <= a2_update & ~a2_add & ~a2_compare & ~a2_and & ~a2_or;
     a3_pick_new <= ~a2_update;
     a3_compare <= a2_invert;
+    // the carry in leaves out the update term, which an open ignores, so that
+    // it stays a separate flop with eight loads instead of sharing the select's 512
+    a3_carry_in <= a2_compare;
     a3_signed <= a2_invert & a2_signed;
     a3_max <= a2_max;
     a3_old <= a2_old;
@@ -505,9 +512,33 @@ module ccb_atomic
   end
 
   // merged reduction, freed once it enters the request queue
-  assign merged_header = make_header(OP_REDUCE, entry_tag[out_index], {entry_line[out_index], entry_slice[out_index]},
-                                     entry_mask[out_index], {5'b00000, entry_operator[out_index]});
-  assign merged_count = entry_count[out_index];
+  // the leaving entry is selected one-hot, as an AND-OR per bit instead of a 32-way mux tree
+  logic [LINE_BITS-1:0]  out_line;
+  logic [SLICE_BITS-1:0] out_slice;
+  logic [3:0]            out_mask;
+  logic [2:0]            out_operator;
+  logic [ID_BITS-1:0]    out_tag;
+  logic [COUNT_BITS-1:0] out_count;
+
+  always_comb begin
+    out_line = '0;
+    out_slice = '0;
+    out_mask = '0;
+    out_operator = '0;
+    out_tag = '0;
+    out_count = '0;
+    for (int i = 0; i < MERGE_ENTRIES; i++) begin
+      out_line = out_line | (entry_line[i] & {LINE_BITS{out_select[i]}});
+      out_slice = out_slice | (entry_slice[i] & {SLICE_BITS{out_select[i]}});
+      out_mask = out_mask | (entry_mask[i] & {4{out_select[i]}});
+      out_operator = out_operator | (entry_operator[i] & {3{out_select[i]}});
+      out_tag = out_tag | (entry_tag[i] & {ID_BITS{out_select[i]}});
+      out_count = out_count | (entry_count[i] & {COUNT_BITS{out_select[i]}});
+    end
+  end
+
+  assign merged_header = make_header(OP_REDUCE, out_tag, {out_line, out_slice}, out_mask, {5'b00000, out_operator});
+  assign merged_count = out_count;
   assign merged_operand = read_word[SECTOR_BITS-1:0];
 
   // open entries age every cycle

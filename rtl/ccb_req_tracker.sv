@@ -116,7 +116,8 @@ module ccb_req_tracker
     end
   end
 
-  assign full = ~|free_map;
+  // an offered id is still in the map, so the map is empty exactly when none is offered and none is found
+  assign full = ~free_valid & ~low_first[7] & ~high_first[7];
 
   // done flags and one acknowledgment candidate per half
   logic [1:0]      candidate_valid;
@@ -231,8 +232,10 @@ module ccb_req_tracker
 
   assign restore_tag = restore_from_high ? read_data[1][WORD_TAG_LSB +: ID_BITS] : read_data[0][WORD_TAG_LSB +: ID_BITS];
 
-  // the free list settles in the cycle after a retirement, hence the last term
-  assign wake = alloc_request | response_busy | (|req_ack_valid) | (|done_map) | (|gathered_valid)
-              | (~free_valid & ~full);
+  // a done entry is either a candidate or found by the search, so the last
+  // terms stand for any done flag. The free list settles in the cycle after a
+  // retirement, hence the offer term.
+  assign wake = alloc_request | response_busy | (|req_ack_valid) | (|gathered_valid) | (~free_valid & ~full)
+              | candidate_valid[0] | candidate_valid[1] | done_first[0][7] | done_first[1][7];
 
 endmodule
