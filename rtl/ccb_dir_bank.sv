@@ -151,6 +151,8 @@ module ccb_dir_bank
   // write falls between the two reads and the macro output already holds that half.
   logic [MACROS-1:0][1:0] bypass;
   logic [31:0]            new_entry;
+  logic [3:0]             new_presence;
+  logic                   inject;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_word
     for (genvar h = 0; h < 2; h++) begin : g_half
@@ -159,13 +161,26 @@ module ccb_dir_bank
   end
 
   // a matching tag has the parity of d1_tag, so the hit needs the parity of bits 30:26 only and the full tree
-  // stays on the fill side
+  // stays on the fill side. A bypassed way takes its flags from the D2 registers, whose new entry has good parity
+  // unless injected, so the merge logic runs beside the macro access instead of ahead of the compare.
+  logic new_present;
+  logic new_match;
+
+  assign new_present = |new_presence;
+  assign new_match = new_present & ~inject & (d2_tag == d1_tag);
+
   for (genvar w = 0; w < DIR_WAYS; w++) begin : g_way
     logic [30:0] entry;
-    assign entry = word[w / 2][32 * (w % 2) +: 31];
-    assign bad[w] = parity(entry);
-    assign present[w] = |entry[29:26];
-    assign match[w] = present[w] & (entry[DIR_TAG_BITS-1:0] == d1_tag) & (d1_tag_parity == ^entry[30:26]);
+    logic        bypassed;
+    logic        entry_present;
+
+    assign entry = ram_read_data[w / 2][32 * (w % 2) +: 31];
+    assign bypassed = bypass[w / 2][w % 2];
+    assign entry_present = |entry[29:26];
+    assign bad[w] = bypassed ? inject : parity(entry);
+    assign present[w] = bypassed ? new_present : entry_present;
+    assign match[w] = bypassed ? new_match
+                    : entry_present & (entry[DIR_TAG_BITS-1:0] == d1_tag) & (d1_tag_parity == ^entry[30:26]);
     assign free[w] = ~present[w] & ~bad[w];
   end
 
@@ -252,9 +267,7 @@ module ccb_dir_bank
   // D2 merge and write
   logic [29:0] old_entry;
   logic [3:0]  old_presence;
-  logic [3:0]  new_presence;
   logic        d2_fill;
-  logic        inject;
   logic [3:0]  inval_mask;
 
   assign d2_fill = ~d2_notify & ~d2_evict;
