@@ -278,6 +278,7 @@ module ccb_egress
   ) u_ack_queue (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .push_valid(ack_push_valid),
     .push_entry(ack_push_entry),
     .pop_count(ack_take),

@@ -3,6 +3,7 @@ module ccb_egress_ack_queue #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_enable,
   input  logic [4:0]             push_valid,
   input  logic [4:0][8:0]        push_entry,
   input  logic [2:0]             pop_count,
@@ -11,13 +12,12 @@ module ccb_egress_ack_queue #(
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = INDEX_BITS + 1;
 
-  logic [8:0]            entries [DEPTH];
-  logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
+  logic [DEPTH-1:0]      head_select;
   logic [4:0][2:0]       offset;
   logic [2:0]            push_count;
-  logic [INDEX_BITS:0]   count_next;
 
   // pack the valid entries of this cycle behind the tail
   always_comb begin
@@ -28,28 +28,68 @@ module ccb_egress_ack_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 5; j++) begin
-      if (push_valid[j])
-        entries[tail + INDEX_BITS'(offset[j])] <= push_entry[j];
+  // storage, one clock gate per entry
+  logic [8:0] entries [DEPTH];
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic       entry_clk;
+    logic [8:0] entry;
+    logic [4:0] hit;
+    logic [8:0] write_entry;
+
+    always_comb begin
+      write_entry = '0;
+      for (int j = 0; j < 5; j++) begin
+        hit[j] = push_valid[j] && tail + INDEX_BITS'(offset[j]) == INDEX_BITS'(e);
+        write_entry |= {9{hit[j]}} & push_entry[j];
+      end
+    end
+
+    ccb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hit != '0),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry <= write_entry;
+
+    assign entries[e] = entry;
+  end
+
+  // the four oldest, by a one-hot head
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      head_entry[k] = '0;
+      for (int e = 0; e < DEPTH; e++)
+        head_entry[k] |= {9{head_select[(e + DEPTH - k) % DEPTH]}} & entries[e];
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 4; k++)
-      head_entry[k] = entries[head + INDEX_BITS'(k)];
-  end
-
   // pointers
-  assign count_next = count + ($clog2(DEPTH) + 1)'(push_count) - ($clog2(DEPTH) + 1)'(pop_count);
+  logic [COUNT_WIDTH-1:0] count_next;
+  logic [DEPTH-1:0]       head_next;
+
+  assign count_next = count + COUNT_WIDTH'(push_count) - COUNT_WIDTH'(pop_count);
+
+  always_comb begin
+    case (pop_count)
+      3'd1: head_next = {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+      3'd2: head_next = {head_select[DEPTH-3:0], head_select[DEPTH-1:DEPTH-2]};
+      3'd3: head_next = {head_select[DEPTH-4:0], head_select[DEPTH-1:DEPTH-3]};
+      3'd4: head_next = {head_select[DEPTH-5:0], head_select[DEPTH-1:DEPTH-4]};
+      default: head_next = head_select;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
+      head_select <= DEPTH'(1);
       tail <= '0;
       count <= '0;
     end else begin
-      head <= head + INDEX_BITS'(pop_count);
+      head_select <= head_next;
       tail <= tail + INDEX_BITS'(push_count);
       count <= count_next;
     end
