@@ -75,32 +75,31 @@ module ccb_req_tracker
     );
   end
 
-  // free list
+  // free list. An id leaves the map when it is offered rather than when it is
+  // taken, so the search needs no exclusion and a new id is ready in the cycle
+  // after an allocation. Retired ids are seen one cycle later.
   logic [REQ_TRACKER_ENTRIES-1:0] free_next;
-  logic [REQ_TRACKER_ENTRIES-1:0] free_search;
   logic [7:0]                     low_first;
   logic [7:0]                     high_first;
+  logic                           offer_load;
+  logic                           offer_found;
+  logic [ID_BITS-1:0]             offer_id;
+
+  assign low_first = find_first128(free_map[HALF_ENTRIES-1:0]);
+  assign high_first = find_first128(free_map[REQ_TRACKER_ENTRIES-1:HALF_ENTRIES]);
+  assign offer_load = alloc_valid | ~free_valid;
+  assign offer_found = low_first[7] | high_first[7];
+  assign offer_id = low_first[7] ? {1'b0, low_first[6:0]} : {1'b1, high_first[6:0]};
 
   always_comb begin
     free_next = free_map;
-    if (alloc_valid)
-      free_next[free_id] = 1'b0;
+    if (offer_load & offer_found)
+      free_next[offer_id] = 1'b0;
     for (int k = 0; k <= PORT_ACKS; k++) begin
       if (retire_valid[k])
         free_next[retire_id[k]] = 1'b1;
     end
   end
-
-  // the offered id is excluded from the search, so a new one is ready in the
-  // cycle after an allocation. Retired ids are seen one cycle later.
-  always_comb begin
-    free_search = free_map;
-    if (free_valid)
-      free_search[free_id] = 1'b0;
-  end
-
-  assign low_first = find_first128(free_search[HALF_ENTRIES-1:0]);
-  assign high_first = find_first128(free_search[REQ_TRACKER_ENTRIES-1:HALF_ENTRIES]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,15 +108,14 @@ module ccb_req_tracker
       free_id <= '0;
     end else begin
       free_map <= free_next;
-      if (alloc_valid | ~free_valid) begin
-        free_valid <= low_first[7] | high_first[7];
-        free_id <= low_first[7] ? {1'b0, low_first[6:0]} : {1'b1, high_first[6:0]};
+      if (offer_load) begin
+        free_valid <= offer_found;
+        free_id <= offer_id;
       end
     end
   end
 
-  // an offered id is still in the map, so the map is empty exactly when none is offered and none is found
-  assign full = ~free_valid & ~low_first[7] & ~high_first[7];
+  assign full = ~free_valid & ~offer_found;
 
   // done flags and one acknowledgment candidate per half
   logic [1:0]      candidate_valid;
@@ -150,32 +148,27 @@ module ccb_req_tracker
     end
   end
 
+  // a done flag moves into its half's candidate register when found, so the
+  // search again needs no exclusion
   logic [REQ_TRACKER_ENTRIES-1:0] done_next;
-  logic [REQ_TRACKER_ENTRIES-1:0] done_search;
   logic [1:0][7:0]                done_first;
+  logic [1:0]                     candidate_load;
+
+  assign done_first[0] = find_first128(done_map[HALF_ENTRIES-1:0]);
+  assign done_first[1] = find_first128(done_map[REQ_TRACKER_ENTRIES-1:HALF_ENTRIES]);
+  assign candidate_load = gather_issue | ~candidate_valid;
 
   always_comb begin
     done_next = done_map;
     for (int half = 0; half < 2; half++) begin
-      if (gather_issue[half])
-        done_next[{half[0], candidate[half]}] = 1'b0;
+      if (candidate_load[half] & done_first[half][7])
+        done_next[{half[0], done_first[half][6:0]}] = 1'b0;
     end
     for (int k = 0; k < LINK_ACKS; k++) begin
       if (req_ack_valid[k])
         done_next[req_ack_id[k]] = 1'b1;
     end
   end
-
-  always_comb begin
-    done_search = done_map;
-    for (int half = 0; half < 2; half++) begin
-      if (candidate_valid[half])
-        done_search[{half[0], candidate[half]}] = 1'b0;
-    end
-  end
-
-  assign done_first[0] = find_first128(done_search[HALF_ENTRIES-1:0]);
-  assign done_first[1] = find_first128(done_search[REQ_TRACKER_ENTRIES-1:HALF_ENTRIES]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -201,7 +194,7 @@ module ccb_req_tracker
         index <= '0;
         read_id <= '0;
       end else begin
-        if (gather_issue[half] | ~found) begin
+        if (candidate_load[half]) begin
           found <= done_first[half][7];
           index <= done_first[half][6:0];
         end
@@ -232,9 +225,8 @@ module ccb_req_tracker
 
   assign restore_tag = restore_from_high ? read_data[1][WORD_TAG_LSB +: ID_BITS] : read_data[0][WORD_TAG_LSB +: ID_BITS];
 
-  // a done entry is either a candidate or found by the search, so the last
-  // terms stand for any done flag. The free list settles in the cycle after a
-  // retirement, hence the offer term.
+  // a done entry is either a candidate or still in the map. The free list
+  // settles in the cycle after a retirement, hence the offer term.
   assign wake = alloc_request | response_busy | (|req_ack_valid) | (|gathered_valid) | (~free_valid & ~full)
               | candidate_valid[0] | candidate_valid[1] | done_first[0][7] | done_first[1][7];
 
