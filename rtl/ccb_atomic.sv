@@ -189,14 +189,16 @@ module ccb_atomic
       key_hit <= '0;
       sector_hit <= '0;
       probe_vector <= '0;
-      hit_index <= '0;
     end else if (load_valid) begin
       key_hit <= key_match;
       sector_hit <= sector_match;
       probe_vector <= probe_match;
-      hit_index <= encode(key_match);
     end
   end
+
+  // the key matches at most one valid entry, and it is encoded here rather
+  // than before the register to keep the encoder off the table compare path
+  assign hit_index = encode(key_hit);
 
   // the ordered request waits until every matched entry has entered the request queue
   assign probe_hit = |(probe_vector & entry_valid);
@@ -334,10 +336,10 @@ module ccb_atomic
         end else if (entry_valid[i]) begin
           if (entry_age[i] != 8'hff)
             entry_age[i] <= entry_age[i] + 8'd1;
-          if (m1_update & (hit_index == INDEX_BITS'(i)))
+          if (m1_update & key_hit[i])
             entry_count[i] <= entry_count[i] + COUNT_BITS'(1);
           if ((entry_age[i] >= merge_window)
-              | (m1_update & (hit_index == INDEX_BITS'(i)) & (entry_count[i] == COUNT_BITS'(MERGE_ENTRIES - 1)))
+              | (m1_update & key_hit[i] & (entry_count[i] == COUNT_BITS'(MERGE_ENTRIES - 1)))
               | (m1_conflict & conflict_vector[i])
               | (probe_valid & probe_vector[i])
               | (m1_full & ~any_closing & oldest_found & (oldest_index == INDEX_BITS'(i))))
