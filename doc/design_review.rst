@@ -3,7 +3,7 @@ Design review
 
 The plan of ``ccb`` was reviewed before design work against the requirements alone, by working concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards). A second review of the plan added cases N1 to N6. Every fault below was shown by a failing case, and the plan and the specification were changed as stated. No requirement was eased.
 
-Status gives the state of the test or run that covers the case, at the commit named in ``README.rst``.
+Status gives the state of the test or run that covers the case, at the commit named in ``README.md``.
 
 .. list-table::
    :header-rows: 1
