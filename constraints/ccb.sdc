@@ -29,8 +29,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAM macros have a typical view only, so they take 10% at every corner
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46} {
+# the SRAM macros have a typical view only, and the PHY's views carry the same
+# figures at every corner, so these take 10% at every corner
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 d2d_phy} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }

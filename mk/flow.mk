@@ -17,14 +17,15 @@ FLOW_ENV = . $(FLOW_OBJECTS)/vars.sh &&
 FLOW_OPENROAD = openroad -no_splash -exit -threads $(FLOW_THREADS)
 
 # a stage reruns only when the content of its inputs changes
-FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/ccb/config.mk constraints/ccb.sdc $(wildcard views/*.lib) mk/flow.mk
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/ccb/config.mk $(wildcard views/*.lib)
+FLOW_SDC_INPUTS = $(wildcard constraints/*.sdc)
 FLOW_FLOORPLAN_INPUTS = $(wildcard flow/lib/*.tcl) $(wildcard flow/ccb/*.tcl) flow/ccb/config.mk \
   $(wildcard constraints/*.sdc) $(wildcard views/*.lef views/*.lib)
 FLOW_PLACE_INPUTS = $(wildcard flow/lib/*.tcl) flow/ccb/place.tcl flow/ccb/supply.tcl flow/ccb/config.mk
 
 define flow_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(FLOW_RTL)'; } > $@.new
+	@{ md5sum $(1); echo '$(FLOW_RTL) $(FLOW_DONT_USE)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -35,6 +36,9 @@ flow-stamps:
 $(FLOW_STAMPS)/synth.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_SYNTH_INPUTS))
 
+$(FLOW_STAMPS)/sdc.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_SDC_INPUTS))
+
 $(FLOW_STAMPS)/floorplan.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_FLOORPLAN_INPUTS))
 
@@ -44,9 +48,13 @@ $(FLOW_STAMPS)/place.md5: flow-stamps
 # synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.md5
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.md5
 	rm -f $(FLOW_RESULTS)/clock_period.txt
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# the constraints reach the database here, so a change to them skips Yosys
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/sdc.md5
+	$(ORFS) do-1_synth
 
 # floorplan: outline from the synthesized area, then PHY, scan, pins, macros, taps and grid
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb

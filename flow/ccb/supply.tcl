@@ -1,10 +1,11 @@
 # cells added since the grid was built join the supply nets here
 global_connect
 
-set placed 0
+# before placement only the grid itself can be checked
+set placed 1
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![$inst isFixed]} {
-    set placed 1
+  if {![$inst isPlaced]} {
+    set placed 0
     break
   }
 }
