@@ -40,14 +40,13 @@ module ccb_egress_streamer
   output logic                   busy
 );
 
-  localparam logic [2:0] PICK_IDLE = 3'd0;
-  localparam logic [2:0] PICK_CARRY = 3'd1;
-  localparam logic [2:0] PICK_HEADER0 = 3'd2;
-  localparam logic [2:0] PICK_HEADER1 = 3'd3;
-  localparam logic [2:0] PICK_LOW0 = 3'd4;
-  localparam logic [2:0] PICK_HIGH0 = 3'd5;
-  localparam logic [2:0] PICK_LOW1 = 3'd6;
-  localparam logic [2:0] PICK_HIGH1 = 3'd7;
+  localparam logic [2:0] SOURCE_CARRY = 3'd1;
+  localparam logic [2:0] SOURCE_HEADER0 = 3'd2;
+  localparam logic [2:0] SOURCE_HEADER1 = 3'd3;
+  localparam logic [2:0] SOURCE_LOW0 = 3'd4;
+  localparam logic [2:0] SOURCE_HIGH0 = 3'd5;
+  localparam logic [2:0] SOURCE_LOW1 = 3'd6;
+  localparam logic [2:0] SOURCE_HIGH1 = 3'd7;
 
   // group in flight and the upper half of a split sector
   logic                 carry_valid;
@@ -66,16 +65,11 @@ module ccb_egress_streamer
     return {a - from_a, a_class, b - (3'(started) - from_a), b_class};
   endfunction
 
-  // rest of the group in flight
+  // rest of the group in flight, decoded when it is registered
   logic current_one;
   logic current_many;
   logic current_first_class;
   logic current_second_class;
-
-  assign current_one = (current_a == 3'd1 && current_b == 3'd0) || (current_a == 3'd0 && current_b == 3'd1);
-  assign current_many = !current_one && (current_a != 3'd0 || current_b != 3'd0);
-  assign current_first_class = current_a != 3'd0 ? current_a_class : current_b_class;
-  assign current_second_class = current_a >= 3'd2 ? current_a_class : current_b_class;
 
   // The first new group never breaks the four-entry limit: the carried half and the group in flight
   // complete at most two entries, and when they complete two the group gets no data slot. Only a
@@ -183,26 +177,30 @@ module ccb_egress_streamer
     end
   end
 
-  // slot picks
-  logic [3:0][2:0] pick;
+  // slot contents, at most one source for each slot
+  // Only the sources in SLOT_SOURCES can reach each slot, so each slot mux is built from those alone.
+  localparam logic [SLOTS-1:0][7:0] SLOT_SOURCES = {8'b1111_1100, 8'b0111_1100, 8'b0011_1100, 8'b0001_0110};
+
+  logic [SLOTS-1:0][7:0] place;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      pick[k] = PICK_IDLE;
-      if (carry_valid && k == 0)
-        pick[k] = PICK_CARRY;
-      else if (take0 && position0 == 2'(k))
-        pick[k] = PICK_HEADER0;
-      else if (try1 && position1 == 2'(k))
-        pick[k] = PICK_HEADER1;
-      else if (sector_started[0] && sector_position[0] == 2'(k))
-        pick[k] = PICK_LOW0;
-      else if (sector_started[0] && sector_position[0] + 2'd1 == 2'(k) && sector_position[0] != 2'd3)
-        pick[k] = PICK_HIGH0;
-      else if (sector_started[1] && sector_position[1] == 2'(k))
-        pick[k] = PICK_LOW1;
-      else if (sector_started[1] && sector_position[1] + 2'd1 == 2'(k) && sector_position[1] != 2'd3)
-        pick[k] = PICK_HIGH1;
+      place[k] = '0;
+      place[k][SOURCE_CARRY] = carry_valid && k == 0;
+      place[k][SOURCE_HEADER0] = take0 && position0 == 2'(k);
+      place[k][SOURCE_HEADER1] = try1 && position1 == 2'(k);
+      place[k][SOURCE_LOW0] = sector_started[0] && sector_position[0] == 2'(k);
+      place[k][SOURCE_HIGH0] = sector_started[0] && sector_position[0] != 2'd3 && sector_position[0] + 2'd1 == 2'(k);
+      place[k][SOURCE_LOW1] = sector_started[1] && sector_position[1] == 2'(k);
+      place[k][SOURCE_HIGH1] = sector_started[1] && sector_position[1] != 2'd3 && sector_position[1] + 2'd1 == 2'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int k = 0; k < SLOTS; k++)
+        assert ($onehot0(place[k]) && (place[k] & ~SLOT_SOURCES[k]) == '0)
+          else $error("ccb_egress_streamer: slot %0d places %b", k, place[k]);
     end
   end
 
@@ -229,6 +227,11 @@ module ccb_egress_streamer
 
   // group in flight after this flit
   logic [7:0] remaining;
+  logic [2:0] remaining_a;
+  logic [2:0] remaining_b;
+
+  assign remaining_a = remaining[7:5];
+  assign remaining_b = remaining[3:1];
 
   always_comb begin
     if (take1)
@@ -299,8 +302,7 @@ module ccb_egress_streamer
 
   // slot data
   // Each slot takes its sector halves straight from the bank outputs, so the bank selects and the
-  // picks meet in one enable per slot and source.
-  localparam logic [SLOTS-1:0][7:0] SLOT_SOURCES = {8'b1111_1100, 8'b0111_1100, 8'b0011_1100, 8'b0001_0110};
+  // placements meet in one enable per slot and source.
 
   logic [SLOTS-1:0]          use_carry;
   logic [SLOTS-1:0]          use_header0;
@@ -314,13 +316,13 @@ module ccb_egress_streamer
     for (int k = 0; k < SLOTS; k++) begin
       logic keep;
       keep = !(drop1 && second_slots[k]);
-      use_carry[k] = keep && SLOT_SOURCES[k][PICK_CARRY] && pick[k] == PICK_CARRY;
-      use_header0[k] = keep && SLOT_SOURCES[k][PICK_HEADER0] && pick[k] == PICK_HEADER0;
-      use_header1[k] = keep && SLOT_SOURCES[k][PICK_HEADER1] && pick[k] == PICK_HEADER1;
-      use_low[k] = {4{keep && SLOT_SOURCES[k][PICK_LOW0] && pick[k] == PICK_LOW0}} & select0
-                 | {4{keep && SLOT_SOURCES[k][PICK_LOW1] && pick[k] == PICK_LOW1}} & select1;
-      use_high[k] = {4{keep && SLOT_SOURCES[k][PICK_HIGH0] && pick[k] == PICK_HIGH0}} & select0
-                  | {4{keep && SLOT_SOURCES[k][PICK_HIGH1] && pick[k] == PICK_HIGH1}} & select1;
+      use_carry[k] = keep && SLOT_SOURCES[k][SOURCE_CARRY] && place[k][SOURCE_CARRY];
+      use_header0[k] = keep && SLOT_SOURCES[k][SOURCE_HEADER0] && place[k][SOURCE_HEADER0];
+      use_header1[k] = keep && SLOT_SOURCES[k][SOURCE_HEADER1] && place[k][SOURCE_HEADER1];
+      use_low[k] = {4{keep && SLOT_SOURCES[k][SOURCE_LOW0] && place[k][SOURCE_LOW0]}} & select0
+                 | {4{keep && SLOT_SOURCES[k][SOURCE_LOW1] && place[k][SOURCE_LOW1]}} & select1;
+      use_high[k] = {4{keep && SLOT_SOURCES[k][SOURCE_HIGH0] && place[k][SOURCE_HIGH0]}} & select0
+                  | {4{keep && SLOT_SOURCES[k][SOURCE_HIGH1] && place[k][SOURCE_HIGH1]}} & select1;
       slot[k] = {SLOT_BITS{use_carry[k]}} & carry_data
               | {SLOT_BITS{use_header0[k]}} & header_slot[0]
               | {SLOT_BITS{use_header1[k]}} & header_slot[1];
@@ -330,15 +332,7 @@ module ccb_egress_streamer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      for (int k = 0; k < SLOTS; k++)
-        assert (pick[k] == PICK_IDLE || SLOT_SOURCES[k][pick[k]])
-          else $error("ccb_egress_streamer: pick %0d cannot reach slot %0d", pick[k], k);
-    end
-  end
-
-  assign placed = pick[0] != PICK_IDLE;
+  assign placed = place[0] != '0;
 
   // flit register
   always_ff @(posedge clk) begin
@@ -358,11 +352,19 @@ module ccb_egress_streamer
       current_a_class <= 1'b0;
       current_b <= '0;
       current_b_class <= 1'b0;
+      current_one <= 1'b0;
+      current_many <= 1'b0;
+      current_first_class <= 1'b0;
+      current_second_class <= 1'b0;
       tx_busy <= 1'b0;
     end else begin
       carry_valid <= carry_out;
       carry_class <= sector_class[carry_from];
       {current_a, current_a_class, current_b, current_b_class} <= remaining;
+      current_one <= (remaining_a == 3'd1 && remaining_b == 3'd0) || (remaining_a == 3'd0 && remaining_b == 3'd1);
+      current_many <= {1'b0, remaining_a} + {1'b0, remaining_b} >= 4'd2;
+      current_first_class <= remaining_a != 3'd0 ? remaining[4] : remaining[0];
+      current_second_class <= remaining_a >= 3'd2 ? remaining[4] : remaining[0];
       tx_busy <= link_enable && (init_mode || placed);
     end
   end
