@@ -70,6 +70,8 @@ module ccb_dir_bank
   logic [3:0]              d2_mask;
   logic [ID_BITS-1:0]      d2_notify_tag;
   logic [63:0]             d2_word;
+  logic [1:0]              d2_replace;
+  logic [31:0]             previous_entry;
   logic [MACROS-1:0]       d2_macro;
   logic                    d2_half;
   logic                    d2_hit;
@@ -123,7 +125,7 @@ module ccb_dir_bank
   end
 
   // D1 lookup
-  logic [63:0]             word [MACROS];
+  logic [3:0]              way_presence [DIR_WAYS];
   logic [DIR_WAYS-1:0]     bad;
   logic [DIR_WAYS-1:0]     present;
   logic [DIR_WAYS-1:0]     match;
@@ -136,6 +138,7 @@ module ccb_dir_bank
   logic [MACROS-1:0]       fill_macro;
   logic [MACROS-1:0]       chosen_macro;
   logic [63:0]             chosen_word;
+  logic [1:0]              chosen_replace;
   logic                    chosen_half;
   logic [3:0]              hit_presence;
   logic                    d1_fill;
@@ -146,19 +149,13 @@ module ccb_dir_bank
   logic                    d1_victim;
   logic                    d1_write;
 
-  // the word that D2 writes in this cycle replaces the stale macro output, but only its changed half is taken
-  // from the new entry. The writing lookup read the other half one cycle earlier, and a write blocks D0, so no
-  // write falls between the two reads and the macro output already holds that half.
+  // the entry that D2 writes in this cycle replaces the stale half of the macro output, as flags here and as
+  // data in D2. The writing lookup read the other half one cycle earlier, and a write blocks D0, so no write
+  // falls between the two reads and the macro output already holds that half.
   logic [MACROS-1:0][1:0] bypass;
   logic [31:0]            new_entry;
   logic [3:0]             new_presence;
   logic                   inject;
-
-  for (genvar m = 0; m < MACROS; m++) begin : g_word
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      assign word[m][32 * h +: 32] = bypass[m][h] ? new_entry : ram_read_data[m][32 * h +: 32];
-    end
-  end
 
   // a matching tag has the parity of d1_tag, so the hit needs the parity of bits 30:26 only and the full tree
   // stays on the fill side. A bypassed way takes its flags from the D2 registers, whose new entry has good parity
@@ -179,6 +176,7 @@ module ccb_dir_bank
     assign entry_present = |entry[29:26];
     assign bad[w] = bypassed ? inject : parity(entry);
     assign present[w] = bypassed ? new_present : entry_present;
+    assign way_presence[w] = bypassed ? new_presence : entry[29:26];
     assign match[w] = bypassed ? new_match
                     : entry_present & (entry[DIR_TAG_BITS-1:0] == d1_tag) & (d1_tag_parity == ^entry[30:26]);
     assign free[w] = ~present[w] & ~bad[w];
@@ -198,17 +196,19 @@ module ccb_dir_bank
   always_comb begin
     hit_presence = '0;
     for (int w = 0; w < DIR_WAYS; w++)
-      hit_presence = hit_presence | ({4{match[w]}} & word[w / 2][32 * (w % 2) + 26 +: 4]);
+      hit_presence = hit_presence | ({4{match[w]}} & way_presence[w]);
   end
 
   // hit is known well before the fill way, so it only gates the fill side of the select
   always_comb begin
     chosen_word = '0;
+    chosen_replace = '0;
     for (int m = 0; m < MACROS; m++) begin
       hit_macro[m] = match[2 * m] | match[2 * m + 1];
       fill_macro[m] = fill_way[2 * m] | fill_way[2 * m + 1];
       chosen_macro[m] = hit_macro[m] | (fill_miss & fill_macro[m]);
-      chosen_word = chosen_word | ({64{chosen_macro[m]}} & word[m]);
+      chosen_word = chosen_word | ({64{chosen_macro[m]}} & ram_read_data[m]);
+      chosen_replace = chosen_replace | ({2{chosen_macro[m]}} & bypass[m]);
     end
   end
 
@@ -257,6 +257,8 @@ module ccb_dir_bank
     d2_mask <= d1_mask;
     d2_notify_tag <= d1_notify_tag;
     d2_word <= chosen_word;
+    d2_replace <= chosen_replace;
+    previous_entry <= new_entry;
     d2_macro <= chosen_macro;
     d2_half <= chosen_half;
     d2_hit <= hit;
@@ -271,7 +273,11 @@ module ccb_dir_bank
   logic [3:0]  inval_mask;
 
   assign d2_fill = ~d2_notify & ~d2_evict;
-  assign old_entry = d2_half ? d2_word[61:32] : d2_word[29:0];
+  logic [63:0] current_word;
+
+  assign current_word[63:32] = d2_replace[1] ? previous_entry : d2_word[63:32];
+  assign current_word[31:0] = d2_replace[0] ? previous_entry : d2_word[31:0];
+  assign old_entry = d2_half ? current_word[61:32] : current_word[29:0];
   assign old_presence = old_entry[29:26];
 
   always_comb begin
@@ -284,7 +290,7 @@ module ccb_dir_bank
   // the core registers drop inject_parity in the cycle after inject_done, before the next D2 can use it.
   assign inject = write_busy & d2_fill & inject_parity;
   assign new_entry = {1'b0, d2_tag_parity ^ (^new_presence) ^ inject, new_presence, d2_tag};
-  assign write_word = d2_half ? {new_entry, d2_word[31:0]} : {d2_word[63:32], new_entry};
+  assign write_word = d2_half ? {new_entry, current_word[31:0]} : {current_word[63:32], new_entry};
   assign inject_done = inject;
 
   always_ff @(posedge clk) begin
