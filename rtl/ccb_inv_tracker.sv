@@ -142,10 +142,11 @@ module ccb_inv_tracker
 
   // acknowledgments, decoded from the link ids
   always_comb begin
-    acked = '0;
-    for (int k = 0; k < LINK_ACKS; k++)
-      if (ack_valid[k] && ack_id[k] < ID_BITS'(DEPTH))
-        acked = acked | (DEPTH'(1) << ack_id[k][INDEX_BITS-1:0]);
+    for (int i = 0; i < DEPTH; i++) begin
+      acked[i] = 1'b0;
+      for (int k = 0; k < LINK_ACKS; k++)
+        acked[i] = acked[i] | (ack_valid[k] & (ack_id[k] == ID_BITS'(i)));
+    end
   end
 
   // release selection, round-robin from the entry after the last one released
