@@ -80,17 +80,29 @@ module ccb_request_path
                     | (head_valid & ~head_tracked & ~head_reduce & ~head_evict);
   assign o0_ready = ~head_valid | head_leave;
 
+  // the beat is an AND-OR of two selects that are never high together, which
+  // maps to one cell per bit, and it is zero in a cycle without rq_valid
+  logic                 pick_head;
+  logic [BEAT_BITS-1:0] merged_beat;
+  logic [BEAT_BITS-1:0] head_out_beat;
+
+  assign pick_head = head_go & ~pick_merged;
+  assign merged_beat = {hdr_op(merged_header), free_id, merged_header[HDR_ID_LSB-1:0], merged_operand};
+
   always_comb begin
-    if (pick_merged) begin
-      rq_beat = {hdr_op(merged_header), free_id, merged_header[HDR_ID_LSB-1:0], merged_operand};
+    head_out_beat = head_beat;
+    head_out_beat[SECTOR_BITS+HDR_ID_LSB +: ID_BITS] = head_evict ? '0 : free_id;
+  end
+
+  assign rq_beat = (merged_beat & {BEAT_BITS{pick_merged}}) | (head_out_beat & {BEAT_BITS{pick_head}});
+
+  always_comb begin
+    if (pick_merged)
       alloc_entry = {hdr_op(merged_header), hdr_id(merged_header), hdr_addr(merged_header),
                      hdr_mask(merged_header), merged_count};
-    end else begin
-      rq_beat = head_beat;
-      rq_beat[SECTOR_BITS+HDR_ID_LSB +: ID_BITS] = head_evict ? '0 : free_id;
+    else
       alloc_entry = {hdr_op(head_header), hdr_id(head_header), hdr_addr(head_header),
                      hdr_mask(head_header), COUNT_BITS'(1)};
-    end
   end
 
   assign alloc_valid = rq_fire & (pick_merged | head_tracked);
