@@ -147,6 +147,19 @@ module ccb_atomic
   assign conflict_vector = sector_hit & entry_valid;
   assign free_first = find_first(~entry_valid);
   assign open_index = free_first[INDEX_BITS-1:0];
+
+  // the same lowest free entry, one-hot, so that the bypass and the key
+  // register enables need no decoder behind the search
+  logic [MERGE_ENTRIES-1:0] open_select;
+  logic [MERGE_ENTRIES-1:0] lower_free;
+
+  assign lower_free[0] = 1'b0;
+
+  for (genvar i = 1; i < MERGE_ENTRIES; i++) begin : g_lower_free
+    assign lower_free[i] = ~&entry_valid[i-1:0];
+  end
+
+  assign open_select = ~entry_valid & ~lower_free;
   assign any_closing = |entry_closing;
 
   assign m1_hit = reduce_valid & (|hit_vector);
@@ -176,10 +189,10 @@ module ccb_atomic
       key_match[i] = sector_match[i] & (entry_operator[i] == load_operator) & (entry_tag[i] == load_tag);
       probe_match[i] = line_match[i] & (|(entry_mask[i] & load_mask));
     end
-    sector_match[open_index] = sector_match[open_index] | (bypass_line & (m1_mask == load_mask));
-    key_match[open_index] = key_match[open_index]
-                          | (bypass_line & (m1_mask == load_mask) & (m1_operator == load_operator) & (m1_tag == load_tag));
-    probe_match[open_index] = probe_match[open_index] | (bypass_line & (|(m1_mask & load_mask)));
+    sector_match = sector_match | (open_select & {MERGE_ENTRIES{bypass_line & (m1_mask == load_mask)}});
+    key_match = key_match | (open_select & {MERGE_ENTRIES{bypass_line & (m1_mask == load_mask)
+                                                         & (m1_operator == load_operator) & (m1_tag == load_tag)}});
+    probe_match = probe_match | (open_select & {MERGE_ENTRIES{bypass_line & (|(m1_mask & load_mask))}});
   end
 
   // the clock is gated only with no entry valid, and every use of these is
@@ -325,7 +338,7 @@ module ccb_atomic
       entry_count <= '0;
     end else begin
       for (int i = 0; i < MERGE_ENTRIES; i++) begin
-        if (m1_open & (open_index == INDEX_BITS'(i))) begin
+        if (m1_open & open_select[i]) begin
           entry_valid[i] <= 1'b1;
           entry_closing[i] <= merge_window == 8'd0;
           entry_age[i] <= 8'd1;
@@ -360,7 +373,7 @@ module ccb_atomic
 
     ccb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (m1_open & (open_index == INDEX_BITS'(i))),
+      .enable      (m1_open & open_select[i]),
       .test_enable (test_enable),
       .gated_clk   (key_clk)
     );
