@@ -199,7 +199,7 @@ module ccb_egress_streamer
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int k = 0; k < SLOTS; k++)
-        assert ($onehot0(place[k]) && (place[k] & ~SLOT_SOURCES[k]) == '0)
+        assert ((place[k] & (place[k] - 8'd1)) == '0 && (place[k] & ~SLOT_SOURCES[k]) == '0)
           else $error("ccb_egress_streamer: slot %0d places %b", k, place[k]);
     end
   end
