@@ -104,8 +104,13 @@ module ccb_egress_streamer
     end
   end
 
-  // with a second group, the entries completed before it are the carried half or the sector in
-  // flight, of either class, or the one sector of the first group
+  // With a second group, the entries completed before it are the carried half or the sector in
+  // flight, of either class, or the one sector of the first group. A sum above four needs a carried
+  // half or a sector in flight of one class and two header-only entries of that class in each group,
+  // so take1 tests only that case, and the full sums are kept for the assertion below.
+  logic over_request;
+  logic over_response;
+
   assign base_done = {current_one && current_first_class, current_one && !current_first_class}
                    | {carry_valid && carry_class, carry_valid && !carry_class}
                    | {group_sectors[0] == 4'd1 && group_first_class[0], group_sectors[0] == 4'd1 && !group_first_class[0]};
@@ -114,10 +119,22 @@ module ccb_egress_streamer
                       + 4'(first_done1 && !group_first_class[1]);
   assign response_done = 4'(base_done[1]) + 4'(group_inval_count[0]) + 4'(group_inval_count[1])
                        + 4'(first_done1 && group_first_class[1]);
+
+  assign over_request = ((current_one && !current_first_class) || (carry_valid && !carry_class))
+                     && group_request_only[0] == 2'd2 && group_request_only[1] == 2'd2;
+  assign over_response = ((current_one && current_first_class) || (carry_valid && carry_class))
+                      && group_inval_count[0] == 2'd2 && group_inval_count[1] == 2'd2;
+
   // The flit is laid out for try1, which leaves out the entry counts, and the slots of the second
   // group are cleared afterwards if it is not taken. This keeps the counts off the slot selects.
   assign try1 = take0 && open1 && group_valid[1];
-  assign take1 = try1 && request_done <= 4'd4 && response_done <= 4'd4 && !(group_has_ack[0] && group_has_ack[1]);
+  assign take1 = try1 && !over_request && !over_response && !(group_has_ack[0] && group_has_ack[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst && try1)
+      assert ((over_request || over_response) == (request_done > 4'd4 || response_done > 4'd4))
+        else $error("ccb_egress_streamer: entry limit test disagrees with the sums");
+  end
 
   assign group_take = {take1, take0};
   assign ack_placed = (take0 && group_has_ack[0]) || (take1 && group_has_ack[1]);
