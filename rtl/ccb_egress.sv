@@ -74,9 +74,9 @@ module ccb_egress
 
   assign link_up = credits_loaded && seen_received;
 
-  // The far bridge may have sent its first init header with seen already set, and it repeats init
-  // until a header with seen comes back. Loading the far credits therefore owes one ACK header even
-  // with nothing to acknowledge. Later init headers are not reported by the ingress.
+  // the far bridge may have flagged seen in its first init header, and it repeats init until a header
+  // flagged seen comes back, so loading the far credits owes one ACK header even with nothing to
+  // acknowledge (the ingress reports only the first init header)
   logic reply_owed;
   logic ack_placed;
 
@@ -192,9 +192,9 @@ module ccb_egress
   assign o1_take = o1_valid && o1_ready;
 
   // response queue
-  // An invalidation that finds the queue empty also goes straight to the former, which keeps the
-  // notify-to-flit latency at two cycles through the egress. It is written to the queue in any case
-  // and popped in the same cycle when the former takes it.
+  // an invalidation that finds the queue empty also goes straight to the former, which keeps the
+  // notify-to-flit latency at two cycles through the egress, and it is popped in its push cycle when
+  // the former takes it
   logic                response_valid;
   logic [HDR_BITS-1:0] response_head;
   logic [2:0]          response_head_sectors;
@@ -287,12 +287,12 @@ module ccb_egress
   );
 
   // room, from flops
-  // The first beat of an RDATA takes room for all its beats and for four invalidations that the directory
-  // may already have issued. The rest of its beats are then held back from resp_free, so that
-  // invalidations cannot fill the queue behind an RDATA that is not yet whole and that may not leave.
-  // An l2_iack id needs five ack entries because four may come with an l2_out1 beat.
-  // Room counts the entries freed in a cycle only from the next cycle on, which keeps the former and
-  // the streamer out of these paths.
+  // the first beat of an RDATA takes room for all its beats and for four invalidations that the
+  // directory may already have issued, and its later beats are held back from resp_free, so that
+  // invalidations cannot fill the queue behind an RDATA that is not yet whole and may not leave
+  // an l2_iack id needs five ack entries because four may come with an l2_out1 beat
+  // entries freed in a cycle count only from the next cycle, to keep the former and the streamer out
+  // of these paths
   logic [1:0] cont_pending;
   logic [1:0] cont_pending_next;
   logic [4:0] response_header_free_next;

@@ -97,9 +97,9 @@ module ccb_egress_former
   assign response_next_ok = response_next_valid && response_available >= 6'(response_pair_entries)
                          && unclaimed_sectors >= 5'(response_pair_sectors);
 
-  // The streamer writes the returned credits into an ACK header as it places it, so credits alone ask for
-  // a new ACK header only when none is waiting. An ACK header also waits a flit while other messages can
-  // go, to keep its share of the link near one header per two flits.
+  // the streamer writes the returned credits into an ACK header as it places it, so credits alone ask
+  // for a new ACK header only when none is waiting, and an ACK header waits a flit while other messages
+  // can go, to keep its share of the link near one header per two flits
   assign ack_wanted = ack_count != 5'd0 || ((credits_owed || reply_owed) && !ack_pending);
   assign ack_ok = ack_wanted && !(ack_recent && (request_ok || response_ok));
 

@@ -34,11 +34,11 @@ module ccb_egress_header_queue #(
   logic [DEPTH-1:0]      late_select;
   logic                  late_room;
 
-  // storage
-  // Every entry has its own clock gate. The late entry is written whenever late_write is asserted and
-  // counted only on late_push, so no gate enable waits for the handshake. The tail entry takes the
-  // first push and the one after it the second, and these always sit in opposite banks, so each bank
-  // needs one write mux and no entry has its own.
+  // storage, one clock gate per entry
+  // the late entry is written whenever late_write is asserted and counted only on late_push, so no
+  // gate enable waits for the handshake
+  // the two pushes of a cycle always land in opposite banks, so each bank has one write mux and no
+  // entry has its own
   assign late_room = 32'(count) + 32'(early_push) < DEPTH;
 
   always_comb begin

@@ -25,9 +25,9 @@ module ccb_egress_sector_queue
   logic [DEPTH-1:0]      tail_select;
   logic                  room;
 
-  // storage
-  // The tail entry is written whenever write is asserted and counted only on push, so that the gate
-  // enables come from flops and the input valid and never from the handshake.
+  // storage, one clock gate per entry
+  // the tail entry is written whenever write is asserted and counted only on push, so the gate enables
+  // come from flops and the input valid and never from the handshake
   assign room = count != COUNT_WIDTH'(DEPTH);
 
   always_comb begin

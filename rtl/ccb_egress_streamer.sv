@@ -71,9 +71,8 @@ module ccb_egress_streamer
   logic current_first_class;
   logic current_second_class;
 
-  // The first new group never breaks the four-entry limit: the carried half and the group in flight
-  // complete at most two entries, and when they complete two the group gets no data slot. Only a
-  // second group in the same flit needs the count.
+  // the first new group never breaks the four-entry limit, because the carried half and the group in
+  // flight complete at most two entries, and when they complete two the group gets no data slot
   logic       open0;
   logic [1:0] position0;
   logic       take0;
@@ -104,10 +103,10 @@ module ccb_egress_streamer
     end
   end
 
-  // With a second group, the entries completed before it are the carried half or the sector in
-  // flight, of either class, or the one sector of the first group. A sum above four needs a carried
-  // half or a sector in flight of one class and two header-only entries of that class in each group,
-  // so take1 tests only that case, and the full sums are kept for the assertion below.
+  // with a second group, the entries completed before it are the carried half or the sector in
+  // flight, of either class, or the one sector of the first group
+  // a class can only pass four entries with a carried half or a sector in flight of that class and two
+  // header-only entries of it in each group, so take1 tests that case and the sums stay in an assertion
   logic over_request;
   logic over_response;
 
@@ -125,8 +124,8 @@ module ccb_egress_streamer
   assign over_response = ((current_one && current_first_class) || (carry_valid && carry_class))
                       && group_inval_count[0] == 2'd2 && group_inval_count[1] == 2'd2;
 
-  // The flit is laid out for try1, which leaves out the entry counts, and the slots of the second
-  // group are cleared afterwards if it is not taken. This keeps the counts off the slot selects.
+  // the flit is laid out for try1 and the slots of the second group are cleared if it is not taken,
+  // which keeps take1 off the slot selects
   assign try1 = take0 && open1 && group_valid[1];
   assign take1 = try1 && !over_request && !over_response && !(group_has_ack[0] && group_has_ack[1]);
 
@@ -195,7 +194,7 @@ module ccb_egress_streamer
   end
 
   // slot contents, at most one source for each slot
-  // Only the sources in SLOT_SOURCES can reach each slot, so each slot mux is built from those alone.
+  // each slot mux is built from the sources that SLOT_SOURCES allows in that slot
   localparam logic [SLOTS-1:0][7:0] SLOT_SOURCES = {8'b1111_1100, 8'b0111_1100, 8'b0011_1100, 8'b0001_0110};
 
   logic [SLOTS-1:0][7:0] place;
@@ -264,7 +263,7 @@ module ccb_egress_streamer
 
   assign bank = {response_odd, response_even, request_odd, request_even};
 
-  // A second sector of the same class is that queue's next entry, which sits in the other bank.
+  // a second sector of the same class is that queue's next entry, which sits in the other bank
   logic       odd0;
   logic       odd1;
   logic [3:0] select0;
@@ -318,8 +317,7 @@ module ccb_egress_streamer
   assign credits_owed = owed_request != 6'd0 || owed_response != 6'd0;
 
   // slot data
-  // Each slot takes its sector halves straight from the bank outputs, so the bank selects and the
-  // placements meet in one enable per slot and source.
+  // sector halves come straight from the bank outputs, with one enable per slot and source
 
   logic [SLOTS-1:0]          use_carry;
   logic [SLOTS-1:0]          use_header0;
