@@ -269,18 +269,18 @@ verdict layers_supply $problems "(signals to [setting MAX_ROUTING_LAYER], grid o
 
 # scan: every flop but the synchronizer stages swapped, and once stitched, every chain whole
 set problems {}
-set sync [setting CCB_SYNC_FLOPS]
+set stages [sync_stages [setting CCB_SYNC_FLOPS]]
 set scan_count 0
 set stitched 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  if {[string match DFF* $master] && ![matches_any $name $sync]} {
+  if {[string match DFF* $master] && ![dict exists $stages $name]} {
     lappend problems "$name was not swapped"
   }
   if {[string match SDFH* $master]} {
     incr scan_count
-    if {[matches_any $name $sync]} {
+    if {[dict exists $stages $name]} {
       lappend problems "synchronizer stage $name is on a chain"
     }
     set enable [[$inst findITerm SE] getNet]

@@ -57,7 +57,7 @@ export CCB_PDN_M9 = 1.6 1.6 21.6 5.4
 
 # scan
 export CCB_SCAN_CHAINS = clk 8 pclk 1
-export CCB_SYNC_FLOPS = *stage_first* *stage_second*
+export CCB_SYNC_FLOPS = *stage_first* *stage_second* *sync.sync_out*
 
 # placement
 # the placer's congestion estimate stops short of its default target on the

@@ -7,17 +7,50 @@ proc scan_twin {master} {
   return SDFHx${drive}_ASAP7_75t_${flavor}
 }
 
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+# Synchronizer stages: the stages by name, and the flops that a named stage
+# feeds directly or through one inverter or buffer. Synthesis often names a
+# second stage after the signal that leaves the synchronizer, so wiring finds
+# it where the names miss it.
+proc sync_stages {first_patterns} {
+  set stages {}
+  foreach inst [[block] getInsts] {
+    if {![is_flop $inst] || ![matches_any [$inst getName] $first_patterns]} continue
+    dict set stages [$inst getName] 1
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+        lappend loads {*}[[[$load findITerm Y] getNet] getITerms]
+      }
+    }
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      if {[is_flop $load] && [[$iterm getMTerm] getName] eq "D"} {
+        dict set stages [$load getName] 1
+      }
+    }
+  }
+  return $stages
+}
+
 proc scan_swap {enable_port sync_patterns} {
   set block [block]
   set db [ord::get_db]
   set enable_net [[$block findBTerm $enable_port] getNet]
   set swapped 0
   set kept {}
+  set stages [sync_stages $sync_patterns]
   foreach inst [$block getInsts] {
     set twin [scan_twin [[$inst getMaster] getName]]
     if {$twin eq ""} continue
     set name [$inst getName]
-    if {[matches_any $name $sync_patterns]} {
+    if {[dict exists $stages $name]} {
       lappend kept $name
       continue
     }
