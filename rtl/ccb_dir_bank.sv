@@ -79,7 +79,6 @@ module ccb_dir_bank
   logic                    d2_victim;
   logic                    d2_write;
 
-  logic [63:0]             write_word;
   logic [MACROS-1:0]       ram_enable;
   logic [MACROS-1:0]       ram_write;
   logic [SET_BITS-1:0]     ram_address;
@@ -89,7 +88,6 @@ module ccb_dir_bank
   // macros
   assign write_busy = d2_valid & d2_write;
   assign ram_address = clearing ? clear_set : (write_busy ? d2_set : issue_set);
-  assign ram_write_data = clearing ? '0 : write_word;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_ram
     assign ram_write[m] = clearing | (write_busy & d2_macro[m]);
@@ -271,13 +269,15 @@ module ccb_dir_bank
   logic [3:0]  old_presence;
   logic        d2_fill;
   logic [3:0]  inval_mask;
+  logic [1:0]  changed_half;
+  logic        old_from_previous;
 
   assign d2_fill = ~d2_notify & ~d2_evict;
-  logic [63:0] current_word;
-
-  assign current_word[63:32] = d2_replace[1] ? previous_entry : d2_word[63:32];
-  assign current_word[31:0] = d2_replace[0] ? previous_entry : d2_word[31:0];
-  assign old_entry = d2_half ? current_word[61:32] : current_word[29:0];
+  assign changed_half = {d2_half, ~d2_half};
+  assign old_from_previous = |(d2_replace & changed_half);
+  assign old_entry = ({30{old_from_previous}} & previous_entry[29:0])
+                   | ({30{~old_from_previous & d2_half}} & d2_word[61:32])
+                   | ({30{~old_from_previous & ~d2_half}} & d2_word[29:0]);
   assign old_presence = old_entry[29:26];
 
   always_comb begin
@@ -290,8 +290,22 @@ module ccb_dir_bank
   // the core registers drop inject_parity in the cycle after inject_done, before the next D2 can use it.
   assign inject = write_busy & d2_fill & inject_parity;
   assign new_entry = {1'b0, d2_tag_parity ^ (^new_presence) ^ inject, new_presence, d2_tag};
-  assign write_word = d2_half ? {new_entry, current_word[31:0]} : {current_word[63:32], new_entry};
   assign inject_done = inject;
+
+  // one AND-OR per bit, and the clear after reset turns every select off to write zeros
+  logic [1:0] take_new;
+  logic [1:0] take_previous;
+  logic [1:0] take_word;
+
+  assign take_new = changed_half & ~{2{clearing}};
+  assign take_previous = ~changed_half & d2_replace & ~{2{clearing}};
+  assign take_word = ~changed_half & ~d2_replace & ~{2{clearing}};
+
+  for (genvar h = 0; h < 2; h++) begin : g_write
+    assign ram_write_data[32 * h +: 32] = ({32{take_new[h]}} & new_entry)
+                                        | ({32{take_previous[h]}} & previous_entry)
+                                        | ({32{take_word[h]}} & d2_word[32 * h +: 32]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
