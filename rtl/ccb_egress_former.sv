@@ -90,12 +90,50 @@ module ccb_egress_former
     end
   end
 
-  assign request_ok = request_valid && request_available != 6'd0;
-  assign request_next_ok = request_next_valid && request_available >= 6'd2;
-  assign response_ok = response_valid && response_available >= 6'(response_entries)
+  // the checks test the held and the returned credits against each need separately, which keeps the
+  // adder out of the decision
+  logic [8:0] request_held;
+  logic [8:0] request_back;
+  logic [8:0] request_enough;
+  logic [8:0] response_held;
+  logic [8:0] response_back;
+  logic [8:0] response_enough;
+
+  always_comb begin
+    for (int n = 0; n <= 8; n++) begin
+      request_held[n] = request_credits >= 6'(n);
+      request_back[n] = n == 0 || (credit_valid && request_credit_inc >= 6'(n));
+      response_held[n] = response_credits >= 6'(n);
+      response_back[n] = n == 0 || (credit_valid && response_credit_inc >= 6'(n));
+    end
+    for (int n = 0; n <= 8; n++) begin
+      request_enough[n] = 1'b0;
+      response_enough[n] = 1'b0;
+      for (int j = 0; j <= n; j++) begin
+        request_enough[n] |= request_held[j] && request_back[n - j];
+        response_enough[n] |= response_held[j] && response_back[n - j];
+      end
+      if (credit_load) begin
+        request_enough[n] = load_request_credits >= 6'(n);
+        response_enough[n] = load_response_credits >= 6'(n);
+      end
+    end
+  end
+
+  assign request_ok = request_valid && request_enough[1];
+  assign request_next_ok = request_next_valid && request_enough[2];
+  assign response_ok = response_valid && response_enough[{1'b0, response_entries}]
                     && unclaimed_sectors >= 5'(response_sectors);
-  assign response_next_ok = response_next_valid && response_available >= 6'(response_pair_entries)
+  assign response_next_ok = response_next_valid && response_enough[response_pair_entries]
                          && unclaimed_sectors >= 5'(response_pair_sectors);
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int n = 0; n <= 8; n++)
+        assert (request_enough[n] == (request_available >= 6'(n)) && response_enough[n] == (response_available >= 6'(n)))
+          else $error("ccb_egress_former: credit check for %0d disagrees with the sum", n);
+    end
+  end
 
   // the streamer writes the returned credits into an ACK header as it places it, so credits alone ask
   // for a new ACK header only when none is waiting, and an ACK header waits a flit while other messages
