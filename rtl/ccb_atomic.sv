@@ -189,25 +189,44 @@ module ccb_atomic
       key_match[i] = sector_match[i] & (entry_operator[i] == load_operator) & (entry_tag[i] == load_tag);
       probe_match[i] = line_match[i] & (|(entry_mask[i] & load_mask));
     end
-    sector_match = sector_match | (open_select & {MERGE_ENTRIES{bypass_line & (m1_mask == load_mask)}});
-    key_match = key_match | (open_select & {MERGE_ENTRIES{bypass_line & (m1_mask == load_mask)
-                                                         & (m1_operator == load_operator) & (m1_tag == load_tag)}});
-    probe_match = probe_match | (open_select & {MERGE_ENTRIES{bypass_line & (|(m1_mask & load_mask))}});
   end
 
-  // the clock is gated only with no entry valid, and every use of these is
-  // masked by entry_valid, so a load missed while gated does no harm.
+  // the match with the entry being opened is registered apart from the table
+  // match and merged after the register, so the late open decision reaches
+  // three flops instead of 96. The clock is gated only with no entry valid,
+  // and every use of these is masked by entry_valid, so a load missed while
+  // gated does no harm.
+  logic [MERGE_ENTRIES-1:0] key_table;
+  logic [MERGE_ENTRIES-1:0] sector_table;
+  logic [MERGE_ENTRIES-1:0] probe_table;
+  logic [MERGE_ENTRIES-1:0] bypass_select;
+  logic                     bypass_key;
+  logic                     bypass_sector;
+  logic                     bypass_probe;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      key_hit <= '0;
-      sector_hit <= '0;
-      probe_vector <= '0;
+      key_table <= '0;
+      sector_table <= '0;
+      probe_table <= '0;
+      bypass_select <= '0;
+      bypass_key <= 1'b0;
+      bypass_sector <= 1'b0;
+      bypass_probe <= 1'b0;
     end else if (load_valid) begin
-      key_hit <= key_match;
-      sector_hit <= sector_match;
-      probe_vector <= probe_match;
+      key_table <= key_match;
+      sector_table <= sector_match;
+      probe_table <= probe_match;
+      bypass_select <= open_select;
+      bypass_key <= bypass_line & (m1_mask == load_mask) & (m1_operator == load_operator) & (m1_tag == load_tag);
+      bypass_sector <= bypass_line & (m1_mask == load_mask);
+      bypass_probe <= bypass_line & (|(m1_mask & load_mask));
     end
   end
+
+  assign key_hit = key_table | (bypass_select & {MERGE_ENTRIES{bypass_key}});
+  assign sector_hit = sector_table | (bypass_select & {MERGE_ENTRIES{bypass_sector}});
+  assign probe_vector = probe_table | (bypass_select & {MERGE_ENTRIES{bypass_probe}});
 
   // the key matches at most one valid entry, and it is encoded here rather
   // than before the register to keep the encoder off the table compare path
