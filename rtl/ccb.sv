@@ -1,7 +1,7 @@
 module ccb
   import ccb_pkg::*;
 #(
-  parameter int INV_TRACKER_DEPTH = 32
+  parameter int INV_TRACKER_DEPTH = 16
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
