@@ -1,8 +1,6 @@
 module ccb_dir_bank
   import ccb_pkg::*;
-#(
-  parameter logic [BANK_BITS-1:0] BANK = '0
-) (
+(
   input  logic                    clk,
   input  logic                    rst,
 
@@ -10,25 +8,33 @@ module ccb_dir_bank
   input  logic [SET_BITS-1:0]     clear_set,
 
   input  logic                    issue,
-  input  logic                    issue_notify,
-  input  logic                    issue_evict,
   input  logic [SET_BITS-1:0]     issue_set,
-  input  logic [DIR_TAG_BITS-1:0] issue_tag,
-  input  logic [3:0]              issue_mask,
-  input  logic [ID_BITS-1:0]      issue_notify_tag,
   output logic                    write_busy,
   output logic                    busy,
+
+  input  logic                    d1_notify,
+  input  logic                    d1_evict,
+  input  logic [DIR_TAG_BITS-1:0] d1_tag,
+  input  logic                    d1_tag_parity,
+  input  logic [3:0]              d1_mask,
+  input  logic                    same_set,
+  input  logic                    same_tag,
+
+  input  logic                    d2_notify,
+  input  logic                    d2_evict,
+  input  logic [SET_BITS-1:0]     d2_set,
+  input  logic [DIR_TAG_BITS-1:0] d2_tag,
+  input  logic                    d2_tag_parity,
+  input  logic [3:0]              d2_mask,
 
   input  logic                    inject_parity,
   output logic                    inject_done,
   output logic                    parity_seen,
 
   output logic                    alloc_valid,
-  output logic [35:0]             alloc_line,
-  output logic [3:0]              alloc_mask,
-  output logic [ID_BITS-1:0]      alloc_tag,
   output logic                    alloc_victim,
-  output logic                    alloc_send_inval,
+  output logic [DIR_TAG_BITS-1:0] alloc_victim_tag,
+  output logic [3:0]              alloc_mask,
   output logic                    alloc_parity
 );
 
@@ -53,22 +59,7 @@ module ccb_dir_bank
   endfunction
 
   logic                    d1_valid;
-  logic                    d1_notify;
-  logic                    d1_evict;
-  logic [SET_BITS-1:0]     d1_set;
-  logic [DIR_TAG_BITS-1:0] d1_tag;
-  logic                    d1_tag_parity;
-  logic [3:0]              d1_mask;
-  logic [ID_BITS-1:0]      d1_notify_tag;
-
   logic                    d2_valid;
-  logic                    d2_notify;
-  logic                    d2_evict;
-  logic [SET_BITS-1:0]     d2_set;
-  logic [DIR_TAG_BITS-1:0] d2_tag;
-  logic                    d2_tag_parity;
-  logic [3:0]              d2_mask;
-  logic [ID_BITS-1:0]      d2_notify_tag;
   logic [63:0]             d2_word;
   logic [1:0]              d2_replace;
   logic [31:0]             previous_entry;
@@ -104,22 +95,11 @@ module ccb_dir_bank
   end
 
   // D0 into D1
-  // the stage registers load in every cycle, because each field is read only under the valid bit of its stage
   always_ff @(posedge clk) begin
     if (rst)
       d1_valid <= 1'b0;
     else
       d1_valid <= issue;
-  end
-
-  always_ff @(posedge clk) begin
-    d1_notify <= issue_notify;
-    d1_evict <= issue_evict;
-    d1_set <= issue_set;
-    d1_tag <= issue_tag;
-    d1_tag_parity <= ^issue_tag;
-    d1_mask <= issue_mask;
-    d1_notify_tag <= issue_notify_tag;
   end
 
   // D1 lookup
@@ -162,7 +142,7 @@ module ccb_dir_bank
   logic new_match;
 
   assign new_present = |new_presence;
-  assign new_match = new_present & ~inject & (d2_tag == d1_tag);
+  assign new_match = new_present & ~inject & same_tag;
 
   for (genvar w = 0; w < DIR_WAYS; w++) begin : g_way
     logic [30:0] entry;
@@ -225,7 +205,7 @@ module ccb_dir_bank
 
   logic same_word;
 
-  assign same_word = d1_valid & d1_write & (issue_set == d1_set);
+  assign same_word = d1_valid & d1_write & same_set;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -247,13 +227,6 @@ module ccb_dir_bank
   end
 
   always_ff @(posedge clk) begin
-    d2_notify <= d1_notify;
-    d2_evict <= d1_evict;
-    d2_set <= d1_set;
-    d2_tag <= d1_tag;
-    d2_tag_parity <= d1_tag_parity;
-    d2_mask <= d1_mask;
-    d2_notify_tag <= d1_notify_tag;
     d2_word <= chosen_word;
     d2_replace <= chosen_replace;
     previous_entry <= new_entry;
@@ -327,11 +300,9 @@ module ccb_dir_bank
   end
 
   assign alloc_valid = d2_valid & (d2_notify | d2_victim);
-  assign alloc_line = {d2_victim ? old_entry[DIR_TAG_BITS-1:0] : d2_tag, d2_set, BANK};
-  assign alloc_mask = inval_mask;
-  assign alloc_tag = d2_notify_tag;
   assign alloc_victim = d2_victim;
-  assign alloc_send_inval = |inval_mask;
+  assign alloc_victim_tag = old_entry[DIR_TAG_BITS-1:0];
+  assign alloc_mask = inval_mask;
   assign alloc_parity = d2_notify & d2_bad;
 
   assign busy = d1_valid | d2_valid;

@@ -174,74 +174,93 @@ module ccb_directory
       queue[queue_tail] <= incoming;
   end
 
+  // lookup stages, shared by the banks because at most one operation issues in each cycle. They load in every
+  // cycle, and each bank reads them only under its own stage valid bits.
+  operation_t                d1_operation;
+  operation_t                d2_operation;
+  logic                      d1_tag_parity;
+  logic                      d2_tag_parity;
+  logic                      same_set;
+  logic                      same_tag;
+
+  always_ff @(posedge clk_front) begin
+    d1_operation <= head;
+    d1_tag_parity <= ^head.line[LINE_TAG_LSB +: DIR_TAG_BITS];
+    d2_operation <= d1_operation;
+    d2_tag_parity <= d1_tag_parity;
+  end
+
+  assign same_set = head.line[LINE_SET_LSB +: SET_BITS] == d1_operation.line[LINE_SET_LSB +: SET_BITS];
+  assign same_tag = d2_operation.line[LINE_TAG_LSB +: DIR_TAG_BITS] == d1_operation.line[LINE_TAG_LSB +: DIR_TAG_BITS];
+
   // banks
   logic [DIR_BANKS-1:0]      bank_busy;
   logic [DIR_BANKS-1:0]      bank_inject_done;
   logic [DIR_BANKS-1:0]      bank_parity_seen;
   logic [DIR_BANKS-1:0]      bank_alloc_valid;
-  logic [35:0]               bank_alloc_line [DIR_BANKS];
-  logic [3:0]                bank_alloc_mask [DIR_BANKS];
-  logic [ID_BITS-1:0]        bank_alloc_tag [DIR_BANKS];
   logic [DIR_BANKS-1:0]      bank_alloc_victim;
-  logic [DIR_BANKS-1:0]      bank_alloc_send_inval;
+  logic [DIR_TAG_BITS-1:0]   bank_alloc_victim_tag [DIR_BANKS];
+  logic [3:0]                bank_alloc_mask [DIR_BANKS];
   logic [DIR_BANKS-1:0]      bank_alloc_parity;
 
   for (genvar b = 0; b < DIR_BANKS; b++) begin : g_bank
-    ccb_dir_bank #(
-      .BANK (BANK_BITS'(b))
-    ) u_bank (
+    ccb_dir_bank u_bank (
       .clk              (clk_bank[b]),
       .rst              (rst),
       .clearing         (~clear_done),
       .clear_set        (clear_set),
       .issue            (issue & (head_bank == BANK_BITS'(b))),
-      .issue_notify     (head.notify),
-      .issue_evict      (head.evict),
       .issue_set        (head.line[LINE_SET_LSB +: SET_BITS]),
-      .issue_tag        (head.line[LINE_TAG_LSB +: DIR_TAG_BITS]),
-      .issue_mask       (head.mask),
-      .issue_notify_tag (head.tag),
       .write_busy       (write_busy[b]),
       .busy             (bank_busy[b]),
+      .d1_notify        (d1_operation.notify),
+      .d1_evict         (d1_operation.evict),
+      .d1_tag           (d1_operation.line[LINE_TAG_LSB +: DIR_TAG_BITS]),
+      .d1_tag_parity    (d1_tag_parity),
+      .d1_mask          (d1_operation.mask),
+      .same_set         (same_set),
+      .same_tag         (same_tag),
+      .d2_notify        (d2_operation.notify),
+      .d2_evict         (d2_operation.evict),
+      .d2_set           (d2_operation.line[LINE_SET_LSB +: SET_BITS]),
+      .d2_tag           (d2_operation.line[LINE_TAG_LSB +: DIR_TAG_BITS]),
+      .d2_tag_parity    (d2_tag_parity),
+      .d2_mask          (d2_operation.mask),
       .inject_parity    (inject_parity),
       .inject_done      (bank_inject_done[b]),
       .parity_seen      (bank_parity_seen[b]),
       .alloc_valid      (bank_alloc_valid[b]),
-      .alloc_line       (bank_alloc_line[b]),
-      .alloc_mask       (bank_alloc_mask[b]),
-      .alloc_tag        (bank_alloc_tag[b]),
       .alloc_victim     (bank_alloc_victim[b]),
-      .alloc_send_inval (bank_alloc_send_inval[b]),
+      .alloc_victim_tag (bank_alloc_victim_tag[b]),
+      .alloc_mask       (bank_alloc_mask[b]),
       .alloc_parity     (bank_alloc_parity[b])
     );
   end
 
-  // one D2 per cycle, so the banks share the tracker port
+  // tracker entry from the bank in D2
+  logic [DIR_TAG_BITS-1:0] victim_tag;
+
   always_comb begin
-    alloc_line = '0;
+    victim_tag = '0;
     alloc_mask = '0;
-    alloc_tag = '0;
-    alloc_victim = 1'b0;
-    alloc_send_inval = 1'b0;
-    alloc_parity = 1'b0;
     for (int b = 0; b < DIR_BANKS; b++) begin
-      if (bank_alloc_valid[b]) begin
-        alloc_line = alloc_line | bank_alloc_line[b];
-        alloc_mask = alloc_mask | bank_alloc_mask[b];
-        alloc_tag = alloc_tag | bank_alloc_tag[b];
-        alloc_victim = alloc_victim | bank_alloc_victim[b];
-        alloc_send_inval = alloc_send_inval | bank_alloc_send_inval[b];
-        alloc_parity = alloc_parity | bank_alloc_parity[b];
-      end
+      victim_tag = victim_tag | ({DIR_TAG_BITS{bank_alloc_valid[b] & bank_alloc_victim[b]}} & bank_alloc_victim_tag[b]);
+      alloc_mask = alloc_mask | ({4{bank_alloc_valid[b]}} & bank_alloc_mask[b]);
     end
   end
 
   assign alloc_valid = |bank_alloc_valid;
+  assign alloc_victim = |(bank_alloc_valid & bank_alloc_victim);
+  assign alloc_line = {alloc_victim ? victim_tag : d2_operation.line[LINE_TAG_LSB +: DIR_TAG_BITS],
+                       d2_operation.line[LINE_TAG_LSB-1:0]};
+  assign alloc_tag = d2_operation.tag;
+  assign alloc_send_inval = |alloc_mask;
+  assign alloc_parity = |(bank_alloc_valid & bank_alloc_parity);
   assign inject_done = |bank_inject_done;
   assign parity_seen = |bank_parity_seen;
 
   // clock enables
-  assign wake_front = ~clear_done | ~queue_empty | |request;
+  assign wake_front = ~clear_done | ~queue_empty | |request | |bank_busy;
 
   for (genvar b = 0; b < DIR_BANKS; b++) begin : g_wake
     assign wake_bank[b] = ~clear_done
