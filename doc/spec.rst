@@ -108,7 +108,7 @@ A READ or WRITE taken from ``l2_out0`` gets a free request tracker entry, whose 
 Atomic merge
 ~~~~~~~~~~~~
 
-An open entry is keyed by line, sector, operator and tag. A REDUCE that matches an open entry that is not closing combines its operand into the entry, lane by lane. One that meets an entry of the same sector with another key closes that entry, waits until it has left, and then opens its own. One that meets nothing opens a new entry, and when all 32 are open the oldest is closed first. An entry also closes when its age reaches the merge window (``CONTROL[7:0]``). A closed entry takes a request tracker entry (the stored count is the number combined) and enters the request queue as one REDUCE.
+An open entry is keyed by line, sector, operator and tag. A REDUCE that matches an open entry that is not closing combines its operand into the entry, lane by lane. One that meets an entry of the same sector with another key closes that entry, waits until it has left, and then opens its own. One that meets nothing opens a new entry, and when all 32 are open the oldest is closed first. An entry also closes when its age reaches the merge window (``CONTROL[7:0]``): a reduction of the same key merges if it reaches the head of the request path at most that many cycles after the reduction that opened the entry, and one that comes a cycle later opens a new entry. A window of 0 sends every reduction alone. An entry also closes when it has combined 32 reductions. A closed entry takes a request tracker entry (the stored count is the number combined) and enters the request queue as one REDUCE.
 
 Operands (256 bits) live in six ``fakeregfile_32x46`` read and written on the unit's clock. An update is read in stage A1, the macro output is registered in A2, the lanes are combined in A3 and the result is written in A4. The combined operand is forwarded from A3, A4 and the cycle after the write to any update of the same entry whose read fell before that write reached the macro, so updates one, two and three cycles apart all see it. The macro output is registered before the combine because the 32-bit adders and comparators do not fit behind the macro access in one cycle. Once an entry is chosen to close, nothing new matches it. Its operand is read only when no update of it is in A1 to A3, and it is freed only after that read.
 
