@@ -264,7 +264,7 @@ module ccb_egress
 
   always_comb begin
     for (int k = 0; k < PORT_ACKS; k++) begin
-      ack_push_valid[k] = o1_take && o1_entries && o1_header[PORT_ACK_BITS * k + 14];
+      ack_push_valid[k] = o1_valid && o1_entries && o1_ack_room && o1_header[PORT_ACK_BITS * k + 14];
       ack_push_entry[k] = {LINK_KIND_REQUEST, o1_header[PORT_ACK_BITS * k +: ID_BITS]};
     end
     ack_push_valid[4] = iack_valid && iack_room;
