@@ -89,14 +89,12 @@ module ccb_inv_tracker
   logic [DEPTH-1:0]             freed;
   logic [DEPTH-1:0]             link_freed;
 
-  // entries leave one cycle after they are chosen, a release and a settled victim at most in each cycle
-  logic                         release_leaving;
-  logic [INDEX_BITS-1:0]        release_index;
-  logic                         victim_leaving;
-  logic [INDEX_BITS-1:0]        victim_index;
+  // one entry leaves in each cycle at most, in the cycle after its release or, with no release taken, after it
+  // settled as a victim, so that a waiting entry compares its link against one index
+  logic                         leaving;
+  logic [INDEX_BITS-1:0]        leaving_index;
 
-  assign freed = ({DEPTH{release_leaving}} & (DEPTH'(1) << release_index))
-               | ({DEPTH{victim_leaving}} & (DEPTH'(1) << victim_index));
+  assign freed = {DEPTH{leaving}} & (DEPTH'(1) << leaving_index);
 
   // free entry and room
   logic [FREE_BITS-1:0]        free_count;
@@ -107,8 +105,7 @@ module ccb_inv_tracker
   assign taken = alloc_entry & {DEPTH{alloc_valid}};
 
   assign free_count_next = free_count
-                         + FREE_BITS'(release_leaving)
-                         + FREE_BITS'(victim_leaving)
+                         + FREE_BITS'(leaving)
                          - FREE_BITS'(alloc_valid);
 
   // the directory stops at fewer than four free entries and at most three lookups are in flight, so the last
@@ -137,7 +134,7 @@ module ccb_inv_tracker
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
-      link_freed[i] = (release_leaving & (link[i] == release_index)) | (victim_leaving & (link[i] == victim_index));
+      link_freed[i] = leaving & (link[i] == leaving_index);
   end
 
   // acknowledgments, decoded from the link ids
@@ -179,18 +176,14 @@ module ccb_inv_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      release_leaving <= 1'b0;
-      victim_leaving <= 1'b0;
-    end else begin
-      release_leaving <= release_take;
-      victim_leaving <= |victim_pick;
-    end
+    if (rst)
+      leaving <= 1'b0;
+    else
+      leaving <= release_take | |victim_pick;
   end
 
   always_ff @(posedge clk) begin
-    release_index <= index_of(release_pick);
-    victim_index <= index_of(victim_pick);
+    leaving_index <= release_take ? index_of(release_pick) : index_of(victim_pick);
   end
 
   // entry state
@@ -257,7 +250,7 @@ module ccb_inv_tracker
   assign inval_sent = inval_valid;
   assign release_sent = release_take;
 
-  assign wake = alloc_valid | |ack_valid | inval_valid | |settled | release_leaving | victim_leaving;
+  assign wake = alloc_valid | |ack_valid | inval_valid | |settled | leaving;
 
   // assertions
   always_ff @(posedge clk) begin
