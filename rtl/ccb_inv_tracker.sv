@@ -64,7 +64,7 @@ module ccb_inv_tracker
     return index;
   endfunction
 
-  // entry state
+  // entry flags
   logic [DEPTH-1:0]             valid;
   logic [DEPTH-1:0]             outstanding;
   logic [DEPTH-1:0]             newest;
@@ -89,16 +89,16 @@ module ccb_inv_tracker
   logic [DEPTH-1:0]             freed;
   logic [DEPTH-1:0]             link_freed;
 
-  // one entry leaves in each cycle at most, in the cycle after its release or, with no release taken, after it
-  // settled as a victim, so that a waiting entry compares its link against one index
+  // at most one entry leaves per cycle, so a waiting entry compares its link with a single index. A release goes
+  // first, and a settled victim leaves in a cycle without one.
   logic                         leaving;
   logic [INDEX_BITS-1:0]        leaving_index;
 
   assign freed = {DEPTH{leaving}} & (DEPTH'(1) << leaving_index);
 
   // free entry and room
-  logic [FREE_BITS-1:0]        free_count;
-  logic [FREE_BITS-1:0]        free_count_next;
+  logic [FREE_BITS-1:0]         free_count;
+  logic [FREE_BITS-1:0]         free_count_next;
 
   assign alloc_entry = lowest_entry(~valid);
   assign alloc_index = index_of(alloc_entry);
