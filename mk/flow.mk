@@ -16,6 +16,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_ENV = . $(FLOW_OBJECTS)/vars.sh &&
 FLOW_OPENROAD = openroad -no_splash -exit -threads $(FLOW_THREADS)
 
+# CI's placement is neither timing- nor congestion-driven, which saves most of
+# the place stage; the checks that CI needs depend on neither
+FLOW_CI_PLACE_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+FLOW_PLACE_ARGS ?= $(if $(filter true,$(CI)),$(FLOW_CI_PLACE_ARGS))
+
 # a stage reruns only when the content of its inputs changes
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/ccb/config.mk $(wildcard views/*.lib)
 FLOW_SDC_INPUTS = $(wildcard constraints/*.sdc)
@@ -25,7 +30,7 @@ FLOW_PLACE_INPUTS = $(wildcard flow/lib/*.tcl) flow/ccb/place.tcl flow/ccb/suppl
 
 define flow_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(FLOW_RTL) $(FLOW_DONT_USE)'; } > $@.new
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -34,7 +39,7 @@ endef
 flow-stamps:
 
 $(FLOW_STAMPS)/synth.md5: flow-stamps
-	$(call flow_stamp,$(FLOW_SYNTH_INPUTS))
+	$(call flow_stamp,$(FLOW_SYNTH_INPUTS),$(FLOW_RTL) $(FLOW_DONT_USE))
 
 $(FLOW_STAMPS)/sdc.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_SDC_INPUTS))
@@ -43,7 +48,7 @@ $(FLOW_STAMPS)/floorplan.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_FLOORPLAN_INPUTS))
 
 $(FLOW_STAMPS)/place.md5: flow-stamps
-	$(call flow_stamp,$(FLOW_PLACE_INPUTS))
+	$(call flow_stamp,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_ARGS))
 
 # synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -69,7 +74,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.md5
-	$(ORFS) do-place
+	$(ORFS) $(FLOW_PLACE_ARGS) do-place
 
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
@@ -79,12 +84,12 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	  $(FLOW_OPENROAD) flow/check_floorplan.tcl
 
 early: $(FLOW_RESULTS)/3_place.odb
-	signoff run signoff/ccb.toml --early $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/ccb.toml --early $(FLOW_RESULTS)/3_place.odb -j $(FLOW_THREADS)
 
 # CI: the flow through placement on a fresh build folder, then the checks
 ci-place:
 	rm -rf $(FLOW_BUILD)
-	$(MAKE) --no-print-directory check-floorplan early
+	$(MAKE) --no-print-directory check-floorplan early FLOW_PLACE_ARGS='$(FLOW_CI_PLACE_ARGS)'
 
 views:
 	tclsh views/d2d_phy_views.tcl build/flow-views

@@ -42,9 +42,9 @@ proc sync_stages {first_patterns} {
 proc scan_swap {enable_port sync_patterns} {
   set block [block]
   set db [ord::get_db]
-  set enable_net [[$block findBTerm $enable_port] getNet]
   set swapped 0
   set kept {}
+  set groups {}
   set stages [sync_stages $sync_patterns]
   foreach inst [$block getInsts] {
     set twin [scan_twin [[$inst getMaster] getName]]
@@ -65,7 +65,7 @@ proc scan_swap {enable_port sync_patterns} {
         [$scan findITerm $pin] connect $net
       }
     }
-    [$scan findITerm SE] connect $enable_net
+    dict lappend groups [dict get $nets CLK] $scan
     incr swapped
   }
   foreach inst [$block getInsts] {
@@ -73,11 +73,37 @@ proc scan_swap {enable_port sync_patterns} {
       error "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
     }
   }
-  puts "scan: $swapped flops swapped, [llength $kept] synchronizer stages kept"
+  set buffers [scan_enable_tree $enable_port $groups 64]
+  puts "scan: $swapped flops swapped, [llength $kept] synchronizer stages kept, $buffers scan enable buffers"
   return $swapped
 }
 
-# flops share few clock nets, so each net is traced once
+# Scan enable reaches the flops through one buffer for every 64 flops of a
+# clock net, so that the net from the port has a few hundred loads, not tens of
+# thousands, which the resizer could not repair in useful time. The buffers
+# are kept from the placer's buffer removal.
+proc scan_enable_tree {enable_port groups size} {
+  set block [block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set count 0
+  dict for {clock flops} $groups {
+    set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+    for {set first 0} {$first < [llength $flops]} {incr first $size} {
+      set buffer [odb::dbInst_create $block $master scan_en_buffer_$count]
+      set net [odb::dbNet_create $block scan_en_$count]
+      [$buffer findITerm A] connect $enable_net
+      [$buffer findITerm Y] connect $net
+      $buffer setDoNotTouch 1
+      foreach flop [lrange $flops $first [expr {$first + $size - 1}]] {
+        [$flop findITerm SE] connect $net
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
 proc scan_flops {clock} {
   set found {}
   set source {}
