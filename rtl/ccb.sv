@@ -467,6 +467,7 @@ module ccb
     .clk                   (clk_egress),
     .rst                   (reset_egress),
     .wake                  (wake_egress),
+    .test_enable           (scan_en),
     .link_enable           (clear_done),
     .rq_valid              (rq_valid),
     .rq_ready              (rq_ready),
