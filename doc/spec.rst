@@ -157,7 +157,7 @@ The operation queue issues an operation only if the invalidation tracker and the
 Invalidation tracker
 ~~~~~~~~~~~~~~~~~~~~
 
-Every write-notify takes an entry, and so does every victim invalidation. An entry holds the line address (bits 39:4), the sector mask, the notify tag, whether an invalidation is outstanding, and a wait mask of the older valid entries of the same line, found by an address match over every entry when the entry is taken. An entry is released, on ``l2_release``, once its invalidation is acknowledged and its wait mask is empty, and is then freed. A victim entry is freed on its acknowledgment without a release. A notify that needs no invalidation and waits for nothing is released in the cycle after its entry is taken. The address match is made in D2 against the tracker registers, which already hold the entry that the operation one cycle ahead took, and it leaves out entries freed in the same cycle, since nothing would clear their bit later. The link id of an invalidation is the entry index. The depth is ``INV_TRACKER_DEPTH``, planned at 32 with 16 to 48 accepted. The first synthesis held 125,812 cells (``runs/``), far above the planned 50,000, so the depth is 16, the nearest to that size. The release rate for shared writes is the depth divided by the link round trip of about 18 cycles, so 16 entries release close to one shared write a cycle.
+Every write-notify takes an entry, and so does every victim invalidation. An entry holds the line address (bits 39:4), the sector mask, the notify tag, whether an invalidation is outstanding, and a link to the newest older valid entry of the same line, found by an address match over every entry when the entry is taken. Entries of one line therefore leave in the order they were taken. An entry leaves once its invalidation is acknowledged and the entry it links to has left: a notify entry on ``l2_release``, a victim entry without a release. At most one entry leaves per cycle, a release before a victim. A notify that needs no invalidation and waits for nothing is released in the cycle after its entry is taken. The address match is made in D2 against the tracker registers, which already hold the entry that the operation one cycle ahead took, and it leaves out an entry leaving in the same cycle, since nothing would clear the link later. The link id of an invalidation is the entry index. The depth is ``INV_TRACKER_DEPTH``, planned at 32 with 16 to 48 accepted. The first synthesis held 125,812 cells (``runs/``), far above the planned 50,000, so the depth is 16, the nearest to that size. The release rate for shared writes is the depth divided by the link round trip of about 18 cycles, so 16 entries release close to one shared write a cycle.
 
 Request tracker
 ~~~~~~~~~~~~~~~
