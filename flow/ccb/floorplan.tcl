@@ -3,7 +3,7 @@ source [file join $ccb_dir .. lib flow.tcl]
 source [file join $ccb_dir .. lib scan.tcl]
 
 # scan flops and ports
-scan_swap scan_en [setting CCB_SYNC_FLOPS]
+scan_swap [setting CCB_SYNC_FLOPS]
 scan_ports [setting CCB_SCAN_CHAINS]
 read_sdc [file join $ccb_dir .. .. constraints ccb_scan.sdc]
 

@@ -39,12 +39,12 @@ proc sync_stages {first_patterns} {
   return $stages
 }
 
-proc scan_swap {enable_port sync_patterns} {
+# Scan enable is connected when the chains are stitched, after global placement.
+proc scan_swap {sync_patterns} {
   set block [block]
   set db [ord::get_db]
   set swapped 0
   set kept {}
-  set groups {}
   set stages [sync_stages $sync_patterns]
   foreach inst [$block getInsts] {
     set twin [scan_twin [[$inst getMaster] getName]]
@@ -65,7 +65,6 @@ proc scan_swap {enable_port sync_patterns} {
         [$scan findITerm $pin] connect $net
       }
     }
-    dict lappend groups [dict get $nets CLK] $scan
     incr swapped
   }
   foreach inst [$block getInsts] {
@@ -73,35 +72,31 @@ proc scan_swap {enable_port sync_patterns} {
       error "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
     }
   }
-  set buffers [scan_enable_tree $enable_port $groups 64]
-  puts "scan: $swapped flops swapped, [llength $kept] synchronizer stages kept, $buffers scan enable buffers"
+  puts "scan: $swapped flops swapped, [llength $kept] synchronizer stages kept"
   return $swapped
 }
 
-# Scan enable reaches the flops through one buffer for every 64 flops of a
-# clock net, so that the net from the port has a few hundred loads, not tens of
-# thousands, which the resizer could not repair in useful time. The buffers
-# are kept from the placer's buffer removal.
-proc scan_enable_tree {enable_port groups size} {
+# Scan enable reaches the flops through one buffer for every 64 flops along a
+# chain, placed among them, so that the net from the port has a few hundred
+# loads, not tens of thousands, which the resizer cannot repair in useful time.
+proc scan_enable_tree {enable_port chain size name} {
   set block [block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set enable_net [[$block findBTerm $enable_port] getNet]
   set count 0
-  dict for {clock flops} $groups {
-    set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
-    for {set first 0} {$first < [llength $flops]} {incr first $size} {
-      set buffer [odb::dbInst_create $block $master scan_en_buffer_$count]
-      set net [odb::dbNet_create $block scan_en_$count]
-      [$buffer findITerm A] connect $enable_net
-      [$buffer findITerm Y] connect $net
-      $buffer setDoNotTouch 1
-      foreach flop [lrange $flops $first [expr {$first + $size - 1}]] {
-        [$flop findITerm SE] connect $net
-      }
-      incr count
+  for {set first 0} {$first < [llength $chain]} {incr first $size} {
+    set segment [lrange $chain $first [expr {$first + $size - 1}]]
+    set net [odb::dbNet_create $block scan_en_${name}_$count]
+    set x 0.0
+    set y 0.0
+    foreach entry $segment {
+      lassign $entry flop fx fy
+      [$flop findITerm SE] connect $net
+      set x [expr {$x + $fx / [llength $segment]}]
+      set y [expr {$y + $fy / [llength $segment]}]
     }
+    buffer_between scan_en_${name}_buffer_$count $enable_net $net $x $y BUFx4_ASAP7_75t_R
+    incr count
   }
-  return $count
 }
 
 proc scan_flops {clock} {
@@ -139,9 +134,9 @@ proc scan_ports {chains} {
   }
 }
 
-proc buffer_between {name from_net to_net x y} {
+proc buffer_between {name from_net to_net x y {master BUFx2_ASAP7_75t_R}} {
   set block [block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$buffer findITerm A] connect $from_net
   [$buffer findITerm Y] connect $to_net
   $buffer setLocation [to_dbu $x] [to_dbu $y]
@@ -191,6 +186,7 @@ proc scan_stitch {clock count} {
       lassign [lindex $chain $i] next
       [$next findITerm SI] connect [[$previous findITerm QN] getNet]
     }
+    scan_enable_tree scan_en $chain 64 ${clock}$k
     lassign [lindex $chain end] tail
     lassign [$out_port getFirstPinLocation] found px py
     buffer_between scan_out_${clock}${k}_buffer [[$tail findITerm QN] getNet] [$out_port getNet] [to_um $px] [to_um $py]
