@@ -18,7 +18,15 @@ package ccb_far_l2;
     longint unsigned due;
   } delayed_ack_t;
 
+  typedef struct packed {
+    message_t message;
+    longint unsigned due;
+  } staged_t;
+
   localparam int QUEUE_LIMIT = 12;
+
+  // cycles from a message at the far L2 ports to its answer in the far egress queues
+  localparam int ANSWER_DELAY = 4;
 
   // home of the far lines
   logic [3:0] sharers[line_t];
@@ -26,6 +34,10 @@ package ccb_far_l2;
   far_write_t waiting_writes[$];
   bit inval_busy[FAR_INVAL_IDS];
   message_t deferred_reads[$];
+  staged_t staged_responses[$];
+
+  // extra cycles before the far L2 acknowledges an invalidation of this line
+  int inval_ack_delay[line_t];
 
   // requester of the dut's home lines
   int link_kind[256];
@@ -52,6 +64,8 @@ package ccb_far_l2;
     for (int index = 0; index < FAR_INVAL_IDS; index++)
       inval_busy[index] = 0;
     deferred_reads.delete();
+    staged_responses.delete();
+    inval_ack_delay.delete();
     for (int index = 0; index < 256; index++)
       link_kind[index] = KIND_FREE;
     response_left = 0;
@@ -73,6 +87,7 @@ package ccb_far_l2;
   function automatic bit idle();
     return outstanding() == 0 && pending_writes.size() == 0 && waiting_writes.size() == 0 && deferred_reads.size() == 0 &&
            directed.size() == 0 && delayed_acks.size() == 0 && tx_requests.size() == 0 && tx_responses.size() == 0 &&
+           staged_responses.size() == 0 &&
            tx_acks.size() == 0 && rx_requests.size() == 0 && rx_responses.size() == 0;
   endfunction
 
@@ -87,11 +102,23 @@ package ccb_far_l2;
     return 0;
   endfunction
 
-  function automatic void queue_ack(input logic [8:0] entry);
+  function automatic void queue_ack(input logic [8:0] entry, input int extra = 0);
     delayed_ack_t item;
     item.entry = entry;
-    item.due = cycle + far_ack_delay;
+    item.due = cycle + ANSWER_DELAY + far_ack_delay + extra;
     delayed_acks.push_back(item);
+  endfunction
+
+  // read data and invalidations leave in the order they were made
+  function automatic void queue_response(input message_t message);
+    staged_t item;
+    item.message = message;
+    item.due = cycle + ANSWER_DELAY;
+    staged_responses.push_back(item);
+  endfunction
+
+  function automatic int responses_queued();
+    return tx_responses.size() + staged_responses.size();
   endfunction
 
   // home side
@@ -109,7 +136,7 @@ package ccb_far_l2;
     for (int beat = 0; beat < sector_count(mask); beat++)
       response.data[beat] = memory[beat_sector(mask, beat)];
     sharers[line] = sharers_of(line) | mask;
-    tx_responses.push_back(response);
+    queue_response(response);
     far_sent_rdata(int'(hdr_id(request.header)), response.data, mask, line);
   endfunction
 
@@ -154,7 +181,7 @@ package ccb_far_l2;
       message_t inval;
       inval = '0;
       inval.header = make_header(OP_INVAL, 8'(write.inval_id), write.line, held, 8'd0);
-      tx_responses.push_back(inval);
+      queue_response(inval);
       far_sent_inval(write.inval_id, write.line, held);
     end
     pending_writes.push_back(write);
@@ -389,24 +416,23 @@ package ccb_far_l2;
     int id;
     line_t line;
     logic [3:0] mask;
-    if (!far_response_drain || rx_responses.size() == 0)
+    if (!far_response_drain || !response_waiting())
       return;
     response = rx_responses[0];
     if (response_left == 0)
       response_left = entry_count(response.header);
     response_left--;
-    response_occupancy--;
-    response_return++;
+    free_response_entry();
     if (response_left > 0)
       return;
-    void'(rx_responses.pop_front());
+    drop_response();
     id = hdr_id(response.header);
     line = line_of(hdr_addr(response.header));
     mask = hdr_mask(response.header);
     if (hdr_op(response.header) == OP_INVAL) begin
       if (far_cache.exists(line))
         far_cache[line].valid &= ~mask;
-      queue_ack({LINK_KIND_INVAL, 8'(id)});
+      queue_ack({LINK_KIND_INVAL, 8'(id)}, inval_ack_delay.exists(line) ? inval_ack_delay[line] : 0);
       return;
     end
     if (link_kind[id] != KIND_READ || link_line[id] != hdr_addr(response.header) || link_mask[id] != mask) begin
@@ -422,11 +448,8 @@ package ccb_far_l2;
 
   function automatic void step();
     take_acks();
-    if (far_request_drain && rx_requests.size() > 0) begin
-      serve_request(rx_requests.pop_front());
-      request_occupancy--;
-      request_return++;
-    end
+    if (far_request_drain && request_waiting())
+      serve_request(take_request());
     take_response();
 
     // reads held behind a far write
@@ -437,12 +460,24 @@ package ccb_far_l2;
         break;
       end
 
-    if (waiting_writes.size() > 0 && tx_responses.size() < QUEUE_LIMIT)
+    while (staged_responses.size() > 0 && staged_responses[0].due <= cycle)
+      tx_responses.push_back(staged_responses.pop_front().message);
+
+    if (waiting_writes.size() > 0 && responses_queued() < QUEUE_LIMIT)
       if (start_far_write(waiting_writes[0]))
         void'(waiting_writes.pop_front());
 
-    while (delayed_acks.size() > 0 && delayed_acks[0].due <= cycle)
-      tx_acks.push_back(delayed_acks.pop_front().entry);
+    begin
+      int index;
+      index = 0;
+      while (index < delayed_acks.size())
+        if (delayed_acks[index].due <= cycle) begin
+          tx_acks.push_back(delayed_acks[index].entry);
+          delayed_acks.delete(index);
+        end else begin
+          index++;
+        end
+    end
 
     if (directed.size() > 0 && tx_requests.size() < QUEUE_LIMIT) begin
       message_t message;
@@ -458,7 +493,8 @@ package ccb_far_l2;
         default: ;
       endcase
     end else begin
-      generate_traffic();
+      for (int attempt = 0; attempt < far_requests_per_cycle; attempt++)
+        generate_traffic();
     end
     generate_local_writes();
   endfunction

@@ -12,6 +12,10 @@ package ccb_far_link;
   // Init headers of the dut may go on this long after its first view of a seen bit.
   localparam int SEEN_SLACK = 16;
 
+  // a far bridge frees an entry 3 cycles after its RX flit and returns the credit 4 cycles later
+  localparam int FREE_DELAY = 3;
+  localparam int CREDIT_DELAY = 4;
+
   // receive side
   int data_left = 0;
   message_t group_message[2];
@@ -24,6 +28,8 @@ package ccb_far_link;
   int response_occupancy = 0;
   message_t rx_requests[$];
   message_t rx_responses[$];
+  longint unsigned rx_request_due[$];
+  longint unsigned rx_response_due[$];
   logic [8:0] rx_acks[$];
 
   // start-up
@@ -45,9 +51,11 @@ package ccb_far_link;
   int response_credits = 0;
   int request_return = 0;
   int response_return = 0;
+  longint unsigned request_return_due[$];
+  longint unsigned response_return_due[$];
   logic [SLOT_BITS-1:0] carry[$];
   int future[8][3];
-  int flits_since_ack = 2;
+  longint unsigned last_ack_cycle = 0;
   int ack_spacing = 2;
 
   // measurements
@@ -80,6 +88,8 @@ package ccb_far_link;
     response_occupancy = 0;
     rx_requests.delete();
     rx_responses.delete();
+    rx_request_due.delete();
+    rx_response_due.delete();
     rx_acks.delete();
     startup_left = STARTUP_CYCLES;
     credits_loaded = 0;
@@ -94,11 +104,43 @@ package ccb_far_link;
     response_credits = 0;
     request_return = 0;
     response_return = 0;
+    request_return_due.delete();
+    response_return_due.delete();
     carry.delete();
     for (int flit = 0; flit < 8; flit++)
       for (int class_index = 0; class_index < 3; class_index++)
         future[flit][class_index] = 0;
-    flits_since_ack = 2;
+    last_ack_cycle = 0;
+  endfunction
+
+  // entries leave the far buffers toward the far L2
+  function automatic bit request_waiting();
+    return rx_requests.size() > 0 && rx_request_due[0] <= cycle;
+  endfunction
+
+  function automatic bit response_waiting();
+    return rx_responses.size() > 0 && rx_response_due[0] <= cycle;
+  endfunction
+
+  function automatic message_t take_request();
+    void'(rx_request_due.pop_front());
+    request_occupancy--;
+    request_return_due.push_back(cycle + CREDIT_DELAY);
+    return rx_requests.pop_front();
+  endfunction
+
+  function automatic void free_response_entry();
+    response_occupancy--;
+    response_return_due.push_back(cycle + CREDIT_DELAY);
+  endfunction
+
+  function automatic void drop_response();
+    void'(rx_response_due.pop_front());
+    void'(rx_responses.pop_front());
+  endfunction
+
+  function automatic bit credits_owed();
+    return request_return_due.size() > 0 || response_return_due.size() > 0 || request_return > 0 || response_return > 0;
   endfunction
 
   function automatic bit known_op(input logic [3:0] op);
@@ -176,10 +218,12 @@ package ccb_far_link;
       OP_READ, OP_WRITE, OP_EVICT: begin
         far_received_request(message);
         rx_requests.push_back(message);
+        rx_request_due.push_back(tx_cycle + PHY_DELAY + FREE_DELAY);
       end
       OP_REDUCE: begin
         far_received_reduce(message);
         rx_requests.push_back(message);
+        rx_request_due.push_back(tx_cycle + PHY_DELAY + FREE_DELAY);
       end
       OP_RDATA: begin
         if (home_rdata_order.size() == 0)
@@ -192,10 +236,12 @@ package ccb_far_link;
           dut_rdata_four++;
         far_rdata_arrived(hdr_addr(header));
         rx_responses.push_back(message);
+        rx_response_due.push_back(tx_cycle + PHY_DELAY + FREE_DELAY);
       end
       OP_INVAL: begin
         far_received_inval(int'(hdr_id(header)), line_of(hdr_addr(header)), hdr_mask(header), tx_cycle);
         rx_responses.push_back(message);
+        rx_response_due.push_back(tx_cycle + PHY_DELAY + FREE_DELAY);
       end
       default: ;
     endcase
@@ -338,12 +384,12 @@ package ccb_far_link;
     return 0;
   endfunction
 
-  function automatic bit ack_due();
+  function automatic bit ack_due(input longint unsigned send_cycle);
     if (!seen_received)
       return 1;
     if (tx_acks.size() == 0 && request_return == 0 && response_return == 0)
       return 0;
-    return flits_since_ack >= ack_spacing || !others_waiting();
+    return send_cycle >= last_ack_cycle + ack_spacing || !others_waiting();
   endfunction
 
   function automatic message_t make_ack();
@@ -430,6 +476,14 @@ package ccb_far_link;
     flit = '0;
     if (in_reset)
       return flit;
+    while (request_return_due.size() > 0 && request_return_due[0] <= send_cycle) begin
+      void'(request_return_due.pop_front());
+      request_return++;
+    end
+    while (response_return_due.size() > 0 && response_return_due[0] <= send_cycle) begin
+      void'(response_return_due.pop_front());
+      response_return++;
+    end
     if (startup_left > 0) begin
       startup_left--;
       return flit;
@@ -462,7 +516,7 @@ package ccb_far_link;
       int offset;
       logic [SLOT_BITS-1:0] slots[$];
       count = 0;
-      if (ack_due() && !ack_sent) begin
+      if (ack_due(send_cycle) && !ack_sent) begin
         candidates[count] = '0;
         candidates[count].header = '0;
         candidates[count].header[HDR_OP_LSB +: 4] = OP_ACK;
@@ -520,7 +574,7 @@ package ccb_far_link;
           CLASS_ACK: begin
             group[pick] = make_ack();
             ack_sent = 1;
-            flits_since_ack = 0;
+            last_ack_cycle = send_cycle;
             if (group[pick].header[LINK_INIT_BIT] && !init_sent) begin
               init_sent = 1;
               first_init_cycle = send_cycle;
@@ -596,8 +650,6 @@ package ccb_far_link;
       if (carry.size() > 0)
         split_groups++;
     end
-    if (!ack_sent && flits_since_ack < 1000)
-      flits_since_ack++;
     if (completions[CLASS_REQUEST] == ENTRY_LIMIT || completions[CLASS_RESPONSE] == ENTRY_LIMIT) begin
       flits_at_limit++;
       if (carried_in || carry.size() > 0)

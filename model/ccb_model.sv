@@ -221,6 +221,7 @@ package ccb_model;
   int far_reduce_per_mille = 0;
   int far_evict_per_mille = 0;
   int far_local_write_per_mille = 0;
+  int far_requests_per_cycle = 1;
 
   // workload rates in sectors per 1000 cycles, paced exactly
   bit paced = 0;

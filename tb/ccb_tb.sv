@@ -274,6 +274,7 @@ module ccb_tb;
     far_reduce_per_mille = 0;
     far_evict_per_mille = 0;
     far_local_write_per_mille = 0;
+    far_requests_per_cycle = 1;
     paced = 0;
     in0_ready_percent = 100;
     in1_ready_percent = 100;
