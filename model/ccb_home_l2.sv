@@ -240,8 +240,8 @@ module ccb_home_l2
           note($sformatf("l2_wnotify %012h", l2_wnotify_data));
         assert (!(rdata_active && rdata_line == notify_job.line) && !(finished_cycle == cycle && finished_line == notify_job.line))
         else fail($sformatf("home L2 notifies a write of line %s before its read data completed on l2_out1", line_name(notify_job.line)));
-        notify_handshake(notify_job.tag, notify_job.line, notify_job.mask, notify_job.data, notify_job.expect_inval,
-                         notify_job.expect_parity, notify_job.measure);
+        notify_handshake(notify_job.tag, notify_job.line, notify_job.mask, notify_job.data, notify_job.inval_known,
+                         notify_job.expect_inval, notify_job.measure);
         notify_pending = 0;
       end
 

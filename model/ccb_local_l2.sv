@@ -22,8 +22,8 @@ package ccb_local_l2;
     line_t line;
     logic [3:0] mask;
     line_data_t data;
+    logic inval_known;
     logic expect_inval;
-    logic expect_parity;
     logic measure;
   } notify_job_t;
 
@@ -240,8 +240,8 @@ package ccb_local_l2;
     return -1;
   endfunction
 
-  function automatic bit notify(input line_t line, input logic [3:0] mask, input bit expect_inval = 0, input bit expect_parity = 0,
-                                input bit measure = 0);
+  // expect_inval: 1 the notify must invalidate, 0 it must not, -1 either
+  function automatic bit notify(input line_t line, input logic [3:0] mask, input int expect_inval = -1, input bit measure = 0);
     notify_job_t job;
     int tag;
     tag = free_notify_tag();
@@ -253,8 +253,8 @@ package ccb_local_l2;
     job.mask = mask;
     for (int sector = 0; sector < 4; sector++)
       job.data[sector] = random_sector();
-    job.expect_inval = expect_inval;
-    job.expect_parity = expect_parity;
+    job.inval_known = expect_inval >= 0;
+    job.expect_inval = expect_inval > 0;
     job.measure = measure;
     notify_queue.push_back(job);
     return 1;

@@ -37,8 +37,9 @@ package ccb_model;
     int unsigned rdata_before;
     logic matched;
     logic presented;
+    logic inval_known;
     logic expect_inval;
-    logic expect_parity;
+    logic ambiguous;
     logic measure;
     line_data_t data;
   } notify_t;
@@ -314,6 +315,13 @@ package ccb_model;
 
   notify_t notifies[$];
   inval_t dut_invals[256];
+
+  // directory sets, by line bits 13:4, that hold a way written with a parity error
+  bit parity_sets[logic [9:0]];
+
+  // last read data handed over in each directory set, whose presence set may take a victim
+  longint unsigned set_handover_cycle[logic [9:0]];
+  localparam int VICTIM_WINDOW = 64;
   bit dut_inval_pending[256];
 
   // results
@@ -406,6 +414,8 @@ package ccb_model;
     home_rdata_started.delete();
     far_rdata_received.delete();
     notifies.delete();
+    parity_sets.delete();
+    set_handover_cycle.delete();
     inval_count = 0;
     release_count = 0;
   endfunction
@@ -703,6 +713,10 @@ package ccb_model;
     for (int sector = 0; sector < 4; sector++)
       home_rdata_versions[id][sector] = dut_version_of(line, sector);
     home_rdata_order.push_back(id);
+    set_handover_cycle[line[13:4]] = cycle;
+    foreach (notifies[index])
+      if (notifies[index].line[13:4] == line[13:4] && notifies[index].line != line)
+        notifies[index].ambiguous = 1;
     far_inflight[line] = (far_inflight.exists(line) ? far_inflight[line] : 4'b0000) | mask;
     home_rdata_started[line] = (home_rdata_started.exists(line) ? home_rdata_started[line] : 0) + 1;
   endfunction
@@ -714,8 +728,16 @@ package ccb_model;
     return 0;
   endfunction
 
+  function automatic void mark_parity(input line_t line);
+    parity_sets[line[13:4]] = 1;
+  endfunction
+
+  function automatic bit parity_in_set(input line_t line);
+    return parity_sets.exists(line[13:4]);
+  endfunction
+
   function automatic void notify_handshake(input logic [7:0] tag, input line_t line, input logic [3:0] mask, input line_data_t data,
-                                           input bit expect_inval, input bit expect_parity, input bit measure);
+                                           input bit inval_known, input bit expect_inval, input bit measure);
     notify_t entry;
     entry.tag = tag;
     entry.line = line;
@@ -727,8 +749,9 @@ package ccb_model;
     entry.rdata_before = home_rdata_started.exists(line) ? home_rdata_started[line] : 0;
     entry.matched = 0;
     entry.presented = 0;
+    entry.inval_known = inval_known;
     entry.expect_inval = expect_inval;
-    entry.expect_parity = expect_parity;
+    entry.ambiguous = set_handover_cycle.exists(line[13:4]) && cycle < set_handover_cycle[line[13:4]] + VICTIM_WINDOW;
     entry.measure = measure;
     entry.data = data;
     notifies.push_back(entry);
@@ -814,12 +837,17 @@ package ccb_model;
     if ((far_holds(notifies[found].line) & notifies[found].mask) != 4'b0000)
       fail($sformatf("release of tag %0d while the far die holds an older copy of line %s sectors %b", tag,
                      line_name(notifies[found].line), far_holds(notifies[found].line) & notifies[found].mask));
-    if (notifies[found].expect_inval && !notifies[found].matched)
-      fail($sformatf("release of tag %0d without the invalidation it needed", tag));
-    if (notifies[found].expect_inval && !payload[8])
-      fail($sformatf("release of tag %0d has bit 8 clear although it was invalidated", tag));
-    if (notifies[found].expect_parity && !payload[9])
-      fail($sformatf("release of tag %0d has bit 9 clear although its set holds a parity error", tag));
+    if (notifies[found].inval_known && notifies[found].expect_inval != notifies[found].matched)
+      fail($sformatf("release of tag %0d (line %s) %s", tag, line_name(notifies[found].line),
+                     notifies[found].expect_inval ? "without the invalidation it needed" : "after an invalidation it did not need"));
+    if (notifies[found].inval_known && notifies[found].expect_inval != payload[8])
+      fail($sformatf("release of tag %0d has bit 8 at %0b, expected %0b", tag, payload[8], notifies[found].expect_inval));
+    if (!notifies[found].ambiguous && payload[8] != notifies[found].matched)
+      fail($sformatf("release of tag %0d has bit 8 at %0b, but %0s invalidation of its sectors reached the far die", tag, payload[8],
+                     notifies[found].matched ? "an" : "no"));
+    if (payload[9] != parity_in_set(notifies[found].line))
+      fail($sformatf("release of tag %0d has bit 9 at %0b, but its set holds %s way with a parity error", tag, payload[9],
+                     parity_in_set(notifies[found].line) ? "a" : "no"));
     if (notifies[found].measure && notifies[found].ack_cycle != 0) begin
       ack_to_release = int'(cycle - (notifies[found].ack_cycle + PHY_DELAY));
       measure_ack_cycle = notifies[found].ack_cycle;

@@ -8,7 +8,7 @@ localparam logic [11:0] ADDR_WINDOW = 12'h800;
 
 function automatic void first_cycle_offers();
   void'(ccb_local_l2::read(make_line(1, 1, 200, 999), 4'b0110));
-  void'(ccb_local_l2::notify(make_line(0, 2, 201, 999), 4'b0011));
+  void'(ccb_local_l2::notify(make_line(0, 2, 201, 999), 4'b0011, 0));
 endfunction
 
 function automatic real per_cycle(input int unsigned count, input longint unsigned span);
@@ -87,7 +87,7 @@ task automatic test_latency();
     cycles(40);
     notify_to_inval = -1;
     ack_to_release = -1;
-    void'(ccb_local_l2::notify(line, 4'b0001 << bank, 1, 0, 1));
+    void'(ccb_local_l2::notify(line, 4'b0001 << bank, 1, 1));
     wait_released("latency");
     cycles(40);
     if (notify_to_inval < 0 || ack_to_release < 0)
@@ -321,24 +321,33 @@ task automatic test_directory();
     void'(ccb_local_l2::notify(make_line(0, 3, 44, 300 + index), 4'b0011));
   wait_released("directory victims");
 
-  // parity error injected into the next entry a presence set writes
+  // parity error injected into the next entry a presence set writes, once in every bank
   apb_expect(ADDR_STATUS, 32'h0, 32'h4);
-  apb_write(ADDR_CONTROL, 32'h108);
-  line = make_line(0, 1, 77, 500);
-  far_read(line, 4'b0001);
-  cycles(20);
-  apb_expect(ADDR_CONTROL, 32'h008, 32'h1FF);
-  void'(ccb_local_l2::notify(make_line(0, 1, 77, 501), 4'b0110, 1, 1));
-  wait_released("directory parity");
-  apb_expect(ADDR_STATUS, 32'h4, 32'h4);
-  for (int index = 0; index < 9; index++) begin
-    ccb_far_l2::ask(OP_READ, make_line(0, 1, 77, 510 + index), 4'b1000, 3'd0);
-    cycles(12);
+  for (int bank = 0; bank < 4; bank++) begin
+    line = make_line(0, bank, 77, 500);
+    apb_write(ADDR_CONTROL, 32'h108);
+    far_read(line, 4'b0001);
+    mark_parity(line);
+    cycles(20);
+    apb_expect(ADDR_CONTROL, 32'h008, 32'h1FF);
+    void'(ccb_local_l2::notify(make_line(0, bank, 77, 501), 4'b0110, 1));
+    void'(ccb_local_l2::notify(make_line(0, bank, 78, 501), 4'b0110, 0));
+    wait_released("directory parity");
+    apb_expect(ADDR_STATUS, 32'h4, 32'h4);
   end
-  cycles(80);
-  void'(ccb_local_l2::notify(line, 4'b0001, 1, 1));
-  void'(ccb_local_l2::notify(make_line(0, 1, 77, 502), 4'b1000, 1, 1));
-  wait_released("directory parity way kept");
+
+  // the parity way is never a victim and keeps invalidating
+  for (int bank = 0; bank < 4; bank++) begin
+    for (int index = 0; index < 9; index++) begin
+      ccb_far_l2::ask(OP_READ, make_line(0, bank, 77, 510 + index), 4'b1000, 3'd0);
+      cycles(12);
+    end
+    cycles(80);
+    void'(ccb_local_l2::notify(make_line(0, bank, 77, 500), 4'b0001, 1));
+    void'(ccb_local_l2::notify(make_line(0, bank, 77, 502), 4'b1000, 1));
+    wait_released("directory parity way kept");
+  end
+  apb_expect(ADDR_STATUS, 32'h4, 32'h4);
   drain("directory");
 endtask
 
@@ -386,8 +395,8 @@ task automatic meeting_cases();
   prior = inval_count;
   void'(ccb_local_l2::notify(line, 4'b0001, 1));
   cycles(20);
-  void'(ccb_local_l2::notify(line, 4'b0100));
-  void'(ccb_local_l2::notify(line, 4'b0001));
+  void'(ccb_local_l2::notify(line, 4'b0100, 0));
+  void'(ccb_local_l2::notify(line, 4'b0001, 0));
   wait_released("ordering pending invalidation");
   if (inval_count - prior != 1)
     fail($sformatf("three notifies of a line held once gave %0d invalidations, expected 1", inval_count - prior));
@@ -409,7 +418,7 @@ task automatic meeting_cases();
   hold_home_reads = 1;
   ccb_far_l2::ask(OP_READ, line, 4'b0011, 3'd0);
   cycles(40);
-  void'(ccb_local_l2::notify(line, 4'b0011));
+  void'(ccb_local_l2::notify(line, 4'b0011, 0));
   wait_released("overtaking write");
   hold_home_reads = 0;
   wait_far_installed(line, 4'b0011);
@@ -483,7 +492,7 @@ task automatic test_apb();
   for (int index = 0; index < 4; index++)
     void'(ccb_local_l2::notify(make_line(0, index, 55, 700), 4'b0011, 1));
   for (int index = 0; index < 3; index++)
-    void'(ccb_local_l2::notify(make_line(0, index, 56, 701), 4'b0001));
+    void'(ccb_local_l2::notify(make_line(0, index, 56, 701), 4'b0001, 0));
   wait_released("apb counters");
   cycles(20);
   apb_expect(ADDR_INVAL_COUNT, inval_count);
