@@ -11,29 +11,13 @@ proc is_flop {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 
-# Synchronizer stages: the stages by name, and the flops that a named stage
-# feeds directly or through one inverter or buffer. Synthesis often names a
-# second stage after the signal that leaves the synchronizer, so wiring finds
-# it where the names miss it.
-proc sync_stages {first_patterns} {
+# Synchronizer stages by name. Synthesis names the second stage of a ccb_sync
+# after its sync_out, so the names cover that form as well.
+proc sync_stages {patterns} {
   set stages {}
   foreach inst [[block] getInsts] {
-    if {![is_flop $inst] || ![matches_any [$inst getName] $first_patterns]} continue
-    dict set stages [$inst getName] 1
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} continue
-    set loads [$net getITerms]
-    foreach iterm $loads {
-      set load [$iterm getInst]
-      if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
-        lappend loads {*}[[[$load findITerm Y] getNet] getITerms]
-      }
-    }
-    foreach iterm $loads {
-      set load [$iterm getInst]
-      if {[is_flop $load] && [[$iterm getMTerm] getName] eq "D"} {
-        dict set stages [$load getName] 1
-      }
+    if {[is_flop $inst] && [matches_any [$inst getName] $patterns]} {
+      dict set stages [$inst getName] 1
     }
   }
   return $stages
