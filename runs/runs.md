@@ -1,0 +1,11 @@
+# Runs of the ccb flow
+
+Each row is one run that decided something; its record is the `.rst` of the same name. Timing is at the slow corner with ideal clocks and placement parasitics, before any clock tree, so hold is the count of endpoints that miss before the tree. Overflow is the placer's congestion estimate (tiles over capacity); nothing is routed yet, so there is no DRC count. Area is the standard-cell and macro area, utilization is of the core.
+
+| run | design | stage reached | WNS (ps) | TNS (ps) | hold misses | overflow | DRC | area (um2) | utilization | cells |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| [stub-1](stub-1.rst) | stand-in | detailed placement | -3,331 | -151,595 | not kept | 7.21% | n/a | not kept | not kept | 66,659 at synthesis |
+| [stub-2](stub-2.rst) | stand-in | detailed placement, check failed | +42.5 | 0 | 488 | 7.20% | n/a | 26,192 | 56% | 74,406 |
+| [real-1](real-1.rst) | RTL c15cca8 | stopped in global placement | n/a | n/a | n/a | n/a | n/a | 36,564 at synthesis | 53.1% at synthesis | 125,812 at synthesis |
+| [real-2](real-2.rst) | RTL c15cca8 | failed in global placement | n/a | n/a | n/a | n/a | n/a | 39,424 at the floorplan | 57% at the floorplan | 126,796 at global placement |
+| [real-3](real-3.rst) | RTL c15cca8 | detailed placement, scan rule failed | -144.6 | -26,610 | 437 | 4.33% | n/a | 39,992 | 58% | 137,324 |
