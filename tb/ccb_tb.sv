@@ -200,6 +200,33 @@ module ccb_tb;
 
   // APB master
 
+  // Between accesses apb_pslverr may hold the value of the last completion, and it is low after preset_n until an
+  // access completes with an error.
+  bit apb_started = 0;
+  bit pslverr_held = 0;
+  int preset_low = 0;
+  int preset_high = 0;
+
+  always @(posedge pclk) begin
+    preset_low = preset_n ? 0 : preset_low + 1;
+    preset_high = preset_n ? preset_high + 1 : 0;
+    if (preset_n)
+      apb_started = 1;
+    if (apb_psel && apb_penable && apb_pready)
+      pslverr_held = apb_pslverr;
+    else if (apb_started && preset_low == 0 && apb_pslverr !== pslverr_held && apb_pslverr !== 1'b0)
+      fail($sformatf("apb_pslverr is %b between accesses after a completion with apb_pslverr %0b", apb_pslverr, pslverr_held));
+    if (preset_low > 3) begin
+      pslverr_held = 0;
+      if (apb_pready !== 1'b0)
+        fail("apb_pready is high during preset_n");
+    end
+  end
+
+  function automatic bit pclk_register(input logic [11:0] address);
+    return !(address[11:4] == 8'h10 || address[11]);
+  endfunction
+
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] wdata, output logic [31:0] rdata,
                      output bit error, input bit now = 0, input bit abandon_on_reset = 0);
     int waited;
@@ -230,6 +257,15 @@ module ccb_tb;
     end
     rdata = apb_prdata;
     error = apb_pslverr;
+    // the first accesses after preset_n wait out its synchronizer
+    if (preset_high < waited + 6)
+      ;
+    else if (pclk_register(address) && waited != 1)
+      fail($sformatf("APB access to %03h took %0d wait states, not 1", address, waited));
+    else if (address[11:4] == 8'h10 && rst_n && !error && (waited < 2 || waited > 8))
+      fail($sformatf("APB access to %03h took %0d wait states", address, waited));
+    if (trace)
+      note($sformatf("APB %s %03h: %0d wait states, pslverr %0b", write ? "write" : "read", address, waited, error));
     @(negedge pclk);
     apb_psel = 0;
     apb_penable = 0;
@@ -324,6 +360,7 @@ module ccb_tb;
       fail($sformatf("%s: at rest the far die holds %0d request and %0d response credits, not all %0d", what,
                      ccb_far_link::request_credits, ccb_far_link::response_credits, REQ_ENTRIES));
     check_copies();
+    check_registers(what);
   endtask
 
   task automatic wait_link(input string what);

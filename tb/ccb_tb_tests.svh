@@ -6,6 +6,20 @@ localparam logic [11:0] ADDR_INVAL_COUNT = 12'h108;
 localparam logic [11:0] ADDR_RELEASE_COUNT = 12'h10C;
 localparam logic [11:0] ADDR_WINDOW = 12'h800;
 
+// STATUS and the counters at rest
+task automatic check_registers(input string what);
+  logic [31:0] value;
+  apb_read(ADDR_STATUS, value);
+  if (value[4:0] != {2'b00, parity_sets.size() > 0, 2'b11})
+    fail($sformatf("%s: STATUS reads %08h at rest", what, value));
+  apb_read(ADDR_INVAL_COUNT, value);
+  if (value != inval_count)
+    fail($sformatf("%s: INVAL_COUNT reads %0d, the far die received %0d invalidations", what, value, inval_count));
+  apb_read(ADDR_RELEASE_COUNT, value);
+  if (value != release_count)
+    fail($sformatf("%s: RELEASE_COUNT reads %0d, the home L2 took %0d releases", what, value, release_count));
+endtask
+
 function automatic void first_cycle_offers();
   void'(ccb_local_l2::read(make_line(1, 1, 200, 999), 4'b0110));
   void'(ccb_local_l2::notify(make_line(0, 2, 201, 999), 4'b0011, 0));
@@ -548,8 +562,27 @@ task automatic test_reset_core();
   apb_expect(ADDR_CONTROL, 32'h0000_0008, 32'h0000_01FF);
   cycles(2500);
   drain("reset_core");
-  apb_expect(ADDR_INVAL_COUNT, inval_count);
-  apb_expect(ADDR_RELEASE_COUNT, release_count);
+
+  // An access that starts as rst_n rises either meets the reset (apb_pslverr, no effect) or completes normally.
+  for (int offset = 0; offset < 4; offset++) begin
+    logic [31:0] written;
+    written = 32'h20 + offset;
+    fork
+      link_reset(0);
+      begin
+        @(posedge rst_n);
+        repeat (offset) @(negedge pclk);
+        apb(offset % 2, ADDR_CONTROL, written, value, error);
+        if (offset % 2 == 0 && !error && value[8:0] != 9'h008)
+          fail($sformatf("APB read of CONTROL right after rst_n gave %08h", value));
+        if (offset % 2 == 1)
+          apb_expect(ADDR_CONTROL, error ? 32'h008 : written, 32'h1FF);
+      end
+    join
+    wait_link("access after reset");
+  end
+  apb_write(ADDR_CONTROL, 32'd8);
+  check_registers("after the resets");
 endtask
 
 // APB reset alone in mid-traffic
