@@ -1,4 +1,4 @@
-"""Render a DEF with its LEFs to a PNG: macros, rows' cells, pins and the upper grid.
+"""Render a DEF with its LEFs to a PNG: cells, SRAM supply bars, pins and keep-outs.
 
 usage: $PYTHON_EXE flow/layout_png.py OUT.png DESIGN.def LEF...
 """
@@ -33,9 +33,6 @@ colours = {
     "M3.PIN": 0xcc0000,
     "M4.PIN": 0xcc0000,
     "M5.PIN": 0xcc0000,
-    "M7": 0x3366cc,
-    "M8": 0x33aa33,
-    "M9": 0x9933cc,
 }
 view.clear_layers()
 for info in layout.layer_infos():
@@ -50,4 +47,4 @@ for info in layout.layer_infos():
     view.insert_layer(view.end_layers(), props)
 
 view.zoom_fit()
-view.save_image(out, 1200, 800)
+view.save_image(out, 900, 580)

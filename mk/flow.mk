@@ -12,17 +12,21 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(abspath $(FLOW_RTL))'
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(abspath $(FLOW_RTL))' $(FLOW_ORFS_ARGS)
 FLOW_ENV = . $(FLOW_OBJECTS)/vars.sh &&
 FLOW_OPENROAD = openroad -no_splash -exit -threads $(FLOW_THREADS)
 
-# CI's placement is neither timing- nor congestion-driven, which saves most of
-# the place stage; the checks that CI needs depend on neither
+# CI's placement is neither timing- nor congestion-driven and writes no stage
+# reports, which saves most of the place stage; its checks depend on none of these
 FLOW_CI_PLACE_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+FLOW_CI_ORFS_ARGS = SKIP_REPORT_METRICS=1
 FLOW_PLACE_ARGS ?= $(if $(filter true,$(CI)),$(FLOW_CI_PLACE_ARGS))
+FLOW_ORFS_ARGS ?= $(if $(filter true,$(CI)),$(FLOW_CI_ORFS_ARGS))
 
-# a stage reruns only when the content of its inputs changes
-FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/ccb/config.mk $(wildcard views/*.lib)
+# a stage reruns only when the content of its inputs changes; synthesis reads
+# only the part of the setup above its floorplan section
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard views/*.lib)
+FLOW_SYNTH_SETUP = $(shell sed -n '1,/^\# floorplan/p' flow/ccb/config.mk | md5sum)
 FLOW_SDC_INPUTS = $(wildcard constraints/*.sdc)
 FLOW_FLOORPLAN_INPUTS = $(wildcard flow/lib/*.tcl) $(wildcard flow/ccb/*.tcl) flow/ccb/config.mk \
   $(wildcard constraints/*.sdc) $(wildcard views/*.lef views/*.lib)
@@ -39,7 +43,7 @@ endef
 flow-stamps:
 
 $(FLOW_STAMPS)/synth.md5: flow-stamps
-	$(call flow_stamp,$(FLOW_SYNTH_INPUTS),$(FLOW_RTL) $(FLOW_DONT_USE))
+	$(call flow_stamp,$(FLOW_SYNTH_INPUTS),$(FLOW_RTL) $(FLOW_DONT_USE) $(FLOW_SYNTH_SETUP))
 
 $(FLOW_STAMPS)/sdc.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_SDC_INPUTS))
@@ -84,12 +88,13 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	  $(FLOW_OPENROAD) flow/check_floorplan.tcl
 
 early: $(FLOW_RESULTS)/3_place.odb
-	signoff run signoff/ccb.toml --early $(FLOW_RESULTS)/3_place.odb -j $(FLOW_THREADS)
+	signoff run signoff/ccb.toml --early $(FLOW_RESULTS)/3_place.odb -j $(FLOW_THREADS) --out $(FLOW_BUILD)/early
 
 # CI: the flow through placement on a fresh build folder, then the checks
 ci-place:
 	rm -rf $(FLOW_BUILD)
-	$(MAKE) --no-print-directory check-floorplan early FLOW_PLACE_ARGS='$(FLOW_CI_PLACE_ARGS)'
+	$(MAKE) --no-print-directory check-floorplan early \
+	  FLOW_PLACE_ARGS='$(FLOW_CI_PLACE_ARGS)' FLOW_ORFS_ARGS='$(FLOW_CI_ORFS_ARGS)'
 
 views:
 	tclsh views/d2d_phy_views.tcl build/flow-views
