@@ -1,9 +1,13 @@
 include = "signoff/ccb.limits.toml"
 design = "design.json"
 
+# the flow's stage to judge; -D stage=3_place serves the netlist checks before routing
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow-ccb/results/asap7/ccb/base/1_2_yosys.v"
-odb = "build/flow-ccb/results/asap7/ccb/base/6_final.odb"
+odb = "build/flow-ccb/results/asap7/ccb/base/$stage.odb"
 gds = "build/flow-ccb/results/asap7/ccb/base/6_final.gds"
 
 [[mode]]
@@ -45,3 +49,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and their ports are added by the flow after synthesis"
+
+# crossings between clk and pclk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage_first"]
+reason = "rst_n is asynchronous at the pin and enters the clk domain through ccb_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["preset_n"]
+to = ["u_apb_reset_sync.stage_first"]
+reason = "preset_n is asynchronous at the pin and enters the pclk domain through ccb_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage_second"]
+reason = "the core's synchronized reset is read in the pclk domain through a ccb_sync, so that the APB side waits for the core to leave reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_req", "u_core_regs.core_ack"]
+reason = "request and acknowledge of the APB window handshake, each through a ccb_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_write", "u_apb.core_wdata", "u_apb.core_addr"]
+reason = "held by the pclk side from the request to the acknowledge, and sampled in the clk domain only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.core_rdata", "u_core_regs.core_error"]
+reason = "held by the clk side from the acknowledge to the next request, and read in the pclk domain only after the synchronized acknowledge"
