@@ -36,8 +36,11 @@ package ccb_far_l2;
   message_t deferred_reads[$];
   staged_t staged_responses[$];
 
-  // extra cycles before the far L2 acknowledges an invalidation of this line
-  int inval_ack_delay[line_t];
+  // extra cycles before the far L2 acknowledges an invalidation, by line and lowest sector
+  int inval_ack_delay[sector_key_t];
+
+  // far requests whose answers are held back, then given in random order
+  message_t held_answers[$];
 
   // requester of the dut's home lines
   int link_kind[256];
@@ -66,6 +69,7 @@ package ccb_far_l2;
     deferred_reads.delete();
     staged_responses.delete();
     inval_ack_delay.delete();
+    held_answers.delete();
     for (int index = 0; index < 256; index++)
       link_kind[index] = KIND_FREE;
     response_left = 0;
@@ -87,7 +91,7 @@ package ccb_far_l2;
   function automatic bit idle();
     return outstanding() == 0 && pending_writes.size() == 0 && waiting_writes.size() == 0 && deferred_reads.size() == 0 &&
            directed.size() == 0 && delayed_acks.size() == 0 && tx_requests.size() == 0 && tx_responses.size() == 0 &&
-           staged_responses.size() == 0 &&
+           staged_responses.size() == 0 && held_answers.size() == 0 &&
            tx_acks.size() == 0 && rx_requests.size() == 0 && rx_responses.size() == 0;
   endfunction
 
@@ -432,7 +436,8 @@ package ccb_far_l2;
     if (hdr_op(response.header) == OP_INVAL) begin
       if (far_cache.exists(line))
         far_cache[line].valid &= ~mask;
-      queue_ack({LINK_KIND_INVAL, 8'(id)}, inval_ack_delay.exists(line) ? inval_ack_delay[line] : 0);
+      queue_ack({LINK_KIND_INVAL, 8'(id)}, inval_ack_delay.exists(key_of(line, lowest_sector(mask))) ?
+                inval_ack_delay[key_of(line, lowest_sector(mask))] : 0);
       return;
     end
     if (link_kind[id] != KIND_READ || link_line[id] != hdr_addr(response.header) || link_mask[id] != mask) begin
@@ -448,8 +453,20 @@ package ccb_far_l2;
 
   function automatic void step();
     take_acks();
-    if (far_request_drain && request_waiting())
-      serve_request(take_request());
+    if (far_request_drain && request_waiting()) begin
+      message_t request;
+      request = take_request();
+      if (hold_far_answers && hdr_op(request.header) != OP_EVICT)
+        held_answers.push_back(request);
+      else
+        serve_request(request);
+    end
+    if (!hold_far_answers && held_answers.size() > 0) begin
+      int pick;
+      pick = $urandom_range(0, held_answers.size() - 1);
+      serve_request(held_answers[pick]);
+      held_answers.delete(pick);
+    end
     take_response();
 
     // reads held behind a far write

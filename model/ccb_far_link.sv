@@ -58,6 +58,9 @@ package ccb_far_link;
   longint unsigned last_ack_cycle = 0;
   int ack_spacing = 2;
 
+  // flits of the dut sent before this cycle must be idle
+  longint unsigned quiet_until = 0;
+
   // measurements
   longint unsigned window_start = 0;
   longint unsigned window_end = 0;
@@ -91,7 +94,7 @@ package ccb_far_link;
     rx_request_due.delete();
     rx_response_due.delete();
     rx_acks.delete();
-    startup_left = STARTUP_CYCLES;
+    startup_left = far_startup_cycles;
     credits_loaded = 0;
     seen_received = 0;
     dut_sent_seen = 0;
@@ -179,6 +182,9 @@ package ccb_far_link;
     if (header[LINK_INIT_BIT]) begin
       if (request_field != REQ_ENTRIES || response_field != RESP_ENTRIES)
         fail($sformatf("dut's init header offers %0d request and %0d response credits", request_field, response_field));
+      if (header[LINK_ACK_VALID_LSB +: LINK_ACKS] != '0)
+        fail($sformatf("dut's init header carries acknowledgment ids (%016h)", header));
+
       if (!credits_loaded) begin
         request_credits = request_field;
         response_credits = response_field;
@@ -279,6 +285,9 @@ package ccb_far_link;
     int sectors;
     if (in_reset)
       return;
+    if (tx_cycle < quiet_until && flit != '0)
+      fail($sformatf("dut sent a flit that is not idle in cycle %0d, before its directory clear ends in cycle %0d", tx_cycle,
+                     quiet_until));
     header_slots = 0;
     ack_headers = 0;
     completions = '{0, 0, 0};
@@ -385,7 +394,7 @@ package ccb_far_link;
   endfunction
 
   function automatic bit ack_due(input longint unsigned send_cycle);
-    if (!seen_received)
+    if (!seen_received || (far_extra_inits > 0 && credits_loaded))
       return 1;
     if (tx_acks.size() == 0 && request_return == 0 && response_return == 0)
       return 0;
@@ -397,18 +406,23 @@ package ccb_far_link;
     logic [HDR_BITS-1:0] header;
     header = '0;
     header[HDR_OP_LSB +: 4] = OP_ACK;
-    for (int entry = 0; entry < LINK_ACKS; entry++)
-      if (tx_acks.size() > 0) begin
-        header[LINK_ACK_VALID_LSB + entry] = 1'b1;
-        header[LINK_ACK_ENTRY_LSB + LINK_ACK_BITS*entry +: LINK_ACK_BITS] = tx_acks.pop_front();
-      end
-    if (!seen_received) begin
+    if (seen_received && far_extra_inits > 0) begin
+      far_extra_inits--;
+      header[LINK_INIT_BIT] = 1'b1;
+      header[LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = CREDIT_BITS'(REQ_ENTRIES);
+      header[LINK_RESP_CREDIT_LSB +: CREDIT_BITS] = CREDIT_BITS'(RESP_ENTRIES);
+    end else if (!seen_received) begin
       header[LINK_INIT_BIT] = 1'b1;
       header[LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = CREDIT_BITS'(REQ_ENTRIES);
       header[LINK_RESP_CREDIT_LSB +: CREDIT_BITS] = CREDIT_BITS'(RESP_ENTRIES);
     end else begin
       int request_field;
       int response_field;
+      for (int entry = 0; entry < LINK_ACKS; entry++)
+        if (tx_acks.size() > 0) begin
+          header[LINK_ACK_VALID_LSB + entry] = 1'b1;
+          header[LINK_ACK_ENTRY_LSB + LINK_ACK_BITS*entry +: LINK_ACK_BITS] = tx_acks.pop_front();
+        end
       request_field = request_return > 63 ? 63 : request_return;
       response_field = response_return > 63 ? 63 : response_return;
       header[LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = CREDIT_BITS'(request_field);

@@ -55,7 +55,7 @@ module ccb_home_l2
     logic [59:0] field;
     field = '0;
     for (int entry = 0; entry < PORT_ACKS; entry++)
-      if (ack_jobs.size() > 0)
+      if (ack_jobs.size() > 0 && !hold_home_acks)
         field[PORT_ACK_BITS*entry +: PORT_ACK_BITS] = {1'b1, 6'd1, ack_jobs.pop_front()};
     if (ack_jobs.size() > 0)
       oldest_ack = cycle;
@@ -120,6 +120,8 @@ module ccb_home_l2
     foreach (notify_queue[index]) begin
       bit earlier;
       earlier = 0;
+      if (notify_queue[index].due > cycle)
+        continue;
       for (int prior = 0; prior < index; prior++)
         if (notify_queue[prior].line == notify_queue[index].line)
           earlier = 1;
@@ -190,7 +192,8 @@ module ccb_home_l2
             rdata_beats = sector_count(job.mask);
             out1_beat = {make_header(OP_RDATA, job.id, job.line, job.mask, 8'd0), rdata_data[0]};
             out1_pending = 1;
-          end else if (ack_jobs.size() >= PORT_ACKS || (ack_jobs.size() > 0 && cycle >= oldest_ack + home_ack_wait)) begin
+          end else if (!hold_home_acks &&
+                       (ack_jobs.size() >= PORT_ACKS || (ack_jobs.size() > 0 && cycle >= oldest_ack + home_ack_wait))) begin
             out1_beat = {OP_ACK, ack_field(), random_sector()};
             out1_pending = 1;
           end

@@ -25,6 +25,7 @@ package ccb_local_l2;
     logic inval_known;
     logic expect_inval;
     logic measure;
+    longint unsigned due;
   } notify_job_t;
 
   localparam int QUEUE_LIMIT = 12;
@@ -148,6 +149,7 @@ package ccb_local_l2;
       tag_line[tag] = line;
       tag_mask[tag] = 4'(1 << sector);
       tag_operator[tag] = operator;
+      reduce_cycles.delete(8'(tag));
       reduce_made[tag] = 0;
       reduce_issued[tag] = 0;
       reduce_last[tag] = '0;
@@ -241,7 +243,8 @@ package ccb_local_l2;
   endfunction
 
   // expect_inval: 1 the notify must invalidate, 0 it must not, -1 either
-  function automatic bit notify(input line_t line, input logic [3:0] mask, input int expect_inval = -1, input bit measure = 0);
+  function automatic bit notify(input line_t line, input logic [3:0] mask, input int expect_inval = -1, input bit measure = 0,
+                                input int delay = 0);
     notify_job_t job;
     int tag;
     tag = free_notify_tag();
@@ -256,6 +259,7 @@ package ccb_local_l2;
     job.inval_known = expect_inval >= 0;
     job.expect_inval = expect_inval > 0;
     job.measure = measure;
+    job.due = cycle + delay;
     notify_queue.push_back(job);
     return 1;
   endfunction

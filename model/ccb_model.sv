@@ -250,6 +250,10 @@ package ccb_model;
   int far_ack_delay = 0;
   bit hold_home_reads = 0;
   line_t held_read_line = '0;
+  bit hold_home_acks = 0;
+  bit hold_far_answers = 0;
+  int far_startup_cycles = 260;
+  int far_extra_inits = 0;
 
   // a notify queued in the cycle the home L2 hands over read data of this line
   bit notify_after_rdata = 0;
@@ -328,6 +332,17 @@ package ccb_model;
   int unsigned inval_count = 0;
   int unsigned release_count = 0;
   int unsigned victim_count = 0;
+  longint unsigned release_log[$];
+  longint unsigned inval_ack_sent[256];
+  int victim_ids[$];
+
+  typedef struct packed {
+    logic [7:0] tag;
+    int count;
+  } merge_t;
+
+  merge_t merge_log[$];
+  longint unsigned reduce_cycles[logic [7:0]][$];
   int unsigned matched_inval_count = 0;
   int unsigned merged_groups = 0;
   int unsigned merged_reductions = 0;
@@ -416,6 +431,9 @@ package ccb_model;
     notifies.delete();
     parity_sets.delete();
     set_handover_cycle.delete();
+    merge_log.delete();
+    reduce_cycles.delete();
+    victim_ids.delete();
     inval_count = 0;
     release_count = 0;
   endfunction
@@ -477,6 +495,7 @@ package ccb_model;
     request.data = data;
     request.serial = dut_sequence;
     if (hdr_op(header) == OP_REDUCE) begin
+      reduce_cycles[tag].push_back(cycle);
       reduce_operands[tag].push_back(data);
       reduce_sequences[tag].push_back(dut_sequence);
       reduce_issued[tag]++;
@@ -589,6 +608,7 @@ package ccb_model;
           void'(reduce_sequences[8'(tag)].pop_front());
         end
         far_link_count[id] = count;
+        merge_log.push_back('{8'(tag), count});
         merged_groups++;
         merged_reductions += count;
         if (count > largest_merge)
@@ -783,8 +803,10 @@ package ccb_model;
         end
       end
     dut_invals[id].victim = !found;
-    if (!found)
+    if (!found) begin
       victim_count++;
+      victim_ids.push_back(id);
+    end
   endfunction
 
   // the far die's acknowledgment of an INVAL goes out in the flit of cycle sent
@@ -795,6 +817,7 @@ package ccb_model;
       return;
     end
     dut_inval_pending[id] = 0;
+    inval_ack_sent[id] = sent;
     line = dut_invals[id].line;
     // An acknowledgment sent in the cycle of a notify's handshake counts for it, since the far die may drop its copy in
     // that same cycle.
@@ -871,6 +894,7 @@ package ccb_model;
       end
     dut_memory[notifies[found].line] = line_data;
     notifies.delete(found);
+    release_log.push_back(cycle);
     release_count++;
     released_writes++;
   endfunction

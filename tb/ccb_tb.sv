@@ -324,6 +324,10 @@ module ccb_tb;
     far_response_drain = 1;
     far_ack_delay = 0;
     hold_home_reads = 0;
+    hold_home_acks = 0;
+    hold_far_answers = 0;
+    far_startup_cycles = 260;
+    far_extra_inits = 0;
     stop_traffic = 0;
   endtask
 
@@ -346,6 +350,8 @@ module ccb_tb;
     far_request_drain = 1;
     far_response_drain = 1;
     hold_home_reads = 0;
+    hold_home_acks = 0;
+    hold_far_answers = 0;
     start = cycle;
     while (!quiet() && cycle < start + 6000)
       cycles(1);
@@ -378,7 +384,7 @@ module ccb_tb;
   bit offer_after_reset = 0;
 
   // Resets are released a quarter period after a rising edge, so the models act on them at the falling edge that follows.
-  task automatic link_reset(input int far_offset);
+  task automatic link_reset(input int far_offset, input int length = 100);
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 0;
@@ -388,7 +394,7 @@ module ccb_tb;
     reset_rise = 64'hFFFF_FFFF_FFFF;
     reset_known = 1;
     reset_transactions();
-    repeat (100 + (far_offset < 0 ? -far_offset : 0)) @(posedge clk);
+    repeat (length + (far_offset < 0 ? -far_offset : 0)) @(posedge clk);
     #(period_ns / 4.0);
     if (far_offset < 0) begin
       far_reset_n = 1;
@@ -398,6 +404,7 @@ module ccb_tb;
     rst_n = 1;
     l2_reset_n = 1;
     reset_rise = cycle;
+    ccb_far_link::quiet_until = cycle + 256;
     if (offer_after_reset)
       first_cycle_offers();
     if (far_offset > 0) begin
@@ -468,6 +475,16 @@ module ccb_tb;
     if (ccb_local_l2::tags_in_use() != 0)
       fail($sformatf("%s: %0d requests of the dut's L2 were never answered", what, ccb_local_l2::tags_in_use()));
   endtask
+
+  // lines anywhere in the address space, so every address bit of a message changes
+  function automatic void random_lines(input int count);
+    dut_home_lines.delete();
+    far_home_lines.delete();
+    for (int index = 0; index < count; index++) begin
+      dut_home_lines.push_back(make_line(0, $urandom_range(0, 3), $urandom_range(0, 255), $urandom_range(0, (1 << 25) - 1)));
+      far_home_lines.push_back(make_line(1, $urandom_range(0, 3), $urandom_range(0, 255), $urandom_range(0, (1 << 25) - 1)));
+    end
+  endfunction
 
   function automatic void use_lines(input int region, input int count, input int bank, input int set);
     dut_home_lines.delete();

@@ -206,6 +206,38 @@ task automatic test_atomic();
   if (merged_groups - base != 6)
     fail($sformatf("with a merge window of 0, 6 reductions left as %0d", merged_groups - base));
 
+  // A reduction that reaches l2_out0 window cycles after the one that opened its entry merges (the entry is then
+  // window - 1 cycles old), and one a cycle later does not.
+  begin
+    int windows[12] = '{1, 2, 3, 4, 5, 7, 8, 13, 16, 64, 128, 255};
+    foreach (windows[index]) begin
+      apb_write(ADDR_CONTROL, 32'(windows[index]));
+      for (int late = 0; late < 2; late++) begin
+        int spacing;
+        int tag;
+        int first;
+        int sent;
+        line_t line;
+        spacing = windows[index] + late;
+        line = make_line(1, index % 4, 160 + index, 7 + late);
+        first = merge_log.size();
+        tag = ccb_local_l2::reduce(line, late * 2, RED_ADD, -2, 2);
+        void'(ccb_local_l2::reduce(line, late * 2, RED_ADD, tag, 2 + spacing));
+        cycles(spacing + 10);
+        if (reduce_cycles[8'(tag)].size() != 2 || reduce_cycles[8'(tag)][1] - reduce_cycles[8'(tag)][0] != spacing)
+          fail($sformatf("window %0d: the two reductions did not reach l2_out0 %0d cycles apart", windows[index], spacing));
+        wait_dut_idle("atomic window edge");
+        sent = 0;
+        for (int entry = first; entry < merge_log.size(); entry++)
+          if (merge_log[entry].tag == 8'(tag))
+            sent++;
+        if (sent != (late ? 2 : 1))
+          fail($sformatf("window %0d: two reductions %0d cycles apart left as %0d far reductions, expected %0d", windows[index],
+                         spacing, sent, late ? 2 : 1));
+      end
+    end
+  end
+
   apb_write(ADDR_CONTROL, 32'd8);
   note($sformatf("%0d reductions left in %0d merged reductions, at most %0d in one", merged_reductions, merged_groups, largest_merge));
   drain("atomic");
@@ -214,6 +246,7 @@ endtask
 // ready toggled and held low on every L2 port; far response credits withheld
 task automatic test_backpressure();
   line_t lines[16];
+  int base;
   watchdog = 16000;
 
   // the far die stops draining responses, so read data queues in the dut and l2_out1 stalls
@@ -247,7 +280,86 @@ task automatic test_backpressure();
     fail("no notify waited behind read data of its line on a stalled l2_out1");
   drain("backpressure rdata");
 
+  // releases held behind l2_release_ready leave back to back once it rises
+  release_ready_percent = 0;
+  base = release_log.size();
+  for (int index = 0; index < 6; index++)
+    void'(ccb_local_l2::notify(make_line(0, index % 4, 160 + index, 820), 4'b0001, 0));
+  cycles(80);
+  if (!l2_release_valid)
+    fail("l2_release_valid is low with six releases due");
+  release_ready_percent = 100;
+  wait_released("held releases");
+  if (release_log.size() - base != 6)
+    fail($sformatf("six held notifies gave %0d releases", release_log.size() - base));
+  for (int index = base + 1; index < release_log.size(); index++)
+    if (release_log[index] != release_log[index - 1] + 1)
+      fail($sformatf("held releases left in cycles %0d and %0d, not back to back", release_log[index - 1], release_log[index]));
+
+  // acknowledgment bursts from l2_out1, four entries a beat, while l2_iack also acknowledges and read data flows
+  for (int index = 0; index < 16; index++)
+    void'(ccb_local_l2::read(make_line(1, index % 4, 170 + index / 4, 830), 4'b1111));
+  wait_dut_idle("lines for the invalidations");
+  hold_home_acks = 1;
+  for (int index = 0; index < 120; index++)
+    ccb_far_l2::ask(OP_WRITE, make_line(0, index % 4, 180 + index / 8, 840), 4'b0001 << (index % 4), 3'd0);
+  begin
+    longint unsigned start;
+    start = cycle;
+    while (ccb_local_l2::ack_jobs.size() < 100 && cycle < start + 1000)
+      cycles(1);
+    if (ccb_local_l2::ack_jobs.size() < 100)
+      fail($sformatf("only %0d acknowledgments gathered at the home L2", ccb_local_l2::ack_jobs.size()));
+  end
+  for (int index = 0; index < 8; index++)
+    ccb_far_l2::ask(OP_READ, make_line(0, index % 4, 200 + index, 850), 4'b1111, 3'd0);
+  for (int index = 0; index < 16; index++)
+    ccb_far_l2::local_write(make_line(1, index % 4, 170 + index / 4, 830), 4'b1111);
+  cycles(30);
+  hold_home_acks = 0;
+  drain("acknowledgment bursts");
+
+  // request tracker full: 256 requests outstanding, answered in random order
+  max_dut_requests = 256;
+  hold_far_answers = 1;
+  for (int index = 0; index < 256; index++)
+    if (index % 3 == 0)
+      void'(ccb_local_l2::write(make_line(1, index % 4, index % 256, 860 + index / 64), index % 4, random_sector()));
+    else
+      void'(ccb_local_l2::read(make_line(1, index % 4, index % 256, 860 + index / 64), 4'b0001 << (index % 4)));
+  begin
+    longint unsigned start;
+    start = cycle;
+    while ((ccb_local_l2::issue_queue.size() > 0 || requester.out0_pending) && cycle < start + 2000)
+      cycles(1);
+  end
+  cycles(40);
+  if (ccb_far_l2::held_answers.size() != 256)
+    fail($sformatf("the far die holds %0d requests, not 256", ccb_far_l2::held_answers.size()));
+  apb_expect(ADDR_STATUS, 32'h10, 32'h10);
+
+  // an EVICT needs no tracker entry and still passes
+  ccb_local_l2::evict(make_line(1, 0, 0, 860), 4'b0001);
+  cycles(40);
+  hold_far_answers = 0;
+  wait_dut_idle("tracker full");
+  max_dut_requests = 64;
+  drain("tracker full");
+
+  // random traffic anywhere in the address space while both far buffers stop and start
+  stop_traffic = 0;
+  random_lines(24);
+  random_traffic(14);
+  for (int phase = 0; phase < 10; phase++) begin
+    far_request_drain = phase % 3 != 1;
+    far_response_drain = phase % 4 != 2;
+    in1_ready_percent = (phase % 5 == 3) ? 10 : 90;
+    cycles(200);
+  end
+  drain("random addresses");
+
   // random traffic against random ready
+  defaults();
   use_lines(6, 12, 0, 90);
   random_traffic(10);
   in0_ready_percent = 50;
