@@ -10,3 +10,4 @@ Each row is one run that decided something; its record is the `.rst` of the same
 | [real-2](real-2.rst) | RTL c15cca8 | failed in global placement | n/a | n/a | n/a | n/a | n/a | 39,424 at the floorplan | 57% at the floorplan | 126,796 at global placement |
 | [real-3](real-3.rst) | RTL c15cca8 | detailed placement, scan rule failed | -144.6 | -26,610 | 437 | 4.33% | n/a | 39,992 | 58% | 137,324 |
 | [real-4](real-4.rst) | RTL c15cca8 | detailed placement, all floorplan rules met | -96.4 | -18,107 | 438 | 4.39% | n/a | 39,937 | 58% | 136,849 |
+| [exp-1](exp-1.rst) | RTL c15cca8 | global placement, stopped | -1,448 after global placement | -704,819 after global placement | n/a | 8.36% | n/a | n/a | n/a | n/a |
