@@ -1,5 +1,5 @@
 # physical flow of ccb through placement, with ORFS as the engine
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow-ccb
 FLOW_THREADS ?= 8
 FLOW_CONFIG := $(abspath flow/ccb/config.mk)
