@@ -4,7 +4,7 @@
 
 ![placed ccb, run real-4](runs/real-4.png)
 
-The design is **not signed off**. It has been taken through detailed placement, not yet through the clock tree, routing or a whole sign-off run. Figures come from the commit or run named in each row; the bench figures are from commit b8e17a3.
+The design is **not signed off**. It has been taken through detailed placement, not yet through the clock tree, routing or a whole sign-off run. Figures come from the commit or run named in each row. The bench figures and the mutant count are from commit f549c65, and the RTL has not changed since commit 8ab78f4.
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ The design is **not signed off**. It has been taken through detailed placement, 
 | acknowledgment flit to release | at most 5 cycles | 4 | bench run `latency` |
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | -96.4 ps, ideal clocks, placement parasitics | runs/real-4 (RTL c15cca8) |
 | hold at SS and FF | slack at least 0 | not measured (no clock tree) | |
-| placed cells | about 50,000 (ceiling 100,000) | 136,849 placed, 119,349 at synthesis (b8e17a3's RTL at 8ab78f4) | runs/real-4, CI synthesis |
+| placed cells | about 50,000 (ceiling 100,000) | 119,349 at synthesis and 125,544 at placement of the current RTL; 136,849 in run real-4 | CI's flow at ac86d28; runs/real-4 (RTL c15cca8) |
 | starting utilization | 53% | 53.1% | runs/real-4 |
 | outline aspect | 1.6:1, long south edge on the die edge | 332.21 x 207.36 um core (1.60) | runs/real-4 |
 | signals on M1 to M7, M8 and M9 for power | | set in the flow, not yet routed | flow/ccb/config.mk |
@@ -26,10 +26,11 @@ The design is **not signed off**. It has been taken through detailed placement, 
 | idle standard-cell power | at most 15% of full load | not measured | |
 | static IR drop | within 3% per rail | not measured | |
 | protocol models | no error, each broken rule caught | 3 models pass, 18 of 18 broken rules caught | `make model`, doc/models.rst |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 24 of 30, and 13 of 20 | sign-off mutant check at f549c65 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size, the PHY views, the constraints for both modes, the self-checking testbench (12 runs, every run passes, all four bench figures met), the floorplan, power grid, pin and macro placement, scan insertion and stitching, and placement with every floorplan rule met.
+Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size, the PHY views, the constraints for both modes, the self-checking testbench (12 runs, every run passes, all four bench figures met), the floorplan, power grid, pin and macro placement, scan insertion and stitching, and placement with every floorplan rule met. CI's flow on the current RTL passes the floorplan rules and the early sign-off (constraints, exceptions and taps in both modes).
 
 Open, each with its figure in `signoff/pending` or above:
 - Mutants: the bench catches fewer drawn mutants than the sign-off bar (`signoff/pending`).
