@@ -11,7 +11,8 @@ FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 # the platform overwrites DONT_USE_CELLS from the design's setup, so it goes on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the engine's stage targets must run in order, whatever -j the caller gives
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(abspath $(FLOW_RTL))' $(FLOW_ORFS_ARGS)
 FLOW_ENV = . $(FLOW_OBJECTS)/vars.sh &&
@@ -94,7 +95,7 @@ early: $(FLOW_RESULTS)/3_place.odb
 # CI: the flow through placement on a fresh build folder, then the checks
 ci-place:
 	rm -rf $(FLOW_BUILD)
-	$(MAKE) --no-print-directory check-floorplan early \
+	$(MAKE) -j1 --no-print-directory check-floorplan early \
 	  FLOW_PLACE_ARGS='$(FLOW_CI_PLACE_ARGS)' FLOW_ORFS_ARGS='$(FLOW_CI_ORFS_ARGS)'
 
 views:
