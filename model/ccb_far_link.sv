@@ -39,6 +39,7 @@ package ccb_far_link;
   bit seen_received = 0;
   bit dut_sent_seen = 0;
   bit init_sent = 0;
+  bit first_init_seen = 0;
   longint unsigned first_init_cycle = 0;
   bit seen_sent = 0;
   longint unsigned first_seen_cycle = 0;
@@ -591,6 +592,7 @@ package ccb_far_link;
             last_ack_cycle = send_cycle;
             if (group[pick].header[LINK_INIT_BIT] && !init_sent) begin
               init_sent = 1;
+              first_init_seen = group[pick].header[LINK_SEEN_BIT];
               first_init_cycle = send_cycle;
             end
             if (group[pick].header[LINK_SEEN_BIT] && !seen_sent) begin

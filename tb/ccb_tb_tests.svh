@@ -474,6 +474,60 @@ task automatic test_directory();
     wait_released("directory parity way kept");
   end
   apb_expect(ADDR_STATUS, 32'h4, 32'h4);
+
+  // a victim taken with 0 to 5 invalidations pending, then a notify of the victim line waits for its acknowledgment
+  far_ack_delay = 60;
+  for (int pending = 0; pending < 6; pending++) begin
+    int victims_before;
+    int id;
+    longint unsigned start;
+    for (int index = 0; index < pending; index++)
+      far_read(make_line(0, 3, 120 + index, 900 + pending), 4'b0001);
+    for (int index = 0; index < pending; index++)
+      void'(ccb_local_l2::notify(make_line(0, 3, 120 + index, 900 + pending), 4'b0001, 1));
+    victims_before = victim_ids.size();
+    for (int index = 0; index < 9; index++)
+      far_read(make_line(0, 2, 130 + pending, 910 + index), 4'b0001);
+    start = cycle;
+    while (victim_ids.size() == victims_before && cycle < start + 200)
+      cycles(1);
+    if (victim_ids.size() == victims_before) begin
+      fail("nine lines in one set gave no victim invalidation");
+      continue;
+    end
+    id = victim_ids[victims_before];
+    void'(ccb_local_l2::notify(dut_invals[id].line, 4'b0001, 0));
+    wait_released("notify of a victim line");
+    if (release_log[release_log.size() - 1] <= inval_ack_sent[id] + PHY_DELAY)
+      fail($sformatf("notify of victim line %s released in cycle %0d, before the victim acknowledgment of cycle %0d arrived",
+                     line_name(dut_invals[id].line), release_log[release_log.size() - 1], inval_ack_sent[id]));
+  end
+  far_ack_delay = 0;
+
+  // two notifies of one line in consecutive cycles, acknowledged in the other order
+  line = make_line(0, 1, 140, 920);
+  far_read(line, 4'b0011);
+  ccb_far_l2::inval_ack_delay[key_of(line, 0)] = 20;
+  void'(ccb_local_l2::notify(line, 4'b0001, 1));
+  void'(ccb_local_l2::notify(line, 4'b0010, 1, 0, 1));
+  wait_released("acknowledgments out of order");
+  ccb_far_l2::inval_ack_delay.delete();
+
+  // a release held in the port while a second notify of its line arrives, ready rising 2 cycles before to 4 after
+  for (int offset = -2; offset <= 4; offset++) begin
+    longint unsigned start;
+    line = make_line(0, 2, 141, 932 + offset);
+    far_read(line, 4'b0001);
+    release_ready_percent = 0;
+    void'(ccb_local_l2::notify(line, 4'b0001, 1));
+    cycles(60);
+    start = cycle;
+    void'(ccb_local_l2::notify(line, 4'b0001, 0, 0, 10));
+    while (longint'(cycle) < longint'(start) + 10 + offset)
+      cycles(1);
+    release_ready_percent = 100;
+    wait_released("release port and a second notify");
+  end
   drain("directory");
 endtask
 
@@ -737,9 +791,9 @@ task automatic test_reset_apb();
   apb_write(ADDR_CONTROL, 32'd8);
 endtask
 
-// the far die leaves reset 100 cycles prior, then 100 cycles after, the dut
+// link start-up with the far die out of reset before and after the dut
 task automatic test_far_reset();
-  watchdog = 16000;
+  watchdog = 30000;
   use_lines(11, 8, 0, 140);
   random_traffic(12);
   link_reset(-100);
@@ -748,14 +802,63 @@ task automatic test_far_reset();
   drain("far first");
   if (completed_dut_requests == 0 || completed_far_requests == 0)
     fail("no traffic completed with the far die out of reset first");
+
+  // far die 20 cycles behind, with traffic offered from the first cycle
   completed_dut_requests = 0;
   completed_far_requests = 0;
   use_lines(12, 8, 0, 141);
   stop_traffic = 0;
-  link_reset(100);
-  wait_link("dut first");
-  cycles(2000);
-  drain("dut first");
+  offer_after_reset = 1;
+  link_reset(20);
+  offer_after_reset = 0;
+  wait_link("far 20 cycles behind");
+  cycles(1500);
+  drain("far 20 cycles behind");
   if (completed_dut_requests == 0 || completed_far_requests == 0)
     fail("no traffic completed with the dut out of reset first");
+
+  // the far die loads the dut's credits before its own first init header, which then carries seen; the dut offers
+  // nothing and must still confirm, or the far die never gets back the credits of its 40 EVICTs
+  far_startup_cycles = 400;
+  link_reset(-20);
+  wait_link("far init flagged seen");
+  if (!ccb_far_link::first_init_seen)
+    fail("the far die's first init header was not flagged seen");
+  for (int index = 0; index < 40; index++)
+    ccb_far_l2::ask(OP_EVICT, make_line(0, index % 4, 10, 950 + index), 4'b0001, 3'd0);
+  drain("far init flagged seen");
+  far_startup_cycles = 260;
+
+  // resets of the shortest length while the dut sends init headers and while messages are on the link
+  use_lines(13, 8, 0, 142);
+  random_traffic(12);
+  stop_traffic = 0;
+  link_reset(0, 80);
+  while (cycle < reset_rise + 262)
+    cycles(1);
+  link_reset(0, 80);
+  wait_link("reset during start-up");
+  cycles(600);
+  link_reset(0, 80);
+  wait_link("reset in traffic");
+  cycles(1000);
+  drain("short resets");
+
+  // the far die repeats its init header after the dut has started sending, while its buffers stop draining
+  use_lines(14, 8, 0, 143);
+  random_traffic(16);
+  stop_traffic = 0;
+  link_reset(0);
+  wait_link("repeated init");
+  cycles(200);
+  far_extra_inits = 40;
+  far_request_drain = 0;
+  far_response_drain = 0;
+  cycles(200);
+  far_request_drain = 1;
+  far_response_drain = 1;
+  cycles(800);
+  if (far_extra_inits != 0)
+    fail("the far die did not send its repeated init headers");
+  drain("repeated init");
 endtask
