@@ -11,3 +11,4 @@ Each row is one run that decided something; its record is the `.rst` of the same
 | [real-3](real-3.rst) | RTL c15cca8 | detailed placement, scan rule failed | -144.6 | -26,610 | 437 | 4.33% | n/a | 39,992 | 58% | 137,324 |
 | [real-4](real-4.rst) | RTL c15cca8 | detailed placement, all floorplan rules met | -96.4 | -18,107 | 438 | 4.39% | n/a | 39,937 | 58% | 136,849 |
 | [exp-1](exp-1.rst) | RTL c15cca8 | global placement, stopped | -1,448 after global placement | -704,819 after global placement | n/a | 8.36% | n/a | n/a | n/a | n/a |
+| [real-5](real-5.rst) | RTL 66baf6f | detailed placement, all floorplan rules met, early sign-off PARTIAL | -154.4 | -226,074 | 279 | 4.91% | n/a | 38,947 | 58% | 129,205 |
