@@ -11,8 +11,8 @@ set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 
 # scan enable
-# held low in func and high in shift; the flow reads this file alone and leaves
-# scan_en free, so that the scan paths get hold repair as well
+# held low in func and high in shift. The flow reads this file alone and leaves
+# scan_en free, so that the scan paths get hold repair as well.
 if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {

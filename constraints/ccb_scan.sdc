@@ -16,14 +16,14 @@ foreach clock {clk pclk} {
   set_output_delay {*}$edge -min 0 [get_ports scan_out_${clock}*]
 }
 
-# the chains carry data only in shift; elsewhere a scan output just follows
-# the last flop of its chain, and nothing outside samples it
+# the chains carry data only in shift, and elsewhere a scan output just follows
+# the last flop of its chain, which nothing outside samples
 if {$sdc_mode ne "shift"} {
   set_false_path -to [get_ports scan_out*]
 }
 
 # the flow times the chains at the functional period, for their hold repair,
-# where the scan inputs' 4 ns budget cannot fit; shift times them at 10 ns
+# where the scan inputs' 4 ns budget cannot fit, while shift times them at 10 ns
 if {$sdc_mode eq "flow"} {
   set_false_path -from [get_ports scan_in*]
 }

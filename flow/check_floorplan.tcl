@@ -136,7 +136,7 @@ foreach inst [$block getInsts] {
 }
 verdict phy_keepout $problems "([format %.1f $keepout] um)"
 
-# macros: inside the core or on the die edge, on the grid, apart, pin edges facing logic
+# macros inside the die, on the grid, apart, pin edges facing logic
 set problems {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -164,7 +164,7 @@ foreach inst $macros {
     }
   }
   if {$inst eq $phy} continue
-  # SRAM pins are on the master's west edge: R0 faces them west, MY east
+  # SRAM pins are on the master's west edge, so R0 faces them west and MY east
   set orient [$inst getOrient]
   if {$orient ni {R0 MY}} {
     lappend problems "$name is turned $orient"
@@ -188,7 +188,7 @@ foreach inst $macros {
 }
 verdict macros $problems "([llength $macros] placed)"
 
-# pins: L2 ports north on vertical layers below M8, the rest west on horizontal layers
+# L2 pins north on vertical layers below M8, the rest west on horizontal layers
 set problems {}
 set north_x {}
 foreach bterm [$block getBTerms] {
@@ -267,7 +267,7 @@ foreach inst [$block getInsts] {
 }
 verdict layers_supply $problems "(signals to [setting MAX_ROUTING_LAYER], grid on [lsort [array names layers]])"
 
-# scan: every flop but the synchronizer stages swapped, and once stitched, every chain whole
+# scan flops and whole chains
 set problems {}
 set stages [sync_stages [setting CCB_SYNC_FLOPS]]
 set scan_count 0

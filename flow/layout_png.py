@@ -1,7 +1,3 @@
-"""Render a DEF with its LEFs to a PNG: cells, SRAM supply bars, pins and keep-outs.
-
-usage: $PYTHON_EXE flow/layout_png.py OUT.png DESIGN.def LEF...
-"""
 import os
 import sys
 
@@ -26,7 +22,7 @@ index = view.load_layout(def_file, options, True)
 view.max_hier()
 layout = view.cellview(index).layout()
 
-# colours by layer name; the rest stays hidden
+# colours by layer name, the rest hidden
 colours = {
     "OUTLINE": 0x808080,
     "PLACEMENT_BLK": 0xff9900,

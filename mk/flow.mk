@@ -19,14 +19,14 @@ FLOW_ENV = . $(FLOW_OBJECTS)/vars.sh &&
 FLOW_OPENROAD = openroad -no_splash -exit -threads $(FLOW_THREADS)
 
 # CI's placement is neither timing- nor congestion-driven and writes no stage
-# reports, which saves most of the place stage; its checks depend on none of these
+# reports, which saves most of the place stage, and its checks depend on none of these
 FLOW_CI_PLACE_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 FLOW_CI_ORFS_ARGS = SKIP_REPORT_METRICS=1
 FLOW_PLACE_ARGS ?= $(if $(filter true,$(CI)),$(FLOW_CI_PLACE_ARGS))
 FLOW_ORFS_ARGS ?= $(if $(filter true,$(CI)),$(FLOW_CI_ORFS_ARGS))
 
-# a stage reruns only when the content of its inputs changes; synthesis reads
-# only the part of the setup above its floorplan section
+# a stage reruns only when the content of its inputs changes, and synthesis
+# reads only the part of the setup above its floorplan section
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard views/*.lib)
 FLOW_SYNTH_SETUP = $(shell sed -n '1,/^\# floorplan/p' flow/ccb/config.mk | md5sum)
 FLOW_SDC_INPUTS = $(wildcard constraints/*.sdc)
@@ -67,7 +67,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.md5
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/sdc.md5
 	$(ORFS) do-1_synth
 
-# floorplan: outline from the synthesized area, then PHY, scan, pins, macros, taps and grid
+# floorplan from the synthesized area
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.md5
@@ -76,7 +76,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 	  $(FLOW_OPENROAD) flow/ccb/outline.tcl
 	. $(FLOW_BUILD)/outline.env && $(ORFS) DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" do-floorplan
 
-# placement: global placement, scan stitching, repair and legalization
+# placement, stitching, repair and legalization
 place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.md5

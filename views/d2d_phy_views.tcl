@@ -1,5 +1,4 @@
 #!/usr/bin/env tclsh
-# usage: tclsh views/d2d_phy_views.tcl [output directory]
 
 set out_dir [expr {[llength $argv] ? [lindex $argv 0] : [file dirname [info script]]}]
 file mkdir $out_dir

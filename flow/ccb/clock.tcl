@@ -6,7 +6,7 @@ lassign [site_size] site_width row_height
 # unit clock gates near the root
 # the gates fed straight from the clk port sit in one row at the middle of the
 # core, where the trunk from the west edge ends, so every unit's gated branch
-# starts from one point; gates inside a unit stay free to follow their flops
+# starts from one point. Gates inside a unit stay free to follow their flops.
 set gates {}
 foreach inst [[block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue

@@ -6,8 +6,8 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 lassign [ccb_phy_box] phy_x0 phy_y0 phy_x1 phy_y1
 set keepout [setting CCB_PHY_KEEPOUT]
 
-# place a facing pair: the west macro mirrored so that its pins face east,
-# the east one as drawn with its pins on its west edge
+# a facing pair is the west macro mirrored, with its pins facing east, and the
+# east one as drawn, with its pins on its west edge
 proc place_pair {west east x y channel} {
   lassign [master_size $west] width height
   place_block $west [snap_up $x 0.054] $y MY

@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAMs: M5 straps of their own across the M4 supply bars
+# SRAM straps across their M4 supply bars
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46} \
   -halo {0.5 0.5 0.5 0.5}
 lassign [setting CCB_PDN_M5] width spacing pitch offset
@@ -29,6 +29,6 @@ add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch 2.16 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# PHY: the core M8 straps land on its M7 straps
+# PHY straps under the core M8 straps
 define_pdn_grid -name phy -voltage_domains CORE -macro -cells d2d_phy -halo {0 0 0 0}
 add_pdn_connect -grid phy -layers {M7 M8}

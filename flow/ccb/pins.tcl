@@ -14,7 +14,7 @@ proc bus_bits {port width} {
 
 # north edge, in bit strips
 # strip b holds bit b of each beat's header field and of both sector halves,
-# as the PHY's strip b holds bit b of its four slots; strips run west to east
+# as the PHY's strip b holds bit b of its four slots, and strips run west to east
 set north [concat l2_wnotify_valid l2_wnotify_ready [bus_bits l2_wnotify_data 48] \
   l2_release_valid l2_release_ready [bus_bits l2_release_data 16]]
 set beat_ports {l2_out0_data l2_out1_data l2_in0_data l2_in1_data}
@@ -34,7 +34,7 @@ for {set bit 0} {$bit < 128} {incr bit} {
 lappend north {*}[concat l2_inval_valid l2_inval_ready [bus_bits l2_inval_data 48] \
   l2_iack_valid l2_iack_ready [bus_bits l2_iack_data 16]]
 
-# alternate pins between M5 and M3; an M5 pin that would meet an M5 strap goes on M3
+# pins alternate between M5 and M3, and an M5 pin that would meet an M5 strap goes on M3
 lassign [setting CCB_PDN_M5] strap_width strap_spacing strap_pitch strap_offset
 set strap_span [expr {2 * $strap_width + $strap_spacing}]
 set pitch [expr {($core_x1 - $core_x0 - 2.0) / [llength $north]}]

@@ -3,7 +3,7 @@ proc ccb_master_size {name} {
   return [list [to_um [$master getWidth]] [to_um [$master getHeight]]]
 }
 
-# Directory wings: banks 0 and 1 against the west edge, 2 and 3 against the
+# The directory wings hold banks 0 and 1 against the west edge, 2 and 3 against the
 # east edge, at mid height. A bank is two columns of two macros, pins facing a
 # shared channel. Its lower edge stays on a multiple of 2.16 um, where rows
 # and M4 tracks meet, so that the macro pins lie on tracks. Each bank is

@@ -108,7 +108,7 @@ proc make_port {name direction} {
   return $bterm
 }
 
-# chains are named after their clock: scan_in_clk0, scan_out_clk0, scan_in_pclk0 ...
+# chains are named after their clock (scan_in_clk0, scan_out_pclk0)
 proc scan_ports {chains} {
   foreach {clock count} $chains {
     for {set k 0} {$k < $count} {incr k} {
