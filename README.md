@@ -4,6 +4,8 @@
 
 ![placed ccb, run real-4](runs/real-4.png)
 
+The picture is of run real-4 (RTL c15cca8); run real-5 placed the current RTL with the same floorplan.
+
 The design is **not signed off**. It has been taken through detailed placement, not yet through the clock tree, routing or a whole sign-off run. Figures come from the commit or run named in each row. The bench figures and the mutant count are from commit f549c65, and the RTL has not changed since commit 8ab78f4.
 
 ## Targets and results
@@ -14,15 +16,15 @@ The design is **not signed off**. It has been taken through detailed placement, 
 | ingress throughput | at least 1.5 sectors per cycle | 1.500 | bench run `workload` |
 | write-notify to invalidation flit | at most 7 cycles | 6 | bench run `latency` |
 | acknowledgment flit to release | at most 5 cycles | 4 | bench run `latency` |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | -96.4 ps, ideal clocks, placement parasitics | runs/real-4 (RTL c15cca8) |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | -154.4 ps (egress request header queue), ideal clocks, placement parasitics; -96.4 ps in real-4 on the older RTL | runs/real-5 (RTL 66baf6f, the current RTL) |
 | hold at SS and FF | slack at least 0 | not measured (no clock tree) | |
-| placed cells | about 50,000 (ceiling 100,000) | 119,349 at synthesis and 125,544 at placement of the current RTL; 136,849 in run real-4 | CI's flow at ac86d28; runs/real-4 (RTL c15cca8) |
+| placed cells | about 50,000 (ceiling 100,000) | 119,349 at synthesis; 129,205 after timing-driven placement, 125,544 in CI's placement | runs/real-5; CI's flow at ac86d28 |
 | starting utilization | 53% | 53.1% | runs/real-4 |
 | outline aspect | 1.6:1, long south edge on the die edge | 332.21 x 207.36 um core (1.60) | runs/real-4 |
 | signals on M1 to M7, M8 and M9 for power | | set in the flow, not yet routed | flow/ccb/config.mk |
-| SLVT share | at most 32% of cells | 9.1% | runs/real-4 |
+| SLVT share | at most 32% of cells | 9.2% | runs/real-5 |
 | clock skew across flops and the PHY clock pin | at most 80 ps | not measured (no clock tree) | |
-| directory read, tag compare and way select in one cycle | | in one stage (D1); the path misses by 96 ps at placement | runs/real-4 |
+| directory read, tag compare and way select in one cycle | | in one stage (D1); it missed by 96 ps in real-4, before the D1 rework | runs/real-4 |
 | idle standard-cell power | at most 15% of full load | not measured | |
 | static IR drop | within 3% per rail | not measured | |
 | protocol models | no error, each broken rule caught | 3 models pass, 18 of 18 broken rules caught | `make model`, doc/models.rst |
@@ -34,7 +36,7 @@ Closed: the specification and interface manual (doc/), the protocol models, the 
 
 Open, each with its figure in `signoff/pending` or above:
 - Mutants: the bench catches fewer drawn mutants than the sign-off bar (`signoff/pending`).
-- Setup at placement misses by 96 ps (run real-4, on the RTL before the directory's D1 rework); the RTL has moved since and has not been placed again.
+- Setup at placement misses by 154 ps on the current RTL (run real-5), now worst in the egress request header queue; 279 hold endpoints miss before any clock tree.
 - The block holds about 2.4 times the planned 50,000 cells. The storage the specification asks for (two 25-entry class buffers of 320 bits, the egress queues, the port registers, the merge pipeline) is about 33,000 flops before any logic, and ASAP7 has no enable flop. `INV_TRACKER_DEPTH` is at 16, the low end of its range.
 - Not started: clock tree, routing, GDS, hold, skew, power and IR drop, gate-level simulation, coverage, equivalence, DRC and LVS, and the whole sign-off run.
 
