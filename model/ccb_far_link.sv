@@ -143,10 +143,6 @@ package ccb_far_link;
     void'(rx_responses.pop_front());
   endfunction
 
-  function automatic bit credits_owed();
-    return request_return_due.size() > 0 || response_return_due.size() > 0 || request_return > 0 || response_return > 0;
-  endfunction
-
   function automatic bit known_op(input logic [3:0] op);
     return op <= OP_ACK;
   endfunction
@@ -185,7 +181,6 @@ package ccb_far_link;
         fail($sformatf("dut's init header offers %0d request and %0d response credits", request_field, response_field));
       if (header[LINK_ACK_VALID_LSB +: LINK_ACKS] != '0)
         fail($sformatf("dut's init header carries acknowledgment ids (%016h)", header));
-
       if (!credits_loaded) begin
         request_credits = request_field;
         response_credits = response_field;
