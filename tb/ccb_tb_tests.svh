@@ -178,6 +178,28 @@ task automatic test_atomic();
     fail("more reductions outstanding than were sent");
   wait_dut_idle("atomic 33 entries");
 
+  // With all 32 open, the oldest entry closes first even long after it opened; the others merge three updates each.
+  begin
+    int oldest;
+    int first;
+    first = merge_log.size();
+    oldest = ccb_local_l2::reduce(make_line(1, 0, 180, 9), 0, RED_XOR, -2, 0);
+    cycles(100);
+    for (int index = 1; index < 33; index++) begin
+      int tag;
+      tag = ccb_local_l2::reduce(make_line(1, index % 4, 180 + index / 4, 9), index % 4, RED_ADD, -2, 0);
+      void'(ccb_local_l2::reduce(make_line(1, index % 4, 180 + index / 4, 9), index % 4, RED_ADD, tag, 0));
+      void'(ccb_local_l2::reduce(make_line(1, index % 4, 180 + index / 4, 9), index % 4, RED_ADD, tag, 0));
+    end
+    while (ccb_local_l2::issue_queue.size() > 0 || requester.out0_pending)
+      cycles(1);
+    cycles(30);
+    if (merge_log.size() - first != 1 || merge_log[first].tag != 8'(oldest))
+      fail($sformatf("with 33 entries wanted, %0d far reductions left first (tag %0d), not the oldest entry alone (tag %0d)",
+                     merge_log.size() - first, merge_log.size() > first ? int'(merge_log[first].tag) : -1, oldest));
+    wait_dut_idle("atomic oldest entry");
+  end
+
   // one tag reused across merged reductions still in flight, and a second tag on the same sector
   apb_write(ADDR_CONTROL, 32'd2);
   base = ccb_local_l2::reduce(make_line(1, 3, 130, 4), 2, RED_UMAX, -2, 0);
@@ -503,6 +525,18 @@ task automatic test_directory();
                      line_name(dut_invals[id].line), release_log[release_log.size() - 1], inval_ack_sent[id]));
   end
   far_ack_delay = 0;
+
+  // every invalidation tracker entry busy, STATUS[3] set, and a further notify waiting for an entry
+  far_ack_delay = 100;
+  for (int index = 0; index < 16; index++)
+    far_read(make_line(0, index % 4, 150 + index, 960), 4'b0001);
+  for (int index = 0; index < 16; index++)
+    void'(ccb_local_l2::notify(make_line(0, index % 4, 150 + index, 960), 4'b0001, 1));
+  cycles(40);
+  apb_expect(ADDR_STATUS, 32'h8, 32'h8);
+  void'(ccb_local_l2::notify(make_line(0, 0, 170, 961), 4'b0001, 0));
+  far_ack_delay = 0;
+  wait_released("tracker full");
 
   // two notifies of one line in consecutive cycles, acknowledged in the other order
   line = make_line(0, 1, 140, 920);
