@@ -82,7 +82,7 @@ bits      field  meaning
 Requests (``l2_out0``, ``l2_in0``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The local L2 sends requests for far-home lines on ``l2_out0`` with its own tag in ``id``. READ, WRITE and REDUCE are answered on ``l2_in1`` under the same tag. EVICT is never answered. The bridge holds at most 256 far requests at once and drops ``l2_out0_ready`` when it holds 256.
+The local L2 sends requests for far-home lines on ``l2_out0`` with its own tag in ``id``. READ, WRITE and REDUCE are answered on ``l2_in1`` under the same tag. EVICT is never answered. The bridge holds at most 256 far requests at once (READ, WRITE and merged REDUCE), and a request that needs an entry waits in the port register while 256 are held. An EVICT needs none and passes. A reduction merges with an open entry of its key if it reaches ``l2_out0`` at most ``CONTROL[7:0]`` cycles after the reduction that opened the entry.
 
 Reductions with the same line, sector, operator and tag that arrive within the merge window (register ``CONTROL``, counted in cycles from the reduction that opened the merge, see the specification) are combined into one far reduction and acknowledged by one entry whose count gives the number combined. The L2 may reuse a tag across reductions while earlier ones under that tag are unacknowledged, and retires them by the returned counts. A WRITE, READ, or differently keyed REDUCE to a sector that has an open merge entry is sent after that entry. Requests to different sectors may leave in any order relative to held reductions. Every other request leaves in the order received.
 

@@ -6,7 +6,7 @@
 
 The picture is of run real-4 (RTL c15cca8); run real-5 placed the current RTL with the same floorplan.
 
-The design is **not signed off**. It has been taken through detailed placement, not yet through the clock tree, routing or a whole sign-off run. Figures come from the commit or run named in each row. The bench figures and the mutant count are from commit f549c65, and the RTL has not changed since commit 8ab78f4.
+The design is **not signed off**. It has been taken through detailed placement, not yet through the clock tree, routing or a whole sign-off run. Figures come from the commit or run named in each row. The bench figures and the mutant count are from commit 38e1dcc, and the RTL has not changed since commit 8ab78f4.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ The design is **not signed off**. It has been taken through detailed placement, 
 | idle standard-cell power | at most 15% of full load | not measured | |
 | static IR drop | within 3% per rail | not measured | |
 | protocol models | no error, each broken rule caught | 3 models pass, 18 of 18 broken rules caught | `make model`, doc/models.rst |
-| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 24 of 30, and 13 of 20 | sign-off mutant check at f549c65 |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 25 of 30, and 15 of 20 | sign-off mutant check at 38e1dcc |
 
 ## What is closed and what is open
 
