@@ -7,4 +7,4 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-signoff ci-place
 
 ci-signoff:
-	signoff run signoff/ccb.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci

@@ -30,9 +30,14 @@ FLOW_ORFS_ARGS ?= $(if $(filter true,$(CI)),$(FLOW_CI_ORFS_ARGS))
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard views/*.lib)
 FLOW_SYNTH_SETUP = $(shell sed -n '1,/^\# floorplan/p' flow/ccb/config.mk | md5sum)
 FLOW_SDC_INPUTS = $(wildcard constraints/*.sdc)
-FLOW_FLOORPLAN_INPUTS = $(wildcard flow/lib/*.tcl) $(wildcard flow/ccb/*.tcl) flow/ccb/config.mk \
+flow_setup_to = $(shell sed -n '1,/^\# $(1)/p' flow/ccb/config.mk | md5sum)
+FLOW_FLOORPLAN_INPUTS = $(wildcard flow/lib/*.tcl) \
+  $(addprefix flow/ccb/,outline.tcl floorplan.tcl plan.tcl macros.tcl pins.tcl clock.tcl pdn.tcl supply.tcl) \
   $(wildcard constraints/*.sdc) $(wildcard views/*.lef views/*.lib)
-FLOW_PLACE_INPUTS = $(wildcard flow/lib/*.tcl) flow/ccb/place.tcl flow/ccb/supply.tcl flow/ccb/config.mk
+FLOW_PLACE_INPUTS = $(wildcard flow/lib/*.tcl) flow/ccb/place.tcl flow/ccb/supply.tcl
+FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/ccb/cts.tcl flow/ccb/cts_repair.tcl
+FLOW_ROUTE_INPUTS = flow/lib/flow.tcl
+FLOW_FINAL_INPUTS = flow/ccb/final.tcl
 
 define flow_stamp
 	@mkdir -p $(@D)
@@ -40,7 +45,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place ci-place check-floorplan early views flow-stamps
+.PHONY: synth floorplan place cts grt route final gds ci-place check-floorplan early views flow-stamps
 
 flow-stamps:
 
@@ -51,10 +56,19 @@ $(FLOW_STAMPS)/sdc.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_SDC_INPUTS))
 
 $(FLOW_STAMPS)/floorplan.md5: flow-stamps
-	$(call flow_stamp,$(FLOW_FLOORPLAN_INPUTS))
+	$(call flow_stamp,$(FLOW_FLOORPLAN_INPUTS),$(call flow_setup_to,placement))
 
 $(FLOW_STAMPS)/place.md5: flow-stamps
-	$(call flow_stamp,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_ARGS))
+	$(call flow_stamp,$(FLOW_PLACE_INPUTS),$(FLOW_PLACE_ARGS) $(call flow_setup_to,clock tree))
+
+$(FLOW_STAMPS)/cts.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_CTS_INPUTS),$(call flow_setup_to,routing))
+
+$(FLOW_STAMPS)/route.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_ROUTE_INPUTS),$(call flow_setup_to,final report))
+
+$(FLOW_STAMPS)/final.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_FINAL_INPUTS),$(shell md5sum < flow/ccb/config.mk))
 
 # synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -81,6 +95,34 @@ place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.md5
 	$(ORFS) $(FLOW_PLACE_ARGS) do-place
+
+# clock tree, with the repair against the built tree
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.md5
+	$(ORFS) do-cts
+
+# global and detailed routing
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.md5
+	$(ORFS) do-grt
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# fill, final report and GDS
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.md5
+	$(ORFS) do-finish
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 

@@ -67,6 +67,20 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.25
 export POST_GLOBAL_PLACE_TCL = $(CCB_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(CCB_DIR)/supply.tcl
 
+# clock tree
+# the tree is built without timing repair, and the hook repairs once the port
+# budgets have been read again against the built tree
+export PRE_CTS_TCL = $(CCB_DIR)/cts.tcl
+export POST_CTS_TCL = $(CCB_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CCB_FLOW_SDC = $(CCB_ROOT)/constraints/ccb.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 20
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(CCB_DIR)/final.tcl
