@@ -75,6 +75,9 @@ export POST_CTS_TCL = $(CCB_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CCB_FLOW_SDC = $(CCB_ROOT)/constraints/ccb.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# a macro farther than this from its leaf gets a clock buffer of its own, in um
+export CCB_MACRO_CLOCK_REACH = 20
+export CCB_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 20
 

@@ -11,13 +11,14 @@ proc clock_leaves {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
         }
-      } else {
+      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
         set leaf 1
       }
     }
@@ -38,30 +39,51 @@ proc net_driver {net} {
 }
 
 # macro clock pins onto the nearest leaf of their own tree
-# only buffers are followed, so a pin never lands behind another clock gate
+# only buffers are followed, so a pin never lands behind another clock gate.
+# A macro far from every leaf of its tree gets a buffer of its own beside the
+# pin, fed from the leaf's parent net, so that the long wire does not load the leaf.
+set macro_nets [dict create]
 foreach entry $::ccb_macro_clocks {
   lassign $entry inst_name pin net_name
   set inst [[block] findInst $inst_name]
   set iterm [$inst findITerm $pin]
-  lassign [inst_box $inst] x0 y0 x1 y1
+  if {[dict exists $macro_nets $inst_name]} {
+    $iterm connect [dict get $macro_nets $inst_name]
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e9
   foreach leaf [clock_leaves [[block] findNet $net_name]] {
     set driver [net_driver $leaf]
     if {$driver eq ""} continue
     lassign [inst_box $driver] dx0 dy0 dx1 dy1
-    set distance [expr {abs(($dx0 + $dx1) / 2 - ($x0 + $x1) / 2) + abs(($dy0 + $dy1) / 2 - ($y0 + $y1) / 2)}]
+    set distance [expr {abs(($dx0 + $dx1) / 2 - [to_um $pin_x]) + abs(($dy0 + $dy1) / 2 - [to_um $pin_y])}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    set best [[block] findNet $net_name]
+    error "no register leaf under $net_name for $inst_name/$pin"
+  }
+  if {$best_distance > [setting CCB_MACRO_CLOCK_REACH]} {
+    set parent [[[net_driver $best] findITerm A] getNet]
+    set name clkbuf_macro_[dict size $macro_nets]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [setting CCB_MACRO_CLOCK_BUFFER]] $name]
+    set net [odb::dbNet_create [block] clknet_macro_[dict size $macro_nets]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set best $net
   }
   $iterm connect $best
-  puts [format "clock tree: %s/%s on %s, %.1f um away" $inst_name $pin [$best getName] $best_distance]
+  dict set macro_nets $inst_name $best
+  puts [format "clock tree: %s/%s on %s, leaf %.1f um away" $inst_name $pin [$best getName] $best_distance]
 }
+global_connect
 
 # port budgets from the built tree, then repair
 set ::clock_tree_built 1
