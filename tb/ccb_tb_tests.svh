@@ -269,7 +269,7 @@ endtask
 task automatic test_backpressure();
   line_t lines[16];
   int base;
-  watchdog = 16000;
+  watchdog = 30000;
 
   // the far die stops draining responses, so read data queues in the dut and l2_out1 stalls
   home_read_delay = 0;
@@ -318,6 +318,21 @@ task automatic test_backpressure();
     if (release_log[index] != release_log[index - 1] + 1)
       fail($sformatf("held releases left in cycles %0d and %0d, not back to back", release_log[index - 1], release_log[index]));
 
+  // two releases that reach the held port 20 cycles apart wait in both of its entries
+  release_ready_percent = 0;
+  base = release_log.size();
+  void'(ccb_local_l2::notify(make_line(0, 1, 166, 821), 4'b0010, 0));
+  cycles(20);
+  void'(ccb_local_l2::notify(make_line(0, 2, 167, 821), 4'b0100, 0));
+  cycles(40);
+  release_ready_percent = 100;
+  wait_released("releases held apart");
+  if (release_log.size() - base != 2)
+    fail($sformatf("two held notifies gave %0d releases", release_log.size() - base));
+  else if (release_log[base + 1] != release_log[base] + 1)
+    fail($sformatf("two releases held in the port left in cycles %0d and %0d, not back to back", release_log[base],
+                   release_log[base + 1]));
+
   // acknowledgment bursts from l2_out1, four entries a beat, while l2_iack also acknowledges and read data flows
   for (int index = 0; index < 16; index++)
     void'(ccb_local_l2::read(make_line(1, index % 4, 170 + index / 4, 830), 4'b1111));
@@ -338,8 +353,43 @@ task automatic test_backpressure();
   for (int index = 0; index < 16; index++)
     ccb_far_l2::local_write(make_line(1, index % 4, 170 + index / 4, 830), 4'b1111);
   cycles(30);
+
+  // reads of the dut keep a request waiting in every flit, so ACK headers go in every other flit only
+  for (int index = 0; index < 48; index++)
+    void'(ccb_local_l2::read(make_line(1, index % 4, 100 + index / 4, 832), 4'b0001 << (index % 4)));
+  cycles(4);
   hold_home_acks = 0;
   drain("acknowledgment bursts");
+
+  // l2_in1 and l2_inval are held low while read data fills the dut's response buffer. Each round takes 51 entries,
+  // so over 25 rounds the fill ends once at every entry of the buffer.
+  for (int round = 0; round < 25; round++) begin
+    in1_ready_percent = 0;
+    inval_ready_percent = 0;
+    for (int index = 0; index < 12; index++)
+      void'(ccb_local_l2::read(make_line(1, index % 4, 120 + index / 4, 835 + round), 4'b1111));
+    for (int index = 0; index < 3; index++)
+      void'(ccb_local_l2::read(make_line(1, index, 119, 835 + round), 4'b0001));
+    cycles(130);
+    if (ccb_far_link::response_credits != 0)
+      fail($sformatf("with l2_in1 held low the far die keeps %0d response credits", ccb_far_link::response_credits));
+    in1_ready_percent = 100;
+    inval_ready_percent = 100;
+    wait_dut_idle("full response buffer");
+  end
+  drain("full response buffer");
+
+  // Far credits return a few at a time to read data that waits for them. Two RDATA of four sectors may leave
+  // together only on eight credits.
+  far_response_drain = 0;
+  for (int index = 0; index < 16; index++)
+    ccb_far_l2::ask(OP_READ, make_line(0, index % 4, 86 + index / 4, 76 + index), 4'b1111, 3'd0);
+  cycles(200);
+  far_response_drain = 1;
+  cycles(4);
+  far_response_drain = 0;
+  cycles(60);
+  drain("credits back a few at a time");
 
   // request tracker full: 256 requests outstanding, answered in random order
   max_dut_requests = 256;
