@@ -260,6 +260,29 @@ task automatic test_atomic();
     end
   end
 
+  // 29 entries open at once under the longest window, each joined by a second reduction 150 cycles later
+  apb_write(ADDR_CONTROL, 32'd255);
+  begin
+    int tags[29];
+    int first;
+    first = merge_log.size();
+    for (int index = 0; index < 29; index++)
+      tags[index] = ccb_local_l2::reduce(make_line(1, index % 4, 200 + index / 4, 12), index % 4, RED_ADD, -2, 0);
+    for (int index = 0; index < 29; index++)
+      void'(ccb_local_l2::reduce(make_line(1, index % 4, 200 + index / 4, 12), index % 4, RED_ADD, tags[index], 150));
+    wait_dut_idle("atomic long window");
+    foreach (tags[index]) begin
+      int sent;
+      sent = 0;
+      for (int entry = first; entry < merge_log.size(); entry++)
+        if (merge_log[entry].tag == 8'(tags[index]))
+          sent++;
+      if (sent != 1)
+        fail($sformatf("window 255: reduction %0d of 29 and its second 150 cycles later left as %0d far reductions", index,
+                       sent));
+    end
+  end
+
   apb_write(ADDR_CONTROL, 32'd8);
   note($sformatf("%0d reductions left in %0d merged reductions, at most %0d in one", merged_reductions, merged_groups, largest_merge));
   drain("atomic");
