@@ -392,7 +392,7 @@ package ccb_far_link;
   function automatic bit ack_due(input longint unsigned send_cycle);
     if (!seen_received || (far_extra_inits > 0 && credits_loaded))
       return 1;
-    if (tx_acks.size() == 0 && request_return == 0 && response_return == 0)
+    if (tx_acks.size() == 0 && (hold_far_credits || (request_return == 0 && response_return == 0)))
       return 0;
     return send_cycle >= last_ack_cycle + ack_spacing || !others_waiting();
   endfunction
@@ -419,8 +419,8 @@ package ccb_far_link;
           header[LINK_ACK_VALID_LSB + entry] = 1'b1;
           header[LINK_ACK_ENTRY_LSB + LINK_ACK_BITS*entry +: LINK_ACK_BITS] = tx_acks.pop_front();
         end
-      request_field = request_return > 63 ? 63 : request_return;
-      response_field = response_return > 63 ? 63 : response_return;
+      request_field = hold_far_credits ? 0 : request_return > 63 ? 63 : request_return;
+      response_field = hold_far_credits ? 0 : response_return > 63 ? 63 : response_return;
       header[LINK_REQ_CREDIT_LSB +: CREDIT_BITS] = CREDIT_BITS'(request_field);
       header[LINK_RESP_CREDIT_LSB +: CREDIT_BITS] = CREDIT_BITS'(response_field);
       request_return -= request_field;

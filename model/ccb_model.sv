@@ -252,6 +252,7 @@ package ccb_model;
   line_t held_read_line = '0;
   bit hold_home_acks = 0;
   bit hold_far_answers = 0;
+  bit hold_far_credits = 0;
   int far_startup_cycles = 260;
   int far_extra_inits = 0;
 

@@ -326,6 +326,7 @@ module ccb_tb;
     hold_home_reads = 0;
     hold_home_acks = 0;
     hold_far_answers = 0;
+    hold_far_credits = 0;
     far_startup_cycles = 260;
     far_extra_inits = 0;
     stop_traffic = 0;
@@ -352,6 +353,7 @@ module ccb_tb;
     hold_home_reads = 0;
     hold_home_acks = 0;
     hold_far_answers = 0;
+    hold_far_credits = 0;
     start = cycle;
     while (!quiet() && cycle < start + 6000)
       cycles(1);

@@ -743,6 +743,28 @@ task automatic test_packing();
   if (ccb_far_link::flits_at_limit_with_carry == 0 || ccb_far_link::header_only_pairs == 0 || ccb_far_link::split_groups == 0)
     fail("the far die never sent the worst legal packing");
   drain("packing");
+
+  // Two RDATA of four sectors and four invalidations wait for far credits that then return at once. The last
+  // sector of the read data and two pairs of invalidations may not complete five response entries in one flit.
+  defaults();
+  home_read_delay = 0;
+  for (int round = 0; round < 4; round++) begin
+    for (int index = 0; index < 4; index++)
+      ccb_far_l2::ask(OP_READ, make_line(0, index, 150 + round, 970), 4'b0001, 3'd0);
+    for (int index = 0; index < 4; index++)
+      wait_far_installed(make_line(0, index, 150 + round, 970), 4'b0001);
+    cycles(40);
+    hold_far_credits = 1;
+    for (int index = 0; index < 6 + round % 2 + 2; index++)
+      ccb_far_l2::ask(OP_READ, make_line(0, index % 4, 154 + round, 971 + index), 4'b1111, 3'd0);
+    cycles(150);
+    for (int index = 0; index < 4; index++)
+      void'(ccb_local_l2::notify(make_line(0, index, 150 + round, 970), 4'b0001, 1));
+    cycles(60 + round);
+    hold_far_credits = 0;
+    wait_released("read data and invalidations on returned credits");
+  end
+  drain("read data and invalidations on returned credits");
 endtask
 
 // registers and the PHY window
