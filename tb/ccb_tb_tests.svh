@@ -635,6 +635,49 @@ task automatic test_directory();
     release_ready_percent = 100;
     wait_released("release port and a second notify");
   end
+
+  // The far die holds its credits back while eleven RDATA of one sector wait in the dut. Five notifies of lines
+  // that the far die holds follow, two of them to bank 0 two cycles apart, and an RDATA of two sectors reaches
+  // l2_out1 from a cycle before the last notify to three cycles after it.
+  home_read_delay = 0;
+  for (int round = 0; round < 5; round++) begin
+    line_t targets[5];
+    line_t held;
+    targets[0] = make_line(0, 0, 180 + round, 990);
+    targets[1] = make_line(0, 0, 186 + round, 990);
+    targets[2] = make_line(0, 1, 180 + round, 990);
+    targets[3] = make_line(0, 2, 180 + round, 990);
+    targets[4] = make_line(0, 3, 180 + round, 990);
+    held = make_line(0, 1, 210 + round, 991);
+    foreach (targets[index])
+      ccb_far_l2::ask(OP_READ, targets[index], 4'b0001, 3'd0);
+    foreach (targets[index])
+      wait_far_installed(targets[index], 4'b0001);
+    cycles(40);
+    hold_far_credits = 1;
+    for (int index = 0; index < 7; index++)
+      ccb_far_l2::ask(OP_READ, make_line(0, index % 4, 192 + round, 992 + index), index < 6 ? 4'b1111 : 4'b0001, 3'd0);
+    cycles(120);
+    for (int index = 0; index < 11; index++)
+      ccb_far_l2::ask(OP_READ, make_line(0, index % 4, 198 + round, 1000 + index), 4'b0001, 3'd0);
+    held_read_line = held;
+    hold_home_reads = 1;
+    ccb_far_l2::ask(OP_READ, held, 4'b0011, 3'd0);
+    cycles(120);
+    void'(ccb_local_l2::notify(targets[0], 4'b0001, 1, 0, 2));
+    for (int index = 1; index < 5; index++)
+      void'(ccb_local_l2::notify(targets[index], 4'b0001, 1, 0, 3 + index));
+    cycles(5 + round);
+
+    // the hold ends a quarter period after a falling edge, so the home L2 acts on it at the next one
+    #(period_ns / 4.0);
+    hold_home_reads = 0;
+    cycles(60);
+    hold_far_credits = 0;
+    wait_released("notifies around held read data");
+    wait_far_installed(held, 4'b0011);
+  end
+
   drain("directory");
 endtask
 
