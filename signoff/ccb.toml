@@ -1,6 +1,9 @@
 include = "signoff/ccb.limits.toml"
 design = "design.json"
 
+# about 130,000 cells flat, so every tool gets four times its usual time
+patience = 4
+
 # the flow's stage to judge; -D stage=3_place serves the netlist checks before routing
 [vars]
 stage = "6_final"
