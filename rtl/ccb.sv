@@ -197,8 +197,10 @@ module ccb
   logic                 iack_ready;
   logic [15:0]          iack_data;
 
+  // the input port registers and the order queue run on the ungated clock, because a pin valid arrives
+  // too late to open the root gate, and their data registers keep their own gates
   ccb_port_in #(.WIDTH(BEAT_BITS)) u_port_out0 (
-    .clk       (clk_ports),
+    .clk       (clk),
     .rst       (reset_request_port),
     .test_enable (scan_en),
     .pin_valid (l2_out0_valid),
@@ -210,7 +212,7 @@ module ccb
   );
 
   ccb_port_in #(.WIDTH(BEAT_BITS)) u_port_out1 (
-    .clk       (clk_ports),
+    .clk       (clk),
     .rst       (reset_request_port),
     .test_enable (scan_en),
     .pin_valid (l2_out1_valid),
@@ -222,7 +224,7 @@ module ccb
   );
 
   ccb_port_in #(.WIDTH(48)) u_port_wnotify (
-    .clk       (clk_ports),
+    .clk       (clk),
     .rst       (reset_notify_port),
     .test_enable (scan_en),
     .pin_valid (l2_wnotify_valid),
@@ -234,7 +236,7 @@ module ccb
   );
 
   ccb_port_in #(.WIDTH(16)) u_port_iack (
-    .clk       (clk_ports),
+    .clk       (clk),
     .rst       (reset_notify_port),
     .test_enable (scan_en),
     .pin_valid (l2_iack_valid),
@@ -321,25 +323,21 @@ module ccb
   logic dir_rdata_ready;
   logic rdata_turn;
   logic notify_turn;
-  logic order_busy;
 
   ccb_notify_order u_notify_order (
-    .clk         (clk_ports),
+    .clk         (clk),
     .rst         (reset_ports),
     .pin_rdata   (l2_out1_valid && l2_out1_ready && l2_out1_data[BEAT_BITS-1 -: 4] == OP_RDATA),
     .pin_notify  (l2_wnotify_valid && l2_wnotify_ready),
     .take_rdata  (dir_rdata_valid && rdata_turn && dir_rdata_ready),
     .take_notify (notify_valid && notify_turn && notify_ready),
     .rdata_turn  (rdata_turn),
-    .notify_turn (notify_turn),
-    .busy        (order_busy)
+    .notify_turn (notify_turn)
   );
 
-  // the port registers hold work while any side offers a beat or a stage is full
-  assign wake_ports = l2_out0_valid || l2_out1_valid || l2_wnotify_valid || l2_iack_valid
-                   || o0_valid || o1_valid || notify_valid || iack_valid
-                   || in0_valid || in1_valid || release_valid || inval_port_valid
-                   || !in0_empty || !in1_empty || !release_empty || !inval_empty || order_busy;
+  // the gate serves the output port registers, which hold work while a unit offers a beat or a stage is full
+  assign wake_ports = in0_valid || in1_valid || release_valid || inval_port_valid
+                   || !in0_empty || !in1_empty || !release_empty || !inval_empty;
 
   // PHY
   logic [FLIT_BITS-1:0] tx_flit;

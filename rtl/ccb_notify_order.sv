@@ -13,8 +13,7 @@ module ccb_notify_order
   input  logic take_notify,
 
   output logic rdata_turn,
-  output logic notify_turn,
-  output logic busy
+  output logic notify_turn
 );
 
   // each port register holds two entries, so at most four handshakes wait between the pins and the directory
@@ -31,7 +30,9 @@ module ccb_notify_order
   assign after_pop = count - {2'b00, pop};
   assign shifted = pop ? {1'b0, kind[DEPTH-1:1]} : kind;
 
-  // a presence set and a notify taken at the pins in one cycle go presence set first
+  // a presence set and a notify taken at the pins in one cycle go presence set first. Bits at and above
+  // the count are never read, so the first free bit takes pin_rdata and the next one a notify whether or
+  // not a handshake came, which leaves the late pin terms one gate from the flops.
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
@@ -39,9 +40,9 @@ module ccb_notify_order
     end else begin
       count <= after_pop + {2'b00, pin_rdata} + {2'b00, pin_notify};
       for (int i = 0; i < DEPTH; i++) begin
-        if (pin_rdata && 3'(i) == after_pop)
-          kind[i] <= 1'b1;
-        else if (pin_notify && 3'(i) == after_pop + {2'b00, pin_rdata})
+        if (3'(i) == after_pop)
+          kind[i] <= pin_rdata;
+        else if (3'(i) == after_pop + 3'd1)
           kind[i] <= 1'b0;
         else
           kind[i] <= shifted[i];
@@ -51,7 +52,6 @@ module ccb_notify_order
 
   assign rdata_turn = (count != '0) & kind[0];
   assign notify_turn = (count != '0) & ~kind[0];
-  assign busy = count != '0;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
