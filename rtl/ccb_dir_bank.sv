@@ -18,14 +18,8 @@ module ccb_dir_bank
   input  logic                    d1_tag_parity,
   input  logic [3:0]              d1_mask,
   input  logic                    same_set,
-  input  logic                    same_tag,
 
-  input  logic                    d2_notify,
-  input  logic                    d2_evict,
   input  logic [SET_BITS-1:0]     d2_set,
-  input  logic [DIR_TAG_BITS-1:0] d2_tag,
-  input  logic                    d2_tag_parity,
-  input  logic [3:0]              d2_mask,
 
   input  logic                    inject_parity,
   output logic                    inject_done,
@@ -69,6 +63,12 @@ module ccb_dir_bank
   logic                    d2_bad;
   logic                    d2_victim;
   logic                    d2_write;
+  logic                    d2_notify;
+  logic                    d2_evict;
+  logic                    d2_fill;
+  logic [DIR_TAG_BITS-1:0] d2_tag;
+  logic                    d2_tag_parity;
+  logic [3:0]              d2_mask;
 
   logic [MACROS-1:0]       ram_enable;
   logic [MACROS-1:0]       ram_write;
@@ -103,6 +103,7 @@ module ccb_dir_bank
   end
 
   // D1 lookup
+  logic                    same_tag;
   logic [3:0]              way_presence [DIR_WAYS];
   logic [DIR_WAYS-1:0]     bad;
   logic [DIR_WAYS-1:0]     present;
@@ -134,15 +135,20 @@ module ccb_dir_bank
   logic [31:0]            new_entry;
   logic [3:0]             new_presence;
   logic                   inject;
+  logic                   bypass_inject;
 
   // a matching tag has the parity of d1_tag, so the hit needs the parity of bits 30:26 only and the full tree
   // stays on the fill side. A bypassed way takes its flags from the D2 registers, whose new entry has good parity
-  // unless injected, so the merge logic runs beside the macro access instead of ahead of the compare.
+  // unless injected, so the merge logic runs beside the macro access instead of ahead of the compare. The bank
+  // keeps its own D2 copy of the operation for this, since the shared stage registers reach all four banks
+  // over long wires. A bypass is set only ahead of a D2 write, so its injection flag leaves out write_busy.
   logic new_present;
   logic new_match;
 
+  assign same_tag = d2_tag == d1_tag;
+  assign bypass_inject = d2_fill & inject_parity;
   assign new_present = |new_presence;
-  assign new_match = new_present & ~inject & same_tag;
+  assign new_match = new_present & ~bypass_inject & same_tag;
 
   for (genvar w = 0; w < DIR_WAYS; w++) begin : g_way
     logic [30:0] entry;
@@ -152,7 +158,7 @@ module ccb_dir_bank
     assign entry = ram_read_data[w / 2][32 * (w % 2) +: 31];
     assign bypassed = bypass[w / 2][w % 2];
     assign entry_present = |entry[29:26];
-    assign bad[w] = bypassed ? inject : parity(entry);
+    assign bad[w] = bypassed ? bypass_inject : parity(entry);
     assign present[w] = bypassed ? new_present : entry_present;
     assign way_presence[w] = bypassed ? new_presence : entry[29:26];
     assign match[w] = bypassed ? new_match
@@ -235,12 +241,16 @@ module ccb_dir_bank
     d2_hit <= hit;
     d2_bad <= |bad;
     d2_victim <= d1_victim;
+    d2_notify <= d1_notify;
+    d2_evict <= d1_evict;
+    d2_tag <= d1_tag;
+    d2_tag_parity <= d1_tag_parity;
+    d2_mask <= d1_mask;
   end
 
   // D2 merge and write
   logic [29:0] old_entry;
   logic [3:0]  old_presence;
-  logic        d2_fill;
   logic [3:0]  inval_mask;
   logic [1:0]  changed_half;
   logic        old_from_previous;

@@ -177,21 +177,19 @@ module ccb_directory
   // lookup stages, shared by the banks because at most one operation issues in each cycle. They load in every
   // cycle, and each bank reads them only under its own stage valid bits.
   operation_t                d1_operation;
-  operation_t                d2_operation;
   logic                      d1_tag_parity;
-  logic                      d2_tag_parity;
+  logic [35:0]               d2_line;
+  logic [ID_BITS-1:0]        d2_tag;
   logic                      same_set;
-  logic                      same_tag;
 
   always_ff @(posedge clk_front) begin
     d1_operation <= head;
     d1_tag_parity <= ^head.line[LINE_TAG_LSB +: DIR_TAG_BITS];
-    d2_operation <= d1_operation;
-    d2_tag_parity <= d1_tag_parity;
+    d2_line <= d1_operation.line;
+    d2_tag <= d1_operation.tag;
   end
 
   assign same_set = head.line[LINE_SET_LSB +: SET_BITS] == d1_operation.line[LINE_SET_LSB +: SET_BITS];
-  assign same_tag = d2_operation.line[LINE_TAG_LSB +: DIR_TAG_BITS] == d1_operation.line[LINE_TAG_LSB +: DIR_TAG_BITS];
 
   // banks
   logic [DIR_BANKS-1:0]      bank_busy;
@@ -219,13 +217,7 @@ module ccb_directory
       .d1_tag_parity    (d1_tag_parity),
       .d1_mask          (d1_operation.mask),
       .same_set         (same_set),
-      .same_tag         (same_tag),
-      .d2_notify        (d2_operation.notify),
-      .d2_evict         (d2_operation.evict),
-      .d2_set           (d2_operation.line[LINE_SET_LSB +: SET_BITS]),
-      .d2_tag           (d2_operation.line[LINE_TAG_LSB +: DIR_TAG_BITS]),
-      .d2_tag_parity    (d2_tag_parity),
-      .d2_mask          (d2_operation.mask),
+      .d2_set           (d2_line[LINE_SET_LSB +: SET_BITS]),
       .inject_parity    (inject_parity),
       .inject_done      (bank_inject_done[b]),
       .parity_seen      (bank_parity_seen[b]),
@@ -251,9 +243,8 @@ module ccb_directory
 
   assign alloc_valid = |bank_alloc_valid;
   assign alloc_victim = |(bank_alloc_valid & bank_alloc_victim);
-  assign alloc_line = {alloc_victim ? victim_tag : d2_operation.line[LINE_TAG_LSB +: DIR_TAG_BITS],
-                       d2_operation.line[LINE_TAG_LSB-1:0]};
-  assign alloc_tag = d2_operation.tag;
+  assign alloc_line = {alloc_victim ? victim_tag : d2_line[LINE_TAG_LSB +: DIR_TAG_BITS], d2_line[LINE_TAG_LSB-1:0]};
+  assign alloc_tag = d2_tag;
   assign alloc_send_inval = |alloc_mask;
   assign alloc_parity = |(bank_alloc_valid & bank_alloc_parity);
   assign inject_done = |bank_inject_done;
