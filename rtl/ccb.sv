@@ -451,6 +451,7 @@ module ccb
   logic                 rq_valid;
   logic                 rq_ready;
   logic [BEAT_BITS-1:0] rq_beat;
+  logic                 rq_sector;
   logic                 far_init_valid;
   logic [5:0]           far_init_req_credits;
   logic [5:0]           far_init_resp_credits;
@@ -470,6 +471,7 @@ module ccb
     .rq_valid              (rq_valid),
     .rq_ready              (rq_ready),
     .rq_beat               (rq_beat),
+    .rq_sector             (rq_sector),
     .o1_valid              (o1_valid),
     .o1_ready              (o1_ready),
     .o1_beat               (o1_beat),
@@ -598,7 +600,8 @@ module ccb
     .merged_operand (merged_operand),
     .rq_valid       (rq_valid),
     .rq_ready       (rq_ready),
-    .rq_beat        (rq_beat)
+    .rq_beat        (rq_beat),
+    .rq_sector      (rq_sector)
   );
 
   ccb_atomic u_atomic (

@@ -232,8 +232,6 @@ module ccb_atomic
   // than before the register to keep the encoder off the table compare path
   assign hit_index = encode(key_hit);
 
-  // the ordered request waits until every matched entry has entered the request queue
-  assign probe_hit = |(probe_vector & entry_valid);
 
   // oldest open entry, three stages of eight, two and one
   logic [7:0][13:0]      oldest_of_four;
@@ -379,6 +377,24 @@ module ccb_atomic
         end
       end
     end
+  end
+
+  // the ordered request waits until every matched entry has entered the request queue. The hit is
+  // registered from the next match and valid bits, so that the request queue select starts from a flop.
+  logic [MERGE_ENTRIES-1:0] valid_next;
+  logic                     probe_loaded;
+  logic                     probe_held;
+
+  assign valid_next = (open_select & {MERGE_ENTRIES{m1_open}})
+                    | (entry_valid & ~(out_select & {MERGE_ENTRIES{merged_fire}}));
+  assign probe_loaded = |(probe_match & valid_next) | (bypass_line & (|(m1_mask & load_mask)));
+  assign probe_held = |(probe_vector & valid_next);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      probe_hit <= 1'b0;
+    else
+      probe_hit <= load_valid ? probe_loaded : probe_held;
   end
 
   // each entry key sits behind its own clock gate, which saves a hold mux on its 55 flops

@@ -11,6 +11,7 @@ module ccb_egress
   input  logic                 rq_valid,
   output logic                 rq_ready,
   input  logic [BEAT_BITS-1:0] rq_beat,
+  input  logic                 rq_sector,
 
   // l2_out1 beats and the presence set
   input  logic                 o1_valid,
@@ -103,7 +104,6 @@ module ccb_egress
   // request queue
   logic [HDR_BITS-1:0] rq_header;
   logic                rq_push;
-  logic                rq_has_sector;
   logic                request_valid;
   logic [HDR_BITS-1:0] request_head;
   logic                request_head_data;
@@ -118,7 +118,6 @@ module ccb_egress
 
   assign rq_header = rq_beat[BEAT_BITS-1:SECTOR_BITS];
   assign rq_push = rq_valid && request_room;
-  assign rq_has_sector = hdr_op(rq_header) == OP_WRITE || hdr_op(rq_header) == OP_REDUCE;
   assign rq_ready = request_room;
 
   ccb_egress_header_queue #(
@@ -135,7 +134,7 @@ module ccb_egress
     .late_write(rq_valid),
     .late_push(rq_push),
     .late_data(rq_header),
-    .late_info(rq_has_sector),
+    .late_info(rq_sector),
     .pop_count(request_take),
     .head_valid(request_valid),
     .head_data(request_head),
@@ -156,8 +155,8 @@ module ccb_egress
     .clk(clk),
     .rst(rst),
     .test_enable(test_enable),
-    .write(rq_valid && rq_has_sector),
-    .push(rq_push && rq_has_sector),
+    .write(rq_valid && rq_sector),
+    .push(rq_push && rq_sector),
     .push_data(rq_beat[SECTOR_BITS-1:0]),
     .pop_count(request_sector_pop),
     .even_data(request_even),
@@ -337,7 +336,7 @@ module ccb_egress
       o1_ack_room <= ack_free_next >= 5'd4;
       iack_room <= ack_free_next >= 5'd5;
       request_room <= request_count + 4'(rq_push) < 4'(REQUEST_DEPTH)
-                   && request_sector_count + 4'(rq_push && rq_has_sector) < 4'(REQUEST_DEPTH);
+                   && request_sector_count + 4'(rq_push && rq_sector) < 4'(REQUEST_DEPTH);
       group_room <= group_count + 3'(group_push) < 3'(GROUP_DEPTH);
     end
   end

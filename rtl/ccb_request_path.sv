@@ -37,7 +37,8 @@ module ccb_request_path
   // egress request queue
   output logic                   rq_valid,
   input  logic                   rq_ready,
-  output logic [BEAT_BITS-1:0]   rq_beat
+  output logic [BEAT_BITS-1:0]   rq_beat,
+  output logic                   rq_sector
 );
 
   logic                 head_valid;
@@ -48,11 +49,9 @@ module ccb_request_path
   logic                 head_ordered;
   logic                 head_reduce;
   logic                 head_evict;
+  logic                 head_write;
 
   assign head_header = head_beat[BEAT_BITS-1:SECTOR_BITS];
-  assign head_tracked = (hdr_op(head_header) == OP_READ) | (hdr_op(head_header) == OP_WRITE);
-  assign head_reduce = hdr_op(head_header) == OP_REDUCE;
-  assign head_evict = hdr_op(head_header) == OP_EVICT;
 
   // requests that keep their order behind held reductions of the same sector
   assign head_ordered = head_tracked | head_evict;
@@ -95,6 +94,7 @@ module ccb_request_path
   end
 
   assign rq_beat = (merged_beat & {BEAT_BITS{pick_merged}}) | (head_out_beat & {BEAT_BITS{pick_head}});
+  assign rq_sector = pick_merged | (pick_head & head_write);
 
   always_comb begin
     if (pick_merged)
@@ -128,8 +128,12 @@ module ccb_request_path
     end
   end
 
-  // the head beat is clocked through its own gate in place of a hold mux on each of its 320 flops
-  logic head_clk;
+  // the head beat is clocked through its own gate in place of a hold mux on each of its 320 flops,
+  // and its opcode is decoded as it loads
+  logic                 head_clk;
+  logic [3:0]           load_op;
+
+  assign load_op = hdr_op(load_header);
 
   ccb_clock_gate u_gate_head (
     .clk         (clk),
@@ -138,8 +142,13 @@ module ccb_request_path
     .gated_clk   (head_clk)
   );
 
-  always_ff @(posedge head_clk)
+  always_ff @(posedge head_clk) begin
     head_beat <= o0_beat;
+    head_tracked <= (load_op == OP_READ) | (load_op == OP_WRITE);
+    head_reduce <= load_op == OP_REDUCE;
+    head_evict <= load_op == OP_EVICT;
+    head_write <= load_op == OP_WRITE;
+  end
 
   assign wake = o0_valid | head_valid | merged_valid;
 
