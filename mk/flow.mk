@@ -31,11 +31,11 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard views/*.lib)
 FLOW_SYNTH_SETUP = $(shell sed -n '1,/^\# floorplan/p' flow/ccb/config.mk | md5sum)
 FLOW_SDC_INPUTS = $(wildcard constraints/*.sdc)
 flow_setup_to = $(shell sed -n '1,/^\# $(1)/p' flow/ccb/config.mk | md5sum)
-FLOW_FLOORPLAN_INPUTS = $(wildcard flow/lib/*.tcl) \
+FLOW_FLOORPLAN_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl \
   $(addprefix flow/ccb/,outline.tcl floorplan.tcl plan.tcl macros.tcl pins.tcl clock.tcl pdn.tcl supply.tcl) \
   $(wildcard constraints/*.sdc) $(wildcard views/*.lef views/*.lib)
-FLOW_PLACE_INPUTS = $(wildcard flow/lib/*.tcl) flow/ccb/place.tcl flow/ccb/supply.tcl
-FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/ccb/cts.tcl flow/ccb/cts_repair.tcl
+FLOW_PLACE_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/ccb/place.tcl flow/ccb/supply.tcl
+FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/ccb/cts.tcl flow/ccb/cts_repair.tcl
 FLOW_ROUTE_INPUTS = flow/lib/flow.tcl
 FLOW_FINAL_INPUTS = flow/ccb/final.tcl
 

@@ -1,4 +1,7 @@
-source [file join [file dirname [file normalize [info script]]] .. lib flow.tcl]
+set ccb_dir [file dirname [file normalize [info script]]]
+source [file join $ccb_dir .. lib flow.tcl]
+source [file join $ccb_dir .. lib scan.tcl]
+source [file join $ccb_dir .. lib restitch.tcl]
 
 # nets of a clock's buffer tree that drive registers or gates
 proc clock_leaves {net} {
@@ -84,6 +87,14 @@ foreach entry $::ccb_macro_clocks {
   puts [format "clock tree: %s/%s on %s, leaf %.1f um away" $inst_name $pin [$best getName] $best_distance]
 }
 global_connect
+
+# scan chains again, leaf by leaf
+# the old links' buffers go, and the new links that jump between leaves get theirs
+foreach {clock count} [setting CCB_SCAN_CHAINS] {
+  scan_restitch $clock $count
+}
+estimate_parasitics -placement
+repair_design_helper
 
 # port budgets from the built tree, then repair
 set ::clock_tree_built 1
