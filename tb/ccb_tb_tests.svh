@@ -611,6 +611,21 @@ task automatic test_directory();
   far_ack_delay = 0;
   wait_released("tracker full");
 
+  // Behind a full tracker, notifies fill the directory's queue and the notify port, and read data handed over
+  // behind them must still enter the directory after them.
+  far_ack_delay = 150;
+  for (int index = 0; index < 16; index++)
+    ccb_far_l2::ask(OP_READ, make_line(0, index % 4, 150 + index, 962), 4'b0001, 3'd0);
+  for (int index = 0; index < 16; index++)
+    wait_far_installed(make_line(0, index % 4, 150 + index, 962), 4'b0001);
+  for (int index = 0; index < 22; index++)
+    void'(ccb_local_l2::notify(make_line(0, index % 4, 150 + index, 962), 4'b0001, index < 16));
+  cycles(40);
+  ccb_far_l2::ask(OP_READ, make_line(0, 1, 175, 963), 4'b0001, 3'd0);
+  far_ack_delay = 0;
+  wait_released("read data behind waiting notifies");
+  wait_far_installed(make_line(0, 1, 175, 963), 4'b0001);
+
   // two notifies of one line in consecutive cycles, acknowledged in the other order
   line = make_line(0, 1, 140, 920);
   far_read(line, 4'b0011);
