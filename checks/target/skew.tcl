@@ -33,16 +33,16 @@ if {[info exists ::env(CHECK_SKEW_CORNER)]} {
       lappend sinks $pin
     }
   }
-  set phys 0
+  set phy_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $phy_master} {
-      lappend sinks [get_pins [$inst getName]/[check_setting CHECK_SKEW_PHY_PIN]]
-      incr phys
+      lappend phy_pins [get_pins [$inst getName]/[check_setting CHECK_SKEW_PHY_PIN]]
     }
   }
-  if {$phys == 0} {
+  if {[llength $phy_pins] == 0} {
     error "no instance of $phy_master"
   }
+  lappend sinks {*}$phy_pins
 
   # latest arrival of the rising edge at each pin in ps, by clock
   set to_ps [expr {[sta::unit_scale time] * 1e12}]
@@ -72,6 +72,10 @@ if {[info exists ::env(CHECK_SKEW_CORNER)]} {
       [expr {$late - $early}] $early $early_pin $late $late_pin]
   }
 
+  foreach pin $phy_pins {
+    puts [format "PHY %s %s %.2f" $corner [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] * $to_ps}]]
+  }
+
   # other macros, for comparison only
   set macro_arrivals {}
   foreach pin $macro_sinks {
@@ -96,13 +100,17 @@ run_check clock_skew {
     foreach line [split $output \n] {
       if {[regexp {^(database|parasitics) } $line]} {
         puts "$corner: $line"
+      } elseif {[lindex $line 0] eq "PHY"} {
+        lassign $line - - pin arrival
+        puts [format "%s: PHY clock pin %s at %.1f ps" $corner $pin $arrival]
       } elseif {[lindex $line 0] eq "MACROS"} {
         lassign $line - - count early late
         puts [format "%s: %d other macro clock pins from %.1f to %.1f ps, not judged" $corner $count $early $late]
       } elseif {[lindex $line 0] eq "SKEW"} {
         lassign $line - - name count skew early early_pin late late_pin
-        puts [format "%s: %s, %s pins, skew %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s" \
-          $corner $name [grouped $count] $skew $early $early_pin $late $late_pin]
+        puts [format "%s: %s, %s pins, skew %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s%s" \
+          $corner $name [grouped $count] $skew $early $early_pin $late $late_pin \
+          [expr {$name eq $clock ? "" : ", not judged"}]]
         if {$name eq $clock} {
           set found 1
           lappend figures [format "%.1f ps at %s" $skew $corner]
