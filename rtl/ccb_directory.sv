@@ -169,8 +169,9 @@ module ccb_directory
     end
   end
 
+  // every accepted operation is written at the tail and counted only on push, so the write leaves out the issue
   always_ff @(posedge clk_front) begin
-    if (push)
+    if (accept)
       queue[queue_tail] <= incoming;
   end
 
@@ -189,7 +190,22 @@ module ccb_directory
     d2_tag <= d1_operation.tag;
   end
 
-  assign same_set = head.line[LINE_SET_LSB +: SET_BITS] == d1_operation.line[LINE_SET_LSB +: SET_BITS];
+  // the set of D1 is compared with each source before the grant select, which comes late from the ingress head
+  logic [SET_BITS-1:0]       d1_set;
+  logic                      same_incoming;
+
+  assign d1_set = d1_operation.line[LINE_SET_LSB +: SET_BITS];
+
+  always_comb begin
+    if (grant[0])
+      same_incoming = notify_data[SET_LSB +: SET_BITS] == d1_set;
+    else if (grant[1])
+      same_incoming = rdata_addr[SET_LSB +: SET_BITS] == d1_set;
+    else
+      same_incoming = evict_addr[SET_LSB +: SET_BITS] == d1_set;
+  end
+
+  assign same_set = queue_empty ? same_incoming : queued.line[LINE_SET_LSB +: SET_BITS] == d1_set;
 
   // banks
   logic [DIR_BANKS-1:0]      bank_busy;

@@ -42,7 +42,8 @@ module ccb_ingress_buffer
   logic [COUNT_WIDTH+1:0] written_count;
   logic [COUNT_WIDTH+1:0] next_count;
 
-  // pop comes late through the head opcode and the port ready, so it only selects between two sums
+  // pop comes late through the head opcode and the port ready, so it only selects between two sums. The head
+  // valid is a register of its own, because as a compare of the count it started the directory's D0 path.
   assign written_count = (COUNT_WIDTH + 2)'(count) + (COUNT_WIDTH + 2)'(write_count);
   assign next_count = pop ? written_count - 1'b1 : written_count;
 
@@ -50,14 +51,14 @@ module ccb_ingress_buffer
     if (rst) begin
       head_select <= ENTRIES'(1);
       count <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (pop)
         head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
       count <= COUNT_WIDTH'(next_count);
+      head_valid <= pop ? written_count > (COUNT_WIDTH + 2)'(1) : written_count != '0;
     end
   end
-
-  assign head_valid = count != '0;
 
   always_comb begin
     head_data = '0;

@@ -21,28 +21,47 @@ module ccb_notify_order
 
   // one bit per waiting handshake: 1 for a presence set, 0 for a write-notify
   logic [DEPTH-1:0] kind;
-  logic [2:0]       count;
-  logic [2:0]       after_pop;
+  logic [DEPTH-1:0] held;
+  logic [DEPTH-1:0] kept;
   logic [DEPTH-1:0] shifted;
   logic             pop;
+  logic             one_more;
+  logic             two_more;
 
+  // the occupancy is a thermometer code, bit i set while more than i handshakes wait, so that the late pin
+  // terms only pick among shifts of it and need no adder
   assign pop = take_rdata | take_notify;
-  assign after_pop = count - {2'b00, pop};
+  assign kept = pop ? {1'b0, held[DEPTH-1:1]} : held;
   assign shifted = pop ? {1'b0, kind[DEPTH-1:1]} : kind;
+  assign one_more = pin_rdata | pin_notify;
+  assign two_more = pin_rdata & pin_notify;
 
   // a presence set and a notify taken at the pins in one cycle go presence set first. Bits at and above
-  // the count are never read, so the first free bit takes pin_rdata and the next one a notify whether or
-  // not a handshake came, which leaves the late pin terms one gate from the flops.
+  // the occupancy are never read, so the first free bit takes pin_rdata and the next one a notify whether or
+  // not a handshake came.
+  logic [DEPTH+1:0] below;
+  logic [DEPTH-1:0] first_free;
+  logic [DEPTH-1:0] second_free;
+
+  assign below = {kept, 2'b11};
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      first_free[i] = ~below[i + 2] & below[i + 1];
+      second_free[i] = ~below[i + 1] & below[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= '0;
+      held <= '0;
       kind <= '0;
     end else begin
-      count <= after_pop + {2'b00, pin_rdata} + {2'b00, pin_notify};
       for (int i = 0; i < DEPTH; i++) begin
-        if (3'(i) == after_pop)
+        held[i] <= below[i + 2] | (one_more & below[i + 1]) | (two_more & below[i]);
+        if (first_free[i])
           kind[i] <= pin_rdata;
-        else if (3'(i) == after_pop + 3'd1)
+        else if (second_free[i])
           kind[i] <= 1'b0;
         else
           kind[i] <= shifted[i];
@@ -50,8 +69,8 @@ module ccb_notify_order
     end
   end
 
-  assign rdata_turn = (count != '0) & kind[0];
-  assign notify_turn = (count != '0) & ~kind[0];
+  assign rdata_turn = held[0] & kind[0];
+  assign notify_turn = held[0] & ~kind[0];
 
   always_ff @(posedge clk) begin
     if (!rst) begin
