@@ -1,4 +1,4 @@
-# the specification's targets that the sign-off command measures but does not judge
+# targets of the specification that the sign-off command does not judge
 CHECK_BUILD ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_VARS ?= $(FLOW_OBJECTS)/vars.sh
@@ -11,7 +11,7 @@ check_env = @test -f $(CHECK_VARS) || { echo "FAIL $(1): cannot run, no $(CHECK_
 
 config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/ccb/config.mk)
 
-.PHONY: checks checks-bad check-skew check-slvt check-utilization
+.PHONY: checks checks-bad check-skew check-slvt check-utilization check-idle-power
 
 CHECK_SLVT_DB ?= $(CHECK_FINAL_ODB)
 CHECK_SLVT_LIMIT = 32
@@ -40,7 +40,21 @@ check-skew:
 	  CHECK_SKEW_PHY=d2d_phy CHECK_SKEW_PHY_PIN=clk CHECK_THREADS=$(CHECK_THREADS) \
 	  $(CHECK_OPENROAD) checks/target/skew.tcl
 
-CHECK_NAMES = skew slvt utilization
+# the bench's workload run on the final netlist gives the activity of its
+# full-load and idle windows, and --activity with --windows measures a given VCD instead
+CHECK_POWER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHECK_POWER_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_POWER_SDC ?= constraints/ccb_func.sdc
+CHECK_POWER_LIMIT = 15
+CHECK_POWER_ARGS ?=
+
+check-idle-power:
+	$(call check_env,idle_power) python3 checks/target/idle_power.py --netlist $(CHECK_POWER_NETLIST) \
+	  --spef '$(CHECK_POWER_SPEF)' --sdc $(CHECK_POWER_SDC) --limit $(CHECK_POWER_LIMIT) \
+	  --liberty "$$TC_NLDM_LIB_FILES" --macro-liberty "$$CCB_SRAM_LIBS views/d2d_phy_typical.lib" \
+	  --out $(CHECK_BUILD)/idle_power --threads $(CHECK_THREADS) $(CHECK_POWER_ARGS)
+
+CHECK_NAMES = skew slvt utilization idle-power
 
 checks:
 	@failed=""; \
@@ -49,14 +63,19 @@ checks:
 	done; \
 	[ -z "$$failed" ] || { echo "checks failed:$$failed"; exit 1; }
 
-# each check must fail on its own bad case with its row for signoff/pending,
-# not merely stop
+# each check must miss on its own bad case and print its row for signoff/pending,
+# which a check that merely stops does not
 CHECK_BAD_skew = CHECK_SKEW_DB=tests/cases/check_skew_bad.def CHECK_SKEW_SDC=tests/cases/check_skew_bad.sdc CHECK_SKEW_SPEF=
 CHECK_BAD_slvt = CHECK_SLVT_DB=tests/cases/check_slvt_bad.def
 CHECK_BAD_utilization = CHECK_UTILIZATION_DB=tests/cases/check_utilization_bad.def
+CHECK_BAD_idle-power = CHECK_POWER_NETLIST=tests/cases/check_idle_power_bad.v \
+  CHECK_POWER_SPEF=tests/cases/check_idle_power_bad.spef CHECK_POWER_SDC=tests/cases/check_idle_power_bad.sdc \
+  CHECK_BUILD=$(CHECK_BUILD)/bad CHECK_POWER_ARGS='--activity tests/cases/check_idle_power_bad.vcd \
+  --windows "0.25 4.25 4.25 8.25" --scope check_idle_power_bad'
 CHECK_KEY_skew = clock_skew
 CHECK_KEY_slvt = slvt_share
 CHECK_KEY_utilization = utilization
+CHECK_KEY_idle-power = idle_power
 
 checks-bad:
 	@mkdir -p $(CHECK_BUILD)/bad

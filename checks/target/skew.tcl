@@ -64,12 +64,23 @@ if {[info exists ::env(CHECK_SKEW_CORNER)]} {
   if {[llength $unclocked]} {
     error "[llength $unclocked] clock pins are reached by no clock or by two, such as [lindex $unclocked 0]"
   }
+  set phy_names [lmap pin $phy_pins {get_full_name $pin}]
   dict for {clock pins} $arrivals {
     set sorted [lsort -real -index 0 $pins]
     lassign [lindex $sorted 0] early early_pin
     lassign [lindex $sorted end] late late_pin
     puts [format "SKEW %s %s %d %.2f %.2f %s %.2f %s" $corner $clock [llength $pins] \
       [expr {$late - $early}] $early $early_pin $late $late_pin]
+    set flops {}
+    foreach entry $sorted {
+      if {[lindex $entry 1] ni $phy_names} {
+        lappend flops $entry
+      }
+    }
+    if {[llength $flops] != [llength $sorted]} {
+      puts [format "FLOPS %s %s %.2f" $corner $clock \
+        [expr {[lindex $flops end 0] - [lindex $flops 0 0]}]]
+    }
   }
 
   foreach pin $phy_pins {
@@ -100,6 +111,9 @@ run_check clock_skew {
     foreach line [split $output \n] {
       if {[regexp {^(database|parasitics) } $line]} {
         puts "$corner: $line"
+      } elseif {[lindex $line 0] eq "FLOPS"} {
+        lassign $line - - name skew
+        puts [format "%s: %s, skew %.1f ps over the flops alone" $corner $name $skew]
       } elseif {[lindex $line 0] eq "PHY"} {
         lassign $line - - pin arrival
         puts [format "%s: PHY clock pin %s at %.1f ps" $corner $pin $arrival]
