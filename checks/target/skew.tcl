@@ -78,8 +78,8 @@ if {[info exists ::env(CHECK_SKEW_CORNER)]} {
       }
     }
     if {[llength $flops] != [llength $sorted]} {
-      puts [format "FLOPS %s %s %.2f" $corner $clock \
-        [expr {[lindex $flops end 0] - [lindex $flops 0 0]}]]
+      puts [format "FLOPS %s %s %.2f %s %s" $corner $clock \
+        [expr {[lindex $flops end 0] - [lindex $flops 0 0]}] [lindex $flops 0 1] [lindex $flops end 1]]
     }
   }
 
@@ -112,8 +112,8 @@ run_check clock_skew {
       if {[regexp {^(database|parasitics) } $line]} {
         puts "$corner: $line"
       } elseif {[lindex $line 0] eq "FLOPS"} {
-        lassign $line - - name skew
-        puts [format "%s: %s, skew %.1f ps over the flops alone" $corner $name $skew]
+        lassign $line - - name skew early_pin late_pin
+        puts [format "%s: %s, skew %.1f ps over the flops alone, from %s to %s" $corner $name $skew $early_pin $late_pin]
       } elseif {[lindex $line 0] eq "PHY"} {
         lassign $line - - pin arrival
         puts [format "%s: PHY clock pin %s at %.1f ps" $corner $pin $arrival]
