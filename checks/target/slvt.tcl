@@ -5,6 +5,8 @@ run_check slvt_share {
   set limit [check_setting CHECK_SLVT_LIMIT]
 
   # standard cells by threshold flavour
+  # Taps, fill and decap are left out. They hold no logic, and the fill added
+  # after routing grows with the free area, which would then lower the share.
   set flavours [dict create R 0 L 0 SL 0]
   set left_out 0
   set unknown {}
