@@ -4,99 +4,101 @@ source [file join [file dirname [info script]] check.tcl]
 # each corner is timed in a session of its own, which this script starts on
 # itself with CHECK_SKEW_CORNER set.
 if {[info exists ::env(CHECK_SKEW_CORNER)]} {
-  set corner $::env(CHECK_SKEW_CORNER)
-  set block [read_design]
-  foreach lib [check_setting [string toupper $corner]_LIB_FILES] {
-    read_liberty $lib
-  }
-  read_sdc [check_setting CHECK_SKEW_SDC]
-  if {[info exists ::env(CHECK_SKEW_SPEF)] && $::env(CHECK_SKEW_SPEF) ne ""} {
-    read_spef $::env(CHECK_SKEW_SPEF)
-    puts "parasitics $::env(CHECK_SKEW_SPEF)"
-  } else {
-    source [check_setting SET_RC_TCL]
-    estimate_parasitics -placement
-    puts "parasitics estimated from placement"
-  }
-  set_propagated_clock [all_clocks]
-
-  # flops, and the clock pin of every PHY
-  set sinks {}
-  set macro_sinks {}
-  set phy_master [check_setting CHECK_SKEW_PHY]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {[$master getName] eq $phy_master} continue
-    if {[$master isBlock]} {
-      lappend macro_sinks $pin
+  run_check clock_skew {
+    set corner $::env(CHECK_SKEW_CORNER)
+    set block [read_design]
+    foreach lib [check_setting [string toupper $corner]_LIB_FILES] {
+      read_liberty $lib
+    }
+    read_sdc [check_setting CHECK_SKEW_SDC]
+    if {[info exists ::env(CHECK_SKEW_SPEF)] && $::env(CHECK_SKEW_SPEF) ne ""} {
+      read_spef $::env(CHECK_SKEW_SPEF)
+      puts "parasitics $::env(CHECK_SKEW_SPEF)"
     } else {
-      lappend sinks $pin
+      source [check_setting SET_RC_TCL]
+      estimate_parasitics -placement
+      puts "parasitics estimated from placement"
     }
-  }
-  set phy_pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $phy_master} {
-      lappend phy_pins [get_pins [$inst getName]/[check_setting CHECK_SKEW_PHY_PIN]]
-    }
-  }
-  if {[llength $phy_pins] == 0} {
-    error "no instance of $phy_master"
-  }
-  lappend sinks {*}$phy_pins
+    set_propagated_clock [all_clocks]
 
-  # latest arrival of the rising edge at each pin in ps, by clock
-  set to_ps [expr {[sta::unit_scale time] * 1e12}]
-  set arrivals [dict create]
-  set unclocked {}
-  foreach pin $sinks {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1} {
-      lappend unclocked [get_full_name $pin]
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      lappend unclocked [get_full_name $pin]
-      continue
-    }
-    dict lappend arrivals [get_name [lindex $clocks 0]] [list [expr {$arrival * $to_ps}] [get_full_name $pin]]
-  }
-  if {[llength $unclocked]} {
-    error "[llength $unclocked] clock pins are reached by no clock or by two, such as [lindex $unclocked 0]"
-  }
-  set phy_names [lmap pin $phy_pins {get_full_name $pin}]
-  dict for {clock pins} $arrivals {
-    set sorted [lsort -real -index 0 $pins]
-    lassign [lindex $sorted 0] early early_pin
-    lassign [lindex $sorted end] late late_pin
-    puts [format "SKEW %s %s %d %.2f %.2f %s %.2f %s" $corner $clock [llength $pins] \
-      [expr {$late - $early}] $early $early_pin $late $late_pin]
-    set flops {}
-    foreach entry $sorted {
-      if {[lindex $entry 1] ni $phy_names} {
-        lappend flops $entry
+    # flops, and the clock pin of every PHY
+    set sinks {}
+    set macro_sinks {}
+    set phy_master [check_setting CHECK_SKEW_PHY]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {[$master getName] eq $phy_master} continue
+      if {[$master isBlock]} {
+        lappend macro_sinks $pin
+      } else {
+        lappend sinks $pin
       }
     }
-    if {[llength $flops] != [llength $sorted]} {
-      puts [format "FLOPS %s %s %.2f %s %s" $corner $clock \
-        [expr {[lindex $flops end 0] - [lindex $flops 0 0]}] [lindex $flops 0 1] [lindex $flops end 1]]
+    set phy_pins {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $phy_master} {
+        lappend phy_pins [get_pins [$inst getName]/[check_setting CHECK_SKEW_PHY_PIN]]
+      }
     }
-  }
+    if {[llength $phy_pins] == 0} {
+      error "no instance of $phy_master"
+    }
+    lappend sinks {*}$phy_pins
 
-  foreach pin $phy_pins {
-    puts [format "PHY %s %s %.2f" $corner [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] * $to_ps}]]
-  }
+    # latest arrival of the rising edge at each pin in ps, by clock
+    set to_ps [expr {[sta::unit_scale time] * 1e12}]
+    set arrivals [dict create]
+    set unclocked {}
+    foreach pin $sinks {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        lappend unclocked [get_full_name $pin]
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        lappend unclocked [get_full_name $pin]
+        continue
+      }
+      dict lappend arrivals [get_name [lindex $clocks 0]] [list [expr {$arrival * $to_ps}] [get_full_name $pin]]
+    }
+    if {[llength $unclocked]} {
+      error "[llength $unclocked] clock pins are reached by no clock or by two, such as [lindex $unclocked 0]"
+    }
+    set phy_names [lmap pin $phy_pins {get_full_name $pin}]
+    dict for {clock pins} $arrivals {
+      set sorted [lsort -real -index 0 $pins]
+      lassign [lindex $sorted 0] early early_pin
+      lassign [lindex $sorted end] late late_pin
+      puts [format "SKEW %s %s %d %.2f %.2f %s %.2f %s" $corner $clock [llength $pins] \
+        [expr {$late - $early}] $early $early_pin $late $late_pin]
+      set flops {}
+      foreach entry $sorted {
+        if {[lindex $entry 1] ni $phy_names} {
+          lappend flops $entry
+        }
+      }
+      if {[llength $flops] != [llength $sorted]} {
+        puts [format "FLOPS %s %s %.2f %s %s" $corner $clock \
+          [expr {[lindex $flops end 0] - [lindex $flops 0 0]}] [lindex $flops 0 1] [lindex $flops end 1]]
+      }
+    }
 
-  # other macros, for comparison only
-  set macro_arrivals {}
-  foreach pin $macro_sinks {
-    lappend macro_arrivals [expr {[get_property $pin arrival_max_rise] * $to_ps}]
+    foreach pin $phy_pins {
+      puts [format "PHY %s %s %.2f" $corner [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] * $to_ps}]]
+    }
+
+    # other macros, for comparison only
+    set macro_arrivals {}
+    foreach pin $macro_sinks {
+      lappend macro_arrivals [expr {[get_property $pin arrival_max_rise] * $to_ps}]
+    }
+    if {[llength $macro_arrivals]} {
+      set macro_arrivals [lsort -real $macro_arrivals]
+      puts [format "MACROS %s %d %.2f %.2f" $corner [llength $macro_arrivals] [lindex $macro_arrivals 0] [lindex $macro_arrivals end]]
+    }
+    exit 0
   }
-  if {[llength $macro_arrivals]} {
-    set macro_arrivals [lsort -real $macro_arrivals]
-    puts [format "MACROS %s %d %.2f %.2f" $corner [llength $macro_arrivals] [lindex $macro_arrivals 0] [lindex $macro_arrivals end]]
-  }
-  exit 0
 }
 
 run_check clock_skew {
@@ -135,7 +137,8 @@ run_check clock_skew {
       }
     }
     if {$status} {
-      error "the $corner session failed: [lindex [split [string trim $output] \n] end]"
+      set reason [lindex [regexp -all -inline -line {^FAIL [^\n]*} $output] end]
+      error "the $corner session failed: [regsub {^FAIL clock_skew: (cannot run, )?} $reason {}]"
     }
     if {!$found} {
       error "no pin of clock $clock was timed at $corner"
