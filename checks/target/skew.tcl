@@ -11,6 +11,9 @@ if {[info exists ::env(CHECK_SKEW_CORNER)]} {
       read_liberty $lib
     }
     read_sdc [check_setting CHECK_SKEW_SDC]
+
+    # the estimate leaves clock nets bare unless their clocks are propagated first
+    set_propagated_clock [all_clocks]
     if {[info exists ::env(CHECK_SKEW_SPEF)] && $::env(CHECK_SKEW_SPEF) ne ""} {
       read_spef $::env(CHECK_SKEW_SPEF)
       puts "parasitics $::env(CHECK_SKEW_SPEF)"
@@ -19,7 +22,6 @@ if {[info exists ::env(CHECK_SKEW_CORNER)]} {
       estimate_parasitics -placement
       puts "parasitics estimated from placement"
     }
-    set_propagated_clock [all_clocks]
 
     # flops, and the clock pin of every PHY
     set sinks {}
