@@ -115,16 +115,16 @@ run_check clock_skew {
     foreach line [split $output \n] {
       if {[regexp {^(database|parasitics) } $line]} {
         puts "$corner: $line"
-      } elseif {[lindex $line 0] eq "FLOPS"} {
+      } elseif {[string match "FLOPS *" $line]} {
         lassign $line - - name skew early_pin late_pin
         puts [format "%s: %s, skew %.1f ps over the flops alone, from %s to %s" $corner $name $skew $early_pin $late_pin]
-      } elseif {[lindex $line 0] eq "PHY"} {
+      } elseif {[string match "PHY *" $line]} {
         lassign $line - - pin arrival
         puts [format "%s: PHY clock pin %s at %.1f ps" $corner $pin $arrival]
-      } elseif {[lindex $line 0] eq "MACROS"} {
+      } elseif {[string match "MACROS *" $line]} {
         lassign $line - - count early late
         puts [format "%s: %d other macro clock pins from %.1f to %.1f ps, not judged" $corner $count $early $late]
-      } elseif {[lindex $line 0] eq "SKEW"} {
+      } elseif {[string match "SKEW *" $line]} {
         lassign $line - - name count skew early early_pin late late_pin
         puts [format "%s: %s, %s pins, skew %.1f ps, earliest %.1f ps at %s, latest %.1f ps at %s%s" \
           $corner $name [grouped $count] $skew $early $early_pin $late $late_pin \
