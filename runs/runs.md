@@ -1,6 +1,6 @@
 # Runs of the ccb flow
 
-Each row is one run that decided something; its record is the `.rst` of the same name. Timing is at the slow corner with ideal clocks and placement parasitics, before any clock tree, so hold is the count of endpoints that miss before the tree. Overflow is the placer's congestion estimate (tiles over capacity); nothing is routed yet, so there is no DRC count. Area is the standard-cell and macro area, utilization is of the core.
+Each row is one run that decided something; its record is the `.rst` of the same name. Timing is at the slow corner with placement parasitics. Up to placement the clocks are ideal and hold is the count of endpoints that miss before the tree; a row that reached the clock tree says so in its cells. Overflow is the placer's congestion estimate (tiles over capacity) up to placement, and global routing's once a run reaches it. No run has been routed in detail yet, so there is no DRC count. Area is the standard-cell and macro area, utilization is of the core.
 
 | run | design | stage reached | WNS (ps) | TNS (ps) | hold misses | overflow | DRC | area (um2) | utilization | cells |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -12,3 +12,5 @@ Each row is one run that decided something; its record is the `.rst` of the same
 | [real-4](real-4.rst) | RTL c15cca8 | detailed placement, all floorplan rules met | -96.4 | -18,107 | 438 | 4.39% | n/a | 39,937 | 58% | 136,849 |
 | [exp-1](exp-1.rst) | RTL c15cca8 | global placement, stopped | -1,448 after global placement | -704,819 after global placement | n/a | 8.36% | n/a | n/a | n/a | n/a |
 | [real-5](real-5.rst) | RTL 66baf6f | detailed placement, all floorplan rules met, early sign-off PARTIAL | -154.4 | -226,074 | 279 | 4.91% | n/a | 38,947 | 58% | 129,205 |
+| [full-1](full-1.rst) | RTL 66baf6f (real-5's placement), flow 8f8bdd0 | clock tree and global route; detailed routing stopped at 30% of its first pass for memory | -553.3 after the tree (propagated clocks, placement parasitics) | -5,268 at endpoints after repair | worst -85.6 ps after 16,985 hold buffers | 0 at global route | not routed | 41,247 | 61.2% | 144,282 |
+| [real-6](real-6.rst) | RTL 00cb651 | detailed placement | +8.3 | 0 | not counted | not kept | n/a | 38,684 | 57.3% | 119,092 |
