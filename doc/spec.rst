@@ -188,11 +188,11 @@ ACK header on ``rx_flit`` to ``l2_release``    RX register, decode and tracker, 
 Clocks, resets and test
 -----------------------
 
-``clk`` enters on the west edge and is gated near the root, one clock gate per unit: L2 port registers, egress, ingress buffers, each directory bank, request tracker, invalidation tracker and atomic merge. Each gate opens when its unit has work or a valid input, and during reset. The PHY clock pin hangs on an ungated branch that the tree balances against the gated flops. SRAM clock pins hang on their unit's gated branch, with both clocks of a 1R1W macro tied to it. A small ungated part keeps running with the link idle: the RX activity decode, the ingress parser state, credit counters, timers and the reset synchronizers. The RX flit register is clocked only when the flit is not idle or a group continues, so an idle link clocks only that small part. ``pclk`` drives only the APB registers. Every clock gate has a test enable driven by ``scan_en``.
+``clk`` enters on the west edge and is gated near the root, one clock gate per unit: the four output port registers, egress, ingress buffers, each directory bank, request tracker, invalidation tracker and atomic merge. Each gate opens when its unit has work or a valid input, and during reset. The PHY clock pin hangs on an ungated branch that the tree balances against the gated flops. SRAM clock pins hang on their unit's gated branch, with both clocks of a 1R1W macro tied to it. A small ungated part keeps running with the link idle: the RX activity decode, the ingress parser state, credit counters, timers, the reset synchronizers, the control flops of the four input port registers and the order queue behind them. A pin's valid arrives too late in the cycle to open a root gate, so the input port registers are not behind one. Their data registers keep their own clock gates, which open only with a beat. The RX flit register is clocked only when the flit is not idle or a group continues, so an idle link clocks only that small part. ``pclk`` drives only the APB registers. Every clock gate has a test enable driven by ``scan_en``.
 
 Each reset is synchronized in its own domain by two flops and then registered once per unit, so the synchronous reset meets the period. ASAP7 has no scan flop with an asynchronous reset, so every functional flop uses a synchronous reset. The bridge sends idle flits while in reset and until its initial credits go out.
 
-In ``shift`` both clocks run at 10 ns and every functional flop except synchronizer stages is on a chain. Chains do not mix clock domains. The RTL carries ``scan_en``, and the flow swaps flops for their scan twins and stitches the chains in placement order, adding ``scan_in`` and ``scan_out`` ports on the west edge.
+In ``shift`` both clocks run at 10 ns and every functional flop except synchronizer stages is on a chain. Chains do not mix clock domains. The RTL carries ``scan_en``, and the flow swaps flops for their scan twins and stitches the chains in placement order, adding ``scan_in`` and ``scan_out`` ports on the west edge. Once the clock tree is built the chains are stitched again leaf by leaf, so that consecutive flops share a clock leaf.
 
 Budgets
 -------
