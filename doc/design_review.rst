@@ -74,7 +74,7 @@ Status gives the state of the test or run that covers the case, at the commit na
      - serious
      - The budgets were raised to about 60,000 placed cells and a core near 295 x 185 um, and ``INV_TRACKER_DEPTH`` is set after the first synthesis.
      - first synthesis and placement (``runs/``)
-     - open: synthesis holds far more cells than planned
+     - open: 119,092 cells placed (run real-6) and 144,282 after the tree with 16,985 hold buffers (run full-1), against about 60,000
    * - R11
      - The macros power up with unknown contents, so the first lookup reads X and may invalidate a spurious victim.
      - minor

@@ -1,5 +1,5 @@
 full-1: the first clock tree and global route, on the placed database of run real-5
-=================================================================================
+===================================================================================
 
 The flow's clock tree, repair and routing stages of commit 8f8bdd0 were run on the placed database of run real-5 (RTL 66baf6f), on 8 threads, with ``SKIP_INCREMENTAL_REPAIR=1`` and ``SKIP_REPORT_METRICS=1`` on the command line to save time. Figures are at the slow corner with placement parasitics and the clock wires estimated on M5, unless a line says otherwise.
 
@@ -46,4 +46,15 @@ Global routing reached no overflow on every layer in 3 min 53 s, after pin acces
     Total wirelength: 2022519 um
     Routed nets: 145387
 
-Not judged here: timing with global-route parasitics, since incremental repair was skipped.
+Detailed route
+--------------
+
+Detailed routing did not fit the machine's 48 GB. Its first pass grew by about 1 GB for every percent of the block it finished, with 8 threads and again with 6, so the memory is held for the routed block and not per thread::
+
+    8 threads:  Completing 10% with 0 violations.      memory = 17696.35 (MB)
+                Completing 30% with 21662 violations.  memory = 38759.41 (MB)
+    6 threads:  Completing 10% with 0 violations.      memory = 17271.59 (MB)
+
+Both runs were stopped before the machine ran out of memory, at 30% and near 20%. The block holds 145,387 nets after the tree, the hold buffers and the 2,661 scan-link buffers that the second stitch removed. The next attempt needs fewer cells (most of the 16,985 hold buffers follow from the tree's spread) or a router setting that holds less, and is judged by the first pass's memory at 10% and 30%.
+
+Not judged here: timing with global-route parasitics, since incremental repair was skipped, and everything after global routing.

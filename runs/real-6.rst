@@ -1,5 +1,5 @@
 real-6: the RTL of commit 00cb651 through placement, setup met with ideal clocks
-===============================================================================
+================================================================================
 
 ``make place FLOW_BUILD=build/flow-rtl2 FLOW_THREADS=4`` with the RTL of commit 00cb651 and the flow as committed then (the place stage is unchanged since). Setup was read with ``report_checks`` after ``estimate_parasitics -placement``, at the slow corner with ideal clocks, 5% OCV and 30 ps uncertainty. No endpoint misses: the worst path has 8.3 ps to spare, against -154.4 ps in real-5::
 
@@ -28,6 +28,12 @@ whole design, TNS                             -226,074 ps    -6,805 ps      0
     PASS slvt_share: 9.6% SLVT (11,492 of 119,092 standard cells)
     utilization 57.34%, +4.3 points from the starting target of 53%, limit 65%
 
+``flow/check_floorplan.tcl`` on the same database passes every floorplan rule::
+
+    pass outline (328.75 x 205.20 um, start 53.1%, placed 57.7%)
+    pass scan (37136 scan flops, chains of 4627/4628/4628/4628/4628/4628/4628/4628/113)
+    floorplan: 6 passed, 0 failed
+
 The design synthesized to 119,552 cells (119,349 in real-5), 38,943 um2 of cells and macros at 58% of the core. The bench passes all twelve runs on commit 00cb651 with the same figures.
 
-Not judged here: hold, the clock tree, routing and the floorplan rules check. With the tree built, the first full pass on the RTL of real-5 (run full-1) showed that the clock tree, not the logic, then sets the slack.
+Not judged here: hold, the clock tree and routing. With the tree built, the first full pass on the RTL of real-5 (run full-1) showed that the clock tree, not the logic, then sets the slack.

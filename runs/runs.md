@@ -13,4 +13,4 @@ Each row is one run that decided something; its record is the `.rst` of the same
 | [exp-1](exp-1.rst) | RTL c15cca8 | global placement, stopped | -1,448 after global placement | -704,819 after global placement | n/a | 8.36% | n/a | n/a | n/a | n/a |
 | [real-5](real-5.rst) | RTL 66baf6f | detailed placement, all floorplan rules met, early sign-off PARTIAL | -154.4 | -226,074 | 279 | 4.91% | n/a | 38,947 | 58% | 129,205 |
 | [full-1](full-1.rst) | RTL 66baf6f (real-5's placement), flow 8f8bdd0 | clock tree and global route; detailed routing stopped at 30% of its first pass for memory | -553.3 after the tree (propagated clocks, placement parasitics) | -5,268 at endpoints after repair | worst -85.6 ps after 16,985 hold buffers | 0 at global route | not routed | 41,247 | 61.2% | 144,282 |
-| [real-6](real-6.rst) | RTL 00cb651 | detailed placement | +8.3 | 0 | not counted | not kept | n/a | 38,684 | 57.3% | 119,092 |
+| [real-6](real-6.rst) | RTL 00cb651 | detailed placement, all floorplan rules met | +8.3 | 0 | not counted | not kept | n/a | 38,684 | 57.3% | 119,092 |
