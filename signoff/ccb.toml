@@ -53,6 +53,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and their ports are added by the flow after synthesis"
 
+# interface bits that the specification fixes or leaves unused
+[[allow]]
+what = "constant_output"
+names = ["l2_release_data[10]", "l2_release_data[11]", "l2_release_data[12]", "l2_release_data[13]", "l2_release_data[14]", "l2_release_data[15]"]
+reason = "release data bits 15:10 are zero by the interface, above the parity, far-copy and tag fields"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit and word aligned, so the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_iack_data[8]", "l2_iack_data[9]", "l2_iack_data[10]", "l2_iack_data[11]", "l2_iack_data[12]", "l2_iack_data[13]", "l2_iack_data[14]", "l2_iack_data[15]"]
+reason = "an invalidation acknowledgment carries only its 8-bit tracker id, and bits 15:8 are ignored by the interface"
+
 # crossings between clk and pclk, and the asynchronous resets
 [[crossing]]
 scheme = "reset"

@@ -104,6 +104,9 @@ report_clock_skew
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# repair buffers join the supply nets
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
