@@ -6,7 +6,7 @@
 
 The picture is of run real-6, the placement of the current RTL (commit 00cb651).
 
-The design is **not signed off**, and no whole sign-off run has been made yet. The current RTL is placed with every setup path met at ideal clocks. The flow's clock tree and global route have run on the placement of the previous RTL (run full-1), where detailed routing did not fit the machine's 48 GB of memory, so there is no routed database, GDS or whole sign-off run yet. Figures come from the commit or run named in each row. The RTL was last changed in commit 00cb651.
+The design is **not signed off**, and no whole sign-off run has been made yet. The current RTL is placed with every setup path met at ideal clocks. The flow's clock tree and global route have run on it (run full-2), but detailed routing did not fit the machine's 48 GB of memory (run full-1, on the previous RTL), so there is no routed database, GDS or whole sign-off run yet. The sign-off command's logic checks have run on the clock tree's database: equivalence, placement, macros and crossings pass, and the gate-level bench fails. Figures come from the commit or run named in each row. The RTL was last changed in commit 00cb651.
 
 ## Targets and results
 
@@ -16,16 +16,16 @@ The design is **not signed off**, and no whole sign-off run has been made yet. T
 | ingress throughput | at least 1.5 sectors per cycle | 1.500 | bench run `workload`, commit 00cb651 |
 | write-notify to invalidation flit | at most 7 cycles | 6 | bench run `latency`, commit 00cb651 |
 | acknowledgment flit to release | at most 5 cycles | 4 | bench run `latency`, commit 00cb651 |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +8.3 ps with ideal clocks and placement parasitics; -553.3 ps after the first clock tree on the previous RTL, at the unit clock gates' enables | runs/real-6 (RTL 00cb651); runs/full-1 (RTL 66baf6f) |
-| hold at SS and FF | slack at least 0 | -85.6 ps after 16,985 hold buffers, placement parasitics | runs/full-1 (RTL 66baf6f) |
-| placed cells | about 50,000 (sign-off's size bar 150,000 at synthesis) | 119,552 at synthesis and 119,092 placed; 144,282 after the tree and hold repair | runs/real-6; runs/full-1 |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +8.3 ps with ideal clocks and placement parasitics; -143.7 ps after the clock tree and repair, at the enables of clock gates that the tree clocks early | runs/real-6; runs/full-2 (both RTL 00cb651) |
+| hold at SS and FF | slack at least 0 | -75.9 ps after 17,773 hold buffers, placement parasitics | runs/full-2 |
+| placed cells | about 50,000 (sign-off's size bar 150,000 at synthesis) | 119,552 at synthesis and 119,092 placed; 145,014 after the tree and hold repair | runs/real-6; runs/full-2 |
 | starting utilization | 53% | 53.1% | runs/real-4 |
 | outline aspect | 1.6:1, long south edge on the die edge | 328.32 x 205.2 um core (1.60) | runs/real-5 |
-| signals on M1 to M7, M8 and M9 for power | | globally routed on M2 to M7 with no overflow; not routed in detail | runs/full-1 |
-| SLVT share | at most 32% of cells | 9.6% placed; 9.2% after the tree | `make check-slvt` on runs/real-6 and runs/full-1 |
-| clock skew across flops and the PHY clock pin | at most 80 ps | 170.2 ps at SS, 126.0 ps at FF, placement parasitics | `make check-skew` on runs/full-1 |
+| signals on M1 to M7, M8 and M9 for power | | globally routed on M2 to M7 with no overflow; not routed in detail | runs/full-2 |
+| SLVT share | at most 32% of cells | 9.6% placed; 8.9% after the tree | `make check-slvt` on runs/real-6 and runs/full-2 |
+| clock skew across flops and the PHY clock pin | at most 80 ps | 165.9 ps at SS, 129.3 ps at FF, placement parasitics | `make check-skew` on runs/full-2 |
 | directory read, tag compare and way select in one cycle | | in one stage (D1), +31.9 ps from the macro to the D2 word | runs/real-6 |
-| idle standard-cell power | at most 15% of full load | 3.1% (1.247 of 39.88 mW), an estimate: pin capacitance only, no extracted wires | `make check-idle-power` on runs/full-1's tree |
+| idle standard-cell power | at most 15% of full load | 3.1% (1.247 of 39.88 mW), an estimate: pin capacitance only, no extracted wires, on the previous RTL | `make check-idle-power` on runs/full-1's tree (RTL 66baf6f) |
 | static IR drop | within 3% per rail | not measured | |
 | protocol models | no error, each broken rule caught | 3 models pass, 18 of 18 broken rules caught | `make model`, doc/models.rst |
 | mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | CI's sign-off run at a681e4c (RTL 00cb651) |
@@ -37,7 +37,8 @@ Closed: the specification and interface manual (doc/), the protocol models, the 
 
 Open, each with its figure in `signoff/pending` or above:
 - Detailed routing of the flat block needs more than the machine's 48 GB: its first pass grew by about 1 GB for every percent routed (run full-1). Until it routes there is no GDS, no whole sign-off run, no extracted timing, IR drop, DRC or LVS, and no RTL freeze.
-- The clock tree's branches behind the unit and entry clock gates are balanced only coarsely: 170 ps of skew at SS against 80 ps, which also costs about 17,000 hold buffers. The unit clock gates are clocked early in the tree, so their enables miss setup once the tree is built.
+- The gate-level bench: 11 of the 12 runs fail from every start on the synthesized netlist and on the tree's netlist, which the sign-off's equivalence check proves equal to each other (run full-2). The cause, in synthesis or in the gate-level simulation, is not yet found.
+- The clock tree's branches behind the unit and entry clock gates are balanced only coarsely: 166 ps of skew at SS against 80 ps, which also costs about 17,800 hold buffers. Clock gates are clocked early in the tree, so some enables miss setup once the tree is built (-143.7 ps).
 - The block holds about 2.4 times the planned 50,000 cells. The storage the specification asks for (two 25-entry class buffers of 320 bits, the egress queues, the port registers, the merge pipeline) is about 33,000 flops before any logic, and ASAP7 has no enable flop. `INV_TRACKER_DEPTH` is at 16, the low end of its range.
 
 ## Layout of the repository

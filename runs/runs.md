@@ -14,3 +14,4 @@ Each row is one run that decided something; its record is the `.rst` of the same
 | [real-5](real-5.rst) | RTL 66baf6f | detailed placement, all floorplan rules met, early sign-off PARTIAL | -154.4 | -226,074 | 279 | 4.91% | n/a | 38,947 | 58% | 129,205 |
 | [full-1](full-1.rst) | RTL 66baf6f (real-5's placement), flow 8f8bdd0 | clock tree and global route; detailed routing stopped at 30% of its first pass for memory | -553.3 after the tree (propagated clocks, placement parasitics) | -5,268 at endpoints after repair | worst -85.6 ps after 16,985 hold buffers | 0 at global route | not routed | 41,247 | 61.2% | 144,282 |
 | [real-6](real-6.rst) | RTL 00cb651 | detailed placement, all floorplan rules met | +8.3 | 0 | not counted | not kept | n/a | 38,684 | 57.3% | 119,092 |
+| [full-2](full-2.rst) | RTL 00cb651 (real-6's placement), flow a681e4c | clock tree and global route; sign-off logic checks on the tree's database | -143.7 after the tree (propagated clocks, placement parasitics) | -1,570 at endpoints after repair | worst -75.9 ps after 17,773 hold buffers | 0 at global route | not routed | 41,332 | 61.3% | 145,014 |
