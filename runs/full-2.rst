@@ -48,6 +48,12 @@ The gate-level failures are the same on both netlists, and the two are proved eq
     ERROR cycle 1110: far die holds line 00000a0440 sector 1 with another value than its home
     ERROR cycle 1917: release of tag 13 (line 00009b0670) before the far die acknowledged the invalidation
 
+The RTL fails in the same way. The bench built on the RTL, as CI builds it, passes every run from zeros, but when Verilator starts every variable random (``+verilator+rand+reset+2``, as the gate-level check does) or at ones (``+verilator+rand+reset+1``), ten of the eleven tests fail, with the same first error in ``latency``. The gate-level failures therefore come from a dependence on initial state, in the design or in the bench's own variables, and not from synthesis. Which register or variable it is was not found in this run::
+
+    workload zero-init pass=1 random-init pass=1
+    latency zero-init pass=1 random-init pass=0
+    collide zero-init pass=1 random-init pass=0
+
 An earlier run of the same checks on full-1's globally routed database found 34,138 supply pins of repair buffers on no net, which the clock tree stage now connects (commit 8fc7983).
 
 Not judged here: detailed routing, which does not fit the machine's memory (run full-1), and everything after it.

@@ -37,7 +37,7 @@ Closed: the specification and interface manual (doc/), the protocol models, the 
 
 Open, each with its figure in `signoff/pending` or above:
 - Detailed routing of the flat block needs more than the machine's 48 GB: its first pass grew by about 1 GB for every percent routed (run full-1). Until it routes there is no GDS, no whole sign-off run, no extracted timing, IR drop, DRC or LVS, and no RTL freeze.
-- The gate-level bench: 11 of the 12 runs fail from every start on the synthesized netlist and on the tree's netlist, which the sign-off's equivalence check proves equal to each other (run full-2). The cause, in synthesis or in the gate-level simulation, is not yet found.
+- The gate-level bench: 11 of the 12 runs fail from every start on the synthesized netlist and on the tree's netlist, which the sign-off's equivalence check proves equal to each other (run full-2). The RTL fails the same runs when every variable starts random or at ones, so the cause is a dependence on initial state in the design or in the bench, not yet found.
 - The clock tree's branches behind the unit and entry clock gates are balanced only coarsely: 166 ps of skew at SS against 80 ps, which also costs about 17,800 hold buffers. Clock gates are clocked early in the tree, so some enables miss setup once the tree is built (-143.7 ps).
 - The block holds about 2.4 times the planned 50,000 cells. The storage the specification asks for (two 25-entry class buffers of 320 bits, the egress queues, the port registers, the merge pipeline) is about 33,000 flops before any logic, and ASAP7 has no enable flop. `INV_TRACKER_DEPTH` is at 16, the low end of its range.
 
