@@ -40,8 +40,10 @@ macros         19 of 19
 crossings      8 of 8
 structure      4 of 6      release data 15:10 constant, APB address 1:0 and acknowledgment data 15:8 unread, as the interface specifies; listed under ``[[allow]]`` since (commit 8fc7983)
 gatesim        2 of 24     11 of the 12 bench runs fail on the synthesized netlist and on the tree's netlist, from every start
-rtl            not judged  the proof of the netlist against the RTL had not finished when this record was written
+rtl            3 of 6      one output (``l2_in1_data[316]``) and most registers differ from the RTL; 564 RTL registers have no partner in the netlist (69 minutes)
 =============  ==========  =========================================================================
+
+The rtl check compares the netlist with the RTL by proof and then over random cycles. With 564 RTL registers left without a partner, most registers downstream of them cannot be matched, so its register count says little. The one output that differs may come from the same dependence on initial state as the bench failures below, which was not checked.
 
 The gate-level failures are the same on both netlists, and the two are proved equal, so they arise between the RTL and the synthesized netlist, or in the gate-level simulation itself, not in the flow's later steps. Only the workload run passes. The others fail on coherence checks of the directory's presence state::
 
