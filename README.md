@@ -6,7 +6,7 @@
 
 The picture is of run real-6, the placement of the current RTL (commit 00cb651).
 
-The design is **not signed off**, and no whole sign-off run has been made yet. The current RTL is placed with every setup path met at ideal clocks. The flow's clock tree and global route have run on it (run full-2), but detailed routing did not fit the machine's 48 GB of memory (run full-1, on the previous RTL), so there is no routed database, GDS or whole sign-off run yet. The sign-off command's logic checks have run on the clock tree's database: equivalence, placement, macros and crossings pass, and the gate-level bench fails. Figures come from the commit or run named in each row. The RTL was last changed in commit 00cb651.
+The design is **not signed off**, and no whole sign-off run has been made yet. The current RTL is placed with every setup path met at ideal clocks. The flow's clock tree and global route have run on it (run full-2), but detailed routing did not fit the machine's 48 GB of memory (run full-1, on the previous RTL), so there is no routed database, GDS or whole sign-off run yet. The sign-off command's logic checks have run on the clock tree's database: equivalence, placement, macros and crossings pass, while the gate-level bench and the comparison with the RTL fail. Figures come from the commit or run named in each row. The RTL was last changed in commit 00cb651, and the figures below are from commits up to 0d62945.
 
 ## Targets and results
 
