@@ -110,8 +110,17 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.md5
 
 route: $(FLOW_RESULTS)/5_route.odb
 
+# The detailed router keeps each batch of workers (a quarter of the die) until
+# the batch ends; with the C library's allocator the freed memory is not used
+# again and the first pass outgrew 48 GB at 145,000 cells, while jemalloc hands
+# it back at each batch's end (37 GB peak in exp-drt1)
+FLOW_MALLOC ?= $(firstword $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
+FLOW_ROUTE_ENV = $(if $(FLOW_MALLOC),LD_PRELOAD=$(FLOW_MALLOC) MALLOC_CONF=background_thread:true$(,)dirty_decay_ms:2000$(,)muzzy_decay_ms:0)
+, := ,
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(FLOW_MALLOC),,$(error the detailed router needs jemalloc (apt package libjemalloc2)))
+	$(FLOW_ROUTE_ENV) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # fill, final report and GDS
 final: $(FLOW_RESULTS)/6_final.odb

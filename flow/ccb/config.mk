@@ -84,6 +84,10 @@ export TNS_END_PERCENT = 20
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# repair after global route ran over an hour on 145,000 cells without closing
+# the hold of the scan links into the ungated root branch (full-2); the routed
+# database is repaired by a scripted ECO instead
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(CCB_DIR)/final.tcl

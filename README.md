@@ -66,4 +66,4 @@ The test command, which `.ci/run` calls, is
 
 It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow through placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) and the floorplan rules check (`make check-floorplan`). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route final gds` are its stages), runs the whole sign-off (`signoff run signoff/ccb.toml`) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
 
-The project needs these installed tools: the `signoff` command, which is the project's sign-off and is configured in `signoff/ccb.toml`; OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform; Yosys with `read_slang`; Verilator; Icarus Verilog; KLayout with its Python module; and rumur, from Debian's packages, for the protocol models.
+The project needs these installed tools: the `signoff` command, which is the project's sign-off and is configured in `signoff/ccb.toml`; OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform; Yosys with `read_slang`; Verilator; Icarus Verilog; KLayout with its Python module; rumur, from Debian's packages, for the protocol models; and jemalloc (Debian's libjemalloc2), which the detailed router runs with, since with the C library's allocator its memory outgrows the machine.
