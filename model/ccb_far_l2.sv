@@ -96,7 +96,9 @@ package ccb_far_l2;
   endfunction
 
   function automatic logic [3:0] sharers_of(input line_t line);
-    return sharers.exists(line) ? sharers[line] : 4'b0000;
+    if (sharers.exists(line))
+      return sharers[line];
+    return 4'b0000;
   endfunction
 
   function automatic bit write_pending(input line_t line);
@@ -280,8 +282,9 @@ package ccb_far_l2;
     message = '0;
     message.header = make_header(OP_WRITE, 8'(id), line, 4'(1 << sector), 8'd0);
     message.data[0] = data;
-    if (far_cache.exists(line) && far_cache[line].valid[sector])
-      far_cache[line].data[sector] = data;
+    if (far_cache.exists(line))
+      if (far_cache[line].valid[sector])
+        far_cache[line].data[sector] = data;
     send_request(message, KIND_WRITE);
     far_writes_sent++;
     return 1;
@@ -370,7 +373,7 @@ package ccb_far_l2;
     pick -= far_reduce_per_mille;
     if (pick < far_evict_per_mille) begin
       logic [3:0] held;
-      held = far_cache.exists(line) ? far_cache[line].valid : 4'b0000;
+      held = far_cached_mask(line);
       if (held != 4'b0000)
         issue_evict(line, random_mask(held));
     end
@@ -418,6 +421,7 @@ package ccb_far_l2;
   function automatic void take_response();
     message_t response;
     int id;
+    int delay;
     line_t line;
     logic [3:0] mask;
     if (!far_response_drain || !response_waiting())
@@ -436,8 +440,10 @@ package ccb_far_l2;
     if (hdr_op(response.header) == OP_INVAL) begin
       if (far_cache.exists(line))
         far_cache[line].valid &= ~mask;
-      queue_ack({LINK_KIND_INVAL, 8'(id)}, inval_ack_delay.exists(key_of(line, lowest_sector(mask))) ?
-                inval_ack_delay[key_of(line, lowest_sector(mask))] : 0);
+      delay = 0;
+      if (inval_ack_delay.exists(key_of(line, lowest_sector(mask))))
+        delay = inval_ack_delay[key_of(line, lowest_sector(mask))];
+      queue_ack({LINK_KIND_INVAL, 8'(id)}, delay);
       return;
     end
     if (link_kind[id] != KIND_READ || link_line[id] != hdr_addr(response.header) || link_mask[id] != mask) begin

@@ -128,8 +128,9 @@ package ccb_local_l2;
     tag_line[tag] = line;
     tag_mask[tag] = 4'(1 << sector);
     tag_far_acked[tag] = 0;
-    if (dut_cache.exists(line) && dut_cache[line].valid[sector])
-      dut_cache[line].data[sector] = data;
+    if (dut_cache.exists(line))
+      if (dut_cache[line].valid[sector])
+        dut_cache[line].data[sector] = data;
     queue_beat(make_header(OP_WRITE, 8'(tag), line, 4'(1 << sector), 8'd0), data, delay);
     return 1;
   endfunction

@@ -373,31 +373,51 @@ package ccb_model;
   endfunction
 
   function automatic logic [3:0] dut_holds(input line_t line);
-    return dut_cache.exists(line) ? dut_cache[line].valid : 4'b0000;
+    if (dut_cache.exists(line))
+      return dut_cache[line].valid;
+    return 4'b0000;
+  endfunction
+
+  // The simulator evaluates both arms of ?: (and both sides of && and ||), and
+  // its read of a missing key of an associative array adds that key with a
+  // reset-time value, random under +verilator+rand+reset; so every lookup of a
+  // key that may be missing tests exists() in an if statement of its own
+  function automatic logic [3:0] far_cached_mask(input line_t line);
+    if (far_cache.exists(line))
+      return far_cache[line].valid;
+    return 4'b0000;
   endfunction
 
   function automatic logic [3:0] far_holds(input line_t line);
     logic [3:0] held;
-    held = far_cache.exists(line) ? far_cache[line].valid : 4'b0000;
+    held = far_cached_mask(line);
     if (far_inflight.exists(line))
       held |= far_inflight[line];
     return held;
   endfunction
 
   function automatic logic [3:0] dut_reading_mask(input line_t line);
-    return dut_reading.exists(line) ? dut_reading[line] : 4'b0000;
+    if (dut_reading.exists(line))
+      return dut_reading[line];
+    return 4'b0000;
   endfunction
 
   function automatic logic [3:0] far_reading_mask(input line_t line);
-    return far_reading.exists(line) ? far_reading[line] : 4'b0000;
+    if (far_reading.exists(line))
+      return far_reading[line];
+    return 4'b0000;
   endfunction
 
   function automatic int unsigned dut_version_of(input line_t line, input int sector);
-    return dut_version.exists(key_of(line, sector)) ? dut_version[key_of(line, sector)] : 0;
+    if (dut_version.exists(key_of(line, sector)))
+      return dut_version[key_of(line, sector)];
+    return 0;
   endfunction
 
   function automatic int unsigned far_version_of(input line_t line, input int sector);
-    return far_version.exists(key_of(line, sector)) ? far_version[key_of(line, sector)] : 0;
+    if (far_version.exists(key_of(line, sector)))
+      return far_version[key_of(line, sector)];
+    return 0;
   endfunction
 
   // link reset: L2 slices and both bridges lose every transaction, memories stay
@@ -514,10 +534,14 @@ package ccb_model;
                                              input longint unsigned last, input string what);
     for (int sector = 0; sector < 4; sector++) begin
       sector_key_t key;
+      bit waiting;
       if (!mask[sector])
         continue;
       key = key_of(line, sector);
-      if (!sector_waiting.exists(key) || sector_waiting[key].size() == 0) begin
+      waiting = 0;
+      if (sector_waiting.exists(key))
+        waiting = sector_waiting[key].size() > 0;
+      if (!waiting) begin
         fail($sformatf("%s of line %s sector %0d arrived at the far die twice", what, line_name(line), sector));
         continue;
       end
@@ -581,9 +605,12 @@ package ccb_model;
       tag = -1;
       for (int candidate = 0; candidate < 256; candidate++)
         if (tag_kind[candidate] == KIND_REDUCE && tag_line[candidate] == line && tag_mask[candidate][sector] &&
-            reduce_sequences.exists(8'(candidate)) && reduce_sequences[8'(candidate)].size() > 0)
-          if (tag < 0 || reduce_sequences[8'(candidate)][0] < reduce_sequences[8'(tag)][0])
-            tag = candidate;
+            reduce_sequences.exists(8'(candidate)))
+          if (reduce_sequences[8'(candidate)].size() > 0)
+            if (tag < 0)
+              tag = candidate;
+            else if (reduce_sequences[8'(candidate)][0] < reduce_sequences[8'(tag)][0])
+              tag = candidate;
       if (tag < 0) begin
         fail($sformatf("REDUCE of line %s sector %0d arrived with no reduction of that sector waiting", line_name(line), sector));
         return;
@@ -738,8 +765,14 @@ package ccb_model;
     foreach (notifies[index])
       if (notifies[index].line[13:4] == line[13:4] && notifies[index].line != line)
         notifies[index].ambiguous = 1;
-    far_inflight[line] = (far_inflight.exists(line) ? far_inflight[line] : 4'b0000) | mask;
-    home_rdata_started[line] = (home_rdata_started.exists(line) ? home_rdata_started[line] : 0) + 1;
+    if (far_inflight.exists(line))
+      far_inflight[line] |= mask;
+    else
+      far_inflight[line] = mask;
+    if (home_rdata_started.exists(line))
+      home_rdata_started[line]++;
+    else
+      home_rdata_started[line] = 1;
   endfunction
 
   function automatic bit notify_outstanding(input line_t line);
@@ -767,12 +800,16 @@ package ccb_model;
     entry.acked = 4'b0000;
     entry.cycle = cycle;
     entry.ack_cycle = 0;
-    entry.rdata_before = home_rdata_started.exists(line) ? home_rdata_started[line] : 0;
+    entry.rdata_before = 0;
+    if (home_rdata_started.exists(line))
+      entry.rdata_before = home_rdata_started[line];
     entry.matched = 0;
     entry.presented = 0;
     entry.inval_known = inval_known;
     entry.expect_inval = expect_inval;
-    entry.ambiguous = set_handover_cycle.exists(line[13:4]) && cycle < set_handover_cycle[line[13:4]] + VICTIM_WINDOW;
+    entry.ambiguous = 0;
+    if (set_handover_cycle.exists(line[13:4]))
+      entry.ambiguous = cycle < set_handover_cycle[line[13:4]] + VICTIM_WINDOW;
     entry.measure = measure;
     entry.data = data;
     notifies.push_back(entry);
@@ -796,7 +833,7 @@ package ccb_model;
         found = 1;
         notifies[index].matched = 1;
         matched_inval_count++;
-        if ((far_rdata_received.exists(line) ? far_rdata_received[line] : 0) < notifies[index].rdata_before)
+        if (far_rdata_count(line) < notifies[index].rdata_before)
           fail($sformatf("INVAL of line %s reached the far die ahead of read data handed over before its notify", line_name(line)));
         if (notifies[index].measure) begin
           notify_to_inval = int'(tx_cycle - notifies[index].cycle);
@@ -901,8 +938,17 @@ package ccb_model;
   endfunction
 
   // far die: read data of the dut has arrived, in link order
+  function automatic int unsigned far_rdata_count(input line_t line);
+    if (far_rdata_received.exists(line))
+      return far_rdata_received[line];
+    return 0;
+  endfunction
+
   function automatic void far_rdata_arrived(input line_t line);
-    far_rdata_received[line] = (far_rdata_received.exists(line) ? far_rdata_received[line] : 0) + 1;
+    if (far_rdata_received.exists(line))
+      far_rdata_received[line]++;
+    else
+      far_rdata_received[line] = 1;
   endfunction
 
   // far die: read data of the dut installed in its cache; beats holds the sectors in beat order
@@ -919,7 +965,9 @@ package ccb_model;
     for (int beat = 0; beat < sector_count(mask); beat++)
       if (beats[beat] != home_rdata[id][beat])
         fail($sformatf("RDATA id %0d of line %s beat %0d arrived with other data than the home L2 gave", id, line_name(line), beat));
-    entry = far_cache.exists(line) ? far_cache[line] : '0;
+    entry = '0;
+    if (far_cache.exists(line))
+      entry = far_cache[line];
     for (int beat = 0; beat < sector_count(mask); beat++) begin
       int sector;
       sector = beat_sector(mask, beat);

@@ -66,7 +66,9 @@ module ccb_requester_l2
       fail($sformatf("l2_in1 RDATA tag %0d line %s sector %0d carries other data than the far die sent", tag, line_name(line), sector));
     if (far_version_of(line, sector) != read_versions[tag][sector])
       fail($sformatf("dut's L2 installs line %s sector %0d after a far write to it was applied", line_name(line), sector));
-    entry = dut_cache.exists(line) ? dut_cache[line] : '0;
+    entry = '0;
+    if (dut_cache.exists(line))
+      entry = dut_cache[line];
     entry.valid[sector] = 1;
     entry.data[sector] = data;
     dut_cache[line] = entry;

@@ -429,7 +429,7 @@ module ccb_tb;
   task automatic wait_far_installed(input line_t line, input logic [3:0] mask);
     longint unsigned start;
     start = cycle;
-    while (((far_cache.exists(line) ? far_cache[line].valid : 4'b0000) & mask) != mask && cycle < start + 1000)
+    while ((far_cached_mask(line) & mask) != mask && cycle < start + 1000)
       cycles(1);
   endtask
 
