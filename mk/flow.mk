@@ -27,7 +27,7 @@ FLOW_ORFS_ARGS ?= $(if $(filter true,$(CI)),$(FLOW_CI_ORFS_ARGS))
 
 # a stage reruns only when the content of its inputs changes, and synthesis
 # reads only the part of the setup above its floorplan section
-FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard views/*.lib)
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(wildcard views/*.lib) flow/ccb/canonicalize.tcl
 FLOW_SYNTH_SETUP = $(shell sed -n '1,/^\# floorplan/p' flow/ccb/config.mk | md5sum)
 FLOW_SDC_INPUTS = $(wildcard constraints/*.sdc)
 flow_setup_to = $(shell sed -n '1,/^\# $(1)/p' flow/ccb/config.mk | md5sum)

@@ -14,6 +14,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(CCB_DIR)/canonicalize.tcl
 # flop arrays (class buffers, tracker entries) are meant to map to flops
 export SYNTH_MEMORY_MAX_BITS = 65536
 
