@@ -4,7 +4,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+# python3 layout_png.py OUT.png DESIGN.def LEF... ; with CCB_PNG_ROUTED=1 the
+# signal wires of M2 to M7 are drawn too, for a routed DEF
 out, def_file, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+routed = os.environ.get("CCB_PNG_ROUTED") == "1"
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs]
@@ -30,6 +33,9 @@ colours = {
     "M4.PIN": 0xcc0000,
     "M5.PIN": 0xcc0000,
 }
+if routed:
+    # wires faint and in one colour a layer pair, so the macros and the PHY stay readable
+    colours.update({"M2": 0xb0c4de, "M3": 0x9fd5a8, "M4": 0xb0c4de, "M5": 0x9fd5a8, "M6": 0xe0b0d0, "M7": 0xe0b0d0})
 view.clear_layers()
 for info in layout.layer_infos():
     name = info.name if info.name else str(info)
