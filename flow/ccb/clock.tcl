@@ -15,6 +15,18 @@ foreach inst [[block] getInsts] {
     lappend gates $inst
   }
 }
+# a unit gate drives its whole branch from the root, so it may take a stronger cell
+set unit_gate_cell [setting CCB_UNIT_GATE_CELL keep]
+if {$unit_gate_cell ne "keep"} {
+  set master [[ord::get_db] findMaster $unit_gate_cell]
+  if {$master eq "NULL"} {
+    error "no cell $unit_gate_cell for the unit clock gates"
+  }
+  foreach gate $gates {
+    $gate swapMaster $master
+  }
+}
+
 set gate_width 0.0
 foreach gate $gates {
   set gate_width [expr {$gate_width + [lindex [master_size $gate] 0]}]
