@@ -44,6 +44,9 @@ export CCB_POCKET_GAP = 2.16
 export FOOTPRINT_TCL = $(CCB_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(CCB_DIR)/macros.tcl
 export POST_TAPCELL_TCL = $(CCB_DIR)/clock.tcl
+# the unit gates each drive a whole branch from the root, where the synthesized
+# ICGx1 took 50 to 130 ps and its enables missed setup (runs/full-5)
+export CCB_UNIT_GATE_CELL = ICGx4_ASAP7_75t_L
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(CCB_DIR)/pdn.tcl
