@@ -113,7 +113,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 # The detailed router keeps each batch of workers (a quarter of the die) until
 # the batch ends; with the C library's allocator the freed memory is not used
 # again and the first pass outgrew 48 GB at 145,000 cells, while jemalloc hands
-# it back at each batch's end (37 GB peak in exp-drt1)
+# it back at each batch's end (about 45 GB peak in full-3, so keep some swap)
 FLOW_MALLOC ?= $(firstword $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 FLOW_ROUTE_ENV = $(if $(FLOW_MALLOC),LD_PRELOAD=$(FLOW_MALLOC) MALLOC_CONF=background_thread:true$(,)dirty_decay_ms:2000$(,)muzzy_decay_ms:0)
 , := ,

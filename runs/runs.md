@@ -1,6 +1,6 @@
 # Runs of the ccb flow
 
-Each row is one run that decided something; its record is the `.rst` of the same name. Timing is at the slow corner with placement parasitics. Up to placement the clocks are ideal and hold is the count of endpoints that miss before the tree; a row that reached the clock tree says so in its cells. Overflow is the placer's congestion estimate (tiles over capacity) up to placement, and global routing's once a run reaches it. No run has been routed in detail yet, so there is no DRC count. Area is the standard-cell and macro area, utilization is of the core.
+Each row is one run that decided something; its record is the `.rst` of the same name. Timing is at the slow corner with placement parasitics. Up to placement the clocks are ideal and hold is the count of endpoints that miss before the tree; a row that reached the clock tree says so in its cells. Overflow is the placer's congestion estimate (tiles over capacity) up to placement, and global routing's once a run reaches it. Runs full-1 and full-3 reached detailed routing, where the DRC column gives the router's own violation count after its first pass; no run has yet written a routed database. Area is the standard-cell and macro area, utilization is of the core.
 
 | run | design | stage reached | WNS (ps) | TNS (ps) | hold misses | overflow | DRC | area (um2) | utilization | cells |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -15,3 +15,6 @@ Each row is one run that decided something; its record is the `.rst` of the same
 | [full-1](full-1.rst) | RTL 66baf6f (real-5's placement), flow 8f8bdd0 | clock tree and global route; detailed routing stopped at 30% of its first pass for memory | -553.3 after the tree (propagated clocks, placement parasitics) | -5,268 at endpoints after repair | worst -85.6 ps after 16,985 hold buffers | 0 at global route | not routed | 41,247 | 61.2% | 144,282 |
 | [real-6](real-6.rst) | RTL 00cb651 | detailed placement, all floorplan rules met | +8.3 | 0 | not counted | not kept | n/a | 38,684 | 57.3% | 119,092 |
 | [full-2](full-2.rst) | RTL 00cb651 (real-6's placement), flow a681e4c | clock tree and global route; sign-off logic checks on the tree's database | -143.7 after the tree (propagated clocks, placement parasitics) | -1,570 at endpoints after repair | worst -75.9 ps after 17,773 hold buffers | 0 at global route | not routed | 41,332 | 61.3% | 145,014 |
+| [full-3](full-3.rst) | RTL 00cb651 (full-2's tree), flow f64a66c | global route; first pass of detailed routing twice, stopped in the second pass both times; gate-level bench on the global route's database | -143.7 after the tree (as full-2) | -1,570 at endpoints after repair (as full-2) | worst -75.9 ps (as full-2) | 0 at global route | 96,713 after the first pass (router) | 41,332 | 61.3% | 145,014 |
+| [full-4](full-4.rst) | RTL 00cb651, flow ff7a450 (reset registers kept) | clock tree | -79.2 after the tree (propagated clocks, placement parasitics) | -797 at endpoints after repair | worst -64.7 ps after 1,844 hold buffers | not run | not routed | not kept | 57.7% placed | 119,365 at synthesis, 144,405 after the tree |
+| [full-5](full-5.rst) | RTL 00cb651, full-4's netlist, ICGx4 unit gates (flow ccd6c93) | clock tree and global route | -25.4 after the tree (propagated clocks, placement parasitics) | -47 at endpoints after repair | none, worst +5.6 ps after 10,065 hold buffers | 0 at global route | not routed | not kept | 57.7% placed | 143,038 after the tree |
