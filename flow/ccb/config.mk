@@ -92,6 +92,16 @@ export MAX_ROUTING_LAYER = M7
 # the hold of the scan links into the ungated root branch (full-2); the routed
 # database is repaired by a scripted ECO instead
 export SKIP_INCREMENTAL_REPAIR = 1
+# one pass of the detailed router: at 143,000 cells the first pass takes about
+# 80 minutes and each later one over 90 (full-3), so the flow stops after it
+# and the routed database is cleaned from there by further passes
+export DETAILED_ROUTE_END_ITERATION ?= 0
+# each round of antenna repair after detailed routing reruns the router's
+# first passes; the sign-off's antenna check judges the routed wires instead
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# the stage reports time every path again at each stage, minutes each at this
+# size; the sign-off times the layout, and the hooks report what they repair
+export SKIP_REPORT_METRICS = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(CCB_DIR)/final.tcl
