@@ -45,7 +45,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final gds ci-place check-floorplan early views flow-stamps
+.PHONY: synth floorplan place cts grt route final gds ci-place check-floorplan early views flow-stamps layout-png
 
 flow-stamps:
 
@@ -148,6 +148,19 @@ ci-place:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) -j1 --no-print-directory check-floorplan early \
 	  FLOW_PLACE_ARGS='$(FLOW_CI_PLACE_ARGS)' FLOW_ORFS_ARGS='$(FLOW_CI_ORFS_ARGS)'
+
+# the layout picture of a stage's database, drawn from its DEF; for a routed
+# stage the wires of M2 to M7 are drawn too
+PNG_STAGE ?= 6_final
+PNG_OUT ?= $(FLOW_BUILD)/$(PNG_STAGE).png
+PNG_ROUTED ?= $(if $(filter 5_% 6_%,$(PNG_STAGE)),1,0)
+
+layout-png: $(FLOW_RESULTS)/$(PNG_STAGE).odb
+	$(ORFS) vars
+	$(FLOW_ENV) echo 'read_db $(FLOW_RESULTS)/$(PNG_STAGE).odb; write_def $(FLOW_BUILD)/$(PNG_STAGE).def' | \
+	  openroad -no_splash -exit
+	$(FLOW_ENV) CCB_PNG_ROUTED=$(PNG_ROUTED) $${PYTHON_EXE:-python3} flow/layout_png.py $(PNG_OUT) \
+	  $(FLOW_BUILD)/$(PNG_STAGE).def $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 
 views:
 	tclsh views/d2d_phy_views.tcl build/flow-views
