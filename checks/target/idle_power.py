@@ -90,6 +90,19 @@ def cell_models(liberty, out):
     return path
 
 
+def clock_gate_models(netlist, models, out):
+    """The model of clock_gate.v under the name of each other drive and Vt of the kit's ICG cell in the netlist,
+    since Liberty gives the gate no function that Yosys reads; every one latches the enable while CLK is low."""
+    template = (HERE / "clock_gate.v").read_text()
+    base = defined_modules([HERE / "clock_gate.v"])
+    assert base == {"ICGx1_ASAP7_75t_R"}, base
+    gates = {name for name in cell_types(netlist) if re.fullmatch(r"ICG\w+_ASAP7_75t_(?:R|L|SL)", name)}
+    gates -= base | defined_modules([models])
+    path = out / "clock_gates.v"
+    path.write_text("".join(template.replace("ICGx1_ASAP7_75t_R", name) for name in sorted(gates)))
+    return path
+
+
 def bench_files():
     design = json.loads((ROOT / "design.json").read_text())
     packages = [path for path in design["files"] if re.search(r"^\s*package\s", (ROOT / path).read_text(), re.M)]
@@ -100,7 +113,7 @@ def build(netlist, liberty, out, threads):
     models = cell_models(liberty, out)
     macros = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "sim").glob("*.sv"))
     packages, bench, inc = bench_files()
-    own = [HERE / "clock_gate.v"]
+    own = [HERE / "clock_gate.v", clock_gate_models(netlist, models, out)]
     missing = cell_types(netlist) - defined_modules([models, *own, *(ROOT / path for path in macros + bench)])
     if missing:
         raise CannotRun(f"no simulation model of {len(missing)} cells of the netlist, such as {sorted(missing)[0]}")
@@ -240,10 +253,11 @@ def measure(args, top, activity, out):
             raise CannotRun(f"unexpected power line for {name}, see {log}")
         power[name] = {group: float(numbers[4 * index + 3]) for index, group in enumerate(groups)}
     for line in re.findall(r"^PARASITICS .*$", text, re.M):
-        unannotated, partial, cells = map(int, line.split()[1:])
-        print(f"parasitics: {unannotated} drivers unannotated and {partial} partly, of {cells} cells")
-        if unannotated + partial > 0.01 * cells:
-            raise CannotRun(f"the parasitics miss {unannotated + partial} drivers, see {log}")
+        missing, unloaded, cells = map(int, line.split()[1:])
+        print(f"parasitics: {missing} loaded drivers unannotated or partly annotated, of {cells} cells;"
+              f" {unloaded} drivers with no load and no wire")
+        if missing > 0.01 * cells:
+            raise CannotRun(f"the parasitics miss {missing} loaded drivers, see {log}")
     for line in re.findall(r"^ANNOTATED .*$", text, re.M):
         _, name, annotated, pins = line.split()
         print(f"{name}: {annotated} of {pins} pins annotated from the VCD")
