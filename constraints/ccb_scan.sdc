@@ -22,8 +22,12 @@ if {$sdc_mode ne "shift"} {
   set_false_path -to [get_ports scan_out*]
 }
 
-# the flow times the chains at the functional period, for their hold repair,
-# where the scan inputs' 4 ns budget cannot fit, while shift times them at 10 ns
-if {$sdc_mode eq "flow"} {
-  set_false_path -from [get_ports scan_in*]
+# the flow and func time the chains at the functional period, where the scan
+# inputs' 4 ns budget cannot fit, while shift times them at 10 ns. In func,
+# scan_en is held low, so no scan flop takes its SI, and the netlist with
+# scan_en low is proved equal to the synthesized one, which has no scan input
+# (sign-off check equiv, run full-6). Hold stays timed, and the flow repairs it:
+# a full false path here left the scan inputs' hold unrepaired (-83 ps at SS in full-6).
+if {$sdc_mode in {flow func}} {
+  set_false_path -setup -from [get_ports scan_in*]
 }
