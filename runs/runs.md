@@ -1,6 +1,6 @@
 # Runs of the ccb flow
 
-Each row is one run that decided something; its record is the `.rst` of the same name. Timing is at the slow corner with placement parasitics. Up to placement the clocks are ideal and hold is the count of endpoints that miss before the tree; a row that reached the clock tree says so in its cells. Overflow is the placer's congestion estimate (tiles over capacity) up to placement, and global routing's once a run reaches it. Runs full-1 and full-3 reached detailed routing, where the DRC column gives the router's own violation count after its first pass; no run has yet written a routed database. Area is the standard-cell and macro area, utilization is of the core.
+Each row is one run that decided something; its record is the `.rst` of the same name. Timing is at the slow corner with placement parasitics. Up to placement the clocks are ideal and hold is the count of endpoints that miss before the tree; a row that reached the clock tree says so in its cells. Overflow is the placer's congestion estimate (tiles over capacity) up to placement, and global routing's once a run reaches it. Runs full-1, full-3 and full-6 reached detailed routing, where the DRC column gives the router's own violation count after its first pass. Run full-6 is the first with a routed database and GDS, and its timing is the sign-off's, with extracted parasitics. Area is the standard-cell and macro area, utilization is of the core.
 
 | run | design | stage reached | WNS (ps) | TNS (ps) | hold misses | overflow | DRC | area (um2) | utilization | cells |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -18,3 +18,4 @@ Each row is one run that decided something; its record is the `.rst` of the same
 | [full-3](full-3.rst) | RTL 00cb651 (full-2's tree), flow f64a66c | global route; first pass of detailed routing twice, stopped in the second pass both times; gate-level bench on the global route's database | -143.7 after the tree (as full-2) | -1,570 at endpoints after repair (as full-2) | worst -75.9 ps (as full-2) | 0 at global route | 96,713 after the first pass (router) | 41,332 | 61.3% | 145,014 |
 | [full-4](full-4.rst) | RTL 00cb651, flow ff7a450 (reset registers kept) | clock tree | -79.2 after the tree (propagated clocks, placement parasitics) | -797 at endpoints after repair | worst -64.7 ps after 1,844 hold buffers | not run | not routed | not kept | 57.7% placed | 119,365 at synthesis, 144,405 after the tree |
 | [full-5](full-5.rst) | RTL 00cb651, full-4's netlist, ICGx4 unit gates (flow ccd6c93) | clock tree and global route | -25.4 after the tree (propagated clocks, placement parasitics) | -47 at endpoints after repair | none, worst +5.6 ps after 10,065 hold buffers | 0 at global route | not routed | not kept | 57.7% placed | 143,038 after the tree |
+| [full-6](full-6.rst) | RTL 00cb651, flow 4f714c9, from an empty build folder | GDS after one detailed-routing pass; whole sign-off run | -3,202 at scan inputs in func at SS (extracted); -104 elsewhere | -9,690 apart from the scan inputs | 27 at SS and 277 at FF, worst -83 ps | 0 at global route | 90,839 (router); 1,795 deck markers in 19 rules; 4,664 shorts | 41,190 | 61.1% | 143,058 standard cells |
