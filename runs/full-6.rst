@@ -68,7 +68,11 @@ Before the run, the RTL comparison was tried on the placed database alone (``sig
 Sign-off
 --------
 
-``signoff run signoff/ccb.toml -j 10 --record -v`` ran every check, in both modes, on the GDS, the routed database, its netlist and the synthesized netlist, and had run for about three hours when this record was written, with the ``routing`` check (DRC of the routed wires against the technology LEF, strip by strip) and the checks that come last (``levels``, ``goals``, ``faults``, ``record``) not yet ended, so there is no verdict yet. The results of every other check follow.
+``signoff run signoff/ccb.toml -j 10 --record -v`` ran every check, in both modes, on the GDS, the routed database, its netlist and the synthesized netlist, and took 3 hours 11 minutes, at most 17.5 GB. Its verdict::
+
+    SIGNOFF FAIL ccb (not signed off): 20 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; open: rtl; not applicable: lock, frozen, antenna, levels, faults, record
+
+The run judged the commit's own open items, in which only ``ccb:rtl`` stood; every failed check now has its row in ``signoff/pending``. The copy of the commit stood outside the project's checkout, so ``lock`` had nothing to compare with (N/A); in the checkout, ``signoff run signoff/ccb.toml --only lock`` passes. ``--record`` wrote the run's 23 main figures to ``runs/signoff.csv``, against which later runs are held.
 
 The copy of the commit stood outside the project's checkout, so ``lock`` had nothing to compare with (N/A); in the checkout, ``signoff run signoff/ccb.toml --only lock`` passes.
 
@@ -101,11 +105,13 @@ electrical     7 of 13     slew over 320 ps at 3,659 pins at SS (worst 376 ps), 
 slack          27 of 36    see below
 clocks         13 of 16    clock slew over 60 ps at TT at 129 flops (worst 135.5 ps); 56 of 2,137 port registers more than 50 ps from the mean arrival at SS
 ir             0 of 2      7.53% drop on VDD and 7.36% on VSS, worst at ``u_req_tracker.g_ram[0]`` on the south edge, against 3%
-routing        running     not ended when this record was written
-levels         running     not ended
-goals          running     not ended
-faults         running     not ended
-record         running     not ended
+routing        4 of 44     11,780 shorts and 63,328 markers of the technology LEF's rules (22,887 end-of-line keep-out on M2, 9,297 shorts on M2), no open, no wire above M7
+goals          4 of 4      the four bench figures: 1.5 and 1.5 sectors a cycle, 6 and 4 cycles
+levels         N/A         no hardened block
+faults         N/A         no project fault is listed
+record         N/A         the figures were written, not compared
+antenna        N/A         the kit has no antenna rules
+frozen         N/A         nothing is frozen
 =============  ==========  ==============================================================================================
 
 Timing with extracted parasitics, from the sign-off's own reports of the flat layout (``timing/MODE/CORNER/sta.tsv``, ``setup.rpt``, ``hold.rpt``):

@@ -6,7 +6,7 @@
 
 The picture is of run full-6: the GDS of the current RTL (commit 00cb651) after one pass of the detailed router, with the SRAM columns at both sides of the core, the smaller macros along the south edge and the PHY's keep-out hatched between them. The wires of M2 to M7 cover the core.
 
-The design is **not signed off**. The first whole sign-off run has been made, on a routed but dirty GDS (run full-6, flow of commit 4f714c9). Its results stand in runs/full-6.rst for every check but `routing` and the last four (`levels`, `goals`, `faults`, `record`), which had not ended when this was written. The RTL is frozen at commit 00cb651 (see below). The flow rebuilds the block from an empty build folder to GDS in about 3.5 hours, of which the one pass of the detailed router takes two; a clean route needs further passes that do not fit one working session yet. Figures come from the commit or run named in each row; the figures below are from commits up to f9135d2.
+The design is **not signed off**. The first whole sign-off run has been made, on a routed but dirty GDS (run full-6, flow of commit 4f714c9). Its verdict is SIGNOFF FAIL: 20 checks pass, among them the gate-level bench, the equivalence proof and the four bench goals; routing, DRC, LVS, IR drop, slack, clocks and electrical fail on the one-pass route, and the RTL comparison stays open (runs/full-6.rst). The RTL is frozen at commit 00cb651 (see below). The flow rebuilds the block from an empty build folder to GDS in about 3.5 hours, of which the one pass of the detailed router takes two; a clean route needs further passes that do not fit one working session yet. Figures come from the commit or run named in each row; the figures below are from commits up to f9135d2.
 
 ## RTL freeze
 
@@ -35,7 +35,7 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 | starting utilization | 53% | 53.0% | `make check-floorplan` on runs/full-5 |
 | utilization after routing | at most 65% (the flow's limit) | 61.1% of the core, taps included | `make check-utilization` on runs/full-6 |
 | outline aspect | 1.6:1, long south edge on the die edge | 328.752 x 205.2 um core (1.60) | runs/full-5 |
-| signals on M1 to M7, M8 and M9 for power | | routed on M2 to M7 in one pass of the detailed router, which leaves 90,839 of its own violations; the GDS has 4,664 shorts and no open, and 19 of the deck's rules fail | sign-off run full-6 (`routing`, `lvs`, `drc`) |
+| signals on M1 to M7, M8 and M9 for power | | routed on M2 to M7 in one pass of the detailed router, which leaves 90,839 of its own violations; no wire above M7 and no open, but 11,780 shorts and 63,328 markers of the LEF's rules in the database, 4,664 shorts in the GDS, and 19 of the deck's rules fail | sign-off run full-6 (`routing`, `lvs`, `drc`) |
 | SLVT share | at most 32% of cells | 10.0% of the routed netlist's standard cells | `make check-slvt` on runs/full-6 |
 | clock skew across flops and the PHY clock pin | at most 80 ps | 132.3 ps at SS, 93.0 ps at FF, extracted parasitics | `make check-skew` on runs/full-6 |
 | directory read, tag compare and way select in one cycle | | in one stage (D1), +31.9 ps from the macro to the D2 word | runs/real-6 |
@@ -50,7 +50,7 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at 00cb651), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, every run passes from zeros, ones and random starts, all four bench figures met, 29 of 30 mutants caught, coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow runs from an empty build folder to GDS (`make gds`, about 3.5 hours on 12 threads, run full-6), and `make signoff` chains it with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
 
 Open, each with its figure in `signoff/pending` or above (run full-6 unless named):
-- Detailed routing stops after the router's first pass, which takes about two hours and leaves 90,839 of its own violations. The GDS has 4,664 shorts (no open) and breaks 19 of the deck's rules. Further passes from the saved routed database, and an ECO stage after them, are the next step.
+- Detailed routing stops after the router's first pass, which takes about two hours and leaves 90,839 of its own violations. The database has 11,780 shorts and 63,328 markers of the LEF's rules and no open; the GDS has 4,664 shorts and breaks 19 of the deck's rules. Further passes from the saved routed database, and an ECO stage after them, are the next step.
 - Timing after routing, with extracted parasitics: setup misses by 104 ps at 396 endpoints at SS in func, hold by up to 83 ps, mostly at the scan inputs, and 3,659 pins break the slew limit at SS. The scan inputs' constraints were corrected after the run (commit 3d26e20), and no flow has run with them yet. Nothing repairs the routed database yet.
 - The comparison with the RTL (`ccb:rtl`) proves every output, macro input, clock and reset equal, but 512 registers' next states, the bits of the egress flit register, still differ in the proof while the gate-level bench passes.
 - Clocks: 132.3 ps of skew at SS against 80 ps (own check), clock slew over 60 ps at 129 flops, and 56 port registers more than 50 ps from the mean arrival.

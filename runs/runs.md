@@ -1,6 +1,6 @@
 # Runs of the ccb flow
 
-Each row is one run that decided something; its record is the `.rst` of the same name. Timing is at the slow corner with placement parasitics. Up to placement the clocks are ideal and hold is the count of endpoints that miss before the tree; a row that reached the clock tree says so in its cells. Overflow is the placer's congestion estimate (tiles over capacity) up to placement, and global routing's once a run reaches it. Runs full-1, full-3 and full-6 reached detailed routing, where the DRC column gives the router's own violation count after its first pass. Run full-6 is the first with a routed database and GDS, and its timing is the sign-off's, with extracted parasitics. Area is the standard-cell and macro area, utilization is of the core.
+Each row is one run that decided something; its record is the `.rst` of the same name. Timing is at the slow corner with placement parasitics. Up to placement the clocks are ideal and hold is the count of endpoints that miss before the tree; a row that reached the clock tree says so in its cells. Overflow is the placer's congestion estimate (tiles over capacity) up to placement, and global routing's once a run reaches it. Runs full-1, full-3 and full-6 reached detailed routing, where the DRC column gives the router's own violation count after its first pass. Run full-6 is the first with a routed database and GDS, and its timing is the sign-off's, with extracted parasitics. `runs/signoff.csv` holds that run's main figures, as `signoff run --record` wrote them; the sign-off's `record` check holds later whole runs to it. Area is the standard-cell and macro area, utilization is of the core.
 
 | run | design | stage reached | WNS (ps) | TNS (ps) | hold misses | overflow | DRC | area (um2) | utilization | cells |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
