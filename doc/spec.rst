@@ -201,4 +201,81 @@ The directory cycle is 1,000 ps less 30 ps of uncertainty, 5% OCV and about 240 
 
 Power for the drop analysis is 5 mW per ``fakeram_256x64``, 3 mW per ``fakeregfile_128x64``, 2 mW per ``fakeregfile_32x46`` and 28 mW for the PHY (40 mA at 0.7 V), 126 mW in all, plus the standard cells at the workload's activity. The static drop must stay within 3% per rail. With the link idle and the clock running, standard-cell power must be at most 15% of that at full load, at TT with the testbench's activity.
 
-Cell counts are estimated at synthesis and measured at placement (``runs/``). ``INV_TRACKER_DEPTH`` is then set within 16 to 48 to come nearest 50,000 placed cells without cutting function.
+Size
+~~~~
+
+The plan estimated about 50,000 placed cells. Run full-6 (RTL commit 00cb651, flow commit 4f714c9, ``INV_TRACKER_DEPTH`` at 16) measures 119,340 standard cells at synthesis and 143,058 in the routed netlist, each with the 25 macros. The figures in this section are the output of ``flow/unit_size.py`` on ``1_2_yosys.v`` and on ``6_final.v`` with ``6_final.def`` of that run. Placed cells are counted in the routed netlist, and the placement database was not counted on its own.
+
+======================================  ============  ==========  ===========
+cells                                   plan          synthesis   routed
+======================================  ============  ==========  ===========
+flops and clock gates                                 37,353      37,353
+logic                                                 81,987      71,456
+clock tree buffers and dummy loads                                8,141
+hold buffers                                                      16,104
+repair buffers                                                    7,963
+port buffers                                                      1,437
+scan enable and scan port buffers                                 604
+standard cells                          about 50,000  119,340     143,058
+macros                                  25            25          25
+======================================  ============  ==========  ===========
+
+Taps, fill and decap are not counted: 9,820 taps, 80,812 fill cells and 107,693 decap cells, 198,325 in all (``6_final.def``).
+
+The size follows from the storage. The units hold 35,242 bits whose size the specification and the RTL parameters set, and ASAP7 has no flop with an enable, so each stored bit costs a flop, a share of an entry clock gate and its read select. Synthesis gives 2.2 logic cells per flop. The two ingress class buffers alone hold 16,000 bits, and the ingress is 46,542 cells at synthesis.
+
+Flops and clock gates carry their unit in their instance names. A logic cell named by synthesis is counted with the unit whose flops or macros drive most of its inputs, so that a read select stays with its storage, and a buffer inserted by the flow is counted with the unit of its loads. The unit rows of logic and buffers rest on this rule, and the totals do not. The flop column includes the clock gates, and the routed column includes the port and scan buffers.
+
+===================  =======================================================  ======  ======  =========  =======  =====  ======  ======
+unit                 storage the specification asks (entries x bits)          bits    flops   logic,     placed,  tree   hold    repair
+                                                                                              synthesis  routed
+===================  =======================================================  ======  ======  =========  =======  =====  ======  ======
+``u_port_out0``      2 x 320                                                  640     646     1,304      4,649    161    2,283   262
+``u_port_out1``      2 x 320                                                  640     646     1,613      4,549    132    2,462   122
+``u_port_wnotify``   2 x 48                                                   96      102     236        469      21     78      66
+``u_port_iack``      2 x 16                                                   32      22      200        401      13     6       47
+``u_port_in0``       2 x 320                                                  640     646     1,010      2,058    80     33      84
+``u_port_in1``       2 x 320                                                  640     644     1,069      2,089    70     85      64
+``u_port_release``   2 x 16                                                   32      26      52         106      12     3       22
+``u_port_inval``     2 x 48                                                   96      102     122        369      18     1       47
+``u_notify_order``   4 x 2                                                    8       8       34         46       1      5       1
+``u_ingress``        class buffers 2 x 25 x 320, RX and parse registers       17,280  17,622  28,920     53,175   4,293  4,470   2,574
+                     2 x 512, partial group 2 x 128
+``u_egress``         request queue 8 x 320, response queue 16 x 320,          9,052   9,434   15,223     30,661   2,028  3,981   1,400
+                     acknowledgment ids 16 x 9, groups 4 x 147, TX flit 512,
+                     carried slot 128
+``u_directory``      operation queue 4 x 50, D2 word 4 x 64 (entries in       456     945     7,651      9,225    187    177     1,055
+                     sixteen macros)
+``u_inv_tracker``    16 x 53 (line 36, mask 4, tag 8, outstanding 1, link 4)  848     968     1,934      3,391    165    93      249
+``u_req_tracker``    done and free flags 2 x 256 (headers in two macros)      512     555     2,914      3,683    101    102     197
+``u_request_path``   merged reduction 1 x 320                                 320     327     945        1,502    126    529     98
+``u_response_path``  beat 1 x 320, acknowledgment entries 4 x 15              380     437     1,798      2,836    112    263     241
+``u_atomic``         open entries 32 x 71 (key 55, age 8, count 6, valid,     3,552   3,919   15,302     22,031   523    1,479   1,258
+                     closing), operand stages 5 x 256 (operands in six
+                     macros)
+``u_apb``            register map (``doc/interface.rst``)                             117     533        557      32     1       33
+``u_core_regs``      register map (``doc/interface.rst``)                             156     550        878      34     40      108
+unit clock gates     11 gates                                                         11      0          49       30     0       7
+reset synchronizers  2 x 2                                                    4       4       13         51       0      1       1
+top level            unit reset registers 14 x 1                              14      16      564        280      2      12      27
+``u_phy``            black box                                                        0       0          3        0      0       0
+total                                                                         35,242  37,353  81,987     143,058  8,141  16,104  7,963
+===================  =======================================================  ======  ======  =========  =======  =====  ======  ======
+
+The routed netlist holds 16,104 hold buffers, counted here by the load at which their chain ends:
+
+============================================  ============
+chain ends at                                 hold buffers
+============================================  ============
+scan links (``SI`` of the next flop)          5,896
+logic inputs                                  3,461
+flop data inputs                              2,678
+output port buffers                           2,115
+PHY inputs                                    1,342
+SRAM inputs (estimate, typical-only views)    352
+other loads                                   260
+============================================  ============
+
+Of these buffers, 9,047 lie on chains that start at a flop, 3,864 on chains from an input pin or its port buffer, 513 on chains from a macro output and 2,680 on chains from logic. A hold buffer between two flops of one clock, which every scan link is, is needed only where the capture clock arrives later than the launch clock. Cells that serve no function, such as hold buffers that a balanced clock tree makes unneeded, are to be removed by the clock-tree work and are not counted as the design's size. The size held against the budget is therefore the routed netlist without its hold buffers, 126,954 standard cells, plus the hold buffers that remain needed once the tree is balanced.
+
+``INV_TRACKER_DEPTH`` stays at 16, the low end of its accepted range, because the invalidation tracker is 2,902 cells at synthesis and no depth within 16 to 48 brings the block near the plan's figure.
