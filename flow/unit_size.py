@@ -18,7 +18,7 @@ INSERTED = (TREE, HOLD, REPAIR, PORT, SCAN)
 
 # instance names the flow gives to the cells it inserts
 INSERTED_NAMES = [
-    (TREE, re.compile(r"(clkbuf_|clkload\d|delaybuf_)")),
+    (TREE, re.compile(r"(clkbuf_|clkbal_|clkload\d|delaybuf_)")),
     (HOLD, re.compile(r"hold\d+$")),
     (REPAIR, re.compile(r"(place|wire|load_slew|rebuffer|split|max_cap|max_length|repair)\d+$")),
     (PORT, re.compile(r"(input|output)\d+$")),

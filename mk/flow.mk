@@ -35,8 +35,10 @@ FLOW_FLOORPLAN_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl \
   $(addprefix flow/ccb/,outline.tcl floorplan.tcl plan.tcl macros.tcl pins.tcl clock.tcl pdn.tcl supply.tcl) \
   $(wildcard constraints/*.sdc) $(wildcard views/*.lef views/*.lib)
 FLOW_PLACE_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/ccb/place.tcl flow/ccb/supply.tcl
-FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/ccb/cts.tcl flow/ccb/cts_repair.tcl
-FLOW_ROUTE_INPUTS = flow/lib/flow.tcl
+FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/ccb/cts.tcl flow/ccb/cts_repair.tcl flow/ccb/cts_balance.tcl
+FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl
+FLOW_MORE_INPUTS = flow/ccb/route_more.tcl
+FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/final.tcl
 FLOW_FINAL_INPUTS = flow/ccb/final.tcl
 
 define flow_stamp
@@ -45,7 +47,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final gds ci-place check-floorplan early views flow-stamps layout-png
+.PHONY: synth floorplan place cts grt route route-more eco final gds ci-place check-floorplan early views flow-stamps layout-png
 
 flow-stamps:
 
@@ -65,7 +67,16 @@ $(FLOW_STAMPS)/cts.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_CTS_INPUTS),$(call flow_setup_to,routing))
 
 $(FLOW_STAMPS)/route.md5: flow-stamps
-	$(call flow_stamp,$(FLOW_ROUTE_INPUTS),$(call flow_setup_to,final report))
+	$(call flow_stamp,$(FLOW_ROUTE_INPUTS),$(call flow_setup_to,detailed routing))
+
+$(FLOW_STAMPS)/detail.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_ROUTE_INPUTS),$(call flow_setup_to,further routing passes))
+
+$(FLOW_STAMPS)/more.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_MORE_INPUTS),$(call flow_setup_to,eco))
+
+$(FLOW_STAMPS)/eco.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_ECO_INPUTS),$(call flow_setup_to,final report))
 
 $(FLOW_STAMPS)/final.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_FINAL_INPUTS),$(shell md5sum < flow/ccb/config.mk))
@@ -108,7 +119,11 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.md5
 	$(ORFS) do-grt
 
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_2_route.odb
+
+route-more: $(FLOW_RESULTS)/5_2_route_more.odb
+
+eco: $(FLOW_RESULTS)/5_route.odb
 
 # The detailed router keeps each batch of workers (a quarter of the die) until
 # the batch ends; with the C library's allocator the freed memory is not used
@@ -118,9 +133,20 @@ FLOW_MALLOC ?= $(firstword $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2 /us
 FLOW_ROUTE_ENV = $(if $(FLOW_MALLOC),LD_PRELOAD=$(FLOW_MALLOC) MALLOC_CONF=background_thread:true$(,)dirty_decay_ms:2000$(,)muzzy_decay_ms:0)
 , := ,
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/detail.md5
 	$(if $(FLOW_MALLOC),,$(error the detailed router needs jemalloc (apt package libjemalloc2)))
-	$(FLOW_ROUTE_ENV) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ROUTE_ENV) $(ORFS) do-5_2_route
+
+# further passes of the router, then the ECO: repair against extracted
+# parasitics, the changed nets routed again, and fill
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/ccb/base
+FLOW_STAGE = $(ORFS) vars && $(FLOW_ENV) $(FLOW_ROUTE_ENV) SCRIPTS_DIR=$(FLOW_HOME)/scripts $(FLOW_OPENROAD)
+
+$(FLOW_RESULTS)/5_2_route_more.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/more.md5
+	$(FLOW_STAGE) flow/ccb/route_more.tcl > $(FLOW_LOGS)/5_2_route_more.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_route_more.log; false)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_more.odb $(FLOW_STAMPS)/eco.md5
+	$(FLOW_STAGE) flow/ccb/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco.log; false)
 
 # fill, final report and GDS
 final: $(FLOW_RESULTS)/6_final.odb

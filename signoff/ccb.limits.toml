@@ -80,3 +80,8 @@ max = 7
 [[goal]]
 figure = "bench_ack_to_release_cycles"
 max = 5
+
+# outline at RTL freeze: 53% starting utilization at an aspect of 1.6
+[[goal]]
+figure = "die_area_um2"
+max = 69000

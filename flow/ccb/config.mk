@@ -55,9 +55,10 @@ export POST_PDN_TCL = $(CCB_DIR)/supply.tcl
 # power grid straps, in um: width spacing pitch offset
 export CCB_PDN_M5 = 0.12 0.072 10.8 2.7
 export CCB_PDN_M6 = 0.288 0.096 10.8 5.4
-export CCB_PDN_M7 = 0.544 0.544 43.2 10.8
+export CCB_PDN_M7 = 0.544 0.544 5.4 2.7
 export CCB_PDN_M8 = 1.6 1.6 12.0 3.0
 export CCB_PDN_M9 = 1.6 1.6 21.6 5.4
+export CCB_PDN_SRAM_M5 = 0.12 0.072 1.08 0.5
 
 # scan
 export CCB_SCAN_CHAINS = clk 8 pclk 1
@@ -70,6 +71,10 @@ export PLACE_DENSITY = 0.60
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.25
 export POST_GLOBAL_PLACE_TCL = $(CCB_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(CCB_DIR)/supply.tcl
+# slew and capacitance repair keeps a fifth in hand for the routed wires,
+# which left 3,659 pins up to 18% over the slow corner's slew limit in full-6
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 # the tree is built without timing repair, and the hook repairs once the port
@@ -79,29 +84,52 @@ export POST_CTS_TCL = $(CCB_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CCB_FLOW_SDC = $(CCB_ROOT)/constraints/ccb.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# a macro farther than this from its leaf gets a clock buffer of its own, in um
-export CCB_MACRO_CLOCK_REACH = 20
 export CCB_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+# balance window and clock slew at the slow corner with placement parasitics,
+# in ps; extracted skew came out 10% below this estimate in full-6
+export CCB_CLOCK_WINDOW = 55
+export CCB_CLOCK_WINDOW_TOP = 0.995
+export CCB_CLOCK_SLEW_LIMIT = 75
+export CCB_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CCB_CLOCK_STRONG_BUFFER = BUFx12f_ASAP7_75t_L
+export CCB_CLOCK_BALANCE_ROUNDS = 6
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# repair after global route ran over an hour on 145,000 cells without closing
-# the hold of the scan links into the ungated root branch (full-2); the routed
-# database is repaired by a scripted ECO instead
+# the stage reports time every path again at each stage, minutes each at this
+# size; the sign-off times the layout, and the hooks report what they repair
+export SKIP_REPORT_METRICS = 1
+# global-route capacity by layer, set only for the router (route.tcl): M2 and
+# M3 are kept for pin access, where half of the detailed router's violations
+# were in full-6 under the platform's flat 0.25
+export PRE_GLOBAL_ROUTE_TCL = $(CCB_DIR)/route.tcl
+export CCB_ROUTE_ADJUST = M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.1
+# the stock repair after global route ran over an hour on 145,000 cells
+# (full-2), so the hook repairs slew and only the worst setup paths, and the
+# routed database gets its full repair in the ECO stage
 export SKIP_INCREMENTAL_REPAIR = 1
-# one pass of the detailed router: at 143,000 cells the first pass takes about
-# 80 minutes and each later one over 90 (full-3), so the flow stops after it
-# and the routed database is cleaned from there by further passes
+export POST_GLOBAL_ROUTE_TCL = $(CCB_DIR)/grt_repair.tcl
+export CCB_GRT_REPAIR_PASSES = 1000
+
+# detailed routing
+# the first pass takes over 100 minutes at this size (full-6), so the
+# database is saved after it and the further passes run as a stage of their own
 export DETAILED_ROUTE_END_ITERATION ?= 0
 # each round of antenna repair after detailed routing reruns the router's
 # first passes; the sign-off's antenna check judges the routed wires instead
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# the stage reports time every path again at each stage, minutes each at this
-# size; the sign-off times the layout, and the hooks report what they repair
-export SKIP_REPORT_METRICS = 1
+
+# further routing passes
+export CCB_ROUTE_MORE_ITERATIONS = 64
+
+# eco
+# margins over the sign-off's figures, in ps, for the flow's single
+# extraction against the sign-off's own
+export CCB_ECO_SETUP_MARGIN = 10
+export CCB_ECO_HOLD_MARGIN = 15
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(CCB_DIR)/final.tcl

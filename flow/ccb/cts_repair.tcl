@@ -41,10 +41,11 @@ proc net_driver {net} {
   return ""
 }
 
-# macro clock pins onto the nearest leaf of their own tree
+# macro clock pins, each on a buffer of its own
 # only buffers are followed, so a pin never lands behind another clock gate.
-# A macro far from every leaf of its tree gets a buffer of its own beside the
-# pin, fed from the leaf's parent net, so that the long wire does not load the leaf.
+# The buffer sits beside the pin and is fed from the parent of the nearest
+# leaf, since a macro's clock pins on a leaf made that leaf 40 to 90 ps late,
+# with over 150 ps of slew at its flops (run full-6).
 set macro_nets [dict create]
 foreach entry $::ccb_macro_clocks {
   lassign $entry inst_name pin net_name
@@ -70,22 +71,24 @@ foreach entry $::ccb_macro_clocks {
   if {$best eq ""} {
     error "no register leaf under $net_name for $inst_name/$pin"
   }
-  if {$best_distance > [setting CCB_MACRO_CLOCK_REACH]} {
-    set parent [[[net_driver $best] findITerm A] getNet]
-    set name clkbuf_macro_[dict size $macro_nets]
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [setting CCB_MACRO_CLOCK_BUFFER]] $name]
-    set net [odb::dbNet_create [block] clknet_macro_[dict size $macro_nets]]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set best $net
-  }
-  $iterm connect $best
-  dict set macro_nets $inst_name $best
-  puts [format "clock tree: %s/%s on %s, leaf %.1f um away" $inst_name $pin [$best getName] $best_distance]
+  set parent [[[net_driver $best] findITerm A] getNet]
+  set name clkbuf_macro_[dict size $macro_nets]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [setting CCB_MACRO_CLOCK_BUFFER]] $name]
+  set net [odb::dbNet_create [block] clknet_macro_[dict size $macro_nets]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  $iterm connect $net
+  dict set macro_nets $inst_name $net
+  puts [format "clock tree: %s/%s on %s, leaf %.1f um away" $inst_name $pin [$net getName] $best_distance]
 }
+global_connect
+
+# one window of arrival for the flops and the PHY pin
+source [file join $ccb_dir cts_balance.tcl]
+detailed_placement
 global_connect
 
 # scan chains again, leaf by leaf

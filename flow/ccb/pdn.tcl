@@ -24,8 +24,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAM straps across their M4 supply bars
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46} \
   -halo {0.5 0.5 0.5 0.5}
-lassign [setting CCB_PDN_M5] width spacing pitch offset
-add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch 2.16 -offset 0.5
+lassign [setting CCB_PDN_SRAM_M5] width spacing pitch offset
+add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -1,0 +1,77 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_more.odb 5_1_grt.sdc
+source [file join [file dirname [file normalize [info script]]] .. lib flow.tcl]
+
+# timing against extracted parasitics, as at sign-off
+# the flow SDC is read again with the tree built, so that the port budgets
+# count from the clock's real arrival
+set ::clock_tree_built 1
+read_sdc [setting CCB_FLOW_SDC]
+set_propagated_clock [all_clocks]
+source [file join [file dirname [file normalize [info script]]] final.tcl]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# repair on the routed database
+# unchanged cells stay where they are, so that only new and resized cells
+# move and the router reroutes only their nets
+set before [dict create]
+foreach inst [[block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup -setup_margin [setting CCB_ECO_SETUP_MARGIN] -verbose
+repair_timing -hold -hold_margin [setting CCB_ECO_HOLD_MARGIN] -verbose
+
+set changed {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] cells added, resized or moved"
+
+# nets whose pins changed lose their wires and are routed again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+global_connect
+detailed_route -droute_end_iter [expr {$::env(CCB_ROUTE_MORE_ITERATIONS) - 1}] -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+puts "eco: [dict size $touched] nets routed again"
+
+# fill and the result
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc

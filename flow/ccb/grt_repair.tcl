@@ -1,0 +1,29 @@
+source [file join [file dirname [file normalize [info script]]] .. lib flow.tcl]
+
+# slew and capacitance against the global routes
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# setup, worst paths only, in a bounded number of passes
+# a full repair at this stage ran over an hour (full-2); the routed database
+# gets its full repair in the ECO stage, against extracted parasitics
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns 0 \
+  -max_passes [setting CCB_GRT_REPAIR_PASSES] -skip_last_gasp -verbose
+detailed_placement
+global_route -end_incremental
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# congestion map for the run record
+if {[catch {gui::dump_heatmap Routing $::env(REPORTS_DIR)/congestion_map.csv} message]} {
+  puts "WARNING: no congestion map: $message"
+}
