@@ -1,10 +1,32 @@
 # what CI runs on every landing: the README's test command
-# the sign-off checks of the RTL run beside the flow, which keeps the two long parts in step
-CI_SIGNOFF_JOBS ?= 6
+# CI keeps to four threads of a machine that the long runs share. The flow is
+# single-threaded up to placement, so the sign-off's RTL checks take the other
+# three beside it. On the placed database the early sign-off then takes three,
+# and the floorplan rules and the grid check take the fourth in turn.
+CI_SIGNOFF_JOBS ?= 3
+CI_FLOW_THREADS ?= 1
+CI_EARLY_JOBS ?= 3
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff ci-early ci-floorplan
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-signoff ci-place
+	$(MAKE) --no-print-directory -j 2 ci-signoff ci-place FLOW_THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) --no-print-directory -j 2 ci-early ci-floorplan
 
 ci-signoff:
 	signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci
+
+# -o keeps the database that ci-place wrote from being placed again. At -j 2
+# and -j 3 the early run's two audits at SS ran one after the other, about 3.5
+# minutes each, and they set the length of this part.
+ci-early:
+	$(MAKE) --no-print-directory -o $(FLOW_RESULTS)/3_place.odb early FLOW_THREADS=$(CI_EARLY_JOBS)
+
+# the place stage checks the grid against the placed cells after detailed
+# placement, which ci-place leaves out, so the check runs here
+ci-floorplan:
+	@mkdir -p $(FLOW_BUILD)/ci
+	@printf 'read_db %s\nsource flow/ccb/supply.tcl\n' $(FLOW_RESULTS)/3_place.odb > $(FLOW_BUILD)/ci/supply.tcl
+	@failed=""; \
+	$(MAKE) --no-print-directory -o $(FLOW_RESULTS)/3_place.odb check-floorplan FLOW_THREADS=1 || failed="$$failed rules"; \
+	openroad -no_splash -exit -threads 1 $(FLOW_BUILD)/ci/supply.tcl || failed="$$failed supply"; \
+	[ -z "$$failed" ] || { echo "placed database failed:$$failed"; exit 1; }

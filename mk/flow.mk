@@ -22,6 +22,7 @@ FLOW_OPENROAD = openroad -no_splash -exit -threads $(FLOW_THREADS)
 # reports, which saves most of the place stage, and its checks depend on none of these
 FLOW_CI_PLACE_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 FLOW_CI_ORFS_ARGS = SKIP_REPORT_METRICS=1
+FLOW_CI_LEGALIZE_ARGS = ENABLE_DPO=0 POST_DETAIL_PLACE_TCL=
 FLOW_PLACE_ARGS ?= $(if $(filter true,$(CI)),$(FLOW_CI_PLACE_ARGS))
 FLOW_ORFS_ARGS ?= $(if $(filter true,$(CI)),$(FLOW_CI_ORFS_ARGS))
 
@@ -169,11 +170,20 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/ccb.toml --early $(FLOW_RESULTS)/3_place.odb -j $(FLOW_THREADS) --out $(FLOW_BUILD)/early
 
-# CI: the flow through placement on a fresh build folder, then the checks
+# CI: the flow on a fresh build folder up to legal placement, for the checks in
+# mk/ci.mk. The place stage's first two steps leave the floorplan's database as
+# it is, since the pins are placed there, so global placement starts from it.
+# Legalization follows without the resizer or detailed improvement, and the grid
+# check that the stage runs after detailed placement runs in ci-floorplan. With
+# no resizer buffers, the placed utilization that check-floorplan reads is about
+# a point below the full stage's (57.7% against 58.9% on RTL 00cb651).
 ci-place:
 	rm -rf $(FLOW_BUILD)
-	$(MAKE) -j1 --no-print-directory check-floorplan early \
-	  FLOW_PLACE_ARGS='$(FLOW_CI_PLACE_ARGS)' FLOW_ORFS_ARGS='$(FLOW_CI_ORFS_ARGS)'
+	$(MAKE) -j1 --no-print-directory floorplan FLOW_ORFS_ARGS='$(FLOW_CI_ORFS_ARGS)'
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) $(FLOW_CI_ORFS_ARGS) $(FLOW_CI_PLACE_ARGS) do-3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_4_place_resized.odb
+	$(ORFS) $(FLOW_CI_ORFS_ARGS) $(FLOW_CI_LEGALIZE_ARGS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # the layout picture of a stage's database, drawn from its DEF; for a routed
 # stage the wires of M2 to M7 are drawn too
