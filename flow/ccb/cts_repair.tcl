@@ -102,6 +102,9 @@ repair_design_helper
 # port budgets from the built tree, then repair
 set ::clock_tree_built 1
 read_sdc [setting CCB_FLOW_SDC]
+# the scan ports came after synthesis and have their own file, which must be
+# read again too, or their budgets stay at the ideal clock (-488 ps of hold)
+read_sdc [file join $ccb_dir .. .. constraints ccb_scan.sdc]
 estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper

@@ -7,6 +7,9 @@ source [file join [file dirname [file normalize [info script]]] .. lib flow.tcl]
 # count from the clock's real arrival
 set ::clock_tree_built 1
 read_sdc [setting CCB_FLOW_SDC]
+# the scan ports came after synthesis and have their own file, which must be
+# read again too, or their budgets stay at the ideal clock (-488 ps of hold)
+read_sdc [file join [file dirname [file normalize [info script]]] .. .. constraints ccb_scan.sdc]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [file normalize [info script]]] final.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
