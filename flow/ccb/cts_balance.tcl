@@ -112,8 +112,21 @@ dict for {last_name arrivals} $below {
     lappend removed_delays [$inst getName]
   }
 }
-if {[llength $removed_delays] > 0} {
-  remove_buffers $removed_delays
+# each buffer's loads go over to its input net, and the buffer and its output
+# net are deleted; remove_buffers is not used, since with a name it does not
+# find it strips every buffer of the design, the tree too
+foreach name $removed_delays {
+  set inst [[block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 set window [setting CCB_CLOCK_WINDOW]
