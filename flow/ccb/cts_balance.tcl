@@ -253,3 +253,6 @@ foreach inst [[block] getInsts] {
   incr removed
 }
 puts "clock balance: $removed buffers without a load removed"
+
+# the balanced tree stays as it is through the repairs that follow
+hold_clock_tree

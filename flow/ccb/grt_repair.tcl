@@ -1,5 +1,10 @@
 source [file join [file dirname [file normalize [info script]]] .. lib flow.tcl]
 
+# the balanced tree stays as it is
+# repair swapped seven of full-7's trunk buffers to SLVT for setup paths
+# into clock gate enables, which moved whole branches 20 ps earlier
+hold_clock_tree
+
 # slew and capacitance against the global routes
 estimate_parasitics -global_routing
 repair_design_helper
