@@ -166,19 +166,17 @@ proc matches_any {name patterns} {
   return 0
 }
 
-# the clock tree's cells, clock gates included, kept from timing repair
+# the clock tree's buffers kept from timing repair
+# clock gates stay free, since repair must be able to buffer their enables
+# (RSZ-3006 stopped global routing in full-7 with a gate's enable pin held)
 proc hold_clock_tree {} {
   set count 0
   foreach inst [[block] getInsts] {
     set output [$inst findITerm Y]
-    if {$output eq "NULL"} {
-      set output [$inst findITerm GCLK]
-    }
-    set gate [string match ICG* [[$inst getMaster] getName]]
-    if {$gate || ($output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
       $inst setDoNotTouch 1
       incr count
     }
   }
-  puts "clock tree: $count cells kept from repair"
+  puts "clock tree: $count buffers kept from repair"
 }
