@@ -6,7 +6,7 @@
 
 The picture is of run full-6: the GDS of the current RTL (commit 00cb651) after one pass of the detailed router, with the SRAM columns at both sides of the core, the smaller macros along the south edge and the PHY's keep-out hatched between them. The wires of M2 to M7 cover the core.
 
-The design is **not signed off**. The first whole sign-off run has been made, on a routed but dirty GDS (run full-6, flow of commit 4f714c9). Its verdict is SIGNOFF FAIL: 20 checks pass, among them the gate-level bench, the equivalence proof and the four bench goals; routing, DRC, LVS, IR drop, slack, clocks and electrical fail on the one-pass route, and the RTL comparison stays open (runs/full-6.rst). The RTL is frozen at commit 00cb651 (see below). The flow rebuilds the block from an empty build folder to GDS in about 3.5 hours, of which the one pass of the detailed router takes two; a clean route needs further passes that do not fit one working session yet. Figures come from the commit or run named in each row; the figures below are from commits up to f9135d2.
+The design is **not signed off**. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing, where the repair after it stopped on congestion (runs/full-7.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
 
 ## RTL freeze
 
@@ -31,16 +31,16 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 | acknowledgment flit to release | at most 5 cycles | 4 | bench run `latency`, commit 00cb651 |
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | -25.4 ps after the clock tree, placement parasitics (full-5, repeated in full-6); on the routed GDS with extracted parasitics -104 ps at 396 endpoints (-9.69 ns in all) in `func` at SS, met at TT and FF, besides the scan inputs, which `func` times against the ports' 4 ns input budget on the 1 ns clock (-3.2 ns) | runs/full-5; sign-off run full-6 (both RTL 00cb651) |
 | hold at SS and FF | slack at least 0 | +5.6 ps after 10,065 hold buffers, placement parasitics (full-5); on the routed GDS -83 ps at SS (27 endpoints) and -66 ps at FF (277 endpoints), the worst from the scan inputs, in both modes | runs/full-5; sign-off run full-6 |
-| placed cells | about 50,000 (sign-off's size bar 150,000 at synthesis) | 119,365 at synthesis; 143,058 standard cells in the routed netlist | runs/full-4; runs/full-6 (`make check-slvt`) |
+| placed cells | about 50,000, an estimate (sign-off's size bar 150,000 at synthesis) | 119,340 standard cells at synthesis, 143,058 routed, derived unit by unit from the specified storage (35,242 bits) in doc/spec.rst | runs/full-6, `flow/unit_size.py` |
 | starting utilization | 53% | 53.0% | `make check-floorplan` on runs/full-5 |
 | utilization after routing | at most 65% (the flow's limit) | 61.1% of the core, taps included | `make check-utilization` on runs/full-6 |
 | outline aspect | 1.6:1, long south edge on the die edge | 328.752 x 205.2 um core (1.60) | runs/full-5 |
 | signals on M1 to M7, M8 and M9 for power | | routed on M2 to M7 in one pass of the detailed router, which leaves 90,839 of its own violations; no wire above M7 and no open, but 11,780 shorts and 63,328 markers of the LEF's rules in the database, 4,664 shorts in the GDS, and 19 of the deck's rules fail | sign-off run full-6 (`routing`, `lvs`, `drc`) |
 | SLVT share | at most 32% of cells | 10.0% of the routed netlist's standard cells | `make check-slvt` on runs/full-6 |
-| clock skew across flops and the PHY clock pin | at most 80 ps | 132.3 ps at SS, 93.0 ps at FF, extracted parasitics | `make check-skew` on runs/full-6 |
+| clock skew across flops and the PHY clock pin | at most 80 ps | 132.3 ps at SS, 93.0 ps at FF, extracted parasitics (full-6); after the tree with placement parasitics 127.7 ps at SS and 115.0 ps at FF in full-7, against 161.1 and 124.2 ps for full-6's tree | `make check-skew` on runs/full-6 and on full-7's tree (runs/full-7.rst) |
 | directory read, tag compare and way select in one cycle | | in one stage (D1), +31.9 ps from the macro to the D2 word | runs/real-6 |
 | idle standard-cell power | at most 15% of full load | 2.5% (1.369 of 54.14 mW) at TT with extracted parasitics, an estimate where it rests on the typical-only SRAM views | `make check-idle-power` on runs/full-6 |
-| static IR drop | within 3% per rail | 7.53% on VDD, 7.36% on VSS, an estimate: the macros' power is taken from `power.macro_mw` | sign-off run full-6 (`ir`) |
+| static IR drop | within 3% per rail | 7.53% on VDD, 7.36% on VSS (full-6); 1.26% and 1.23% with the grid of commit ac7d923 rebuilt on full-6's placement; estimates, since the macros' power is taken from `power.macro_mw` | sign-off run full-6 (`ir`); `signoff run --only ir` on the trial database (runs/ir-1.rst) |
 | protocol models | no error, each broken rule caught | 3 models pass, 18 of 18 broken rules caught | `make model`, doc/models.rst |
 | mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | sign-off run full-6, the same survivors as in CI since a681e4c (RTL 00cb651) |
 | line and branch coverage | 90% each | 99.28% of lines, 98.76% of branches | sign-off run full-6 and CI |
@@ -49,13 +49,15 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 
 Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at 00cb651), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, every run passes from zeros, ones and random starts, all four bench figures met, 29 of 30 mutants caught, coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow runs from an empty build folder to GDS (`make gds`, about 3.5 hours on 12 threads, run full-6), and `make signoff` chains it with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
 
-Open, each with its figure in `signoff/pending` or above (run full-6 unless named):
-- Detailed routing stops after the router's first pass, which takes about two hours and leaves 90,839 of its own violations. The database has 11,780 shorts and 63,328 markers of the LEF's rules and no open; the GDS has 4,664 shorts and breaks 19 of the deck's rules. Further passes from the saved routed database, and an ECO stage after them, are the next step.
-- Timing after routing, with extracted parasitics: setup misses by 104 ps at 396 endpoints at SS in func, hold by up to 83 ps, mostly at the scan inputs, and 3,659 pins break the slew limit at SS. The scan inputs' constraints were corrected after the run (commit 3d26e20), and no flow has run with them yet. Nothing repairs the routed database yet.
-- The comparison with the RTL (`ccb:rtl`) proves every output, macro input, clock and reset equal, but 512 registers' next states, the bits of the egress flit register, still differ in the proof while the gate-level bench passes.
-- Clocks: 132.3 ps of skew at SS against 80 ps (own check), clock slew over 60 ps at 129 flops, and 56 port registers more than 50 ps from the mean arrival.
-- Static IR drop of 7.5% against 3%, worst at the request tracker's SRAM on the south edge.
-- The block holds about 2.4 times the planned 50,000 cells. The storage the specification asks for (two 25-entry class buffers of 320 bits, the egress queues, the port registers, the merge pipeline) is about 33,000 flops before any logic, and ASAP7 has no enable flop. `INV_TRACKER_DEPTH` is at 16, the low end of its range.
+Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), and CI in about 24 minutes.
+
+Open, each with its figure in `signoff/pending` or above:
+- Detailed routing. Full-6's one pass left 90,839 of the router's violations, half of them on M2, and 11,780 shorts in the database. With M2 and M3 kept for pin access, global routing puts 44% less demand on M2 and 21% less on M3, with no overflow (trial on full-6's tree, runs/full-7.rst). Run full-7 routed globally with no overflow on its own tree and the new grid, but the repair after global routing then inserted 1,231 slew buffers and its incremental route ended congested, so no detailed routing has run on the new plan yet (runs/full-7.rst). The further passes and the ECO stage are written as stages of the flow (`make route-more`, `make eco`) and have not run on a routed database yet.
+- Timing after routing (full-6, extracted): setup -104 ps at 396 endpoints at SS in func, hold -83 ps at SS and -66 ps at FF, and 3,659 pins over the slew limit at SS. The scan inputs' hold is now timed and repaired in the flow (commits 3d26e20 and 0f9f15f), slew is repaired with a 20% margin, and the ECO stage repairs the routed database against extracted parasitics (tried on full-6's database without its routing step: setup from -104 to -28 ps, worst at a clock-gate enable).
+- The comparison with the RTL (`ccb:rtl`): the 512 differing registers of full-6 come from a flop that synthesis merged with another in the egress group queue, which differs from the RTL only in states the queue never reaches (runs/rtl-1.rst). Synthesis keeps the two apart since commit 6ff3a11; no sign-off run has used it yet.
+- Clocks: 132.3 ps of skew at SS in full-6 against 80 ps, clock slew over 60 ps at 129 flops, and 56 port registers more than 50 ps from the mean arrival. Full-7's balanced tree spans 60 ps at the slow corner when it is balanced, but the repair after it moved it again and left 127.7 ps in the own check's estimate, and it needed 14,222 hold buffers (runs/full-7.rst). The tree's cells are kept from repair since commit 90d0254.
+- Static IR drop: 7.5% against 3% in full-6; the new grid gives 1.26% on full-6's placement and has not been judged in a whole run.
+- DRC beyond the route: the six V6 markers of full-6 sit between the router's own vias, not at the grid's via arrays (runs/ir-1.rst), so they are the router's to clear.
 
 ## Layout of the repository
 
@@ -80,6 +82,6 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow through placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) and the floorplan rules check (`make check-floorplan`). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route final gds` are its stages), runs the whole sign-off (`signoff run signoff/ccb.toml`) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make layout-png` (the picture of a stage's database), `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
+It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow up to legal placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) beside the floorplan rules check (`make check-floorplan`) and the grid check. It takes about 24 minutes on four threads (commit f0f8a22). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route route-more eco final gds` are its stages: the detailed router's first pass is saved on its own, the further passes follow as a stage, and the ECO stage repairs the routed database against extracted parasitics, routes the changed nets and fills), runs the whole sign-off (`signoff run signoff/ccb.toml`) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make handoff` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and mode SDCs under `build/handoff`), `make check-handoff` and `make check-handoff-bad` (the views read back), `make flat-timing` (both modes at SS, TT and FF from the routed database), `make layout-png` (the picture of a stage's database), `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
 
 The project needs these installed tools: the `signoff` command, which is the project's sign-off and is configured in `signoff/ccb.toml`; OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform; Yosys with `read_slang`; Verilator; Icarus Verilog; KLayout with its Python module; rumur, from Debian's packages, for the protocol models; and jemalloc (Debian's libjemalloc2), which the detailed router runs with, since with the C library's allocator its memory outgrows the machine.
