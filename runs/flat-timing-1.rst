@@ -10,7 +10,7 @@ Parasitics are extracted once, by ``extract_parasitics`` with the kit's ``rcx_pa
 
 Each mode and corner is timed in a session of its own in ``sta``, on the netlist written from the database (``ccb.v``) with the SPEF read before and again after the mode's SDC (``constraints/ccb_func.sdc``, ``ccb_shift.sdc``). The SDC sets the 5% early and late derates on cells and nets, 10% on the macros, and 30 ps setup and 10 ps hold uncertainty. Clocks are propagated, the analysis is on-chip variation, and recovery, removal and clock-gating checks are on. The cell views are the corner's LVT, RVT and SLVT libraries, the SRAMs have their typical view only, and the PHY has its corner's view. The SEQ views are run-time copies without the ``when`` on the clock gates' arcs, which otherwise leave the registers behind a gate with SE held at 1 untimed.
 
-The port budgets count from the mean clock arrival (``at_mean_arrival``). The sign-off's helper leaves the macros' clock pins out of that mean, and it finds the macros in the database, which ``sta`` does not have. The session gives it the four macro names instead. Without them, TT read 1.7 ps of setup and 1.8 ps of hold away from the sign-off. With them, the reference registers are the sign-off's at every corner (at TT ``u_req_tracker.free_map[26]`` for clk and ``u_apb.apb_prdata[10]`` for pclk).
+The port budgets count from the mean clock arrival (``at_mean_arrival``). The sign-off's SDC procedure (``at_mean_arrival``) leaves the macros' clock pins out of that mean, and it finds the macros in the database, which ``sta`` does not have. The session gives it the four macro names instead. Without them, TT read 1.7 ps of setup and 1.8 ps of hold away from the sign-off. With them, the reference registers are the sign-off's at every corner (at TT ``u_req_tracker.free_map[26]`` for clk and ``u_apb.apb_prdata[10]`` for pclk).
 
 Results
 -------

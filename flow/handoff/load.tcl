@@ -11,7 +11,7 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 
 # macros left out of the mean clock arrival
-# The sign-off's helper finds them as block masters in the database, which sta
+# The sign-off's SDC procedures find them as block masters in the database, which sta
 # has not, and would count their clock pins as registers. It gets the same
 # answer from these stand-ins.
 namespace eval ::ord {}
