@@ -102,4 +102,4 @@ Not started: the global-route stage did not write its database (above).
 Not run
 -------
 
-Detailed routing, the further routing passes and the ECO stage (``make route``, ``make route-more``, ``make eco``) have not run in full-7, nor fill, the final report, GDS or any sign-off check. No congestion picture was written, since the hook that writes it stopped before it. The ECO script was run on full-6's one-pass database with the detailed routing left out, to try its steps: extraction read back as SPEF gave the sign-off's -103.95 ps, the repair brought setup to -27.7 ps (worst at a clock-gate enable) and inserted 210 hold buffers, and 887 cells moved in the locked legalization, the farthest 23.6 um.
+Detailed routing, the further routing passes and the ECO stage (``make route``, ``make route-more``, ``make eco``) have not run in full-7, nor fill, the final report, GDS or any sign-off check. No congestion picture was written, since the hook that writes it stopped before it. The ECO script was run on full-6's one-pass database with the detailed routing left out, to try its steps: extraction read back as SPEF gave the sign-off's -103.95 ps, the repair brought setup to -27.7 ps (worst at a clock-gate enable) and inserted 210 hold buffers, and 887 cells moved in the locked legalization, the farthest 23.6 um. The script then destroyed the wires of 1,964 changed nets, placed 188,370 fill cells and extracted again, which without the routing of those nets read -28.1 ps of setup and -1.6 ps of hold, so these last figures only show that the steps run. It took 33 minutes on 2 threads and 5.7 GB.
