@@ -2,8 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
 # further passes of the detailed router from the saved routed database
-# the router starts its schedule again on the routes it finds, so the first
-# passes here cost about half of the flow's first pass (full-7)
+# the router starts its pass schedule again on the routes it finds
 set_propagated_clock [all_clocks]
 set iterations [expr {$::env(CCB_ROUTE_MORE_ITERATIONS) - 1}]
 detailed_route -droute_end_iter $iterations -verbose 1 \
