@@ -47,7 +47,7 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 
 ## What is closed and what is open
 
-Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at 00cb651), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, every run passes from zeros, ones and random starts, all four bench figures met, 29 of 30 mutants caught, coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow runs from an empty build folder to GDS (`make gds`, about 3.5 hours on 12 threads, run full-6), and `make signoff` chains it with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
+Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at 00cb651), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, every run passes from zeros, ones and random starts, all four bench figures met, 29 of 30 mutants caught, coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow of commit 4f714c9 ran from an empty build folder to GDS in about 3.5 hours on 12 threads with one pass of the detailed router (run full-6). The current flow adds the further routing passes and the ECO stage, and has so far run to global routing, where its repair stopped on congestion (run full-7). `make signoff` chains the flow with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
 
 Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), and CI in about 24 minutes.
 
