@@ -39,6 +39,8 @@ The own check estimates the clock wires with the platform's resistance, as the f
 
 The repair added 4,157 more hold buffers than in full-6. The worst remaining hold miss (-46.7 ps at the fast corner) is an input port, ``l2_out0_data[299]``, into ``u_port_out0.skid_data[299]``, whose leaf (``clkbuf_leaf_19_u_port_out0.skid_clk``, 12 loads) is 77 ps after the mean arrival at the fast corner while it lies inside the window at the slow one. The balance judges only the slow corner, so a window at both corners is the next step for the tree, and so is a hold repair that may use the kit's delay cells (the platform's ``*xp*`` pattern bars them).
 
+``full-7.png`` is the database after the tree, drawn by ``flow/layout_png.py`` from its DEF, the two steps of ``make layout-png``: the directory wings at mid height, the tracker and atomic macros in the pockets beside the PHY's keep-out, and the cells spread from the north band down the column and around the wings.
+
 Global route
 ------------
 
