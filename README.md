@@ -49,7 +49,7 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 
 Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at 00cb651), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, every run passes from zeros, ones and random starts, all four bench figures met, 29 of 30 mutants caught, coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow of commit 4f714c9 ran from an empty build folder to GDS in about 3.5 hours on 12 threads with one pass of the detailed router (run full-6). The current flow adds the further routing passes and the ECO stage, and has so far run to global routing, where its repair stopped on congestion (run full-7). `make signoff` chains the flow with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
 
-Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), and CI in about 24 minutes.
+Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), and CI in 24 to 27 minutes.
 
 Open, each with its figure in `signoff/pending` or above:
 - Detailed routing. Full-6's one pass left 90,839 of the router's violations, half of them on M2, and 11,780 shorts in the database. With M2 and M3 kept for pin access, global routing puts 44% less demand on M2 and 21% less on M3, with no overflow (trial on full-6's tree, runs/full-7.rst). Run full-7 routed globally with no overflow on its own tree and the new grid, but the repair after global routing then inserted 1,231 slew buffers and its incremental route ended congested, so no detailed routing has run on the new plan yet (runs/full-7.rst). The further passes and the ECO stage are written as stages of the flow (`make route-more`, `make eco`) and have not run on a routed database yet.
@@ -82,6 +82,6 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow up to legal placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) beside the floorplan rules check (`make check-floorplan`) and the grid check. It takes about 24 minutes on four threads (commit f0f8a22). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route route-more eco final gds` are its stages: the detailed router's first pass is saved on its own, the further passes follow as a stage, and the ECO stage repairs the routed database against extracted parasitics, routes the changed nets and fills), runs the whole sign-off (`signoff run signoff/ccb.toml`) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make handoff` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and mode SDCs under `build/handoff`), `make check-handoff` and `make check-handoff-bad` (the views read back), `make flat-timing` (both modes at SS, TT and FF from the routed database), `make layout-png` (the picture of a stage's database), `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
+It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow up to legal placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) beside the floorplan rules check (`make check-floorplan`) and the grid check. It took 24 to 27 minutes on four threads in three runs on clean clones (commits f0f8a22 to 72c32d1). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route route-more eco final gds` are its stages: the detailed router's first pass is saved on its own, the further passes follow as a stage, and the ECO stage repairs the routed database against extracted parasitics, routes the changed nets and fills), runs the whole sign-off (`signoff run signoff/ccb.toml`) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make handoff` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and mode SDCs under `build/handoff`), `make check-handoff` and `make check-handoff-bad` (the views read back), `make flat-timing` (both modes at SS, TT and FF from the routed database), `make layout-png` (the picture of a stage's database), `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
 
 The project needs these installed tools: the `signoff` command, which is the project's sign-off and is configured in `signoff/ccb.toml`; OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform; Yosys with `read_slang`; Verilator; Icarus Verilog; KLayout with its Python module; rumur, from Debian's packages, for the protocol models; and jemalloc (Debian's libjemalloc2), which the detailed router runs with, since with the C library's allocator its memory outgrows the machine.
