@@ -5,12 +5,14 @@ import numpy as np
 
 from png_map import colour, with_scale_bar, write_png
 
-# python3 congestion_map.py OUT.png HEATMAP.csv DIE_W DIE_H
-# draws the global router's congestion heat map, one box per grid cell as the
-# router's dump gives it, on a scale from 0 to 100% of the tracks; grey where
-# the map has no cell
+# python3 congestion_map.py OUT.png TABLE.csv DIE_W DIE_H [COLUMN]
+# draws the global router's congestion, one box per grid cell as
+# flow/congestion_dump.tcl gives it, on a scale from 0 to 100% of the tracks;
+# grey where the map has no cell. COLUMN is a layer's name, or value (the most
+# crowded layer) by default
 out, table_path = sys.argv[1], sys.argv[2]
 die_w, die_h = float(sys.argv[3]), float(sys.argv[4])
+column = sys.argv[5].lower() if len(sys.argv) > 5 else "value"
 
 boxes = []
 with open(table_path) as table:
@@ -25,7 +27,9 @@ if not boxes:
     sys.exit(f"{table_path}: no grid cells")
 boxes = np.array(boxes)
 x0, y0, x1, y1 = (boxes[:, header.index(name)] for name in ("x0", "y0", "x1", "y1"))
-usage = boxes[:, header.index("value")]
+if column not in header:
+    sys.exit(f"{table_path}: no column {column}")
+usage = boxes[:, header.index(column)]
 
 # one pixel a micron, then two
 width, height = int(np.ceil(die_w)), int(np.ceil(die_h))
@@ -41,4 +45,4 @@ image[grid > 100.0] = (120, 0, 0)
 image = with_scale_bar(image)
 image = image.repeat(2, axis=0).repeat(2, axis=1)
 write_png(out, image, "flow/congestion_map.py")
-print(f"{out}: {len(usage)} grid cells, worst {usage.max():.1f}%, {np.mean(usage > 90.0) * 100:.2f}% over 90%")
+print(f"{out}: {column}, {len(usage)} grid cells, worst {usage.max():.1f}%, {np.mean(usage > 90.0) * 100:.2f}% over 90%")

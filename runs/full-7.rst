@@ -96,10 +96,27 @@ The second try stopped later in the same hook. Repair against the global routes 
 
 The main route had needed 14 of the router's extra iterations to reach no overflow with M2 and M3 held back, and the incremental route of the repaired nets found no such room. So no global-route database of full-7 was written, and the stage was not tried a third time. The cause to work on is the headroom: either less capacity held back on M2 and M3, judged by a global route trial as here, or the slew repair done before global routing with the routed wires' margin, so that the hook has little left to change.
 
+The congestion report of that incremental route names six grid cells, each one track over on a horizontal layer, five of them where the ingress buffers' entry clocks cross (x 142 to 198 um, y 158 to 163 um) and one at the north pins::
+
+    violation type: Horizontal congestion
+    	comment: capacity:12 usage:13 overflow:1
+    	bbox = (197.7900, 158.4600) - (198.3600, 159.0300) on Layer -
+
+Six cells one track over are the detailed router's to resolve, so the incremental routes of the hook now accept congestion and the stage goes on (``global_route -end_incremental -allow_congestion``). The third try of the stage, from full-7's clock-tree database in a copy of the working tree after commit 53f98d5, wrote its database in 78 minutes (peak 6.8 GB): the same six cells stayed one track over (``GRT-0115``, a warning now), and the bounded setup repair resized 448 cells, 432 of them by Vt. Against the global routes it left::
+
+    worst slack max -33.48
+    worst slack min -62.54
+
+with 167 pins over the slew limit, the worst 573 ps at ``u_port_out0.out_data[275]`` and a group of 536 ps on the ten loads of ``net16004``, a placement buffer (BUFx5) whose net the repair did not reach. These are the ECO stage's to repair against extracted parasitics.
+
+The router's use of each layer is kept in the database's grid, and ``flow/congestion_dump.tcl`` with ``flow/congestion_map.py`` draws it. The picture ``full-7-congestion-m4.png`` shows M4, the first layer above the two held for pin access: the share of its tracks left after the adjustment that wires and blockages take, from blue (none) to red (all), the macros red as blockages. The north half of the core and the band between the SRAM columns are full; M2, whose adjusted capacity is taken in most grid cells by the cells' pins and rails, shows no pattern and is not drawn.
+
+.. image:: full-7-congestion-m4.png
+
 Detailed route
 --------------
 
-Not started: the global-route stage did not write its database (above).
+Not started. The global-route database of the third try is kept in the build folder, but its tree needed 14,222 hold buffers; a new tree on the same placement (run full-8) needs far fewer and was routed instead.
 
 Not run
 -------

@@ -10,7 +10,11 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+# the incremental route has no extra iterations: in full-7 it ended with
+# one track over in 6 gcells (GRT-0116) after the slew buffers, which the
+# detailed router resolves, so the overflow is written out and the stage goes on
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # setup, worst paths only, in a bounded number of passes
 # a full repair at this stage ran over an hour (full-2); the routed database
@@ -20,7 +24,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0] -repair_tns 0 \
   -max_passes [setting CCB_GRT_REPAIR_PASSES] -skip_last_gasp -verbose
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 global_connect
 
 estimate_parasitics -global_routing
