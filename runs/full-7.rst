@@ -116,7 +116,7 @@ The router's use of each layer is kept in the database's grid, and ``flow/conges
 Detailed route
 --------------
 
-Not started. The global-route database of the third try is kept in the build folder, but its tree needed 14,222 hold buffers; a new tree on the same placement (run full-8) needs far fewer and was routed instead.
+Not started. The global-route database of the third try is kept in the build folder, but its tree needed 14,222 hold buffers; a new tree on the same placement needs far fewer, and its database goes on to detailed routing instead (run full-8).
 
 Not run
 -------
