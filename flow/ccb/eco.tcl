@@ -15,7 +15,7 @@ source [file join [file dirname [file normalize [info script]]] final.tcl]
 # the timer sees the extraction only through a SPEF read back
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
+read_extracted $::env(RESULTS_DIR)/5_3_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -77,7 +77,7 @@ global_connect
 check_placement
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
+read_extracted $::env(RESULTS_DIR)/5_3_eco_after.spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

@@ -170,13 +170,33 @@ proc matches_any {name patterns} {
 # clock gates stay free, since repair must be able to buffer their enables
 # (RSZ-3006 stopped global routing in full-7 with a gate's enable pin held)
 proc hold_clock_tree {} {
-  set count 0
+  # global_connect skips cells held from change (ODB-0383), which left 227 of
+  # the balance's buffers off the supply nets, so the tree's cells are let go,
+  # joined to the supply nets, and held again
+  set cells {}
   foreach inst [[block] getInsts] {
     set output [$inst findITerm Y]
     if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-      $inst setDoNotTouch 1
-      incr count
+      $inst setDoNotTouch 0
+      lappend cells $inst
     }
   }
-  puts "clock tree: $count buffers kept from repair"
+  global_connect
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+  }
+  puts "clock tree: [llength $cells] buffers kept from repair"
+}
+
+# extracted parasitics, read for each corner of the session: with the two
+# corners loaded, one plain read left the fast corner's hold off from the
+# sign-off's, which reads the layout one corner at a time
+proc read_extracted {file} {
+  if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $file
+    }
+  } else {
+    read_spef $file
+  }
 }
