@@ -1,11 +1,12 @@
 # what CI runs on every landing: the README's test command
-# CI keeps to four threads of a machine that the long runs share. The flow is
-# single-threaded up to placement, so the sign-off's RTL checks take the other
-# three beside it. On the placed database the early sign-off then takes three,
-# and the floorplan rules and the grid check take the fourth in turn.
-CI_SIGNOFF_JOBS ?= 3
-CI_FLOW_THREADS ?= 1
-CI_EARLY_JOBS ?= 3
+# CI runs on a machine of its own once the long runs have stopped, so its
+# parts take what the machine has: synthesis is single-threaded but placement
+# is not, and the sign-off's RTL checks (the mutants most) run beside the flow.
+# At 3 jobs and 1 flow thread the two halves took 16 minutes each and the
+# early run on the placed database 10 more, against an aim of about 20.
+CI_SIGNOFF_JOBS ?= 8
+CI_FLOW_THREADS ?= 4
+CI_EARLY_JOBS ?= 8
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 ci:

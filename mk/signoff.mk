@@ -2,6 +2,8 @@
 # command with every check, then the project's own target checks
 SIGNOFF_OUT ?= build/signoff/ccb
 OWN_CHECKS = checks scan-check xcheck
+# the sign-off runs alone once the layout is built
+SIGNOFF_JOBS ?= 12
 
 .PHONY: signoff signoff-run own-checks
 signoff: views
@@ -11,8 +13,10 @@ signoff: views
 	$(MAKE) --no-print-directory -j1 own-checks || failed="$$failed own-checks"; \
 	[ -z "$$failed" ] || { echo "make signoff failed:$$failed"; exit 1; }
 
+# the whole run writes the figures that the specification records
+SIGNOFF_RECORD ?= --record
 signoff-run:
-	signoff run signoff/ccb.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/ccb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
 
 own-checks:
 	@failed=""; \
