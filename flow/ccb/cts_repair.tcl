@@ -93,6 +93,7 @@ global_connect
 
 # scan chains again, leaf by leaf
 # the old links' buffers go, and the new links that jump between leaves get theirs
+estimate_parasitics -placement
 foreach {clock count} [setting CCB_SCAN_CHAINS] {
   scan_restitch $clock $count
 }
@@ -107,7 +108,15 @@ read_sdc [setting CCB_FLOW_SDC]
 read_sdc [file join $ccb_dir .. .. constraints ccb_scan.sdc]
 estimate_parasitics -placement
 report_clock_skew
+# the kit's delay cells, which the platform's *xp* pattern bars with the weak
+# cells, give hold repair several times a buffer's delay for each cell placed
+set delay_cells [get_lib_cells -quiet [setting CCB_HOLD_DELAY_CELLS]]
+if {![llength $delay_cells]} {
+  error "no library cell matches CCB_HOLD_DELAY_CELLS"
+}
+unset_dont_use $delay_cells
 repair_timing_helper
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,63 @@
+full-8: hold repair with the kit's delay cells and scan links by tree family, on full-7's placement
+===================================================================================================
+
+Run full-8 builds the clock tree again on run full-7's placed database (RTL 00cb651, synthesis of commit ac7d923, placement of the flow of commit 55e4d1e), with the flow of the working tree after commit 53f98d5, in copies of the working tree, four threads each, on a machine shared with the global routing of full-7 and of trial A and with CI. It asks why full-7's tree needed 14,222 hold buffers, changes the hold repair and the scan links at that cause, and takes the tree on to routing.
+
+Where full-7's hold buffers were
+--------------------------------
+
+Each hold buffer of full-7's tree database (``hold*`` cells, 14,222) was followed down its chain to the pin it feeds (odb script, first load of the chain's last net)::
+
+    cell:SDFH:SI 5491
+    cell:SDFH:D 2784
+    cell:BUF:A 2526
+    cell:INV:A 2036
+    macro:d2d_phy 362
+    macro:fakeregfile_32x46 251
+    macro:fakeregfile_128x64 25
+    macro:fakeram_256x64 23
+
+The largest class is the scan links, from one flop's QN to the next one's SI. The chains were already stitched again after the tree, leaf by leaf (``flow/lib/restitch.tcl``), but the tree's leaves are small: 5,325 leaves for 37,147 scan flops, 6 flops at the median and 20 at most. So 6,560 of the 37,147 links still jump between leaves, and 4,140 of those carried hold buffers, against 4 of the 30,587 links inside one leaf.
+
+A link between two leaves carries more than their nominal skew: with 5% on-chip variation on each side, the launching clock path is early and the capturing one late below the point where the two paths part, and with about 550 ps of latency at the slow corner that is up to 55 ps when they part near the root. The kit's delay cells were also barred: the platform's ``*xp*`` pattern in the don't-use list takes HB1xp67 to HB4xp67 with the weak cells, so hold repair built its delay from BUFx2.
+
+Changes
+-------
+
+- Hold repair after the tree may use the kit's delay cells (``CCB_HOLD_DELAY_CELLS``, HB1xp67 to HB4xp67), which are barred again once the repair ends (``flow/ccb/cts_repair.tcl``).
+- Trial A ordered the leaves along each band's path in windows of four, from the latest arrival to the earliest.
+- Trial B (kept) visits families, the leaves fed by one net of the tree, one family at a time, and inside a family goes from the latest leaf to the earliest, so that the links between leaves part only below that net and run into an earlier leaf (``flow/lib/restitch.tcl``).
+
+Results after the tree
+----------------------
+
+The balance is the same in all three, as the placement and the balance script are; these lines are identical in the three logs::
+
+    clock balance round 1: 37039 sinks from 494.9 to 587.8 ps, median 548.9, window 524.4 to 579.4
+    clock balance round 6: 37039 sinks from 524.5 to 584.7 ps, median 550.2, window 524.4 to 579.4
+
+Figures from the tree stage's log (placement parasitics, both corners loaded) and from odb scripts on each tree database:
+
+================================================  ==============  ==============  ==============
+after the tree                                    full-7          trial A         trial B
+================================================  ==============  ==============  ==============
+endpoints with hold violations before repair      7,674           7,500           4,344
+hold cells in the database                        14,222 BUF      7,747 HB4xp67,  4,606 HB4xp67,
+                                                                  66 BUFx2        67 BUFx2
+scan links between leaves with hold cells         4,140           4,027           1,041
+worst setup, flow SDC (ps)                        -23.25          -26.51          -22.19
+worst hold, flow SDC (ps)                         -46.66          +8.94           +8.94
+cells and macros in the database                  151,301         144,890         142,072
+tree stage, 4 threads in trials (min)             35.0 (8 thr.)   39.8            41.1
+================================================  ==============  ==============  ==============
+
+Full-7's hold repair stopped short of its aim (-46.66 ps left); with the delay cells both trials reach the 10 ps margin. The windows of trial A moved few links (4,027 against 4,140), as expected once the parting point's variation outweighs a few picoseconds of nominal skew; trial B's families took the links with hold cells down to a quarter. Trial B has 1,597 families for the 37,147 flops of ``clk``.
+
+The own skew check (``make check-skew``, placement parasitics with the platform's clock wire) on trial A's tree gave 120.4 ps at SS and 114.7 ps at FF, against 127.7 and 115.0 ps on full-7's, so the balance itself is not yet within 80 ps in that estimate; the estimate the balance uses (M5 clock wire) gives 60.2 ps. Which of the two the extracted layout follows is judged on the routed database.
+
+A trial database also showed that ``global_connect`` skips cells held from change (``ODB-0383``): the 227 buffers that the balance adds had no supply connection in trial A's tree database. The tree's cells are joined to the supply nets before they are held since commit 6e9ecb0; trial B's database has no cell with an unconnected supply pin.
+
+Routing
+-------
+
+Trial A's tree database, whose scan links are those of the windows, went on to global routing first, since it was ready an hour before trial B's; see below as it goes.
