@@ -109,6 +109,12 @@ export SKIP_REPORT_METRICS = 1
 # were in full-6 under the platform's flat 0.25
 export PRE_GLOBAL_ROUTE_TCL = $(CCB_DIR)/route.tcl
 export CCB_ROUTE_ADJUST = M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.1
+# the router's extra iterations left a few grid cells one track over on the
+# trees of full-7 (after 13) and of full-8's trial A (5 cells at iteration 25,
+# two minutes an iteration): those go to the detailed router, and the hook
+# stops the stage when more than CCB_GRT_MAX_OVERFLOW cells are left
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export CCB_GRT_MAX_OVERFLOW = 50
 # the stock repair after global route ran over an hour on 145,000 cells
 # (full-2), so the hook repairs slew and only the worst setup paths, and the
 # routed database gets its full repair in the ECO stage
@@ -117,9 +123,11 @@ export POST_GLOBAL_ROUTE_TCL = $(CCB_DIR)/grt_repair.tcl
 export CCB_GRT_REPAIR_PASSES = 1000
 
 # detailed routing
-# the first pass takes over 100 minutes at this size (full-6), so the
-# database is saved after it and the further passes run as a stage of their own
-export DETAILED_ROUTE_END_ITERATION ?= 0
+# the router has no way to resume: started on a routed database it begins its
+# schedule again at the first pass, which rips up and reroutes every net (seen
+# on a small design), so the stage runs the whole schedule and the database is
+# saved at its end; the further-passes stage serves a route left unfinished
+export DETAILED_ROUTE_END_ITERATION ?= 64
 # each round of antenna repair after detailed routing reruns the router's
 # first passes; the sign-off's antenna check judges the routed wires instead
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

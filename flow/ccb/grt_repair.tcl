@@ -1,5 +1,27 @@
 source [file join [file dirname [file normalize [info script]]] .. lib flow.tcl]
 
+# the main route may leave a few grid cells over capacity; more than the
+# bound is not the detailed router's to clear
+proc overflow_cells {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+set overflow [overflow_cells $::global_route_congestion_report]
+puts "global route: $overflow grid cells over capacity"
+if {$overflow > [setting CCB_GRT_MAX_OVERFLOW]} {
+  error "global route left $overflow grid cells over capacity, more than CCB_GRT_MAX_OVERFLOW"
+}
+
 # the balanced tree stays as it is
 # repair swapped seven of full-7's trunk buffers to SLVT for setup paths
 # into clock gate enables, which moved whole branches 20 ps earlier

@@ -7,3 +7,7 @@ source [file join [file dirname [file normalize [info script]]] .. lib flow.tcl]
 foreach {layer adjustment} [setting CCB_ROUTE_ADJUST] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# the router writes its congestion report only when cells stay over capacity,
+# so an old report must not outlive a rerun (grt_repair.tcl counts it)
+file delete -force $::global_route_congestion_report
