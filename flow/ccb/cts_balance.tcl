@@ -254,5 +254,8 @@ foreach inst [[block] getInsts] {
 }
 puts "clock balance: $removed buffers without a load removed"
 
-# the balanced tree stays as it is through the repairs that follow
+# the balanced tree stays as it is through the repairs that follow, its new
+# buffers joined to the supply nets before they are held (global_connect skips
+# held cells: 227 of the balance's buffers had no supply in a trial tree)
+global_connect
 hold_clock_tree

@@ -170,22 +170,18 @@ proc matches_any {name patterns} {
 # clock gates stay free, since repair must be able to buffer their enables
 # (RSZ-3006 stopped global routing in full-7 with a gate's enable pin held)
 proc hold_clock_tree {} {
-  # global_connect skips cells held from change (ODB-0383), which left 227 of
-  # the balance's buffers off the supply nets, so the tree's cells are let go,
-  # joined to the supply nets, and held again
-  set cells {}
+  # the caller joins the tree's cells to the supply nets first: global_connect
+  # skips cells held from change (ODB-0383), and run late, after the global
+  # routes' parasitics, it left them inconsistent (EST-0104 in repair_design)
+  set count 0
   foreach inst [[block] getInsts] {
     set output [$inst findITerm Y]
     if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-      $inst setDoNotTouch 0
-      lappend cells $inst
+      $inst setDoNotTouch 1
+      incr count
     }
   }
-  global_connect
-  foreach inst $cells {
-    $inst setDoNotTouch 1
-  }
-  puts "clock tree: [llength $cells] buffers kept from repair"
+  puts "clock tree: $count buffers kept from repair"
 }
 
 # extracted parasitics, read for each corner of the session: with the two
