@@ -60,4 +60,22 @@ A trial database also showed that ``global_connect`` skips cells held from chang
 Routing
 -------
 
-Trial A's tree database, whose scan links are those of the windows, went on to global routing first, since it was ready an hour before trial B's; see below as it goes.
+Trial A's tree database went on to global routing first, since it was ready half an hour before trial B's. Pin access took 22 minutes, and the router needed 29 of its 30 extra iterations (51.5 minutes, two minutes an iteration at the end) to reach no overflow, against 13 for full-7's tree; five grid cells were still one track over at the 25th. The wire came out 1% longer (2.133 m against 2.110 m)::
+
+    M2              603833        329967           54.65%             0 /  0 /  0
+    M3             1265258        634836           50.17%             0 /  0 /  0
+    M4             1420708        835736           58.83%             0 /  0 /  0
+    M5             1630406        556579           34.14%             0 /  0 /  0
+    M6             1300667        556391           42.78%             0 /  0 /  0
+    M7             1222748        167373           13.69%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2133414 um
+
+A route that needs 29 extra iterations is one bad draw from failing the stage, so the main route may now leave up to 50 grid cells over capacity for the detailed router (``-allow_congestion``, bounded by ``CCB_GRT_MAX_OVERFLOW`` in the hook, commit 0f3f868).
+
+The stage then stopped in its hook, at the slew repair::
+
+    clock tree: 6661 buffers kept from repair
+    repair_design -verbose -cap_margin 20 -slew_margin 20
+    [ERROR EST-0104] inconsistent parasitics state
+
+The hook held the tree's cells with the version of commit 6e9ecb0, which let them go, joined them to the supply nets by ``global_connect`` and held them again, after the flow had estimated the global routes' parasitics. Full-7's third try, which only held the cells, had passed the same point. The supply connection now happens at the balance, before the cells are first held, and the hook only holds them (commit a159c69). Trial A's tree keeps its 227 unconnected balance buffers and goes no further; trial B's tree, built after commit 6e9ecb0, has none and was global-routed next with the hook of commit a159c69.
