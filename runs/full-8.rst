@@ -55,6 +55,17 @@ Full-7's hold repair stopped short of its aim (-46.66 ps left); with the delay c
 
 The own skew check (``make check-skew``, placement parasitics with the platform's clock wire) on trial A's tree gave 120.4 ps at SS and 114.7 ps at FF, against 127.7 and 115.0 ps on full-7's, so the balance itself is not yet within 80 ps in that estimate; the estimate the balance uses (M5 clock wire) gives 60.2 ps. Which of the two the extracted layout follows is judged on the routed database.
 
+Which estimate the extracted layout follows was then judged on full-6, the one routed and extracted database at hand: the slow-corner clock arrival of each of its 37,039 ``clk`` flops, from the sign-off's extracted SS parasitics, against the placement estimate with each clock-wire model on the same database (``set_wire_rc -clock``, one OpenROAD session per model, full-6's 6_final database)::
+
+    model                 mean    spread  correlation  rms error  max error (ps)
+    extracted (SS.spef)   548.6   133.0
+    platform clock wire   589.5   165.3   0.591        18.8       66.4
+    M5                    550.7   151.6   0.888         9.0       51.2
+    M3                    568.9   155.4   0.758        12.8       51.0
+    platform signal wire  576.4   155.4   0.766        12.4       51.7
+
+The errors are each sink's arrival less the mean, against the same for the extraction. The M5 wire that the balance uses follows the extraction best, in the mean and sink by sink; the platform's clock wire, which the own check uses when no SPEF is given, overstates the spread. On trial B's tree the M5 estimate spans 521.3 to 583.4 ps over the flops (62.1 ps; the directory SRAMs' clock pins reach 600.6 ps and the request tracker's 619.8 ps, outside the balance), and the platform clock wire 131.4 ps with the macros. The own check's verdict is taken on extracted parasitics only.
+
 A trial database also showed that ``global_connect`` skips cells held from change (``ODB-0383``): the 227 buffers that the balance adds had no supply connection in trial A's tree database. The tree's cells are joined to the supply nets before they are held since commit 6e9ecb0; trial B's database has no cell with an unconnected supply pin.
 
 Routing
