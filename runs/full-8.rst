@@ -68,6 +68,21 @@ The errors are each sink's arrival less the mean, against the same for the extra
 
 A trial database also showed that ``global_connect`` skips cells held from change (``ODB-0383``): the 227 buffers that the balance adds had no supply connection in trial A's tree database. The tree's cells are joined to the supply nets before they are held since commit 6e9ecb0; trial B's database has no cell with an unconnected supply pin.
 
+Trial B's links and global routing
+----------------------------------
+
+Trial B's tree then routed far worse globally than trial A's (below): 724 grid cells over capacity at the router's 5th extra iteration and 237 at its 10th, against 83 and 24 for trial A and 82 and 11 for full-7. A family can spread over a whole band, and visiting it whole stretches the links. Measured on trial B's tree in a session that stitches the chains again (``scan_restitch``, flop centres, Manhattan length of each QN to SI link, hold cells passed through)::
+
+    ordering                                        links     over 20 um  between leaves  between families
+    plain path of leaves (as full-7)                287.7 mm  3,422       6,536           6,310
+    whole families (trial B)                        368.3 mm  4,462       6,536           1,589
+    windows of 8 leaves, families together          287.6 mm  3,411       6,536           5,994
+    a family's leaves within 10 um of band          291.8 mm  3,608       6,536           4,884
+    a family's leaves within 20 um of band          295.8 mm  3,747       6,536           3,951
+    a family's leaves within 40 um of band          305.0 mm  3,789       6,536           2,982
+
+Sibling leaves seldom follow each other along the path, so windows along it hardly group them. The flow now visits clusters, a family's leaves within 20 um of the band (``CCB_SCAN_REACH``), which adds 8 mm of links, a tenth of what whole families added, and halves the links that part above a family's net. Its hold cells are counted in the next run.
+
 Routing
 -------
 

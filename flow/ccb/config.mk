@@ -94,6 +94,9 @@ export CCB_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CCB_CLOCK_STRONG_BUFFER = BUFx12f_ASAP7_75t_L
 export CCB_CLOCK_BALANCE_ROUNDS = 6
 export HOLD_SLACK_MARGIN = 10
+# stretch of a scan band, in um, inside which a tree family's leaves are
+# taken together (restitch.tcl)
+export CCB_SCAN_REACH = 20
 # delay cells that hold repair after the tree may use
 export CCB_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export TNS_END_PERCENT = 20

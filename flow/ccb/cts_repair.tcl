@@ -95,7 +95,7 @@ global_connect
 # the old links' buffers go, and the new links that jump between leaves get theirs
 estimate_parasitics -placement
 foreach {clock count} [setting CCB_SCAN_CHAINS] {
-  scan_restitch $clock $count
+  scan_restitch $clock $count [setting CCB_SCAN_REACH]
 }
 estimate_parasitics -placement
 repair_design_helper

@@ -9,12 +9,17 @@
 # on-chip variation of both clock paths below the point where they part, up to
 # 5% of the whole latency on each side when they part near the root; ordering
 # the leaves by arrival in windows along the path left 4,027 of them with hold
-# buffers (trial on full-7's placement). So the band's path visits families,
-# the leaves fed by one net of the tree, one family at a time; inside a family
-# the links part only below that net, and the leaves go from the latest clock
-# arrival to the earliest, so that each link into the next leaf meets hold with
-# the launching flop's clock-to-output. The arrivals are those of the built tree
-# with the caller's parasitics.
+# buffers (trial A of run full-8). Visiting whole families, the leaves fed by
+# one net of the tree, left 1,041 (trial B), but a family can spread over the
+# whole band: the links grew from 288 to 368 mm, and global routing overflowed
+# in 724 grid cells at its 5th extra iteration, against 83. So the path visits
+# clusters, a family's leaves within one stretch of the band CCB_SCAN_REACH
+# wide, each from its latest leaf to its earliest, so that a link into the
+# next leaf of the cluster parts from it only below their common net and runs
+# into an earlier clock. On trial B's tree a reach of 20 um left 3,951 links
+# between families (6,310 along the plain path, 1,589 with whole families)
+# for 296 mm of links. The arrivals are those of the built tree with the
+# caller's parasitics.
 proc clock_parent {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -27,7 +32,7 @@ proc clock_parent {net} {
   return [$net getName]
 }
 
-proc scan_restitch {clock count} {
+proc scan_restitch {clock count reach} {
   set block [block]
   set scale [expr {[sta::unit_scale time] * 1e12}]
   set flops {}
@@ -54,30 +59,51 @@ proc scan_restitch {clock count} {
     set last [expr {($k + 1) * $total / $count - 1}]
     set band [lrange $flops $first $last]
 
-    # families of the band, east along the lower half and back west along the upper
-    set members [dict create]
+    # clusters of the band: the leaves of one family whose centres lie within
+    # one stretch of the band, CCB_SCAN_REACH wide
+    set leaves [dict create]
     foreach entry $band {
-      dict lappend members [dict get $parent [lindex $entry 3]] $entry
+      dict lappend leaves [lindex $entry 3] $entry
     }
-    set groups {}
-    dict for {family entries} $members {
+    set clusters [dict create]
+    dict for {leaf entries} $leaves {
       set x 0.0
-      set y 0.0
       foreach entry $entries {
         set x [expr {$x + [lindex $entry 1] / [llength $entries]}]
-        set y [expr {$y + [lindex $entry 2] / [llength $entries]}]
       }
-      lappend groups [list $entries $x $y]
+      set key [list [dict get $parent $leaf] [expr {int(floor($x / $reach))}]]
+      dict lappend clusters $key [list $entries [dict get $arrival $leaf]]
+    }
+    set groups {}
+    dict for {key items} $clusters {
+      set x 0.0
+      set y 0.0
+      set size 0
+      foreach item $items {
+        foreach entry [lindex $item 0] {
+          set x [expr {$x + [lindex $entry 1]}]
+          set y [expr {$y + [lindex $entry 2]}]
+          incr size
+        }
+      }
+      lappend groups [list $items [expr {$x / $size}] [expr {$y / $size}]]
     }
     incr families [llength $groups]
+
+    # clusters east along the lower half and back west along the upper, each
+    # from its latest leaf to its earliest, a leaf's flops in the path's direction
     set groups [lsort -real -index 2 $groups]
     set half [expr {[llength $groups] / 2}]
     set chain {}
     foreach group [lsort -real -index 1 [lrange $groups 0 [expr {$half - 1}]]] {
-      lappend chain {*}[family_order [lindex $group 0] 0]
+      foreach item [lsort -real -decreasing -index 1 [lindex $group 0]] {
+        lappend chain {*}[lsort -real -index 1 [lindex $item 0]]
+      }
     }
     foreach group [lsort -real -decreasing -index 1 [lrange $groups $half end]] {
-      lappend chain {*}[family_order [lindex $group 0] 1]
+      foreach item [lsort -real -decreasing -index 1 [lindex $group 0]] {
+        lappend chain {*}[lsort -real -decreasing -index 1 [lindex $item 0]]
+      }
     }
 
     set in_buffer [$block findInst scan_in_${clock}${k}_buffer]
@@ -94,30 +120,8 @@ proc scan_restitch {clock count} {
     [$out_buffer findITerm A] connect [[$tail findITerm QN] getNet]
     lappend lengths [llength $chain]
   }
-  puts "scan: $clock chains of $lengths flops stitched again by clock leaf, $families families of leaves in all"
+  puts "scan: $clock chains of $lengths flops stitched again by clock leaf, $families clusters of a family within $reach um"
   remove_unloaded_buffers
-}
-
-# a family's flops, leaf by leaf from the latest arrival to the earliest, each
-# leaf's own flops west to east, or east to west on the way back
-proc family_order {entries back} {
-  set leaves [dict create]
-  foreach entry $entries {
-    dict lappend leaves [lindex $entry 3] $entry
-  }
-  set order {}
-  dict for {leaf flops} $leaves {
-    lappend order [list $flops [lindex $flops 0 4]]
-  }
-  set result {}
-  foreach item [lsort -real -decreasing -index 1 $order] {
-    if {$back} {
-      lappend result {*}[lsort -real -decreasing -index 1 [lindex $item 0]]
-    } else {
-      lappend result {*}[lsort -real -index 1 [lindex $item 0]]
-    }
-  }
-  return $result
 }
 
 # buffers left driving nothing once the old links are gone
