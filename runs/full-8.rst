@@ -71,7 +71,7 @@ A trial database also showed that ``global_connect`` skips cells held from chang
 Trial B's links and global routing
 ----------------------------------
 
-Trial B's tree then routed far worse globally than trial A's (below): 724 grid cells over capacity at the router's 5th extra iteration and 237 at its 10th, against 83 and 24 for trial A and 82 and 11 for full-7. A family can spread over a whole band, and visiting it whole stretches the links. Measured on trial B's tree in a session that stitches the chains again (``scan_restitch``, flop centres, Manhattan length of each QN to SI link, hold cells passed through)::
+Trial B's tree then routed far worse globally than trial A's (below): 724 grid cells over capacity at the router's 5th extra iteration, 237 at its 10th and 167 at its 15th, against 83, 24 and 11 for trial A and 82 and 11 at the 5th and 10th for full-7. At three and a half minutes an iteration the route was stopped at its 16th iteration, after 64 minutes in the stage, with no database written. A family can spread over a whole band, and visiting it whole stretches the links. Measured on trial B's tree in a session that stitches the chains again (``scan_restitch``, flop centres, Manhattan length of each QN to SI link, hold cells passed through)::
 
     ordering                                        links     over 20 um  between leaves  between families
     plain path of leaves (as full-7)                287.7 mm  3,422       6,536           6,310
