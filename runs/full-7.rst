@@ -116,7 +116,22 @@ The router's use of each layer is kept in the database's grid, and ``flow/conges
 Detailed route
 --------------
 
-Not started. The global-route database of the third try is kept in the build folder, but its tree needed 14,222 hold buffers; a new tree on the same placement needs far fewer, and its database goes on to detailed routing instead (run full-8).
+Full-8's trees did not reach a routed database (runs/full-8.rst), so the detailed router ran on this one, the first detailed route of the layer plan, with the router's whole schedule in one stage (``make route FLOW_THREADS=10``, flow of commit 0f3f868 for the stage, jemalloc). It shared the machine with run full-9's clock tree and global route (four threads) and a sign-off check. The first pass::
+
+    [INFO DRT-0199]   Number of violations = 63340.
+    [INFO DRT-0267] cpu time = 19:41:59, elapsed time = 02:03:32, memory = 3026.86 (MB), peak = 46255.45 (MB)
+
+=====================================  ==================  ==================
+first pass of the detailed router      full-6              full-7
+=====================================  ==================  ==================
+layer adjustments                      0.25 on all         M2 0.6 to M7 0.1
+threads                                12                  10 (shared)
+violations                             90,839              63,340 (-30%)
+time                                   103 min             123.5 min
+peak memory                            47.8 GB             46.3 GB
+=====================================  ==================  ==================
+
+Memory rose through each quarter of the pass, as in full-6, to 46.1 GB of resident memory in the third (the machine then had 1.5 GB in swap), and fell back to under 20 GB between quarters. It does not follow the thread count, so on a machine without swap the router has the machine to itself. The second pass had started when this record was written; the session ended the run before the schedule did, so the router's further passes and their violation counts are not measured yet.
 
 Not run
 -------
