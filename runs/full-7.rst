@@ -131,7 +131,7 @@ time                                   103 min             123.5 min
 peak memory                            47.8 GB             46.3 GB
 =====================================  ==================  ==================
 
-Memory rose through each quarter of the pass, as in full-6, to 46.1 GB of resident memory in the third (the machine then had 1.5 GB in swap), and fell back to under 20 GB between quarters. It does not follow the thread count, so on a machine without swap the router has the machine to itself. The second pass had started when this record was written; the session ended the run before the schedule did, so the router's further passes and their violation counts are not measured yet.
+Memory rose through each quarter of the pass, as in full-6, to 46.1 GB of resident memory in the third (the machine then had 1.5 GB in swap), and fell back to under 20 GB between quarters. It does not follow the thread count, so on a machine without swap the router has the machine to itself. The run was stopped early in the second pass, to leave the machine to CI before the session's end, so the router's further passes and their violation counts are not measured yet.
 
 Not run
 -------

@@ -36,6 +36,6 @@ The balance left its window's top open (590.7 ps against 577.5), with 46 slow le
 Global route
 ------------
 
-With the scan links within 20 um, the router's 5th extra iteration had 70 grid cells over capacity, against 82 for full-7, 83 for full-8's trial A and 724 for trial B. At the 10th the router had 8 cells over, at the 15th 16, and it was at its 24th extra iteration when this record was written, an hour after pin access ended; the session ended the run there, so its global-route database was not written.
+With the scan links within 20 um, the router's 5th extra iteration had 70 grid cells over capacity, against 82 for full-7, 83 for full-8's trial A and 724 for trial B. At the 10th the router had 8 cells over, at the 15th 16, and the run was stopped in its 25th extra iteration, to leave the machine to CI before the session's end, so its global-route database was not written.
 
-Sign-off's RTL comparison (``signoff run --only rtl`` on the placed database, two jobs) was started beside it and had not finished when the session ended.
+Sign-off's RTL comparison (``signoff run --only rtl`` on the placed database, two jobs) was started beside it and was stopped with the run, unfinished.

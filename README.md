@@ -52,7 +52,7 @@ Closed: the specification and interface manual (doc/), the protocol models, the 
 Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), and CI in 24 to 27 minutes.
 
 Open, each with its figure in `signoff/pending` or above:
-- Detailed routing. Full-6's one pass left 90,839 of the router's violations, half of them on M2, and 11,780 shorts in the database. With M2 and M3 kept for pin access, global routing puts 44% less demand on M2 and 21% less on M3, with no overflow (trial on full-6's tree, runs/full-7.rst). Run full-7's global-route stage now completes: its incremental route after the slew repair leaves six grid cells one track over for the detailed router, and the main route may leave up to 50. On full-7's global routes the detailed router's first pass left 63,340 of its violations against full-6's 90,839, in 123.5 minutes on ten threads of a shared machine, peaking at 46.3 GB whatever the thread count; its further passes were cut off by the session's end, and the ECO stage has not run on a routed database yet (runs/full-7.rst). Run full-9, the current flow from an empty build folder, reached global routing (runs/full-9.rst). With the first pass alone at two hours, the 7-hour bound on a whole `make signoff` is not shown to be met.
+- Detailed routing. Full-6's one pass left 90,839 of the router's violations, half of them on M2, and 11,780 shorts in the database. With M2 and M3 kept for pin access, global routing puts 44% less demand on M2 and 21% less on M3, with no overflow (trial on full-6's tree, runs/full-7.rst). Run full-7's global-route stage now completes: its incremental route after the slew repair leaves six grid cells one track over for the detailed router, and the main route may leave up to 50. On full-7's global routes the detailed router's first pass left 63,340 of its violations against full-6's 90,839, in 123.5 minutes on ten threads of a shared machine, peaking at 46.3 GB whatever the thread count; its further passes were stopped unmeasured, and the ECO stage has not run on a routed database yet (runs/full-7.rst). Run full-9, the current flow from an empty build folder, reached global routing (runs/full-9.rst). With the first pass alone at two hours, the 7-hour bound on a whole `make signoff` is not shown to be met.
 - Timing after routing (full-6, extracted): setup -104 ps at 396 endpoints at SS in func, hold -83 ps at SS and -66 ps at FF, and 3,659 pins over the slew limit at SS. The scan inputs' hold is now timed and repaired in the flow (commits 3d26e20 and 0f9f15f), slew is repaired with a 20% margin, and the ECO stage repairs the routed database against extracted parasitics (tried on full-6's database without its routing step: setup from -104 to -28 ps, worst at a clock-gate enable).
 - The comparison with the RTL (`ccb:rtl`): the 512 differing registers of full-6 come from a flop that synthesis merged with another in the egress group queue, which differs from the RTL only in states the queue never reaches (runs/rtl-1.rst). Synthesis keeps the two apart since commit 6ff3a11; no sign-off run has used it yet.
 - Clocks: 132.3 ps of skew at SS in full-6 against 80 ps, clock slew over 60 ps at 129 flops, and 56 port registers more than 50 ps from the mean arrival. Full-7's balanced tree spans 60 ps at the slow corner when it is balanced, and it needed 14,222 hold buffers (runs/full-7.rst). The tree's cells are kept from repair since commit 90d0254. On full-6's extracted database the balance's M5 clock-wire estimate follows the extracted arrivals within 9 ps rms, and the own check's placement estimate (the platform's clock wire) overstates the spread by a quarter, so the 120 to 131 ps that it gives for full-8's trees is not the extracted figure; on trial B's tree the M5 estimate spans 62.1 ps over the flops, an estimate until a routed tree is extracted (runs/full-8.rst).

@@ -19,6 +19,6 @@ Each row is one run that decided something; its record is the `.rst` of the same
 | [full-4](full-4.rst) | RTL 00cb651, flow ff7a450 (reset registers kept) | clock tree | -79.2 after the tree (propagated clocks, placement parasitics) | -797 at endpoints after repair | worst -64.7 ps after 1,844 hold buffers | not run | not routed | not kept | 57.7% placed | 119,365 at synthesis, 144,405 after the tree |
 | [full-5](full-5.rst) | RTL 00cb651, full-4's netlist, ICGx4 unit gates (flow ccd6c93) | clock tree and global route | -25.4 after the tree (propagated clocks, placement parasitics) | -47 at endpoints after repair | none, worst +5.6 ps after 10,065 hold buffers | 0 at global route | not routed | not kept | 57.7% placed | 143,038 after the tree |
 | [full-6](full-6.rst) | RTL 00cb651, flow 4f714c9, from an empty build folder | GDS after one detailed-routing pass; whole sign-off run | -3,202 at scan inputs in func at SS (extracted); -104 elsewhere | -9,690 apart from the scan inputs | 27 at SS and 277 at FF, worst -83 ps | 0 at global route | 90,839 (router); 1,795 deck markers in 19 rules; 4,664 shorts | 41,190 | 61.1% | 143,058 standard cells |
-| [full-7](full-7.rst) | RTL 00cb651, flow 55e4d1e (synthesis of ac7d923), balanced tree, layer plan, new grid | detailed route: first pass of the whole schedule (63,340 violations, 123.5 min, 46.3 GB peak), stopped in the second pass at the session's end | -23.3 after the tree; -33.5 at global route (global-route parasitics) | not kept | worst -46.7 ps after 14,222 hold buffers; -62.5 at global route | 0 in the main global route (M2 54.9% of its reduced capacity); 6 grid cells one track over after the repair hook | 63,340 router violations after the first pass (full-6: 90,839) | not kept | 57% placed | 141,481 after the tree |
+| [full-7](full-7.rst) | RTL 00cb651, flow 55e4d1e (synthesis of ac7d923), balanced tree, layer plan, new grid | detailed route: first pass of the whole schedule (63,340 violations, 123.5 min, 46.3 GB peak), stopped early in the second pass | -23.3 after the tree; -33.5 at global route (global-route parasitics) | not kept | worst -46.7 ps after 14,222 hold buffers; -62.5 at global route | 0 in the main global route (M2 54.9% of its reduced capacity); 6 grid cells one track over after the repair hook | 63,340 router violations after the first pass (full-6: 90,839) | not kept | 57% placed | 141,481 after the tree |
 | [full-8](full-8.rst) | RTL 00cb651, full-7's placement, tree again with the flow after 53f98d5: kit delay cells for hold; trial A scan links by arrival windows, trial B by whole tree families | clock tree (A and B); global route of A stopped in its hook (EST-0104), of B stopped at its 16th extra iteration | -26.5 (A), -22.2 (B) after the tree | not kept | none after repair, worst +8.9 ps (A and B); 7,813 hold cells (A), 4,673 (B) | A: 0 after 29 extra iterations; B: 167 grid cells at the 15th | not routed | not kept | not kept | 144,890 (A), 142,072 (B) after the tree |
-| [full-9](full-9.rst) | RTL 00cb651, flow a159c69 with scan clusters within 20 um (5c6f2b7), from an empty build folder | global route, stopped at its 24th extra iteration at the session's end | -32.4 after the tree | not kept | none after repair, worst +9.5 ps; 6,319 hold cells | 70 grid cells at the 5th extra iteration, 8 at the 10th, 16 at the 15th | not routed | not kept | not kept | 143,306 after the tree |
+| [full-9](full-9.rst) | RTL 00cb651, flow a159c69 with scan clusters within 20 um (5c6f2b7), from an empty build folder | global route, stopped in its 25th extra iteration | -32.4 after the tree | not kept | none after repair, worst +9.5 ps; 6,319 hold cells | 70 grid cells at the 5th extra iteration, 8 at the 10th, 16 at the 15th | not routed | not kept | not kept | 143,306 after the tree |
