@@ -114,9 +114,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(CCB_DIR)/route.tcl
 export CCB_ROUTE_ADJUST = M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.1
 # the router's extra iterations left a few grid cells one track over on the
 # trees of full-7 (after 13) and of full-8's trial A (5 cells at iteration 25,
-# two minutes an iteration): those go to the detailed router, and the hook
-# stops the stage when more than CCB_GRT_MAX_OVERFLOW cells are left
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# two minutes an iteration); on full-9's tree 70 cells were over at the 5th,
+# 8 at the 10th and 16 at the 15th, so iterations past 15 gained nothing
+# there: those cells go to the detailed router, and the hook stops the stage
+# when more than CCB_GRT_MAX_OVERFLOW cells are left
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export CCB_GRT_MAX_OVERFLOW = 50
 # the stock repair after global route ran over an hour on 145,000 cells
 # (full-2), so the hook repairs slew and only the worst setup paths, and the
