@@ -27,16 +27,10 @@ if {$overflow > [setting CCB_GRT_MAX_OVERFLOW]} {
 # into clock gate enables, which moved whole branches 20 ps earlier
 hold_clock_tree
 
-# slew and capacitance against the global routes
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-# the incremental route has no extra iterations: in full-7 it ended with
-# one track over in 6 gcells (GRT-0116) after the slew buffers, which the
-# detailed router resolves, so the overflow is written out and the stage goes on
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+# Slew and capacitance are left to the ECO stage. Repaired here, the slew
+# buffers crowded the north band, and the incremental route then moved 452
+# clock nets onto detours (8 mm more, 313 um on one port leaf), which took
+# hold from -59 to -113 ps at global route in full-10.
 
 # setup, worst paths only, in a bounded number of passes
 # a full repair at this stage ran over an hour (full-2); the routed database

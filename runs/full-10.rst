@@ -1,0 +1,93 @@
+full-10: the flow from an empty build folder on an idle machine, to detailed routing
+=====================================================================================
+
+Run full-10 rebuilds ``ccb`` from an empty build folder on a new machine (RTL 00cb651) in an exact copy of commit 6c9531d, with ``make signoff FLOW_THREADS=12 SIGNOFF_JOBS=12`` and nothing else running until global routing. Commit 6c9531d is the flow of full-9 with its scan clusters, and 15 extra iterations of the global router instead of 30. It is the first run of the flow with twelve threads on an idle machine, so its stage times are the ones that the 7-hour bound of a whole ``make signoff`` is judged by.
+
+Stage times
+-----------
+
+==================  ===========  ===========  =================================================
+stage               full-10      full-9       note
+                    (12 thr.)    (4 thr.,
+                                 shared)
+==================  ===========  ===========  =================================================
+synthesis           3.2 min      8.0 min      119,628 cells
+floorplan           1.4 min      3.2 min
+placement           16.9 min     31.9 min     global placement 6.0, resizing 7.5, legalization 3.0
+clock tree          17.2 min     57.5 min     peak 3.7 GB
+global route        40.1 min     stopped      pin access 4.8 min (41.8 in full-9), main route 15.6 min, hook 18.4 min; peak 6.7 GB
+detailed route      see below
+==================  ===========  ===========  =================================================
+
+The clock tree is the same as full-9's to the last figure (sinks from 522.5 to 590.7 ps at the slow corner with placement parasitics, 3,901 hold buffers at 5,710 endpoints, setup -32.35 ps and hold +9.47 ps), since the flow is the same and the tree repeats whatever the thread count.
+
+Global route
+------------
+
+With 15 extra iterations the main route ended with no overflow. The router gave up the non-default rule of one clock net to do so (``GRT-0273``, ``clknet_0_u_ingress.u_request_buffer.g_entry[11].entry_clk``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              603861        327485           54.23%             0 /  0 /  0
+    M3             1265258        628834           49.70%             0 /  0 /  0
+    M4             1420708        822989           57.93%             0 /  0 /  0
+    M5             1630406        524729           32.18%             0 /  0 /  0
+    M6             1300667        566259           43.54%             0 /  0 /  0
+    M7             1222748        149393           12.22%             0 /  0 /  0
+    Total          7443648       3019689           40.57%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2092293 um
+
+The stage's hook then repaired 715 slew and one capacitance violation (1,232 buffers in 638 nets, 12.4 minutes) and resized 402 cells for setup. It ended with::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    worst slack max -66.27
+    worst slack min -112.73
+
+Hold had been +9.47 ps after the tree and was now -112.7 ps at 807 endpoints (-12.9 ns in all), against -62.5 ps in full-7. The worst path runs from a request-buffer entry to ``u_port_in0.skid_data[241]``, whose leaf net (``clknet_leaf_8_u_port_in0.skid_clk``, ten sinks) carried 56.4 fF of wire and gave the capture clock 140.9 ps of wire delay and 422 ps of slew at the fast corner.
+
+The cause was found by comparing the main route with the hook's result. The main route alone, repeated on the tree's database in a session of its own with the stage's settings, gave that leaf 24.8 fF of wire and hold -59.2 ps at 291 endpoints. That session also set the clock nets' layers to M4 to M7 (``set_routing_layers -clock``), which changed nothing: the usage by layer came out the same to the last track. In the hook, the incremental route after the slew buffers rerouted 452 of the 6,700 clock nets, 8.0 mm longer in all, the worst 313 um longer (the port leaf above) and the next ones the request buffer's entry clocks. The 5,920 signal nets that it rerouted came out 65 mm shorter. None of these clock nets' pins had moved, so the router took them up for the overflow that the 1,232 buffers made in the north band, and the clock nets, which are wider by their rule, went the long way round.
+
+Fix
+---
+
+The hook no longer repairs slew and capacitance (``flow/ccb/grt_repair.tcl``). These are left to the ECO stage, which repairs them against extracted parasitics anyway. The hook keeps the bounded setup repair, which mostly changes threshold voltage and moves no pins.
+
+The global-route stage was run again with this hook on full-10's tree (``make grt FLOW_THREADS=3`` in a copy of the working tree with full-10's databases up to the tree, beside the detailed router). Its main route repeated full-10's, and the hook rerouted 3 clock nets (34 um shorter) and 69 signal nets:
+
+==========================  ==================  ==================
+after the global route      full-10             with the fix
+==========================  ==================  ==================
+setup, worst                -66.27 ps           -48.98 ps
+hold, worst                 -112.73 ps          -59.23 ps
+hold endpoints failing      807                 307
+hold, total                 -12.93 ns           -3.90 ns
+slew, worst                 561 ps              461 ps
+hook time                   18.4 min            5.5 min
+==========================  ==================  ==================
+
+The worst slew is now on data nets of the egress request sectors (461 ps against 320 ps), which the ECO stage repairs. The hold misses left are those of the main route, the worst from the response buffer to ``u_response_path.hold_beat``, whose clock nets the main route already took round the crowded band (``clknet_2_3_0_u_response_path.hold_clk``: 136 um between its pins, 420 um of route guides). Full-10 itself goes on with its own hook, since its detailed route had reached its third pass when the fix was measured.
+
+The RTL comparison on the placed database
+-----------------------------------------
+
+``signoff run signoff/ccb.toml --only rtl -D stage=3_place -j 2`` on full-10's placed database took 31 minutes beside the clock tree stage::
+
+    text: 37043 of 37059 registers' next states proved equal to the RTL
+    text: 0 differences from the RTL in 64 random runs of 20000 cycles
+    fail pending/registers: nothing fails under the pending row ccb:rtl:registers: remove the row
+    note: not a full proof: 16 of 114564 compare points rest on 20000 random cycles (u_egress.u_response_headers.g_entry[0].entry[63], ...)
+
+So synthesis keeping the group queue's flops apart (commit 6ff3a11) removed the 512 differing registers of full-6, and the row is removed from ``signoff/pending``. Sixteen compare points of the response header queue rest on random simulation rather than a proof, which the check notes and passes. The routed database has not been compared yet.
+
+Detailed route
+--------------
+
+The router ran its schedule on twelve threads:
+
+=========  ==========  ==========  ========
+pass       violations  minutes     peak GB
+=========  ==========  ==========  ========
+0          61,881      39.4        45.7
+1          9,586       55.8        47.7
+=========  ==========  ==========  ========
+
+The first pass left 61,881 violations against full-7's 63,340 (on ten threads of a shared machine, 123.5 minutes), 14,208 of them end-of-line keep-out on M2. Two small global-route trials ran beside the router from 16:00 to 17:10, so the router's peaks include some paging (up to 8 GB in swap).
