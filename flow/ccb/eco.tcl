@@ -32,20 +32,22 @@ repair_design_helper
 repair_timing -setup -setup_margin [setting CCB_ECO_SETUP_MARGIN] -verbose
 repair_timing -hold -hold_margin [setting CCB_ECO_HOLD_MARGIN] -verbose
 
+# only cells the placer may move are locked, so that the macros, taps and
+# clock gates keep their FIXED or FIRM status
 set changed {}
+set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-  } else {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 puts "eco: [llength $changed] cells added, resized or moved"
 
