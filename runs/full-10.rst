@@ -66,6 +66,10 @@ hook time                   18.4 min            5.5 min
 
 The worst slew is now on data nets of the egress request sectors (461 ps against 320 ps), which the ECO stage repairs. The hold misses left are those of the main route, the worst from the response buffer to ``u_response_path.hold_beat``, whose clock nets the main route already took round the crowded band (``clknet_2_3_0_u_response_path.hold_clk``: 136 um between its pins, 420 um of route guides). Full-10 itself goes on with its own hook, since its detailed route had reached its third pass when the fix was measured.
 
+The picture ``full-10-congestion-m4.png`` shows M4 after this stage with the fix, drawn by ``flow/congestion_dump.tcl`` and ``flow/congestion_map.py`` (share of the adjusted tracks taken, blue none, red all). It is much the same as full-7's: the north half and the band between the SRAM columns are full, and 36% of all grid cells use more than 90% of M4's adjusted tracks. By layer, the mean use of the adjusted tracks is 77% on M2, 65% on M3, 68% on M4, 48% on M5, 54% on M6 and 37% on M7, with no grid cell over capacity (full-10's own hook left one on M3, three on M4 and one on M6).
+
+.. image:: full-10-congestion-m4.png
+
 The RTL comparison on the placed database
 -----------------------------------------
 
