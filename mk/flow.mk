@@ -141,11 +141,16 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/detail
 # further passes of the router, then the ECO: repair against extracted
 # parasitics, the changed nets routed again, and fill
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/ccb/base
-FLOW_STAGE = $(ORFS) vars && $(FLOW_ENV) $(FLOW_ROUTE_ENV) SCRIPTS_DIR=$(FLOW_HOME)/scripts $(FLOW_OPENROAD)
+FLOW_STAGE = $(ORFS) vars && $(FLOW_ENV) $(FLOW_STAGE_ENV) SCRIPTS_DIR=$(FLOW_HOME)/scripts $(FLOW_OPENROAD)
+
+$(FLOW_RESULTS)/5_2_route_more.odb: FLOW_STAGE_ENV = $(FLOW_ROUTE_ENV)
 
 $(FLOW_RESULTS)/5_2_route_more.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/more.md5
 	$(FLOW_STAGE) flow/ccb/route_more.tcl > $(FLOW_LOGS)/5_2_route_more.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_route_more.log; false)
 
+# The ECO runs with the C library's allocator: under jemalloc the extraction
+# crashes in its wire ordering (odb::tmg_conn::loadWire, signal 11) on the
+# routed database of full-10, which extracts cleanly without it.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_more.odb $(FLOW_STAMPS)/eco.md5
 	$(FLOW_STAGE) flow/ccb/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco.log; false)
 
