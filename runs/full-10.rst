@@ -85,13 +85,44 @@ So synthesis keeping the group queue's flops apart (commit 6ff3a11) removed the 
 Detailed route
 --------------
 
-The router ran its schedule on twelve threads:
+The router ran its schedule on twelve threads and reached no violations after its sixth pass, in 2 hours 44 minutes (2 hours 49 minutes for the stage)::
+
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0195] Start 5th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 30:13:04, elapsed time = 02:44:02, memory = 2833.85 (MB), peak = 47724.61 (MB)
+    Total wire length = 1742405 um.
+    Total number of vias = 1921681.
 
 =========  ==========  ==========  ========
 pass       violations  minutes     peak GB
 =========  ==========  ==========  ========
 0          61,881      39.4        45.7
 1          9,586       55.8        47.7
+2          7,372       39.7        47.7
+3          256         24.6        47.7
+4          7           4.1         47.7
+5          0           0.4         47.7
 =========  ==========  ==========  ========
 
-The first pass left 61,881 violations against full-7's 63,340 (on ten threads of a shared machine, 123.5 minutes), 14,208 of them end-of-line keep-out on M2. Two small global-route trials ran beside the router from 16:00 to 17:10, so the router's peaks include some paging (up to 8 GB in swap).
+The first pass left 61,881 violations against full-7's 63,340 (on ten threads of a shared machine, 123.5 minutes), 14,208 of them end-of-line keep-out on M2, and the seven left after the fifth were six end-of-line keep-outs on M2 and one spacing on M4. Wire by layer: M2 178 mm, M3 384, M4 478, M5 296, M6 321, M7 86. Since the route was clean, the further-passes stage passed the database on (``route: 0 violations of the router left by the route stage``).
+
+The router's peak of 47.7 GB leaves almost nothing of the machine's 48 GB, and the stage's maximum resident size was 48.9 GB by ``/usr/bin/time``. Two small global-route trials ran beside it from 16:00 to 17:10 and from 17:11 to 18:00, with up to 8 GB in swap, so a run alone may peak lower, but this is not shown. A release run without swap needs the router's memory cut.
+
+ECO stage
+---------
+
+The first ECO stage stopped at once, in the extraction of the routed database::
+
+    Signal 11 received
+     2# odb::dbBox::getBox() const in /usr/local/bin/openroad.bin
+     3# odb::tmg_conn::loadWire(odb::dbWire*) in /usr/local/bin/openroad.bin
+     5# odb::orderWires(utl::Logger*, odb::dbBlock*) in /usr/local/bin/openroad.bin
+     6# rcx::Ext::extract(ExtractOptions) in /usr/local/bin/openroad.bin
+
+The stage ran, like the router, with jemalloc preloaded. The same commands on the same database, twelve threads, extracted all 135,969 nets without it and crashed again with it, so the ECO stage now runs with the C library's allocator (``mk/flow.mk``). The stage was started again with that change at 19:08. Its extraction of the routed database, before any repair, read::
+
+    worst slack max -84.71
+    worst slack min -110.50
+
+with the worst slew 614 ps against 320 ps, since the global-route stage's slew repair had rerouted the clock nets but left slow nets behind (see above).
