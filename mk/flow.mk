@@ -39,7 +39,7 @@ FLOW_PLACE_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/ccb/place.tcl flow/
 FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/ccb/cts.tcl flow/ccb/cts_repair.tcl flow/ccb/cts_balance.tcl
 FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl
 FLOW_MORE_INPUTS = flow/ccb/route_more.tcl
-FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/final.tcl
+FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/eco_route.tcl flow/ccb/eco_result.tcl flow/ccb/final.tcl
 FLOW_FINAL_INPUTS = flow/ccb/final.tcl
 
 define flow_stamp
@@ -148,11 +148,19 @@ $(FLOW_RESULTS)/5_2_route_more.odb: FLOW_STAGE_ENV = $(FLOW_ROUTE_ENV)
 $(FLOW_RESULTS)/5_2_route_more.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/more.md5
 	$(FLOW_STAGE) flow/ccb/route_more.tcl > $(FLOW_LOGS)/5_2_route_more.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_route_more.log; false)
 
-# The ECO runs with the C library's allocator: under jemalloc the extraction
-# crashes in its wire ordering (odb::tmg_conn::loadWire, signal 11) on the
-# routed database of full-10, which extracts cleanly without it.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_more.odb $(FLOW_STAMPS)/eco.md5
+# The ECO's extractions run with the C library's allocator, since under
+# jemalloc they crash in odb's wire ordering (signal 11, full-10), and its
+# detailed route runs under jemalloc, since without it the router outgrew
+# the machine (full-10). So the stage runs in three sessions.
+$(FLOW_RESULTS)/5_3_eco_repair.odb: $(FLOW_RESULTS)/5_2_route_more.odb $(FLOW_STAMPS)/eco.md5
 	$(FLOW_STAGE) flow/ccb/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco.log; false)
+
+$(FLOW_RESULTS)/5_3_eco_route.odb: FLOW_STAGE_ENV = $(FLOW_ROUTE_ENV)
+$(FLOW_RESULTS)/5_3_eco_route.odb: $(FLOW_RESULTS)/5_3_eco_repair.odb
+	$(FLOW_STAGE) flow/ccb/eco_route.tcl > $(FLOW_LOGS)/5_3_eco_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco_route.log; false)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_eco_route.odb
+	$(FLOW_STAGE) flow/ccb/eco_result.tcl > $(FLOW_LOGS)/5_3_eco_result.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco_result.log; false)
 
 # fill, final report and GDS
 final: $(FLOW_RESULTS)/6_final.odb

@@ -125,4 +125,18 @@ The stage ran, like the router, with jemalloc preloaded. The same commands on th
     worst slack max -84.71
     worst slack min -110.50
 
-with the worst slew 614 ps against 320 ps, since the global-route stage's slew repair had rerouted the clock nets but left slow nets behind (see above).
+with the worst slew 614 ps against 320 ps, since the global-route stage's slew repair had rerouted the clock nets but left slow nets behind (see above). The repair then fixed 218 slew violations (170 buffers), brought setup to +1.3 ps against its 10 ps margin (284 cells resized, 6 cloned) and inserted 2,013 hold buffers at 8,403 endpoints that missed the 15 ps hold margin. With the unchanged cells locked, 9,323 cells were new, resized or moved, and the nets on their pins lost their wires. The stage's detailed route then ran with the C library's allocator and was killed by the kernel for memory ten minutes in (``Out of memory: Killed process 2784 (openroad.bin) ... anon-rss:40325240kB``), with 20.6 GB in swap, while the sign-off's routing check below ran beside it on two jobs.
+
+So the ECO stage now runs in three sessions: the extraction and repair, which writes ``5_3_eco_repair.odb`` (``flow/ccb/eco.tcl``), the route of the changed nets and the fill under jemalloc (``flow/ccb/eco_route.tcl``), and the extraction of the result (``flow/ccb/eco_result.tcl``). Run full-10 was started again from its clean route with these at 19:47.
+
+The sign-off's routing check on the clean route
+-----------------------------------------------
+
+``signoff run signoff/ccb.toml --only routing -D stage=5_2_route_more -j 2`` judged the router's clean database before the ECO stage, in 26 minutes::
+
+    FAIL  routing      6 of 7 items passed, 1573 s
+            fail pending/*: nothing fails under the pending row ccb:routing: remove the row
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=1.7424e+06
+
+Every item of the check passes on this route (no short, no marker of the LEF's rules, no open, no wire above M7), so the ``ccb:routing`` row is removed from ``signoff/pending``. Full-6's route had 11,780 shorts and 63,328 markers in the same check. The route after the ECO stage has not been judged yet, nor have DRC and LVS on its GDS.

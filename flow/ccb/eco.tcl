@@ -69,19 +69,6 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 global_connect
-detailed_route -droute_end_iter [expr {$::env(CCB_ROUTE_MORE_ITERATIONS) - 1}] -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt
-puts "eco: [dict size $touched] nets routed again"
-
-# fill and the result
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
-read_extracted $::env(RESULTS_DIR)/5_3_eco_after.spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "eco: [dict size $touched] nets to route again"
+write_db $::env(RESULTS_DIR)/5_3_eco_repair.odb
+write_sdc $::env(RESULTS_DIR)/5_3_eco_repair.sdc
