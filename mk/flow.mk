@@ -149,9 +149,10 @@ $(FLOW_RESULTS)/5_2_route_more.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)
 	$(FLOW_STAGE) flow/ccb/route_more.tcl > $(FLOW_LOGS)/5_2_route_more.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_route_more.log; false)
 
 # The ECO's extractions run with the C library's allocator, since under
-# jemalloc they crash in odb's wire ordering (signal 11, full-10), and its
-# detailed route runs under jemalloc, since without it the router outgrew
-# the machine (full-10). So the stage runs in three sessions.
+# jemalloc they crashed in odb's wire ordering (signal 11, full-10; once
+# without it too), and its detailed route runs under jemalloc, since without
+# it the router outgrew the machine (full-10). So the stage runs in three
+# sessions.
 $(FLOW_RESULTS)/5_3_eco_repair.odb: $(FLOW_RESULTS)/5_2_route_more.odb $(FLOW_STAMPS)/eco.md5
 	$(FLOW_STAGE) flow/ccb/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco.log; false)
 
