@@ -120,7 +120,7 @@ The first ECO stage stopped at once, in the extraction of the routed database::
      5# odb::orderWires(utl::Logger*, odb::dbBlock*) in /usr/local/bin/openroad.bin
      6# rcx::Ext::extract(ExtractOptions) in /usr/local/bin/openroad.bin
 
-The stage ran, like the router, with jemalloc preloaded. The same commands on the same database, twelve threads, extracted all 135,969 nets without it and crashed again with it, so the ECO stage was set to run with the C library's allocator (``mk/flow.mk``) and started again at 19:08. The crash is not the allocator's alone, though: the third start of the stage, at 19:47 with the C library's allocator, crashed in the same extraction (``odb::dbTechVia::getTopLayer()`` under ``odb::dbWireDecoder::next()`` in ``tmg_conn::loadWire``). Of six extractions of this one database, both under jemalloc crashed and one of the four without it. The cause, a wire that names a via the database does not hold or a race in the wire ordering, has not been found, and the stage was started a fourth time at 20:06. Its extraction of the routed database, before any repair, read::
+The stage ran, like the router, with jemalloc preloaded. The same commands on the same database, twelve threads, extracted all 135,969 nets without it and crashed again with it, so the ECO stage was set to run with the C library's allocator (``mk/flow.mk``) and started again at 19:08. The crash is not the allocator's alone, though: the third start of the stage, at 19:47 with the C library's allocator, crashed in the same extraction (``odb::dbTechVia::getTopLayer()`` under ``odb::dbWireDecoder::next()`` in ``tmg_conn::loadWire``). The fourth start, at 20:06, crashed there too. Of seven extractions of this one database, both under jemalloc crashed and two of the five without it, while the two that ran alone in a session with the same commands (four and twelve threads) both completed. The cause, a wire that names a via the database does not hold or a race in the wire ordering, has not been found, and full-10 has no database after its clean route. Its extraction of the routed database, before any repair, read::
 
     worst slack max -84.71
     worst slack min -110.50

@@ -52,7 +52,7 @@ Closed: the specification and interface manual (doc/), the protocol models, the 
 Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), and CI in 24 to 27 minutes.
 
 Open, each with its figure in `signoff/pending` or above:
-- Detailed routing. Full-6's one pass left 90,839 of the router's violations, half of them on M2, and 11,780 shorts in the database. With M2 and M3 kept for pin access, global routing puts 44% less demand on M2 and 21% less on M3, with no overflow (trial on full-6's tree, runs/full-7.rst). Run full-7's global-route stage now completes: its incremental route after the slew repair leaves six grid cells one track over for the detailed router, and the main route may leave up to 50. On full-7's global routes the detailed router's first pass left 63,340 of its violations against full-6's 90,839, in 123.5 minutes on ten threads of a shared machine, peaking at 46.3 GB whatever the thread count; its further passes were stopped unmeasured, and the ECO stage has not run on a routed database yet (runs/full-7.rst). Run full-9, the current flow from an empty build folder, reached global routing (runs/full-9.rst). Run full-10, the same flow on twelve threads of an idle machine, reached detailed routing after 80 minutes (synthesis 3.2, floorplan 1.4, placement 16.9, clock tree 17.2, global route 40.1); its router's first pass took 39 minutes and left 61,881 violations, and the sixth pass left none, after 2 hours 44 minutes, with a peak of 47.7 GB, which leaves almost nothing of the machine's 48 GB (runs/full-10.rst). The sign-off's routing check passes on that route before the ECO stage. The ECO stage first crashed in the extraction, which failed in both tries under jemalloc and in one of four without it, and then its detailed route ran out of memory without jemalloc, so the stage now runs in three sessions, with jemalloc only for its route; the cause of the extraction's crash is not found, and the ECO stage has not yet completed on a routed database. The flow to a clean route thus takes about 4 hours 10 minutes on twelve threads; whether the ECO stage, the GDS and the whole sign-off fit the remaining 3 hours of the 7-hour bound is not shown yet.
+- Detailed routing. Full-6's one pass left 90,839 of the router's violations, half of them on M2, and 11,780 shorts in the database. With M2 and M3 kept for pin access, global routing puts 44% less demand on M2 and 21% less on M3, with no overflow (trial on full-6's tree, runs/full-7.rst). Run full-7's global-route stage now completes: its incremental route after the slew repair leaves six grid cells one track over for the detailed router, and the main route may leave up to 50. On full-7's global routes the detailed router's first pass left 63,340 of its violations against full-6's 90,839, in 123.5 minutes on ten threads of a shared machine, peaking at 46.3 GB whatever the thread count; its further passes were stopped unmeasured, and the ECO stage has not run on a routed database yet (runs/full-7.rst). Run full-9, the current flow from an empty build folder, reached global routing (runs/full-9.rst). Run full-10, the same flow on twelve threads of an idle machine, reached detailed routing after 80 minutes (synthesis 3.2, floorplan 1.4, placement 16.9, clock tree 17.2, global route 40.1); its router's first pass took 39 minutes and left 61,881 violations, and the sixth pass left none, after 2 hours 44 minutes, with a peak of 47.7 GB, which leaves almost nothing of the machine's 48 GB (runs/full-10.rst). The sign-off's routing check passes on that route before the ECO stage. The ECO stage first crashed in the extraction, which failed in both tries under jemalloc and in two of five without it, and then its detailed route ran out of memory without jemalloc, so the stage now runs in three sessions, with jemalloc only for its route; the cause of the extraction's crash is not found, and the ECO stage has not yet completed on a routed database. The flow to a clean route thus takes about 4 hours 10 minutes on twelve threads; whether the ECO stage, the GDS and the whole sign-off fit the remaining 3 hours of the 7-hour bound is not shown yet.
 - Global-route hold: in full-10 the slew repair in the global-route stage made the incremental route reroute 452 clock nets round the crowded north band, which took hold from -59 to -113 ps at global route. That repair is now left to the ECO stage, and the stage then ends at -49.0 ps of setup and -59.2 ps of hold (307 endpoints) with global-route parasitics; the hold misses left come from clock nets that the main route already took round the band (runs/full-10.rst).
 - Timing after routing (full-6, extracted): setup -104 ps at 396 endpoints at SS in func, hold -83 ps at SS and -66 ps at FF, and 3,659 pins over the slew limit at SS. The scan inputs' hold is now timed and repaired in the flow (commits 3d26e20 and 0f9f15f), slew is repaired with a 20% margin, and the ECO stage repairs the routed database against extracted parasitics (tried on full-6's database without its routing step: setup from -104 to -28 ps, worst at a clock-gate enable).
 - The comparison with the RTL (`ccb:rtl`) on full-10's placed database proves 37,043 of 37,059 registers' next states equal to the RTL, with the other 16 (response header queue bits) shown equal over 64 random runs of 20,000 cycles, which the check accepts. The 512 differing registers of full-6 came from a flop that synthesis merged with another in the egress group queue (runs/rtl-1.rst), kept apart since commit 6ff3a11. The routed database has not been compared yet.
