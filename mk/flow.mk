@@ -39,7 +39,7 @@ FLOW_PLACE_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/ccb/place.tcl flow/
 FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/ccb/cts.tcl flow/ccb/cts_repair.tcl flow/ccb/cts_balance.tcl
 FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl
 FLOW_MORE_INPUTS = flow/ccb/route_more.tcl
-FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/eco_route.tcl flow/ccb/eco_result.tcl flow/ccb/final.tcl
+FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/eco_route.tcl flow/ccb/final.tcl
 FLOW_FINAL_INPUTS = flow/ccb/final.tcl
 
 define flow_stamp
@@ -148,20 +148,32 @@ $(FLOW_RESULTS)/5_2_route_more.odb: FLOW_STAGE_ENV = $(FLOW_ROUTE_ENV)
 $(FLOW_RESULTS)/5_2_route_more.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/more.md5
 	$(FLOW_STAGE) flow/ccb/route_more.tcl > $(FLOW_LOGS)/5_2_route_more.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_route_more.log; false)
 
-# The ECO's extractions run with the C library's allocator, since under
-# jemalloc they crashed in odb's wire ordering (signal 11, full-10; once
-# without it too), and its detailed route runs under jemalloc, since without
-# it the router outgrew the machine (full-10). So the stage runs in three
-# sessions.
-$(FLOW_RESULTS)/5_3_eco_repair.odb: $(FLOW_RESULTS)/5_2_route_more.odb $(FLOW_STAMPS)/eco.md5
+# The ECO stage repairs against the sign-off's own extraction of the routed
+# database: the sign-off's parasitics check writes one SPEF for each corner. No
+# session of the flow extracts and then writes a database, since odb's wire
+# ordering in extract_parasitics rewrites the wires that it reads; in full-10
+# that extraction, run inside the repair session, also crashed in four of seven
+# starts, while each of nine extractions alone in a session of their own
+# completed. The repair runs with the C library's allocator and its detailed
+# route under jemalloc, since without it the router outgrew the machine.
+FLOW_ECO_SIGNOFF = $(FLOW_BUILD)/eco-signoff
+
+$(FLOW_ECO_SIGNOFF)/parasitics/SS.spef: $(FLOW_RESULTS)/5_2_route_more.odb
+	signoff run signoff/ccb.toml --only parasitics -D stage=5_2_route_more -j $(FLOW_THREADS) \
+	  --out $(FLOW_ECO_SIGNOFF) > $(FLOW_LOGS)/5_3_eco_parasitics.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco_parasitics.log; false)
+
+$(FLOW_RESULTS)/5_3_eco_repair.odb: FLOW_STAGE_ENV = CCB_ECO_PARASITICS=$(abspath $(FLOW_ECO_SIGNOFF))/parasitics
+$(FLOW_RESULTS)/5_3_eco_repair.odb: $(FLOW_RESULTS)/5_2_route_more.odb $(FLOW_ECO_SIGNOFF)/parasitics/SS.spef $(FLOW_STAMPS)/eco.md5
 	$(FLOW_STAGE) flow/ccb/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco.log; false)
 
 $(FLOW_RESULTS)/5_3_eco_route.odb: FLOW_STAGE_ENV = $(FLOW_ROUTE_ENV)
 $(FLOW_RESULTS)/5_3_eco_route.odb: $(FLOW_RESULTS)/5_3_eco_repair.odb
 	$(FLOW_STAGE) flow/ccb/eco_route.tcl > $(FLOW_LOGS)/5_3_eco_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco_route.log; false)
 
+# the ECO's figures after its route are the whole sign-off's
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_eco_route.odb
-	$(FLOW_STAGE) flow/ccb/eco_result.tcl > $(FLOW_LOGS)/5_3_eco_result.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco_result.log; false)
+	cp $(FLOW_RESULTS)/5_3_eco_route.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $< $@
 
 # fill, final report and GDS
 final: $(FLOW_RESULTS)/6_final.odb

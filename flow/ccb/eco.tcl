@@ -12,10 +12,13 @@ read_sdc [setting CCB_FLOW_SDC]
 read_sdc [file join [file dirname [file normalize [info script]]] .. .. constraints ccb_scan.sdc]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [file normalize [info script]]] final.tcl]
-# the timer sees the extraction only through a SPEF read back
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
-read_extracted $::env(RESULTS_DIR)/5_3_eco_before.spef
+# The parasitics are the sign-off's own extraction of this database, one SPEF
+# for each corner (mk/flow.mk). The session extracts nothing itself: odb's wire
+# ordering in extract_parasitics rewrites the wires that it reads, and a
+# database written after it would carry the rewritten route.
+foreach {corner name} {slow SS fast FF} {
+  read_spef -corner $corner [file join [setting CCB_ECO_PARASITICS] $name.spef]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
