@@ -39,7 +39,8 @@ FLOW_PLACE_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/ccb/place.tcl flow/
 FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/ccb/cts.tcl flow/ccb/cts_repair.tcl flow/ccb/cts_balance.tcl
 FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl
 FLOW_MORE_INPUTS = flow/ccb/route_more.tcl
-FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/eco_route.tcl flow/ccb/final.tcl
+FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/final.tcl
+FLOW_ECO_ROUTE_INPUTS = flow/ccb/eco_route.tcl
 FLOW_FINAL_INPUTS = flow/ccb/final.tcl
 
 define flow_stamp
@@ -78,6 +79,9 @@ $(FLOW_STAMPS)/more.md5: flow-stamps
 
 $(FLOW_STAMPS)/eco.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_ECO_INPUTS),$(call flow_setup_to,final report))
+
+$(FLOW_STAMPS)/ecoroute.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_ECO_ROUTE_INPUTS),$(call flow_setup_to,final report))
 
 $(FLOW_STAMPS)/final.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_FINAL_INPUTS),$(shell md5sum < flow/ccb/config.mk))
@@ -167,8 +171,23 @@ $(FLOW_RESULTS)/5_3_eco_repair.odb: $(FLOW_RESULTS)/5_2_route_more.odb $(FLOW_EC
 	$(FLOW_STAGE) flow/ccb/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco.log; false)
 
 $(FLOW_RESULTS)/5_3_eco_route.odb: FLOW_STAGE_ENV = $(FLOW_ROUTE_ENV)
-$(FLOW_RESULTS)/5_3_eco_route.odb: $(FLOW_RESULTS)/5_3_eco_repair.odb
-	$(FLOW_STAGE) flow/ccb/eco_route.tcl > $(FLOW_LOGS)/5_3_eco_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco_route.log; false)
+# The router may stop on a pin that it finds without an access point in its
+# work area (DRT-1231), on a net that the repair did not touch: in full-10, a
+# scan flop's enable beside two new hold buffers, 27 minutes in. The pin's net
+# then loses its wire too, and the route starts again, at most four times. The
+# list holds for the repaired database that it was made on.
+FLOW_ECO_REROUTE = $(FLOW_RESULTS)/5_3_eco_reroute.txt
+
+$(FLOW_RESULTS)/5_3_eco_route.odb: $(FLOW_RESULTS)/5_3_eco_repair.odb $(FLOW_STAMPS)/ecoroute.md5
+	@[ $(FLOW_ECO_REROUTE) -nt $< ] || rm -f $(FLOW_ECO_REROUTE)
+	@for try in 1 2 3 4; do \
+	  echo "eco route: start $$try"; \
+	  if $(FLOW_STAGE) flow/ccb/eco_route.tcl > $(FLOW_LOGS)/5_3_eco_route.log 2>&1; then exit 0; fi; \
+	  cp $(FLOW_LOGS)/5_3_eco_route.log $(FLOW_LOGS)/5_3_eco_route_$$try.log; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(FLOW_LOGS)/5_3_eco_route.log); \
+	  if [ -z "$$pins" ]; then tail -20 $(FLOW_LOGS)/5_3_eco_route.log; exit 1; fi; \
+	  echo "$$pins" | tee -a $(FLOW_ECO_REROUTE); \
+	done; echo "eco route: DRT-1231 in each of four starts"; exit 1
 
 # the ECO's figures after its route are the whole sign-off's
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_eco_route.odb
