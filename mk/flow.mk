@@ -175,14 +175,16 @@ $(FLOW_RESULTS)/5_3_eco_route.odb: FLOW_STAGE_ENV = $(FLOW_ROUTE_ENV)
 # work area (DRT-1231), on a net that the repair did not touch: in full-10, a
 # scan flop's enable beside two new hold buffers, 27 minutes in. The pin's net
 # then loses its wire too, and the route starts again, at most four times. The
-# list holds for the repaired database that it was made on.
+# list holds for the repaired database that it was made on. Each start runs in
+# a subshell, since the stage's settings that one start reads would otherwise
+# reach the next start's generation of them (ORFS then misses its defaults).
 FLOW_ECO_REROUTE = $(FLOW_RESULTS)/5_3_eco_reroute.txt
 
 $(FLOW_RESULTS)/5_3_eco_route.odb: $(FLOW_RESULTS)/5_3_eco_repair.odb $(FLOW_STAMPS)/ecoroute.md5
 	@[ $(FLOW_ECO_REROUTE) -nt $< ] || rm -f $(FLOW_ECO_REROUTE)
 	@for try in 1 2 3 4; do \
 	  echo "eco route: start $$try"; \
-	  if $(FLOW_STAGE) flow/ccb/eco_route.tcl > $(FLOW_LOGS)/5_3_eco_route.log 2>&1; then exit 0; fi; \
+	  if ( $(FLOW_STAGE) flow/ccb/eco_route.tcl ) > $(FLOW_LOGS)/5_3_eco_route.log 2>&1; then exit 0; fi; \
 	  cp $(FLOW_LOGS)/5_3_eco_route.log $(FLOW_LOGS)/5_3_eco_route_$$try.log; \
 	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(FLOW_LOGS)/5_3_eco_route.log); \
 	  if [ -z "$$pins" ]; then tail -20 $(FLOW_LOGS)/5_3_eco_route.log; exit 1; fi; \

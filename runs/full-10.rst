@@ -140,3 +140,30 @@ The sign-off's routing check on the clean route
     figures: wire_length_um=1.7424e+06
 
 Every item of the check passes on this route (no short, no marker of the LEF's rules, no open, no wire above M7), so the ``ccb:routing`` row is removed from ``signoff/pending``. Full-6's route had 11,780 shorts and 63,328 markers in the same check. The route after the ECO stage has not been judged yet, nor have DRC and LVS on its GDS.
+
+The sign-off's timing on the clean route
+----------------------------------------
+
+``signoff run signoff/ccb.toml --only parasitics -D stage=5_2_route_more -j 4`` (11.6 minutes, 3.6 GB) extracted the clean route as the sign-off does and timed it in both modes at every corner. Its figures, read from the sign-off's own timing tables (``timing/MODE/CORNER/sta.tsv``), equal the flow's extraction above to the picosecond:
+
+==============  ==========================  ==========================
+mode, corner    setup: worst, endpoints     hold: worst, endpoints
+==============  ==========================  ==========================
+func SS         -84.7 ps, 417               -93.6 ps, 107
+func TT         +102.4 ps, 0                -95.0 ps, 291
+func FF         +173.9 ps, 0                -110.5 ps, 953
+shift SS        +258.3 ps, 0                -93.6 ps, 107
+==============  ==========================  ==========================
+
+ECO stage, second attempt (flow of commit 7b971ec)
+--------------------------------------------------
+
+Two faults of the stage were found and fixed before it ran again on full-10's clean route.
+
+The extraction rewrites the route. odb's wire ordering inside ``extract_parasitics`` writes each net's wire anew, and the rewrite is not known to keep the geometry (OpenROAD issue 11471 reports a clean route turned into one with shorts). The repair session extracted and then wrote ``5_3_eco_repair.odb``, and the result session extracted and then wrote ``5_route.odb``, from which the GDS is made. Since commit da904b9 no session of the flow extracts and then writes a database: the repair reads the sign-off's own extraction of the routed database, one SPEF a corner, from ``signoff run --only parasitics`` on ``5_2_route_more`` (the sign-off's recipe for an ECO round in ``signoff help closing``), and ``5_route.odb`` is the ECO route's database, whose figures are the sign-off's. This also removes the extraction that crashed in four of seven ECO sessions. Nine extractions of the same database, each alone in a session of its own (two plain sessions on four threads, three on twelve, four with the flow's constraints read first, on four and twelve threads), all completed in 1.5 to 3 minutes at 1.6 to 2.9 GB, so the crash was only ever seen in the ECO's own sessions; its cause is still not known.
+
+The router stopped on a pin. The ECO route, under jemalloc, stopped 27 minutes into its first pass::
+
+    [ERROR DRT-1231] Pin u_ingress.u_response_buffer.g_entry\[17\].entry\[10\]$_DFF_P_/SE does not have access point
+
+The flop had not moved and its scan-enable net (``net29630``) kept its wire, but two new hold buffers stood beside it (``hold37209`` and ``hold37216``). The router's pin access in the same session gave every pin of the design a preferred access point, this one included (a session of ``pin_access`` on ``5_3_eco_repair.odb``, six minutes), so the pin lacks an access point only inside one work area, where an existing wire ends on the pin but none of its access points lies. Since commit 7b971ec the stage lists each such pin, removes its net's wire, and starts the route again, at most four times (``mk/flow.mk``); here the list was seeded with this pin.
