@@ -40,7 +40,7 @@ FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow
 FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl
 FLOW_MORE_INPUTS = flow/ccb/route_more.tcl
 FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/final.tcl
-FLOW_ECO_ROUTE_INPUTS = flow/ccb/eco_route.tcl
+FLOW_ECO_ROUTE_INPUTS = flow/ccb/eco_route.tcl flow/ccb/eco_pins.tcl flow/eco_pins.py
 FLOW_FINAL_INPUTS = flow/ccb/final.tcl
 
 define flow_stamp
@@ -180,7 +180,16 @@ $(FLOW_RESULTS)/5_3_eco_route.odb: FLOW_STAGE_ENV = $(FLOW_ROUTE_ENV)
 # reach the next start's generation of them (ORFS then misses its defaults).
 FLOW_ECO_REROUTE = $(FLOW_RESULTS)/5_3_eco_reroute.txt
 
-$(FLOW_RESULTS)/5_3_eco_route.odb: $(FLOW_RESULTS)/5_3_eco_repair.odb $(FLOW_STAMPS)/ecoroute.md5
+# the nets whose wire meets a pin away from its preferred access point, from
+# the router's pin access on the repaired database
+$(FLOW_RESULTS)/5_3_eco_pins.txt: $(FLOW_RESULTS)/5_3_eco_repair.odb $(FLOW_STAMPS)/ecoroute.md5
+	$(FLOW_STAGE) flow/ccb/eco_pins.tcl > $(FLOW_LOGS)/5_3_eco_pins.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco_pins.log; false)
+	openroad -python -no_splash -exit flow/eco_pins.py $(FLOW_RESULTS)/5_3_eco_pins.odb $@.new >> $(FLOW_LOGS)/5_3_eco_pins.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco_pins.log; false)
+	tail -1 $(FLOW_LOGS)/5_3_eco_pins.log
+	rm -f $(FLOW_RESULTS)/5_3_eco_pins.odb
+	mv $@.new $@
+
+$(FLOW_RESULTS)/5_3_eco_route.odb: $(FLOW_RESULTS)/5_3_eco_repair.odb $(FLOW_RESULTS)/5_3_eco_pins.txt $(FLOW_STAMPS)/ecoroute.md5
 	@[ $(FLOW_ECO_REROUTE) -nt $< ] || rm -f $(FLOW_ECO_REROUTE)
 	@for try in 1 2 3 4; do \
 	  echo "eco route: start $$try"; \

@@ -7,6 +7,24 @@ load_design 5_3_eco_repair.odb 5_3_eco_repair.sdc
 # swap in full-10, and under jemalloc the extraction crashes.
 set_propagated_clock [all_clocks]
 
+# Nets whose wire meets a pin away from its preferred access point lose their
+# wires, since the router may find such a pin without an access point in one
+# of its work areas and stop (flow/eco_pins.py).
+set listed 0
+set list [open [file join $::env(RESULTS_DIR) 5_3_eco_pins.txt]]
+while {[gets $list name] >= 0} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr listed
+  }
+}
+close $list
+puts "eco: $listed wires removed whose net meets a pin away from its access point"
+
 # A net whose pin the router found without an access point in its work area
 # (DRT-1231, on a net that the repair did not touch) loses its wire too, and the
 # stage starts again (mk/flow.mk): each line of the list names such a pin.
