@@ -2,9 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_repair.odb 5_3_eco_repair.sdc
 
 # the nets that the repair changed, then fill
-# This step runs apart from the extractions before and after it, under
-# jemalloc: with the C library's allocator the router outgrew 48 GB and
-# swap in full-10, and under jemalloc the extraction crashes.
+# This step runs under jemalloc (mk/flow.mk): with the C library's allocator
+# the router outgrew 48 GB and swap in full-10.
 set_propagated_clock [all_clocks]
 
 # Nets whose wire meets a pin away from its preferred access point lose their
