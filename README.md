@@ -49,12 +49,13 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 
 Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at 00cb651), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, every run passes from zeros, ones and random starts, all four bench figures met, 29 of 30 mutants caught, coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow of commit 4f714c9 ran from an empty build folder to GDS in about 3.5 hours on 12 threads with one pass of the detailed router (run full-6). The current flow adds the further routing passes and the ECO stage, and has so far run to global routing, where its repair stopped on congestion (run full-7). `make signoff` chains the flow with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
 
-Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), and CI in 24 to 27 minutes.
+Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record).
 
 Open, each with its figure in `signoff/pending` or above:
-- Detailed routing. Full-6's one pass left 90,839 of the router's violations, half of them on M2, and 11,780 shorts in the database. With M2 and M3 kept for pin access, global routing puts 44% less demand on M2 and 21% less on M3, with no overflow (trial on full-6's tree, runs/full-7.rst). Run full-7's global-route stage now completes: its incremental route after the slew repair leaves six grid cells one track over for the detailed router, and the main route may leave up to 50. On full-7's global routes the detailed router's first pass left 63,340 of its violations against full-6's 90,839, in 123.5 minutes on ten threads of a shared machine, peaking at 46.3 GB whatever the thread count; its further passes were stopped unmeasured, and the ECO stage has not run on a routed database yet (runs/full-7.rst). Run full-9, the current flow from an empty build folder, reached global routing (runs/full-9.rst). Run full-10, the same flow on twelve threads of an idle machine, reached detailed routing after 80 minutes (synthesis 3.2, floorplan 1.4, placement 16.9, clock tree 17.2, global route 40.1); its router's first pass took 39 minutes and left 61,881 violations, and the sixth pass left none, after 2 hours 44 minutes, with a peak of 47.7 GB, which leaves almost nothing of the machine's 48 GB (runs/full-10.rst). The sign-off's routing check passes on that route before the ECO stage. The ECO stage first crashed in the extraction, which failed in both tries under jemalloc and in two of five without it, and then its detailed route ran out of memory without jemalloc, so the stage now runs in three sessions, with jemalloc only for its route; the cause of the extraction's crash is not found, and the ECO stage has not yet completed on a routed database. The flow to a clean route thus takes about 4 hours 10 minutes on twelve threads; whether the ECO stage, the GDS and the whole sign-off fit the remaining 3 hours of the 7-hour bound is not shown yet.
+- Detailed routing and the ECO stage. Run full-10 (flow 6c9531d, twelve threads, idle machine) routed clean: the router's six passes took 2 hours 44 minutes and left none of its violations (61,881 after the first), with a peak of 47.7 GB, and the sign-off's routing check passes on that route (runs/full-10.rst). Its ECO stage has not completed yet. Two faults of the stage were found and fixed: its extraction rewrote the route that it then saved (odb's wire ordering), and crashed in four of seven tries, so the repair now reads the sign-off's own extraction (commit da904b9); and the router stopped on scan-flop enable pins whose kept wire meets the other leg of the pin than its access point (DRT-1231, twice), so such nets, 4,282 on full-10's repaired database, are now routed anew and a stop restarts the route (commits 7b971ec to 95cb7cc). Each of the ECO route's first three passes reworks the whole die, about 37 minutes each on twelve threads, and peaks at 47.8 GB with up to 6.6 GB in swap.
 - Global-route hold: in full-10 the slew repair in the global-route stage made the incremental route reroute 452 clock nets round the crowded north band, which took hold from -59 to -113 ps at global route. That repair is now left to the ECO stage, and the stage then ends at -49.0 ps of setup and -59.2 ps of hold (307 endpoints) with global-route parasitics; the hold misses left come from clock nets that the main route already took round the band (runs/full-10.rst).
-- Timing after routing (full-6, extracted): setup -104 ps at 396 endpoints at SS in func, hold -83 ps at SS and -66 ps at FF, and 3,659 pins over the slew limit at SS. The scan inputs' hold is now timed and repaired in the flow (commits 3d26e20 and 0f9f15f), slew is repaired with a 20% margin, and the ECO stage repairs the routed database against extracted parasitics (tried on full-6's database without its routing step: setup from -104 to -28 ps, worst at a clock-gate enable).
+- Timing after routing. On full-10's clean route, before the ECO stage, the sign-off's own extraction and timing (`signoff run --only parasitics -D stage=5_2_route_more`) read setup -84.7 ps at 417 endpoints in func at SS and hold -110.5 ps at 953 endpoints at FF (-93.6 ps at SS), equal to the flow's extraction; the ECO's repair on those parasitics reaches +1.3 ps of setup against its 10 ps margin and adds 2,013 hold buffers (runs/full-10.rst). The timing after the ECO's route is not measured yet. Full-6's one-pass route had read -104 ps and -83/-66 ps.
+- Run time. The whole `make signoff` from an empty build folder has not run to its end on the current flow, and on the stage times measured it does not fit 7 hours: synthesis to global route about 1 hour 20 minutes, detailed route 2 hours 49 minutes, the ECO stage about 2 hours 30 minutes (sign-off parasitics 12 minutes, repair 13, route with its three whole-die passes about 2 hours), then the final report, GDS and the whole sign-off, which took 3 hours 11 minutes in full-6 with the RTL comparison alone 2 hours 13 minutes (runs/full-6.rst, runs/full-10.rst).
 - The comparison with the RTL (`ccb:rtl`) on full-10's placed database proves 37,043 of 37,059 registers' next states equal to the RTL, with the other 16 (response header queue bits) shown equal over 64 random runs of 20,000 cycles, which the check accepts. The 512 differing registers of full-6 came from a flop that synthesis merged with another in the egress group queue (runs/rtl-1.rst), kept apart since commit 6ff3a11. The routed database has not been compared yet.
 - Clocks: 132.3 ps of skew at SS in full-6 against 80 ps, clock slew over 60 ps at 129 flops, and 56 port registers more than 50 ps from the mean arrival. Full-7's balanced tree spans 60 ps at the slow corner when it is balanced, and it needed 14,222 hold buffers (runs/full-7.rst). The tree's cells are kept from repair since commit 90d0254. On full-6's extracted database the balance's M5 clock-wire estimate follows the extracted arrivals within 9 ps rms, and the own check's placement estimate (the platform's clock wire) overstates the spread by a quarter, so the 120 to 131 ps that it gives for full-8's trees is not the extracted figure; on trial B's tree the M5 estimate spans 62.1 ps over the flops, an estimate until a routed tree is extracted (runs/full-8.rst).
 - Static IR drop: 7.5% against 3% in full-6; the new grid gives 1.26% on full-6's placement and has not been judged in a whole run.
@@ -83,6 +84,6 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow up to legal placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) beside the floorplan rules check (`make check-floorplan`) and the grid check. It takes the machine it runs on: 8 sign-off jobs beside 4 flow threads, then 8 for the early run. On clean clones with an empty HOME it passed in 1,277 s (21.3 minutes) at commit 2f0e8ed on an otherwise idle machine, and in 1,408 s at commit cfa18c9 beside a global route and a pin-access step; with four threads it took 24 to 27 minutes (commits f0f8a22 to 72c32d1). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route route-more eco final gds` are its stages: the detailed router runs its whole schedule in the route stage, since it cannot resume, the further passes run only on a route left with violations, and the ECO stage repairs the routed database against extracted parasitics, routes the changed nets and fills), runs the whole sign-off (`signoff run signoff/ccb.toml --record`, 12 jobs) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make handoff` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and mode SDCs under `build/handoff`), `make check-handoff` and `make check-handoff-bad` (the views read back), `make flat-timing` (both modes at SS, TT and FF from the routed database), `make layout-png` (the picture of a stage's database), `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
+It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow up to legal placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) beside the floorplan rules check (`make check-floorplan`) and the grid check. It takes the machine it runs on: 8 sign-off jobs beside 4 flow threads, then 8 for the early run. On clean clones with an empty HOME it passed in 1,277 s (21.3 minutes) at commit 2f0e8ed on an otherwise idle machine, and in 1,408 s at commit cfa18c9 beside a global route and a pin-access step; with four threads it took 24 to 27 minutes (commits f0f8a22 to 72c32d1). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route route-more eco final gds` are its stages: the detailed router runs its whole schedule in the route stage, since it cannot resume, the further passes run only on a route left with violations, and the ECO stage repairs the routed database against the sign-off's own extraction of it (`signoff run --only parasitics`), routes the changed nets anew with those whose kept wire meets a pin away from its access point, and fills), runs the whole sign-off (`signoff run signoff/ccb.toml --record`, 12 jobs) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make handoff` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and mode SDCs under `build/handoff`), `make check-handoff` and `make check-handoff-bad` (the views read back), `make flat-timing` (both modes at SS, TT and FF from the routed database), `make layout-png` (the picture of a stage's database), `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
 
 The project needs these installed tools: the `signoff` command, which is the project's sign-off and is configured in `signoff/ccb.toml`; OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform; Yosys with `read_slang`; Verilator; Icarus Verilog; KLayout with its Python module; rumur, from Debian's packages, for the protocol models; and jemalloc (Debian's libjemalloc2), which the detailed router runs with, since with the C library's allocator its memory outgrows the machine.
