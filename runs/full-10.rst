@@ -167,3 +167,25 @@ The router stopped on a pin. The ECO route, under jemalloc, stopped 27 minutes i
     [ERROR DRT-1231] Pin u_ingress.u_response_buffer.g_entry\[17\].entry\[10\]$_DFF_P_/SE does not have access point
 
 The flop had not moved and its scan-enable net (``net29630``) kept its wire, but two new hold buffers stood beside it (``hold37209`` and ``hold37216``). The router's pin access in the same session gave every pin of the design a preferred access point, this one included (a session of ``pin_access`` on ``5_3_eco_repair.odb``, six minutes), so the pin lacks an access point only inside one work area, where an existing wire ends on the pin but none of its access points lies. Since commit 7b971ec the stage lists each such pin, removes its net's wire, and starts the route again, at most four times (``mk/flow.mk``); here the list was seeded with this pin.
+
+The first start of the route ran its first two passes (28,766 violations after the first pass in 36.0 minutes, 2,390 after the second in 38.8 minutes; peak 47.8 GB with up to 6.6 GB in swap) and stopped in its third pass on another scan flop's enable::
+
+    [ERROR DRT-1231] Pin u_request_path.reduce_beat\[95\]$_DFF_P_/SE does not have access point
+
+and the stage started the route again with both pins' nets listed. The second start ran in a subshell only since commit 7deff35: before it, the settings that the first start had read reached the second start's generation of them, which then lacked ORFS's defaults; the session itself still had them from the first start.
+
+The two pins share a shape. ``SDFHx1_ASAP7_75t_L``'s scan enable is two M1 legs 1 um apart, joined on M2. On the repaired database, after a session of the router's pin access alone (``pin_access``, 6 minutes), the kept wire of ``net28909`` meets the pin on its left leg (x 216.600 to 216.621 um) while the pin's preferred access point lies on the right leg (x 217.593 um), and that of ``net29630`` meets the right leg while the access point lies on the left, 1.0 and 1.1 um apart. A work area of the router whose edge falls between the legs then holds the wire's end and no access point, and the router stops. ``flow/eco_pins.py`` reads such a database and lists each net whose wire meets a pin more than 400 units (0.4 um) from the pin's preferred access point: of 500,959 pins that a wire meets, 18,822 on 4,282 nets, both stopping pins among them (distances in 0.2 um steps: 459,537 under 0.2 um, 22,600 to 0.4, then 4,641, 4,063, 6,402, 3,715 and one). Since commit 95cb7cc the ECO stage removes those nets' wires as well before its route (``flow/ccb/eco_pins.tcl``, ``5_3_eco_pins.txt``), with the restart kept for any stop that the list misses. That version of the stage has not yet run a route.
+
+The second start of the route (both listed nets without wires) repeated the first: 28,759 violations after its first pass (37.7 minutes), 2,383 after the second (40.2 minutes), peak 47.8 GB, and in its third pass it stopped on two more scan-flop enables::
+
+    [ERROR DRT-1231] Pin u_atomic.g_key\[26\].line\[15\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_directory.alloc_tag\[3\]$_DFF_P_/SE does not have access point
+
+Their nets, ``net29697`` and ``net29337``, are both in the list that ``flow/eco_pins.py`` had made from the repaired database half an hour before these stops, so the rule drawn from the first two stops (``net29630``, ``net28909``, also listed) foretold the next two: all four fall among its 4,282 nets. The third start was stopped at once, since a route of three whole-die passes (about 2 hours) would not have ended in this session; full-10 has still no database after its ECO stage. The ECO stage with the list (commit 95cb7cc) is the next route to run.
+
+==================================  ==================  ==================  ================================
+ECO route start                     first pass          second pass         third pass
+==================================  ==================  ==================  ================================
+1 (flow 7b971ec, one pin listed)    36.0 min, 28,766    38.8 min, 2,390     stopped by DRT-1231 (one pin)
+2 (two pins listed)                 37.7 min, 28,759    40.2 min, 2,383     stopped by DRT-1231 (two pins)
+==================================  ==================  ==================  ================================
