@@ -52,7 +52,7 @@ Closed: the specification and interface manual (doc/), the protocol models, the 
 Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record).
 
 Open, each with its figure in `signoff/pending` or above:
-- Detailed routing and the ECO stage. Run full-10 (flow 6c9531d, twelve threads, idle machine) routed clean: the router's six passes took 2 hours 44 minutes and left none of its violations (61,881 after the first), with a peak of 47.7 GB, and the sign-off's routing check passes on that route (runs/full-10.rst). Its ECO stage has not completed yet. Two faults of the stage were found and fixed: its extraction rewrote the route that it then saved (odb's wire ordering), and crashed in four of seven tries, so the repair now reads the sign-off's own extraction (commit da904b9); and the router stopped on scan-flop enable pins whose kept wire meets the other leg of the pin than its access point (DRT-1231, twice), so such nets, 4,282 on full-10's repaired database, are now routed anew and a stop restarts the route (commits 7b971ec to 95cb7cc). Each of the ECO route's first three passes reworks the whole die, about 37 minutes each on twelve threads, and peaks at 47.8 GB with up to 6.6 GB in swap.
+- Detailed routing and the ECO stage. Run full-10 (flow 6c9531d, twelve threads, idle machine) routed clean: the router's six passes took 2 hours 44 minutes and left none of its violations (61,881 after the first), with a peak of 47.7 GB, and the sign-off's routing check passes on that route (runs/full-10.rst). Its ECO stage has not completed yet. Two faults of the stage were found and fixed: its extraction rewrote the route that it then saved (odb's wire ordering), and crashed in four of seven tries, so the repair now reads the sign-off's own extraction (commit da904b9); and the router stopped in the third pass of each of two starts on scan-flop enable pins whose kept wire meets the other leg of the pin than its access point (DRT-1231, four pins), so such nets, 4,282 on full-10's repaired database and the four stopping nets among them, are now routed anew, and a stop restarts the route (commits 7b971ec to 95cb7cc); that version has not run a route yet. Each of the ECO route's first three passes reworks the whole die, 36 to 40 minutes each on twelve threads, and peaks at 47.8 GB with up to 6.6 GB in swap.
 - Global-route hold: in full-10 the slew repair in the global-route stage made the incremental route reroute 452 clock nets round the crowded north band, which took hold from -59 to -113 ps at global route. That repair is now left to the ECO stage, and the stage then ends at -49.0 ps of setup and -59.2 ps of hold (307 endpoints) with global-route parasitics; the hold misses left come from clock nets that the main route already took round the band (runs/full-10.rst).
 - Timing after routing. On full-10's clean route, before the ECO stage, the sign-off's own extraction and timing (`signoff run --only parasitics -D stage=5_2_route_more`) read setup -84.7 ps at 417 endpoints in func at SS and hold -110.5 ps at 953 endpoints at FF (-93.6 ps at SS), equal to the flow's extraction; the ECO's repair on those parasitics reaches +1.3 ps of setup against its 10 ps margin and adds 2,013 hold buffers (runs/full-10.rst). The timing after the ECO's route is not measured yet. Full-6's one-pass route had read -104 ps and -83/-66 ps.
 - Run time. The whole `make signoff` from an empty build folder has not run to its end on the current flow, and on the stage times measured it does not fit 7 hours: synthesis to global route about 1 hour 20 minutes, detailed route 2 hours 49 minutes, the ECO stage about 2 hours 30 minutes (sign-off parasitics 12 minutes, repair 13, route with its three whole-die passes about 2 hours), then the final report, GDS and the whole sign-off, which took 3 hours 11 minutes in full-6 with the RTL comparison alone 2 hours 13 minutes (runs/full-6.rst, runs/full-10.rst).
