@@ -189,3 +189,12 @@ ECO route start                     first pass          second pass         thir
 1 (flow 7b971ec, one pin listed)    36.0 min, 28,766    38.8 min, 2,390     stopped by DRT-1231 (one pin)
 2 (two pins listed)                 37.7 min, 28,759    40.2 min, 2,383     stopped by DRT-1231 (two pins)
 ==================================  ==================  ==================  ================================
+
+The sign-off's layout checks on the clean route
+-----------------------------------------------
+
+With no database after the ECO stage, ``signoff run signoff/ccb.toml -j 12 -D stage=5_2_route_more --only clocks,electrical,ir,power`` judged the clean route before the ECO (the GDS, and so DRC and LVS, come only after the ECO stage):
+
+- ``ir`` passes: the static drop is 1.50% on VDD and 1.38% on VSS against 3%, with ideal supplies at the 15 M9 pin shapes of each net, against 7.53% and 7.36% in full-6. This is the grid of commit ac7d923 in a whole run for the first time; the figures are estimates, since the macros' power is what their views and ``power.macro_mw`` give. The ``ccb:ir`` row is removed from ``signoff/pending``.
+- ``power`` passes (4 of 4), an estimate on the same grounds.
+- ``electrical`` stays open: 142 pins over Liberty's 320 ps of slew at SS, 92 at TT and 81 at FF (worst 614 ps at ``_109849_/A``, and 601 ps at ``hold25269/Y``, which also drives 25.3 fF against 23.0 fF), in both modes, against 3,659 pins at SS in full-6. These are the misses that the global-route stage now leaves to the ECO stage, whose repair found 218 of them on the same parasitics.

@@ -40,7 +40,7 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 | clock skew across flops and the PHY clock pin | at most 80 ps | 132.3 ps at SS, 93.0 ps at FF, extracted parasitics (full-6); after the tree with placement parasitics 127.7 ps at SS and 115.0 ps at FF in full-7, against 161.1 and 124.2 ps for full-6's tree | `make check-skew` on runs/full-6 and on full-7's tree (runs/full-7.rst) |
 | directory read, tag compare and way select in one cycle | | in one stage (D1), +31.9 ps from the macro to the D2 word | runs/real-6 |
 | idle standard-cell power | at most 15% of full load | 2.5% (1.369 of 54.14 mW) at TT with extracted parasitics, an estimate where it rests on the typical-only SRAM views | `make check-idle-power` on runs/full-6 |
-| static IR drop | within 3% per rail | 7.53% on VDD, 7.36% on VSS (full-6); 1.26% and 1.23% with the grid of commit ac7d923 rebuilt on full-6's placement; estimates, since the macros' power is taken from `power.macro_mw` | sign-off run full-6 (`ir`); `signoff run --only ir` on the trial database (runs/ir-1.rst) |
+| static IR drop | within 3% per rail | 1.50% on VDD, 1.38% on VSS on full-10's clean route (grid of commit ac7d923); 7.53% and 7.36% in full-6; estimates, since the macros' power is taken from `power.macro_mw` | `signoff run --only clocks,electrical,ir,power -D stage=5_2_route_more` on full-10 (runs/full-10.rst); sign-off run full-6 |
 | protocol models | no error, each broken rule caught | 3 models pass, 18 of 18 broken rules caught | `make model`, doc/models.rst |
 | mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | sign-off run full-6, the same survivors as in CI since a681e4c (RTL 00cb651) |
 | line and branch coverage | 90% each | 99.28% of lines, 98.76% of branches | sign-off run full-6 and CI |
@@ -49,16 +49,16 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 
 Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at 00cb651), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, every run passes from zeros, ones and random starts, all four bench figures met, 29 of 30 mutants caught, coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow of commit 4f714c9 ran from an empty build folder to GDS in about 3.5 hours on 12 threads with one pass of the detailed router (run full-6). The current flow adds the further routing passes and the ECO stage, and has so far run to global routing, where its repair stopped on congestion (run full-7). `make signoff` chains the flow with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
 
-Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record).
+Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record).
 
 Open, each with its figure in `signoff/pending` or above:
 - Detailed routing and the ECO stage. Run full-10 (flow 6c9531d, twelve threads, idle machine) routed clean: the router's six passes took 2 hours 44 minutes and left none of its violations (61,881 after the first), with a peak of 47.7 GB, and the sign-off's routing check passes on that route (runs/full-10.rst). Its ECO stage has not completed yet. Two faults of the stage were found and fixed: its extraction rewrote the route that it then saved (odb's wire ordering), and crashed in four of seven tries, so the repair now reads the sign-off's own extraction (commit da904b9); and the router stopped in the third pass of each of two starts on scan-flop enable pins whose kept wire meets the other leg of the pin than its access point (DRT-1231, four pins), so such nets, 4,282 on full-10's repaired database and the four stopping nets among them, are now routed anew, and a stop restarts the route (commits 7b971ec to 95cb7cc); that version has not run a route yet. Each of the ECO route's first three passes reworks the whole die, 36 to 40 minutes each on twelve threads, and peaks at 47.8 GB with up to 6.6 GB in swap.
 - Global-route hold: in full-10 the slew repair in the global-route stage made the incremental route reroute 452 clock nets round the crowded north band, which took hold from -59 to -113 ps at global route. That repair is now left to the ECO stage, and the stage then ends at -49.0 ps of setup and -59.2 ps of hold (307 endpoints) with global-route parasitics; the hold misses left come from clock nets that the main route already took round the band (runs/full-10.rst).
+- Electrical: on full-10's clean route, before the ECO stage, 142 pins over the 320 ps slew limit at SS (worst 614 ps) and one driver over its capacitance, left by the global-route stage to the ECO stage (sign-off `electrical` on `5_2_route_more`, runs/full-10.rst); full-6 had 3,659 at SS.
 - Timing after routing. On full-10's clean route, before the ECO stage, the sign-off's own extraction and timing (`signoff run --only parasitics -D stage=5_2_route_more`) read setup -84.7 ps at 417 endpoints in func at SS and hold -110.5 ps at 953 endpoints at FF (-93.6 ps at SS), equal to the flow's extraction; the ECO's repair on those parasitics reaches +1.3 ps of setup against its 10 ps margin and adds 2,013 hold buffers (runs/full-10.rst). The timing after the ECO's route is not measured yet. Full-6's one-pass route had read -104 ps and -83/-66 ps.
 - Run time. The whole `make signoff` from an empty build folder has not run to its end on the current flow, and on the stage times measured it does not fit 7 hours: synthesis to global route about 1 hour 20 minutes, detailed route 2 hours 49 minutes, the ECO stage about 2 hours 30 minutes (sign-off parasitics 12 minutes, repair 13, route with its three whole-die passes about 2 hours), then the final report, GDS and the whole sign-off, which took 3 hours 11 minutes in full-6 with the RTL comparison alone 2 hours 13 minutes (runs/full-6.rst, runs/full-10.rst).
 - The comparison with the RTL (`ccb:rtl`) on full-10's placed database proves 37,043 of 37,059 registers' next states equal to the RTL, with the other 16 (response header queue bits) shown equal over 64 random runs of 20,000 cycles, which the check accepts. The 512 differing registers of full-6 came from a flop that synthesis merged with another in the egress group queue (runs/rtl-1.rst), kept apart since commit 6ff3a11. The routed database has not been compared yet.
 - Clocks: 132.3 ps of skew at SS in full-6 against 80 ps, clock slew over 60 ps at 129 flops, and 56 port registers more than 50 ps from the mean arrival. Full-7's balanced tree spans 60 ps at the slow corner when it is balanced, and it needed 14,222 hold buffers (runs/full-7.rst). The tree's cells are kept from repair since commit 90d0254. On full-6's extracted database the balance's M5 clock-wire estimate follows the extracted arrivals within 9 ps rms, and the own check's placement estimate (the platform's clock wire) overstates the spread by a quarter, so the 120 to 131 ps that it gives for full-8's trees is not the extracted figure; on trial B's tree the M5 estimate spans 62.1 ps over the flops, an estimate until a routed tree is extracted (runs/full-8.rst).
-- Static IR drop: 7.5% against 3% in full-6; the new grid gives 1.26% on full-6's placement and has not been judged in a whole run.
 - DRC beyond the route: the six V6 markers of full-6 sit between the router's own vias, not at the grid's via arrays (runs/ir-1.rst), so they are the router's to clear.
 
 ## Layout of the repository
