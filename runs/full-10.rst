@@ -198,3 +198,6 @@ With no database after the ECO stage, ``signoff run signoff/ccb.toml -j 12 -D st
 - ``ir`` passes: the static drop is 1.50% on VDD and 1.38% on VSS against 3%, with ideal supplies at the 15 M9 pin shapes of each net, against 7.53% and 7.36% in full-6. This is the grid of commit ac7d923 in a whole run for the first time; the figures are estimates, since the macros' power is what their views and ``power.macro_mw`` give. The ``ccb:ir`` row is removed from ``signoff/pending``.
 - ``power`` passes (4 of 4), an estimate on the same grounds.
 - ``electrical`` stays open: 142 pins over Liberty's 320 ps of slew at SS, 92 at TT and 81 at FF (worst 614 ps at ``_109849_/A``, and 601 ps at ``hold25269/Y``, which also drives 25.3 fF against 23.0 fF), in both modes, against 3,659 pins at SS in full-6. These are the misses that the global-route stage now leaves to the ECO stage, whose repair found 218 of them on the same parasitics.
+- ``clocks`` stays open (14 of 16 items, 45.6 minutes for the whole run of four checks): every port register lies within 50 ps of the mean arrival at SS, TT and FF (worst 36.4 ps at SS, 33.4 at TT, 34.5 at FF; full-6 had 56 over), but the clock slew at TT is over 60 ps at 43 of 37,158 clock pins, worst 373 ps at ``u_port_in0.skid_data[51]``, on the port leaf that the global-route hook's incremental route took round the north band (see above); the hook of commit 50cc9d9 no longer does that, but has not been routed.
+
+The own skew check (``make check-skew``) needs the final report's SPEF and has not run on full-10.
