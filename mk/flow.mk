@@ -37,7 +37,7 @@ FLOW_FLOORPLAN_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl \
   $(wildcard constraints/*.sdc) $(wildcard views/*.lef views/*.lib)
 FLOW_PLACE_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/ccb/place.tcl flow/ccb/supply.tcl
 FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/ccb/cts.tcl flow/ccb/cts_repair.tcl flow/ccb/cts_balance.tcl
-FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl
+FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl flow/ccb/grt_clock.tcl
 FLOW_MORE_INPUTS = flow/ccb/route_more.tcl
 FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/final.tcl
 FLOW_ECO_ROUTE_INPUTS = flow/ccb/eco_route.tcl flow/ccb/eco_pins.tcl flow/eco_pins.py

@@ -120,6 +120,15 @@ export CCB_ROUTE_ADJUST = M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.1
 # when more than CCB_GRT_MAX_OVERFLOW cells are left
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export CCB_GRT_MAX_OVERFLOW = 50
+# clock tree trim on the global route (grt_clock.tcl): a tree net whose sinks
+# spread by more than CCB_CLOCK_SPLIT_SPREAD ps is cut into groups at most
+# CCB_CLOCK_SPLIT_SPAN um long (a second round of cuts made the latest pins
+# later on full-11's global route: 651.8 against 632.8 ps), and early pins get
+# delay buffers in CCB_CLOCK_TRIM_ROUNDS rounds against CCB_CLOCK_WINDOW
+export CCB_CLOCK_SPLIT_SPREAD = 15
+export CCB_CLOCK_SPLIT_SPAN = 40
+export CCB_CLOCK_SPLIT_ROUNDS = 1
+export CCB_CLOCK_TRIM_ROUNDS = 3
 # the stock repair after global route ran over an hour on 145,000 cells
 # (full-2), so the hook repairs slew and only the worst setup paths, and the
 # routed database gets its full repair in the ECO stage

@@ -22,6 +22,10 @@ if {$overflow > [setting CCB_GRT_MAX_OVERFLOW]} {
   error "global route left $overflow grid cells over capacity, more than CCB_GRT_MAX_OVERFLOW"
 }
 
+# the tree trimmed against the global route's parasitics (grt_clock.tcl),
+# then held again
+source [file join [file dirname [file normalize [info script]]] grt_clock.tcl]
+
 # the balanced tree stays as it is
 # repair swapped seven of full-7's trunk buffers to SLVT for setup paths
 # into clock gate enables, which moved whole branches 20 ps earlier
