@@ -166,8 +166,44 @@ setup after its repair          not read                  +10.2 ps (margin 10 ps
 hold endpoints to repair        not reached               7,315 (margin 15 ps)
 ==============================  ========================  ========================
 
-The left column is the first start of full-11's ECO repair, stopped in its setup repair when the fault was found. In the second start the hold repair inserted 2,139 hold buffers in 38 minutes and ended with ``RSZ-0064 Unable to repair all hold checks within margin``: its worst endpoint stayed at -32.4 ps on ``u_response_path.hold_beat[249]`` throughout, behind the ``u_response_path.hold_clk`` branch that the clock section above finds latest, where a hold fix costs setup on the same register. In all, 8,884 cells were added, resized or moved. The session then stopped at the end of its incremental global route::
+The left column is the first start of full-11's ECO repair, stopped in its setup repair when the fault was found. In the second start the hold repair inserted 2,139 hold buffers in 38 minutes and ended with ``RSZ-0064 Unable to repair all hold checks within margin``. Its progress lines showed -32.4 ps on ``u_response_path.hold_beat[249]`` for most of the repair, behind the ``u_response_path.hold_clk`` branch that the clock section above finds latest; its final line, read in the third start below, gives -8.5 ps (-26.2 ps in all) at ``u_port_out1.skid_data[319]``. In all, 8,884 cells were added, resized or moved. The session then stopped at the end of its incremental global route::
 
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 With the estimate set, the resizer routes each change as it goes, and the end of the incremental route found grid cells over capacity that the earlier sessions, which routed nothing until the end, had not met (how many was not printed). Since the main route's hook already leaves a few such cells to the detailed router, the ECO session now does the same (``-allow_congestion``, commit of this record). The stage has not been run again, so full-11 has no ECO route, and the repair's result after routing is not known.
+
+Third start of the ECO stage (commit c70baa9 and later)
+-------------------------------------------------------
+
+``make gds FLOW_THREADS=12`` in a copy of ebfd7e8 on full-11's build folder redid only the ECO repair (its stamp had changed). The repair gave the same figures as the second start: 660 buffers in 395 nets from ``repair_design``, setup to +10.2 ps, then 2,139 hold buffers, ending at -8.5 ps of hold (``u_port_out1.skid_data[319]``) with ``RSZ-0064``; 8,884 cells were added, resized or moved. The incremental route ended with ``GRT-0115`` (congestion left to the detailed router) instead of stopping, and 17,488 nets lost their wires. The pin list (``flow/eco_pins.py``) named 2,052 nets more. The repair session ran from 14:57 to 16:02 (65 minutes), and the pin list took 7 minutes more.
+
+The ECO route's memory is not flat: in its first pass the router reported 23.5 GB at 10% of the work, 44.8 GB at 20% and 9.8 GB at 30%, with 4.4 GB pushed to swap at the peak. The main route of this run shows the same shape, with peaks of 42.7 to 46.0 GB in its first two passes and 25 to 33 GB in its third. The ECO route was held (SIGSTOP) at 30% of its first pass while the front end of run full-12 ran, so the stage's wall-clock time includes that pause.
+
+Trial C: clock trim on the global route
+---------------------------------------
+
+From the clean route's arrivals, the late branches were traced stage by stage (an OpenROAD session that reads the database and the sign-off's ``SS.spef`` and writes, for every tree net, its driver, the arrival at the driver's input and output, and the earliest and latest arrival at its sinks). The worst, ``u_ingress.u_request_buffer.g_entry[18]``'s entry tree, loses its time at one net: ``clknet_2_2__leaf_...entry_clk`` drives 14 leaf buffers over a 124 by 27 um box with 302 um of wire on M4 to M7; its sinks arrive 16 to 87 ps after its driver's output, and the slow edge at the far end makes those leaf buffers take 66 to 73 ps, where leaf buffers elsewhere take about 30 ps. Of the 6,698 tree nets, 164 have sinks more than 20 ps apart and 32 more than 40 ps; nearly all are the nets one level above the leaves in the ingress buffers' entry trees and in ``u_response_path.hold_clk``.
+
+``flow/ccb/grt_clock.tcl`` trims the tree on the global route's parasitics: it cuts such nets into groups along their long side, each on a strong buffer at its centre; gives the drivers of late pins the strongest cell; and puts delay buffers in front of early pins, each step followed by an incremental global route. Each variant was run on a copy of the session that loads ``5_1_grt.odb`` (after the hook's own setup repair), 4 threads:
+
+=======================================  =========  =========  =========  =========  =========
+figure at global route (SS, ps)          before     C1         C2         C3         C4
+=======================================  =========  =========  =========  =========  =========
+nets cut (spread at least, ps)           none       92 (25)    211+10     208 (15)   208 (15)
+buffers from cuts                        0          200        616        578        578
+drivers resized                          0          0          0          14         14
+leaves fed one level up                  0          0          0          0          7
+delay buffers                            0          685        952        439        not run
+earliest clock pin                       530.8      549.3      550.2      550.2      545.2
+1st percentile                           541.8      553.0      556.9      552.0      551.9
+99th percentile                          619.7      604.9      605.7      602.1      602.5
+latest clock pin                         666.6      634.6      651.8      636.2      638.3
+latest less earliest                     135.8      85.3       101.6      86.0       93.1
+1st to 99th percentile                   77.9       52.0       48.8       50.2       50.6
+worst setup, before the hook's repair    -49.0      -88.4      -94.4      -60.2      not read
+worst hold                               -59.2      -37.6      -33.9      -38.7      not read
+=======================================  =========  =========  =========  =========  =========
+
+C1 cuts nets whose sinks spread by 25 ps into groups of up to 60 um; C2 cuts at 15 ps into groups of up to 40 um, allows groups of one sink, and cuts a second round; C3 is C2 with groups of at least two sinks, one round, and the resize; C4 adds feeding the latest leaves from one level up, stopped after its first delay round. The second round of cuts (C2) made single-sink chains on the port registers' leaves and the latest pin later; the lift (C4) slowed the nets it loaded. C3 is the flow's setting (commit 873eed8). Its setup figure is worse than before the trim because the hold buffers that the tree stage put in against the placement estimate now sit on paths whose clocks the trim moved: the worst path, ``u_ingress.u_response_buffer.head_select[8]`` to ``u_response_path.hold_beat[76]``, carries two HB4 delay cells (222 ps) and its launching flop got a delay buffer (+37 ps). In the flow the hook's setup repair follows the trim.
+
+What is left after C3 is a handful of branches: the port registers' leaves of ``u_port_in1.skid_clk`` (a leaf of the tree builder whose 5 sinks span 189 um), ``g_bank_gate[3]`` and ``clk_atomic_regs`` nets of three sinks over about 100 um, and parts of ``u_response_path.hold_clk``. Scaled by this run's ratio of extracted to global-route spread (147.4 against 135.8 ps, earliest to latest pin), C3 would read about 93 ps of skew extracted, against 80 ps; this is an estimate, not a measurement.
