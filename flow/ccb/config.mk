@@ -122,11 +122,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 export CCB_GRT_MAX_OVERFLOW = 50
 # clock tree trim on the global route (grt_clock.tcl): a tree net whose sinks
 # spread by more than CCB_CLOCK_SPLIT_SPREAD ps is cut into groups at most
-# CCB_CLOCK_SPLIT_SPAN um long (a second round of cuts made the latest pins
-# later on full-11's global route: 651.8 against 632.8 ps), and early pins get
-# delay buffers in CCB_CLOCK_TRIM_ROUNDS rounds against CCB_CLOCK_WINDOW
-export CCB_CLOCK_SPLIT_SPREAD = 15
-export CCB_CLOCK_SPLIT_SPAN = 40
+# CCB_CLOCK_SPLIT_SPAN um long, and early pins get delay buffers in
+# CCB_CLOCK_TRIM_ROUNDS rounds against CCB_CLOCK_WINDOW. On full-11's global
+# route, 25 ps and 60 um left 71.0 ps from the earliest to the latest clock
+# pin, and 15 ps and 40 um 86.0 ps; a second round of cuts made the latest pins
+# later (runs/full-11.rst, trial C)
+export CCB_CLOCK_SPLIT_SPREAD = 25
+export CCB_CLOCK_SPLIT_SPAN = 60
 export CCB_CLOCK_SPLIT_ROUNDS = 1
 export CCB_CLOCK_TRIM_ROUNDS = 3
 # the stock repair after global route ran over an hour on 145,000 cells

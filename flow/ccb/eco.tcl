@@ -37,10 +37,20 @@ set before [dict create]
 foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# the cells that the flow bars, as in the other stages; the session loads the
+# database without them barred, and full-11's repair put in a NOR2x1p5
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin [setting CCB_ECO_SETUP_MARGIN] -verbose
+# hold repair may use the kit's delay cells, as after the tree (cts_repair.tcl)
+set delay_cells [get_lib_cells -quiet [setting CCB_HOLD_DELAY_CELLS]]
+if {![llength $delay_cells]} {
+  error "no library cell matches CCB_HOLD_DELAY_CELLS"
+}
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin [setting CCB_ECO_HOLD_MARGIN] -verbose
+set_dont_use $delay_cells
 
 # only cells the placer may move are locked, so that the macros, taps and
 # clock gates keep their FIXED or FIRM status

@@ -90,7 +90,9 @@ proc gc_incremental_end {label} {
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_$label.rpt
-  global_connect
+  # no global_connect here: run after the global route's parasitics, it left
+  # them inconsistent for the repair that follows (EST-0104); the caller joins
+  # the new cells to the supply nets at its end
   estimate_parasitics -global_routing
 }
 
