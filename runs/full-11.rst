@@ -179,6 +179,25 @@ Third start of the ECO stage (commit c70baa9 and later)
 
 The ECO route's memory is not flat: in its first pass the router reported 23.5 GB at 10% of the work, 44.8 GB at 20% and 9.8 GB at 30%, with 4.4 GB pushed to swap at the peak. The main route of this run shows the same shape, with peaks of 42.7 to 46.0 GB in its first two passes and 25 to 33 GB in its third. The ECO route was held (SIGSTOP) at 30% of its first pass while the front end of run full-12 ran, so the stage's wall-clock time includes that pause.
 
+The ECO route
+-------------
+
+The ECO route ran in one start, with no stop on an access point (no ``DRT-1231``), and left none of the router's violations after seven passes:
+
+======  ==============  ==================  =====================================================
+pass    violations      minutes             note
+======  ==============  ==================  =====================================================
+0       43,299          about 39            87 minutes on the clock, 48.5 of them held (SIGSTOP)
+1       4,262           46.5                beside full-12's global route on 4 threads
+2       3,035           28.5
+3       133             18.5
+4       33              3.7
+5       3               0.7
+6       0               8.2
+======  ==============  ==================  =====================================================
+
+It ran about 2 hours 25 minutes without the pause, with a peak of 47.8 GB (4.4 GB in swap), and placed 189,174 fill cells. The final stage wrote ``6_final.odb`` at 19:29 and its SPEF at 19:31.
+
 Trial C: clock trim on the global route
 ---------------------------------------
 
@@ -207,3 +226,8 @@ worst hold                               -59.2      -37.6      -33.9      -38.7 
 C1 cuts nets whose sinks spread by 25 ps into groups of up to 60 um; C2 cuts at 15 ps into groups of up to 40 um, allows groups of one sink, and cuts a second round; C3 is C2 with groups of at least two sinks, one round, and the resize; C4 adds feeding the latest leaves from one level up, stopped after its first delay round. The second round of cuts (C2) made single-sink chains on the port registers' leaves and the latest pin later; the lift (C4) slowed the nets it loaded. C3 is the flow's setting (commit 873eed8). Its setup figure is worse than before the trim because the hold buffers that the tree stage put in against the placement estimate now sit on paths whose clocks the trim moved: the worst path, ``u_ingress.u_response_buffer.head_select[8]`` to ``u_response_path.hold_beat[76]``, carries two HB4 delay cells (222 ps) and its launching flop got a delay buffer (+37 ps). In the flow the hook's setup repair follows the trim.
 
 What is left after C3 is a handful of branches: the port registers' leaves of ``u_port_in1.skid_clk`` (a leaf of the tree builder whose 5 sinks span 189 um), ``g_bank_gate[3]`` and ``clk_atomic_regs`` nets of three sinks over about 100 um, and parts of ``u_response_path.hold_clk``. Scaled by this run's ratio of extracted to global-route spread (147.4 against 135.8 ps, earliest to latest pin), C3 would read about 93 ps of skew extracted, against 80 ps; this is an estimate, not a measurement.
+
+RTL comparison after the ECO repair
+-----------------------------------
+
+The sign-off's ``rtl`` check on the ECO repair's database (``signoff run signoff/ccb.toml --only rtl -D stage=5_3_eco_repair -j 3``, 1,868 s) passes its 7 items: the netlist after repair, the netlist that the ECO route then wires, matches the RTL. 16 of 114,564 compare points (the response header queue's top bits, as on full-10's placed database) rest on 20,000 random cycles, which the check accepts; it compares with ``scan_en`` at 0 and leaves the scan outputs out. This is the first run of the check on a netlist after routing and repair, and it took 31 minutes, against 133 on full-6's routed database.

@@ -57,7 +57,7 @@ Open, each with its figure in `signoff/pending` or above:
 - Electrical: on full-10's clean route, before the ECO stage, 142 pins over the 320 ps slew limit at SS (worst 614 ps) and one driver over its capacitance, left by the global-route stage to the ECO stage (sign-off `electrical` on `5_2_route_more`, runs/full-10.rst); after the ECO stage 291 pins at SS (worst 736 ps) and 16 to 17 drivers over their capacitance (worst 36.5 fF against 23.04); full-6 had 3,659 at SS.
 - Timing after routing. On full-10's clean route, before the ECO stage, the sign-off's own extraction and timing (`signoff run --only parasitics -D stage=5_2_route_more`) read setup -84.7 ps at 417 endpoints in func at SS and hold -110.5 ps at 953 endpoints at FF (-93.6 ps at SS), equal to the flow's extraction; the ECO's repair on those parasitics reaches +1.3 ps of setup against its 10 ps margin and adds 2,013 hold buffers (runs/full-10.rst). After the ECO's route the sign-off reads -293.0 ps of setup at 3,690 endpoints in func at SS (-319.3 ns) and hold -5.8 ps at SS and -31.3 ps at FF at 3 and 7 endpoints: the stage cleared the hold misses but lost 208 ps of setup (runs/full-10.rst). The likely cause was found in full-11: the repair session read the SPEF but set no source of estimates, so the resizer timed every net it changed by the kit's empty wire-load models (EST-0027) and its new buffers looked free of wire. Since commit 7ab3a13 the global route's estimate is set first. On full-11's clean route that repair met its setup margin (+10.2 ps) and inserted 2,139 hold buffers without meeting hold at `u_response_path.hold_beat` (-32.4 ps, behind the latest clock branch), then stopped when its incremental global route ended over capacity (GRT-0116), which the stage now leaves to the detailed router; it has not been run again, so full-11 has no ECO route (runs/full-11.rst). Full-6's one-pass route had read -104 ps and -83/-66 ps.
 - Run time. The whole `make signoff` from an empty build folder has not run to its end on the current flow, and on the stage times measured it does not fit 7 hours: synthesis to global route 61 minutes and detailed route 2 hours 41 minutes in full-11 (80 minutes and 2 hours 44 minutes in full-10, whose global-route stage also repaired slew), the ECO stage about 2 hours 30 minutes (sign-off parasitics 12 minutes, repair 13, route with its three whole-die passes about 2 hours), then the final report, GDS and the whole sign-off, which took 3 hours 11 minutes in full-6 with the RTL comparison alone 2 hours 13 minutes (runs/full-6.rst, runs/full-10.rst, runs/full-11.rst). Running the ECO route's passes one at a time, one incremental pass followed by the marker-driven ones, saved no time on a test design, since a marker-driven pass with more than 100 markers also works the whole die (runs/full-11.rst).
-- The comparison with the RTL (`ccb:rtl`) on full-10's placed database proves 37,043 of 37,059 registers' next states equal to the RTL, with the other 16 (response header queue bits) shown equal over 64 random runs of 20,000 cycles, which the check accepts. The 512 differing registers of full-6 came from a flop that synthesis merged with another in the egress group queue (runs/rtl-1.rst), kept apart since commit 6ff3a11. The routed database has not been compared yet.
+- The comparison with the RTL (`ccb:rtl`) on full-10's placed database proves 37,043 of 37,059 registers' next states equal to the RTL, with the other 16 (response header queue bits) shown equal over 64 random runs of 20,000 cycles, which the check accepts. The 512 differing registers of full-6 came from a flop that synthesis merged with another in the egress group queue (runs/rtl-1.rst), kept apart since commit 6ff3a11. On full-11's netlist after its ECO repair, the netlist that its ECO route wires, the check passes all 7 items in 31 minutes, with 16 of 114,564 compare points resting on random cycles (`signoff run --only rtl -D stage=5_3_eco_repair`, runs/full-11.rst); a GDS that passes the whole sign-off still needs its own run.
 - Clocks: the global route foretells the extracted clock arrivals of full-11 within 5.2 ps (one sigma, after a common 30 ps), while the balance's placement estimate misses them by 13.4 ps and puts the wrong branches last: the latest are the gated entry trees of the ingress buffers and the response path, whose inner nets span up to 150 um and route at about 2.8 times their pin box in the crowded north of the die. Between the 1st and 99th percentile the extracted arrivals span 87 ps against the balance's 51.5 ps. A balance against the global route's parasitics is the fix these figures support, not yet written; repeaters every 60 um on the tree (trial B) made the spread worse (runs/full-11.rst). Earlier: 224.9 ps of skew at SS and 179.3 ps at FF on full-10's layout after its ECO stage, 128 ps of it between the 1st and 99th percentile of the arrivals and the latest 37 pins on the ingress request-buffer leaves that the global-route hook of 6c9531d detoured (runs/full-10.rst); 132.3 ps of skew at SS in full-6 against 80 ps, clock slew over 60 ps at 129 flops, and 56 port registers more than 50 ps from the mean arrival. Full-7's balanced tree spans 60 ps at the slow corner when it is balanced, and it needed 14,222 hold buffers (runs/full-7.rst). The tree's cells are kept from repair since commit 90d0254. On full-6's extracted database the balance's M5 clock-wire estimate follows the extracted arrivals within 9 ps rms, and the own check's placement estimate (the platform's clock wire) overstates the spread by a quarter, so the 120 to 131 ps that it gives for full-8's trees is not the extracted figure; on trial B's tree the M5 estimate spans 62.1 ps over the flops, an estimate until a routed tree is extracted (runs/full-8.rst).
 - Run full-11 (flow of commit 1982da0, the first whole run with the global-route hook of 50cc9d9) rebuilt the block from an empty build folder on a new machine, since full-10's build folder went with the old one: synthesis to global route in 61 minutes, and a clean detailed route after eight passes in 2 hours 41 minutes (peak 47.8 GB). The sign-off times that clean route at -69.6 ps of setup (311 endpoints) in func at SS and -56.7 ps of hold at FF (347 endpoints), against -84.7 ps and -110.5 ps (953) on full-10's clean route, and the own skew check reads 147.4 ps at SS and 112.5 ps at FF. The sign-off's `clocks` check on it passes the port registers and finds clock slew over 60 ps at TT at 32 pins (worst 195.7 ps), and `electrical` finds 228 slew pins at SS. Its ECO stage has not run to its end (runs/full-11.rst).
 
