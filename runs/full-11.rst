@@ -198,6 +198,35 @@ pass    violations      minutes             note
 
 It ran about 2 hours 25 minutes without the pause, with a peak of 47.8 GB (4.4 GB in swap), and placed 189,174 fill cells. The final stage wrote ``6_final.odb`` at 19:29 and its SPEF at 19:31.
 
+Sign-off after the ECO stage
+----------------------------
+
+Run on the final database and GDS (``6_final``, flow ebfd7e8), each group with its own ``--out``; the timing group is ``signoff run signoff/ccb.toml --only parasitics,slack,electrical -j 6``:
+
+======================================  =========================================================================
+check (command, time)                   result
+======================================  =========================================================================
+``parasitics`` (timing group)           passes, 755 s
+``slack``                               setup -10.2 ps at 6 of 76,716 endpoints in func at SS (-35.6 ps in all);
+                                        hold -6.1 ps at 4 endpoints at SS in both modes (-14.5 ps in all); TT and
+                                        FF met in both modes; 33 of 36 items pass
+``electrical``                          every limit met: 13 of 14 items pass, and the 14th asks for the
+                                        ``ccb:electrical`` row to go, which is removed
+``lvs`` (``--only drc,lvs -j 4``)       passes its 7 items, 313 s
+``rtl`` (on ``5_3_eco_repair``)         passes its 7 items, 1,868 s (section above)
+``drc`` (``--only drc,lvs -j 4``)       passes its 3 items on 143 of 714 windows, 1,513 s; 151,246 markers in
+                                        16 rules that stock blocks also break are not judged
+``routing`` (``--only routing -j 2``)   5 of 6 items pass, 2,599 s: one Corner_Spacing marker on M3 at
+                                        (69.543, 204.057) um between ``clknet_leaf_0_u_port_out1.skid_clk``
+                                        and ``scan_en_clk7_67``, which the router did not count; row
+                                        ``ccb:routing``
+``clocks`` (``--only clocks -j 3``)     still running when this record was written; not read
+own ``make check-skew`` (``SS.spef``)   144.0 ps at SS and 109.9 ps at FF, the same earliest and latest flops
+                                        as on the clean route (147.4 and 112.5 ps)
+======================================  =========================================================================
+
+Against the clean route before the stage (-69.6 ps of setup at 311 endpoints, -56.7 ps of hold at 347 at FF, 228 slew pins at SS), the ECO stage with the global route's estimate set now repairs instead of losing setup as full-10's did (-293.0 ps). Every miss left is on an input port of ``u_port_out1``: the worst setup path runs from ``l2_out1_data[312]`` through two hold cells that the repairs put in (an HB4xp67 of 146 ps and a buffer) to ``u_port_out1.out_data[312]``, and the worst hold path from ``l2_out1_data[319]`` to ``u_port_out1.skid_data[319]``. The port's budget counts from the clock pin of ``u_ingress.u_request_buffer.g_entry[21].entry[60]`` (543.8 ps at SS), on the late entry-tree branch, while the capturing flop's clock arrives at 470.6 ps, so the port's window is 73 ps narrower than its budget: setup and hold cannot both be met there by repair. The tree's trim of full-12 narrows exactly that spread.
+
 Trial C: clock trim on the global route
 ---------------------------------------
 

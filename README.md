@@ -2,9 +2,9 @@
 
 `ccb` is one slice of the die-to-die L2 coherence bridge of a two-die GPU, in ASAP7 at 1.0 GHz. It packs the L2 traffic of one address-interleaved group of L2 slices into one 512-bit flit per cycle for the die-to-die PHY, unpacks the far die's flits into L2 traffic, and keeps a sharer directory of the local lines that the far die caches, so that a local write to such a line is released only after the far die has acknowledged its invalidation. The far die runs the same netlist. The block is flat, in one level named `ccb`, with sixteen `fakeram_256x64` directory macros, two `fakeregfile_128x64` request tracker macros, six `fakeregfile_32x46` atomic operand macros and the PHY as a black box.
 
-![routed ccb, run full-6](runs/full-6.png)
+![routed ccb, run full-11](runs/full-11.png)
 
-The picture is of run full-6: the GDS of the current RTL (commit 00cb651) after one pass of the detailed router, with the SRAM columns at both sides of the core, the smaller macros along the south edge and the PHY's keep-out hatched between them. The wires of M2 to M7 cover the core.
+The picture is of run full-11 (flow ebfd7e8, RTL 00cb651): its final database after the ECO stage, routed with none of the router's violations left, drawn from its DEF (`make layout-png`), with the SRAM columns at both sides of the core, the smaller macros along the south edge and the PHY's keep-out hatched between them; the wires of M2 to M7 cover the core. Full-6's picture of its one-pass route is runs/full-6.png.
 
 The design is **not signed off**. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
 
@@ -29,8 +29,8 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 | ingress throughput | at least 1.5 sectors per cycle | 1.500 | bench run `workload`, commit 00cb651 |
 | write-notify to invalidation flit | at most 7 cycles | 6 | bench run `latency`, commit 00cb651 |
 | acknowledgment flit to release | at most 5 cycles | 4 | bench run `latency`, commit 00cb651 |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | -25.4 ps after the clock tree, placement parasitics (full-5, repeated in full-6); on the routed GDS with extracted parasitics -104 ps at 396 endpoints (-9.69 ns in all) in `func` at SS, met at TT and FF, besides the scan inputs, which `func` times against the ports' 4 ns input budget on the 1 ns clock (-3.2 ns); on full-10's GDS after its ECO stage -293.0 ps at 3,690 endpoints in `func` at SS, met at TT and FF; on full-11's clean route, before its ECO stage, -69.6 ps at 311 endpoints | runs/full-5; sign-off run full-6 (both RTL 00cb651); `signoff run --only parasitics,slack,...` on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
-| hold at SS and FF | slack at least 0 | +5.6 ps after 10,065 hold buffers, placement parasitics (full-5); on the routed GDS -83 ps at SS (27 endpoints) and -66 ps at FF (277 endpoints), the worst from the scan inputs, in both modes; on full-10's GDS after its ECO stage -5.8 ps at SS (3 endpoints), -8.1 ps at TT (1), -31.3 ps at FF (7); on full-11's clean route -32.7 ps at SS (34) and -56.7 ps at FF (347) | runs/full-5; sign-off run full-6; sign-off slack on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | on full-11 after its ECO stage (flow ebfd7e8), the sign-off with extracted parasitics: -10.2 ps at 6 endpoints in `func` at SS, all on input ports of `u_port_out1`, met at TT and FF; -25.4 ps after the clock tree, placement parasitics (full-5, repeated in full-6); on the routed GDS with extracted parasitics -104 ps at 396 endpoints (-9.69 ns in all) in `func` at SS, met at TT and FF, besides the scan inputs, which `func` times against the ports' 4 ns input budget on the 1 ns clock (-3.2 ns); on full-10's GDS after its ECO stage -293.0 ps at 3,690 endpoints in `func` at SS, met at TT and FF; on full-11's clean route, before its ECO stage, -69.6 ps at 311 endpoints | runs/full-5; sign-off run full-6 (both RTL 00cb651); `signoff run --only parasitics,slack,...` on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
+| hold at SS and FF | slack at least 0 | on full-11 after its ECO stage: -6.1 ps at 4 endpoints at SS in both modes (input ports of `u_port_out1`), met at TT and FF; +5.6 ps after 10,065 hold buffers, placement parasitics (full-5); on the routed GDS -83 ps at SS (27 endpoints) and -66 ps at FF (277 endpoints), the worst from the scan inputs, in both modes; on full-10's GDS after its ECO stage -5.8 ps at SS (3 endpoints), -8.1 ps at TT (1), -31.3 ps at FF (7); on full-11's clean route -32.7 ps at SS (34) and -56.7 ps at FF (347) | runs/full-5; sign-off run full-6; sign-off slack on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
 | placed cells | about 50,000, an estimate (sign-off's size bar 150,000 at synthesis) | 119,340 standard cells at synthesis, 143,058 routed, derived unit by unit from the specified storage (35,242 bits) in doc/spec.rst | runs/full-6, `flow/unit_size.py` |
 | starting utilization | 53% | 53.0% | `make check-floorplan` on runs/full-5 |
 | utilization after routing | at most 65% (the flow's limit) | 61.1% of the core, taps included | `make check-utilization` on runs/full-6 |
@@ -54,12 +54,12 @@ Also closed since run full-6: the hand-off views and flat timing (`make handoff`
 Open, each with its figure in `signoff/pending` or above:
 - Detailed routing and the ECO stage. Run full-10 (flow 6c9531d, twelve threads, idle machine) routed clean: the router's six passes took 2 hours 44 minutes and left none of its violations (61,881 after the first), with a peak of 47.7 GB, and the sign-off's routing check passes on that route (runs/full-10.rst). Its ECO stage, with the flow of commit 2ed8ee0 on the repaired database, completed: the route after the repair left none of the router's violations after seven passes in 2 hours 19 minutes (peak 47.8 GB, up to 6.3 GB in swap), and the GDS followed. On that GDS the sign-off's `lvs` finds no short and no open, and the own checks give 224.9 ps of clock skew at SS and 179.3 ps at FF (a miss; see Clocks below), 9.0% SLVT and 62.2% utilization (runs/full-10.rst); on the same layout the sign-off's `drc` passes but for the row it asks to remove, `slack` reads -293.0 ps of setup at SS in `func` and -31.3 ps of hold at FF, and `electrical` 291 pins over the slew limit at SS; its `clocks` and `routing` results were lost with the machine before they were read (runs/full-10.rst). Three faults of the stage were found and fixed: its extraction rewrote the route that it then saved (odb's wire ordering), and crashed in four of seven tries, so the repair now reads the sign-off's own extraction (commit da904b9); and the router stopped five times, each time in the third pass of a start, on a pin whose kept wire a work area holds without any of the pin's access points (DRT-1231). The router's work areas are boxes of whole global-routing cells, and each stopping pin is met on a grid line with its access point beyond it, 3 units away or on the other leg of a scan enable. Since commit 2ed8ee0 the stage routes such nets anew, 3,164 on full-10's repaired database with all five stopping nets among them, and a stop still restarts the route (commits 7b971ec to 2ed8ee0); the list of commit 95cb7cc, from the distance to the access point, had missed the fifth. Each of the ECO route's first three passes reworks the whole die, 36 to 48 minutes each on twelve threads, and peaks at 47.8 GB with up to 6.6 GB in swap.
 - Global-route hold: in full-10 the slew repair in the global-route stage made the incremental route reroute 452 clock nets round the crowded north band, which took hold from -59 to -113 ps at global route. That repair is now left to the ECO stage, and the stage then ends at -49.0 ps of setup and -59.2 ps of hold (307 endpoints) with global-route parasitics; the hold misses left come from clock nets that the main route already took round the band (runs/full-10.rst).
-- Electrical: on full-10's clean route, before the ECO stage, 142 pins over the 320 ps slew limit at SS (worst 614 ps) and one driver over its capacitance, left by the global-route stage to the ECO stage (sign-off `electrical` on `5_2_route_more`, runs/full-10.rst); after the ECO stage 291 pins at SS (worst 736 ps) and 16 to 17 drivers over their capacitance (worst 36.5 fF against 23.04); full-6 had 3,659 at SS.
-- Timing after routing. On full-10's clean route, before the ECO stage, the sign-off's own extraction and timing (`signoff run --only parasitics -D stage=5_2_route_more`) read setup -84.7 ps at 417 endpoints in func at SS and hold -110.5 ps at 953 endpoints at FF (-93.6 ps at SS), equal to the flow's extraction; the ECO's repair on those parasitics reaches +1.3 ps of setup against its 10 ps margin and adds 2,013 hold buffers (runs/full-10.rst). After the ECO's route the sign-off reads -293.0 ps of setup at 3,690 endpoints in func at SS (-319.3 ns) and hold -5.8 ps at SS and -31.3 ps at FF at 3 and 7 endpoints: the stage cleared the hold misses but lost 208 ps of setup (runs/full-10.rst). The likely cause was found in full-11: the repair session read the SPEF but set no source of estimates, so the resizer timed every net it changed by the kit's empty wire-load models (EST-0027) and its new buffers looked free of wire. Since commit 7ab3a13 the global route's estimate is set first. On full-11's clean route that repair met its setup margin (+10.2 ps) and inserted 2,139 hold buffers without meeting hold at `u_response_path.hold_beat` (-32.4 ps, behind the latest clock branch), then stopped when its incremental global route ended over capacity (GRT-0116), which the stage now leaves to the detailed router; it has not been run again, so full-11 has no ECO route (runs/full-11.rst). Full-6's one-pass route had read -104 ps and -83/-66 ps.
-- Run time. The whole `make signoff` from an empty build folder has not run to its end on the current flow, and on the stage times measured it does not fit 7 hours: synthesis to global route 61 minutes and detailed route 2 hours 41 minutes in full-11 (80 minutes and 2 hours 44 minutes in full-10, whose global-route stage also repaired slew), the ECO stage about 2 hours 30 minutes (sign-off parasitics 12 minutes, repair 13, route with its three whole-die passes about 2 hours), then the final report, GDS and the whole sign-off, which took 3 hours 11 minutes in full-6 with the RTL comparison alone 2 hours 13 minutes (runs/full-6.rst, runs/full-10.rst, runs/full-11.rst). Running the ECO route's passes one at a time, one incremental pass followed by the marker-driven ones, saved no time on a test design, since a marker-driven pass with more than 100 markers also works the whole die (runs/full-11.rst).
+- Electrical: closed on full-11 after its ECO stage: the sign-off's `electrical` check meets every slew and capacitance limit on the final database (runs/full-11.rst), and the `ccb:electrical` row is removed. Before: on full-10's clean route, before the ECO stage, 142 pins over the 320 ps slew limit at SS (worst 614 ps) and one driver over its capacitance, left by the global-route stage to the ECO stage (sign-off `electrical` on `5_2_route_more`, runs/full-10.rst); after the ECO stage 291 pins at SS (worst 736 ps) and 16 to 17 drivers over their capacitance (worst 36.5 fF against 23.04); full-6 had 3,659 at SS.
+- Timing after routing. On full-10's clean route, before the ECO stage, the sign-off's own extraction and timing (`signoff run --only parasitics -D stage=5_2_route_more`) read setup -84.7 ps at 417 endpoints in func at SS and hold -110.5 ps at 953 endpoints at FF (-93.6 ps at SS), equal to the flow's extraction; the ECO's repair on those parasitics reaches +1.3 ps of setup against its 10 ps margin and adds 2,013 hold buffers (runs/full-10.rst). After the ECO's route the sign-off reads -293.0 ps of setup at 3,690 endpoints in func at SS (-319.3 ns) and hold -5.8 ps at SS and -31.3 ps at FF at 3 and 7 endpoints: the stage cleared the hold misses but lost 208 ps of setup (runs/full-10.rst). The likely cause was found in full-11: the repair session read the SPEF but set no source of estimates, so the resizer timed every net it changed by the kit's empty wire-load models (EST-0027) and its new buffers looked free of wire. Since commit 7ab3a13 the global route's estimate is set first. On full-11's clean route that repair met its setup margin (+10.2 ps) and inserted 2,139 hold buffers without meeting hold at `u_response_path.hold_beat` (-32.4 ps, behind the latest clock branch), and since commit c70baa9 leaves the few grid cells that its incremental route ends over to the detailed router. Run again on full-11 (flow ebfd7e8), the stage completed: repair 65 minutes (hold to -8.5 ps in its own view), ECO route clean after seven passes in about 2 hours 25 minutes, and the sign-off then reads setup -10.2 ps at 6 endpoints and hold -6.1 ps at 4 endpoints, all at SS and all on input ports of `u_port_out1`, whose budget counts from a clock pin on the late entry-tree branch, 73 ps after the capturing flop's clock; TT and FF are met (runs/full-11.rst). Full-6's one-pass route had read -104 ps and -83/-66 ps.
+- Run time. The whole `make signoff` from an empty build folder has not run to its end on the current flow, and on the stage times measured it does not fit 7 hours: synthesis to global route 61 minutes and detailed route 2 hours 41 minutes in full-11 (80 minutes and 2 hours 44 minutes in full-10, whose global-route stage also repaired slew), the ECO stage about 3 hours 40 minutes in full-11 (sign-off parasitics 12 minutes, repair 65 with its 38-minute hold repair, pin list 7, route about 2 hours 25 minutes over seven passes), then the final report, GDS and the whole sign-off, which took 3 hours 11 minutes in full-6 with the RTL comparison alone 2 hours 13 minutes (31 minutes on full-11's repaired netlist; runs/full-6.rst, runs/full-10.rst, runs/full-11.rst). Running the ECO route's passes one at a time, one incremental pass followed by the marker-driven ones, saved no time on a test design, since a marker-driven pass with more than 100 markers also works the whole die (runs/full-11.rst).
 - The comparison with the RTL (`ccb:rtl`) on full-10's placed database proves 37,043 of 37,059 registers' next states equal to the RTL, with the other 16 (response header queue bits) shown equal over 64 random runs of 20,000 cycles, which the check accepts. The 512 differing registers of full-6 came from a flop that synthesis merged with another in the egress group queue (runs/rtl-1.rst), kept apart since commit 6ff3a11. On full-11's netlist after its ECO repair, the netlist that its ECO route wires, the check passes all 7 items in 31 minutes, with 16 of 114,564 compare points resting on random cycles (`signoff run --only rtl -D stage=5_3_eco_repair`, runs/full-11.rst); a GDS that passes the whole sign-off still needs its own run.
-- Clocks: the global route foretells the extracted clock arrivals of full-11 within 5.2 ps (one sigma, after a common 30 ps), while the balance's placement estimate misses them by 13.4 ps and puts the wrong branches last: the latest are the gated entry trees of the ingress buffers and the response path, whose inner nets span up to 150 um and route at about 2.8 times their pin box in the crowded north of the die. Between the 1st and 99th percentile the extracted arrivals span 87 ps against the balance's 51.5 ps. A balance against the global route's parasitics is the fix these figures support, not yet written; repeaters every 60 um on the tree (trial B) made the spread worse (runs/full-11.rst). Earlier: 224.9 ps of skew at SS and 179.3 ps at FF on full-10's layout after its ECO stage, 128 ps of it between the 1st and 99th percentile of the arrivals and the latest 37 pins on the ingress request-buffer leaves that the global-route hook of 6c9531d detoured (runs/full-10.rst); 132.3 ps of skew at SS in full-6 against 80 ps, clock slew over 60 ps at 129 flops, and 56 port registers more than 50 ps from the mean arrival. Full-7's balanced tree spans 60 ps at the slow corner when it is balanced, and it needed 14,222 hold buffers (runs/full-7.rst). The tree's cells are kept from repair since commit 90d0254. On full-6's extracted database the balance's M5 clock-wire estimate follows the extracted arrivals within 9 ps rms, and the own check's placement estimate (the platform's clock wire) overstates the spread by a quarter, so the 120 to 131 ps that it gives for full-8's trees is not the extracted figure; on trial B's tree the M5 estimate spans 62.1 ps over the flops, an estimate until a routed tree is extracted (runs/full-8.rst).
-- Run full-11 (flow of commit 1982da0, the first whole run with the global-route hook of 50cc9d9) rebuilt the block from an empty build folder on a new machine, since full-10's build folder went with the old one: synthesis to global route in 61 minutes, and a clean detailed route after eight passes in 2 hours 41 minutes (peak 47.8 GB). The sign-off times that clean route at -69.6 ps of setup (311 endpoints) in func at SS and -56.7 ps of hold at FF (347 endpoints), against -84.7 ps and -110.5 ps (953) on full-10's clean route, and the own skew check reads 147.4 ps at SS and 112.5 ps at FF. The sign-off's `clocks` check on it passes the port registers and finds clock slew over 60 ps at TT at 32 pins (worst 195.7 ps), and `electrical` finds 228 slew pins at SS. Its ECO stage has not run to its end (runs/full-11.rst).
+- Clocks: the global route foretells the extracted clock arrivals of full-11 within 5.2 ps (one sigma, after a common 30 ps), while the balance's placement estimate misses them by 13.4 ps and puts the wrong branches last: the latest are the gated entry trees of the ingress buffers and the response path, whose inner nets span up to 150 um and route at about 2.8 times their pin box in the crowded north of the die. Between the 1st and 99th percentile the extracted arrivals span 87 ps against the balance's 51.5 ps. Since commit 1d094a5 the global-route stage trims the tree on the global route's own parasitics, in a session of its own after the main route (`flow/ccb/grt_clock.tcl`): tree nets whose sinks spread by more than 25 ps are cut into groups of at most 60 um on strong buffers, the drivers of late pins get the strongest buffer, and early pins get delay buffers. In run full-12 this took the clock pins' spread at global route from 135.8 to 71.0 ps (1st to 99th percentile 77.9 to 51.4 ps) with 200 cut buffers, 17 resized drivers and 730 delay buffers, and hold at global route from -59.2 to -34.4 ps; scaled by full-11's ratio of extracted to global-route spread that is about 77 ps extracted, an estimate until full-12 is routed and extracted (runs/full-12.rst). Run in the main route's session, the same trim's incremental routes ended over capacity and made the tree later (829.6 ps latest pin), which is why it has a session of its own. Repeaters every 60 um on the tree (trial B) made the spread worse (runs/full-11.rst). Earlier: 224.9 ps of skew at SS and 179.3 ps at FF on full-10's layout after its ECO stage, 128 ps of it between the 1st and 99th percentile of the arrivals and the latest 37 pins on the ingress request-buffer leaves that the global-route hook of 6c9531d detoured (runs/full-10.rst); 132.3 ps of skew at SS in full-6 against 80 ps, clock slew over 60 ps at 129 flops, and 56 port registers more than 50 ps from the mean arrival. Full-7's balanced tree spans 60 ps at the slow corner when it is balanced, and it needed 14,222 hold buffers (runs/full-7.rst). The tree's cells are kept from repair since commit 90d0254. On full-6's extracted database the balance's M5 clock-wire estimate follows the extracted arrivals within 9 ps rms, and the own check's placement estimate (the platform's clock wire) overstates the spread by a quarter, so the 120 to 131 ps that it gives for full-8's trees is not the extracted figure; on trial B's tree the M5 estimate spans 62.1 ps over the flops, an estimate until a routed tree is extracted (runs/full-8.rst).
+- Run full-11 (flow of commit 1982da0, the first whole run with the global-route hook of 50cc9d9) rebuilt the block from an empty build folder on a new machine, since full-10's build folder went with the old one: synthesis to global route in 61 minutes, and a clean detailed route after eight passes in 2 hours 41 minutes (peak 47.8 GB). The sign-off times that clean route at -69.6 ps of setup (311 endpoints) in func at SS and -56.7 ps of hold at FF (347 endpoints), against -84.7 ps and -110.5 ps (953) on full-10's clean route, and the own skew check reads 147.4 ps at SS and 112.5 ps at FF. The sign-off's `clocks` check on it passes the port registers and finds clock slew over 60 ps at TT at 32 pins (worst 195.7 ps), and `electrical` finds 228 slew pins at SS. Its ECO stage then completed (see Timing after routing). On the final database and GDS the sign-off's `drc`, `lvs` and `electrical` pass, the RTL comparison passes on the repaired netlist, `routing` finds one M3 corner-spacing marker between a port clock leaf and a scan-enable net that the router did not count (row `ccb:routing`), and the own skew check reads 144.0 ps at SS and 109.9 ps at FF; its `clocks` check was still running at this commit and is not read (runs/full-11.rst).
 
 ## Layout of the repository
 
