@@ -6,7 +6,7 @@
 
 The picture is of run full-11 (flow ebfd7e8, RTL 00cb651): its final database after the ECO stage, routed with none of the router's violations left, drawn from its DEF (`make layout-png`), with the SRAM columns at both sides of the core, the smaller macros along the south edge and the PHY's keep-out hatched between them; the wires of M2 to M7 cover the core. Full-6's picture of its one-pass route is runs/full-6.png.
 
-The design is **not signed off**. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
+The design is **not signed off**. The latest layout, run full-11 after its ECO stage (flow of commit ebfd7e8; its records land with commit 9394c9c and later), is routed and judged by the sign-off's checks one group at a time: `drc`, `lvs`, `electrical`, `parasitics` and `rtl` pass; `slack` misses by 10.2 ps of setup and 6.1 ps of hold at SS on ten input-port endpoints, `routing` by one M3 marker, and the own skew check reads 144.0 ps against 80 ps (runs/full-11.rst); the trim of the tree that targets that skew is in the flow since commit 1d094a5 and has run to global route only (runs/full-12.rst). No whole `make signoff` has run on the current flow. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
 
 ## RTL freeze
 
