@@ -37,7 +37,9 @@ FLOW_FLOORPLAN_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl \
   $(wildcard constraints/*.sdc) $(wildcard views/*.lef views/*.lib)
 FLOW_PLACE_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/ccb/place.tcl flow/ccb/supply.tcl
 FLOW_CTS_INPUTS = flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/ccb/cts.tcl flow/ccb/cts_repair.tcl flow/ccb/cts_balance.tcl
-FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl flow/ccb/grt_clock.tcl flow/ccb/grt_clock_stage.tcl flow/ccb/grt_repair_stage.tcl
+FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl
+FLOW_TRIM_INPUTS = flow/lib/flow.tcl flow/ccb/grt_clock.tcl flow/ccb/grt_clock_stage.tcl
+FLOW_GRT_REPAIR_INPUTS = flow/lib/flow.tcl flow/ccb/grt_repair_stage.tcl
 FLOW_MORE_INPUTS = flow/ccb/route_more.tcl
 FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/final.tcl
 FLOW_ECO_ROUTE_INPUTS = flow/ccb/eco_route.tcl flow/ccb/eco_pins.tcl flow/eco_pins.py
@@ -69,10 +71,16 @@ $(FLOW_STAMPS)/cts.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_CTS_INPUTS),$(call flow_setup_to,routing))
 
 $(FLOW_STAMPS)/route.md5: flow-stamps
-	$(call flow_stamp,$(FLOW_ROUTE_INPUTS),$(call flow_setup_to,detailed routing))
+	$(call flow_stamp,$(FLOW_ROUTE_INPUTS),$(call flow_setup_to,clock trim))
+
+$(FLOW_STAMPS)/trim.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_TRIM_INPUTS),$(call flow_setup_to,global-route repair))
+
+$(FLOW_STAMPS)/grtrepair.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_GRT_REPAIR_INPUTS),$(call flow_setup_to,detailed routing))
 
 $(FLOW_STAMPS)/detail.md5: flow-stamps
-	$(call flow_stamp,$(FLOW_ROUTE_INPUTS),$(call flow_setup_to,further routing passes))
+	$(call flow_stamp,$(FLOW_ROUTE_INPUTS) $(FLOW_TRIM_INPUTS) $(FLOW_GRT_REPAIR_INPUTS),$(call flow_setup_to,further routing passes))
 
 $(FLOW_STAMPS)/more.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_MORE_INPUTS),$(call flow_setup_to,eco))
@@ -121,16 +129,18 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.md5
 # global and detailed routing
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-# the main route, then the clock tree's trim and the setup repair in sessions
-# of their own on the database it wrote (flow/ccb/grt_clock_stage.tcl,
-# grt_repair_stage.tcl); the main route's database is not kept apart, and goes
-# if a later session fails
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.md5
+# the main route, then the clock tree's trim and the repair, each in a session
+# of its own on the database before it (flow/ccb/grt_clock_stage.tcl,
+# grt_repair_stage.tcl), so that a change to one redoes only it and what follows
+$(FLOW_RESULTS)/5_1_grt_main.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.md5
 	$(ORFS) do-grt
+	mv $(FLOW_RESULTS)/5_1_grt.odb $@
+
+$(FLOW_RESULTS)/5_1_grt_clock.odb: $(FLOW_RESULTS)/5_1_grt_main.odb $(FLOW_STAMPS)/trim.md5
 	$(FLOW_STAGE) flow/ccb/grt_clock_stage.tcl > $(FLOW_LOGS)/5_1_grt_clock.log 2>&1 || (rm -f $@; tail -20 $(FLOW_LOGS)/5_1_grt_clock.log; false)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/5_1_grt_clock.odb $(FLOW_STAMPS)/grtrepair.md5
 	$(FLOW_STAGE) flow/ccb/grt_repair_stage.tcl > $(FLOW_LOGS)/5_1_grt_repair.log 2>&1 || (rm -f $@; tail -20 $(FLOW_LOGS)/5_1_grt_repair.log; false)
-	mv $(FLOW_RESULTS)/5_1_grt_repair.odb $@
-	rm -f $(FLOW_RESULTS)/5_1_grt_clock.odb
 
 route: $(FLOW_RESULTS)/5_2_route.odb
 

@@ -120,7 +120,14 @@ export CCB_ROUTE_ADJUST = M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.1
 # when more than CCB_GRT_MAX_OVERFLOW cells are left
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export CCB_GRT_MAX_OVERFLOW = 50
-# clock tree trim on the global route (grt_clock.tcl): a tree net whose sinks
+# the stock repair after global route ran over an hour on 145,000 cells
+# (full-2), so it is left out here and a session of its own repairs after the
+# trim (grt_repair_stage.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(CCB_DIR)/grt_repair.tcl
+
+# clock trim
+# on the global route's parasitics (grt_clock.tcl), a tree net whose sinks
 # spread by more than CCB_CLOCK_SPLIT_SPREAD ps is cut into groups at most
 # CCB_CLOCK_SPLIT_SPAN um long, and early pins get delay buffers in
 # CCB_CLOCK_TRIM_ROUNDS rounds against CCB_CLOCK_WINDOW. On full-11's global
@@ -131,12 +138,14 @@ export CCB_CLOCK_SPLIT_SPREAD = 25
 export CCB_CLOCK_SPLIT_SPAN = 60
 export CCB_CLOCK_SPLIT_ROUNDS = 1
 export CCB_CLOCK_TRIM_ROUNDS = 3
-# the stock repair after global route ran over an hour on 145,000 cells
-# (full-2), so the hook repairs slew and only the worst setup paths, and the
-# routed database gets its full repair in the ECO stage
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(CCB_DIR)/grt_repair.tcl
+
+# global-route repair
+# slew, capacitance, the worst setup paths in a bounded number of passes, then
+# hold against the trimmed tree with the ECO's margin, so that the detailed
+# route carries the hold cells; in full-11 they came only in the ECO stage,
+# 2,139 of them, and its route of 17,488 nets took 2 h 25 min
 export CCB_GRT_REPAIR_PASSES = 1000
+export CCB_GRT_HOLD_MARGIN = 15
 
 # detailed routing
 # the router has no way to resume: started on a routed database it begins its

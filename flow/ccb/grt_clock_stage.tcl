@@ -1,10 +1,8 @@
-# Global-route stage, second session: the clock tree's trim on the global
-# route's parasitics (grt_clock.tcl), on the database that the main route's
-# session wrote. The main route's session
-# does neither: there the trim's incremental routes ended over capacity and
-# made the tree later, not earlier (run full-12).
+# The trim runs on the database that the main route wrote, since in the main
+# route's session its incremental routes ended over capacity and made the tree
+# later, not earlier (run full-12).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+load_design 5_1_grt_main.odb 5_1_grt.sdc
 source [file join [file dirname [file normalize [info script]]] .. lib flow.tcl]
 
 # as in the main route's session (the platform's global_route.tcl)
