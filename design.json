@@ -9,6 +9,7 @@
     "rtl/ccb_dir_bank.sv",
     "rtl/ccb_dir_ram.sv",
     "rtl/ccb_directory.sv",
+    "rtl/ccb_evict_filter.sv",
     "rtl/ccb_egress.sv",
     "rtl/ccb_egress_ack_queue.sv",
     "rtl/ccb_egress_former.sv",

@@ -369,7 +369,8 @@ module ccb
   logic [ADDR_BITS-1:0] evict_addr;
   logic [3:0]           evict_mask;
   logic [5:0]           resp_free;
-  logic                 inv_can_take;
+  logic [$clog2(INV_TRACKER_DEPTH+1)-1:0] inv_free;
+  logic                 inval_valid;
   logic                 alloc_valid;
   logic [35:0]          alloc_line;
   logic [3:0]           alloc_mask;
@@ -399,7 +400,8 @@ module ccb
     .evict_addr       (evict_addr),
     .evict_mask       (evict_mask),
     .resp_free        (resp_free),
-    .inv_can_take     (inv_can_take),
+    .inv_free         (6'(inv_free)),
+    .inval_pending    (inval_valid),
     .alloc_valid      (alloc_valid),
     .alloc_line       (alloc_line),
     .alloc_mask       (alloc_mask),
@@ -414,7 +416,6 @@ module ccb
   );
 
   // invalidation tracker
-  logic                        inval_valid;
   logic [HDR_BITS-1:0]         inval_header;
   logic [3:0]                  inv_ack_valid;
   logic [3:0][ID_BITS-1:0]     inv_ack_id;
@@ -434,7 +435,7 @@ module ccb
     .alloc_victim     (alloc_victim),
     .alloc_send_inval (alloc_send_inval),
     .alloc_parity     (alloc_parity),
-    .can_take         (inv_can_take),
+    .free_count       (inv_free),
     .inval_valid      (inval_valid),
     .inval_header     (inval_header),
     .ack_valid        (inv_ack_valid),
@@ -601,7 +602,11 @@ module ccb
     .rq_valid       (rq_valid),
     .rq_ready       (rq_ready),
     .rq_beat        (rq_beat),
-    .rq_sector      (rq_sector)
+    .rq_sector      (rq_sector),
+    .in1_valid      (l2_in1_valid),
+    .in1_ready      (l2_in1_ready),
+    .in1_header     (l2_in1_data[BEAT_BITS-1:SECTOR_BITS]),
+    .in1_empty      (in1_empty)
   );
 
   ccb_atomic u_atomic (

@@ -27,7 +27,8 @@ module ccb_directory
   input  logic [3:0]             evict_mask,
 
   input  logic [5:0]             resp_free,
-  input  logic                   inv_can_take,
+  input  logic [5:0]             inv_free,
+  input  logic                   inval_pending,
 
   output logic                   alloc_valid,
   output logic [35:0]            alloc_line,
@@ -147,8 +148,28 @@ module ccb_directory
   assign head_valid = ~queue_empty | accept;
   assign head_bank = head.line[LINE_BANK_LSB +: BANK_BITS];
 
-  // every operation in flight may take a tracker entry and a response-queue entry, so issue waits for room for all of them.
-  assign issue = head_valid & (resp_free >= 6'd4) & inv_can_take & ~write_busy[head_bank];
+  // operations in D1 and D2 may each still take a tracker entry and a response-queue entry, and an invalidation
+  // leaving the tracker is not yet counted in resp_free, so issue waits for room beyond all of them.
+  logic       d1_issued;
+  logic       d2_issued;
+  logic [1:0] in_flight;
+  logic       inv_room;
+  logic       resp_room;
+
+  assign in_flight = 2'(d1_issued) + 2'(d2_issued);
+  assign inv_room = inv_free > 6'(in_flight);
+  assign resp_room = resp_free > 6'(in_flight) + 6'(inval_pending);
+  assign issue = head_valid & resp_room & inv_room & ~write_busy[head_bank];
+
+  always_ff @(posedge clk_front) begin
+    if (rst) begin
+      d1_issued <= 1'b0;
+      d2_issued <= 1'b0;
+    end else begin
+      d1_issued <= issue;
+      d2_issued <= d1_issued;
+    end
+  end
   assign push = accept & ~(queue_empty & issue);
   assign pop = issue & ~queue_empty;
 

@@ -15,7 +15,7 @@ module ccb_inv_tracker
   input  logic                             alloc_victim,
   input  logic                             alloc_send_inval,
   input  logic                             alloc_parity,
-  output logic                             can_take,
+  output logic [$clog2(DEPTH+1)-1:0]       free_count,
 
   output logic                             inval_valid,
   output logic [HDR_BITS-1:0]              inval_header,
@@ -97,7 +97,6 @@ module ccb_inv_tracker
   assign freed = {DEPTH{leaving}} & (DEPTH'(1) << leaving_index);
 
   // free entry and room
-  logic [FREE_BITS-1:0]         free_count;
   logic [FREE_BITS-1:0]         free_count_next;
 
   assign alloc_entry = lowest_entry(~valid);
@@ -108,19 +107,14 @@ module ccb_inv_tracker
                          + FREE_BITS'(leaving)
                          - FREE_BITS'(alloc_valid);
 
-  // the directory stops at fewer than four free entries and at most three lookups are in flight, so the last
-  // entry is never taken. Full therefore reports that the tracker is holding the directory.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       free_count <= FREE_BITS'(DEPTH);
-      can_take <= 1'b1;
-    end else begin
+    else
       free_count <= free_count_next;
-      can_take <= free_count_next >= FREE_BITS'(4);
-    end
   end
 
-  assign full = ~can_take;
+  assign full = free_count == '0;
 
   // the older entries of a line form a chain, each entry waiting for the newest older one. Entries leave in
   // chain order, so waiting for that one entry covers every older entry of the line.

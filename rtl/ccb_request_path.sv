@@ -38,7 +38,13 @@ module ccb_request_path
   output logic                   rq_valid,
   input  logic                   rq_ready,
   output logic [BEAT_BITS-1:0]   rq_beat,
-  output logic                   rq_sector
+  output logic                   rq_sector,
+
+  // l2_in1 pins, for the READs still outstanding
+  input  logic                   in1_valid,
+  input  logic                   in1_ready,
+  input  logic [HDR_BITS-1:0]    in1_header,
+  input  logic                   in1_empty
 );
 
   logic                 head_valid;
@@ -79,6 +85,27 @@ module ccb_request_path
                     | (head_valid & ~head_tracked & ~head_reduce & ~head_evict);
   assign o0_ready = ~head_valid | head_leave;
 
+  // sectors of an EVICT that a READ of the line still fetches stay present at the home
+  logic       read_sent;
+  logic [3:0] evict_mask;
+  logic       filter_wake;
+
+  assign read_sent = head_sent & head_tracked & ~head_write;
+
+  ccb_evict_filter u_evict_filter (
+    .clk         (clk),
+    .rst         (rst),
+    .wake        (filter_wake),
+    .head_load   (load_valid),
+    .read_sent   (read_sent),
+    .head_header (head_header),
+    .evict_mask  (evict_mask),
+    .in1_valid   (in1_valid),
+    .in1_ready   (in1_ready),
+    .in1_header  (in1_header),
+    .in1_empty   (in1_empty)
+  );
+
   // the beat is an AND-OR of two selects that are never high together, which
   // maps to one cell per bit, and it is zero in a cycle without rq_valid
   logic                 pick_head;
@@ -91,6 +118,8 @@ module ccb_request_path
   always_comb begin
     head_out_beat = head_beat;
     head_out_beat[SECTOR_BITS+HDR_ID_LSB +: ID_BITS] = head_evict ? '0 : free_id;
+    if (head_evict)
+      head_out_beat[SECTOR_BITS+HDR_MASK_LSB +: 4] = evict_mask;
   end
 
   assign rq_beat = (merged_beat & {BEAT_BITS{pick_merged}}) | (head_out_beat & {BEAT_BITS{pick_head}});
@@ -150,6 +179,6 @@ module ccb_request_path
     head_write <= load_op == OP_WRITE;
   end
 
-  assign wake = o0_valid | head_valid | merged_valid;
+  assign wake = o0_valid | head_valid | merged_valid | filter_wake;
 
 endmodule
