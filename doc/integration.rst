@@ -86,7 +86,7 @@ reset          minimum width                           scope
 ``preset_n``   2 ``pclk`` cycles                       ``pclk`` registers only
 =============  ======================================  =====================================================
 
-Both resets are active low and asynchronous at the pin, and each is synchronized inside the block by two flops of its own clock, so a port sees the reset take effect up to 3 cycles of its clock after the pin falls and leave effect 3 cycles after it rises. ``rst_n`` must be asserted together with the L2 slices that the slice serves, on both dies. Each die may release it at any time and in any order. Resetting a slice without its L2 slices is not allowed, because a response or acknowledgment issued before the reset would complete a new transaction after it. ``preset_n`` alone does not touch the core.
+Both resets are active low and asynchronous at the pin, and each is synchronized inside the block by two flops of its own clock, so a port sees the reset take effect up to 4 cycles of its clock after the pin falls and leave effect up to 4 cycles after it rises. ``rst_n`` must be asserted together with the L2 slices that the slice serves, on both dies. Each die may release it at any time and in any order. Resetting a slice without its L2 slices is not allowed, because a response or acknowledgment issued before the reset would complete a new transaction after it. ``preset_n`` alone does not touch the core.
 
 After ``rst_n`` the slice clears its directory (256 cycles), with every ``l2_`` ready and valid low and idle flits on the link. Once the directory is clear, the write-notify and invalidation acknowledgment ports are ready, and the slice sends its initial credits (25 per class) to the far slice in every flit until the far slice confirms them. Requests are accepted from the first cycle in which the far slice's initial credits have arrived and the directory is clear, and nothing is sent on the link before the far slice has confirmed this slice's credits. A slice whose far die is still in reset therefore waits with its request port not ready, and the slice that leaves reset first repeats its credits until the other answers. ``STATUS`` bit 0 reports the directory clear and bit 1 the link up (``doc/interface.rst``).
 
@@ -95,7 +95,7 @@ The protocol holds only if the L2 slices keep the interface rules of ``doc/inter
 ======  ============================================================================================
 rule    the L2 slices
 ======  ============================================================================================
-1       present a write-notify for a line only after every read response for that line has completed its ``l2_out1`` handshake
+1       hand over a write-notify for a line no earlier than the cycle in which the last beat of every read response for that line hands over on ``l2_out1``
 2       present no read response for a written line between the write-notify and the release of its tag
 3       apply an invalidation after every response accepted on ``l2_in1`` before it
 4       accept ``l2_in1``, ``l2_inval`` and ``l2_release`` without waiting for any other port of the slice

@@ -16,7 +16,7 @@ port                    direction  function
 ``scan_en``             in         scan shift enable; held low in functional operation
 ======================  =========  ============================================================
 
-``rst_n`` must be held low for at least 8 ``pclk`` cycles (80 ``clk`` cycles, well above the 16 that the link start-up needs), and ``preset_n`` for at least 2 ``pclk`` cycles. Both are synchronized inside the block, so a port sees the reset take effect up to 3 cycles of its clock after the pin falls, and leave effect 3 cycles after it rises.
+``rst_n`` must be held low for at least 8 ``pclk`` cycles (80 ``clk`` cycles, well above the 16 that the link start-up needs), and ``preset_n`` for at least 2 ``pclk`` cycles. Both are synchronized inside the block, so a port sees the reset take effect up to 4 cycles of its clock after the pin falls, and leave effect up to 4 cycles after it rises.
 
 ``rst_n`` is a link reset. It must be asserted together with the L2 slices that the bridge serves, on both dies, and released on each die in any order and at any time. No transaction and no tracker ID survives it. Resetting the bridge without its L2 slices is not allowed, because an acknowledgment or a read response issued before the reset would complete a new transaction after it.
 
@@ -57,7 +57,7 @@ bits       field  meaning
 code    name      use
 ======  ========  =========================================================================
 0       NOP       empty header
-1       READ      read of the sectors in mask (one to four); answered by RDATA
+1       READ      read of the sectors in mask (one to four), which may name sectors that the L2 already holds; answered by RDATA
 2       WRITE     write-through of one sector (mask one-hot); answered by an acknowledgment
 3       REDUCE    integer reduction of one sector (mask one-hot) by the operand in the sector field
 4       EVICT     the requesting die no longer holds the sectors in mask; not answered
@@ -69,7 +69,7 @@ code    name      use
 
 Reduction operators in ``aux[2:0]``: 0 add (wrapping), 1 signed minimum, 2 signed maximum, 3 unsigned minimum, 4 unsigned maximum, 5 and, 6 or, 7 xor, each applied to the eight 32-bit lanes of the sector independently (lane ``k`` is bits ``32k+31:32k``).
 
-An RDATA with ``n`` sectors is ``n`` consecutive beats on one port, with no other beat between them. The first carries the RDATA header and the lowest sector of the mask. Each later beat carries the next sector and, in its header field, the opcode CONT in bits 63:60 and four acknowledgment entries in bits 59:0. An ACK beat carries the opcode ACK and four acknowledgment entries in the same place, and its sector field is ignored. Entry ``k`` occupies bits ``15k+14:15k`` of the header field.
+An RDATA with ``n`` sectors is ``n`` consecutive beats on one port, with no other beat between them, and cycles without a beat may fall between them. The first carries the RDATA header and the lowest sector of the mask. Each later beat carries the next sector and, in its header field, the opcode CONT in bits 63:60 and four acknowledgment entries in bits 59:0. An ACK beat carries the opcode ACK and four acknowledgment entries in the same place, and its sector field is ignored. Entry ``k`` occupies bits ``15k+14:15k`` of the header field. The sector field of READ and EVICT beats, the id of an EVICT, and the count and tag of an entry whose valid bit is 0 are ignored.
 
 ========  =====  ===============================================================
 bits      field  meaning
@@ -82,11 +82,13 @@ bits      field  meaning
 Requests (``l2_out0``, ``l2_in0``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The local L2 sends requests for far-home lines on ``l2_out0`` with its own tag in ``id``. READ, WRITE and REDUCE are answered on ``l2_in1`` under the same tag. EVICT is never answered. The bridge holds at most 256 far requests at once (READ, WRITE and merged REDUCE), and a request that needs an entry waits in the port register while 256 are held. An EVICT needs none and passes. A reduction merges with an open entry of its key if it reaches ``l2_out0`` at most ``CONTROL[7:0]`` cycles after the reduction that opened the entry.
+The local L2 sends requests for far-home lines on ``l2_out0`` with its own tag in ``id``. READ, WRITE and REDUCE are answered on ``l2_in1`` under the same tag. EVICT is never answered. The bridge holds at most 256 far requests at once (READ, WRITE and merged REDUCE), and a request that needs an entry waits in the bridge while 256 are held, and up to three such requests are taken from ``l2_out0``. An EVICT needs none and passes. A reduction merges with an open entry of its key if it reaches the head of the request path at most ``CONTROL[7:0]`` cycles after the reduction that opened the entry, so while the request path is held, reductions further apart at ``l2_out0`` may merge.
 
 Reductions with the same line, sector, operator and tag that arrive within the merge window (register ``CONTROL``, counted in cycles from the reduction that opened the merge, see the specification) are combined into one far reduction and acknowledged by one entry whose count gives the number combined. The L2 may reuse a tag across reductions while earlier ones under that tag are unacknowledged, and retires them by the returned counts. A WRITE, READ, or differently keyed REDUCE to a sector that has an open merge entry is sent after that entry. Requests to different sectors may leave in any order relative to held reductions. Every other request leaves in the order received.
 
 The home L2 receives far requests on ``l2_in0`` with the link id in ``id``, and must return that id unchanged in its response on ``l2_out1``. EVICT notices stop at the bridge's directory and never reach ``l2_in0``.
+
+An EVICT taken on ``l2_out0`` while a READ of the same line is outstanding leaves the bridge without the sectors of that READ, so the home directory keeps them present and a later write-notify invalidates them. A READ is outstanding from its ``l2_out0`` handshake up to and including the cycle of the ``l2_in1`` handshake of its RDATA's last beat. The bridge counts outstanding READs in four groups of lines (address bits 5:4), so it may also leave out the sectors of READs of other lines in the same group. An EVICT left with no sector is sent with an empty mask, and the home directory applies it as no change. A sector kept present costs at most an invalidation, which the L2 acknowledges with no change (rule 5).
 
 Responses (``l2_out1``, ``l2_in1``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -109,12 +111,14 @@ Before a local write to a home line becomes visible, the home L2 sends a write-n
 
 On the requesting die, an invalidation is presented on ``l2_inval`` with the id to return. The L2 must invalidate the sectors and return the id on ``l2_iack``, whether or not it holds them.
 
+Without contention, and with the PHY's latency of 6 cycles, a write-notify that needs an invalidation reaches ``l2_inval_valid`` of the far die 17 cycles after its handshake, and an ``l2_iack`` handshake reaches ``l2_release_valid`` of the home die 14 cycles later.
+
 Interface rules of the L2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The protocol is correct only if the L2 slices keep these rules.
 
-1. The home L2 presents a write-notify for a line only after every read response it has issued for that line has completed its ``l2_out1`` handshake.
+1. The home L2 hands over a write-notify for a line no earlier than the cycle in which the last beat of every read response that it has issued for that line hands over on ``l2_out1``.
 2. Between the handshake of a write-notify and the release of that tag, the home L2 presents no read response for the written line. A held read is served afterwards with the new data.
 3. The requesting L2 applies an invalidation after every response that it accepted on ``l2_in1`` before the invalidation's handshake.
 4. The L2 accepts ``l2_in1``, ``l2_inval`` and ``l2_release`` traffic eventually, without waiting for any transfer on another port of the bridge. In particular it accepts an invalidation of a line while its own read of that line is outstanding.
@@ -124,22 +128,24 @@ The protocol is correct only if the L2 slices keep these rules.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-===================================================  ==================================================================
-case                                                 outcome
-===================================================  ==================================================================
-far READ of line X and local write-notify of X       ordered by the handshakes of the RDATA on ``l2_out1`` and the write-notify (rules 1 and 2). An RDATA accepted first sets presence before the notify's lookup, so the notify invalidates the new copy.
-two operations on one set of one bank                applied in the order accepted; at most one directory operation (notify, RDATA or EVICT) is accepted per cycle
-write-notify matching a pending invalidation         released after that invalidation is acknowledged
-second write-notify to a line with one pending       released after the first; no second invalidation unless presence was set again in between
-far RDATA and a later INVAL at the requesting die    INVAL presented only after the RDATA's last beat has completed its ``l2_in1`` handshake
-reductions to one sector, same operator and tag      combined; one acknowledgment with the count
-reductions to one sector, other operator or tag      the open entry is closed and sent first
-READ or WRITE to a sector with an open merge entry   sent after the merged reduction
-EVICT and later READ of the same sectors             the EVICT enters the directory before the READ is presented on ``l2_in0``
-APB access to a core register during ``rst_n``       completes at once with ``apb_pslverr`` high, no effect
-APB register access during ``preset_n``              no transfer (``apb_pready`` low); the core keeps its configuration
-PHY window access in flight at ``preset_n``          abandoned; the PHY access completes inside the block, and its result is dropped
-===================================================  ==================================================================
+================================================================  =====================================================================================================================================================================================================
+case                                                              outcome
+================================================================  =====================================================================================================================================================================================================
+far READ of line X and local write-notify of X                    ordered by the handshakes of the RDATA on ``l2_out1`` and the write-notify (rules 1 and 2). An RDATA accepted first sets presence before the notify's lookup, so the notify invalidates the new copy.
+two operations on one set of one bank                             applied in the order accepted; at most one directory operation (notify, RDATA or EVICT) is accepted per cycle
+write-notify matching a pending invalidation                      released after that invalidation is acknowledged
+second write-notify to a line with one pending                    released after the first; no second invalidation unless presence was set again in between
+far RDATA and a later INVAL at the requesting die                 INVAL presented only after the RDATA's last beat has completed its ``l2_in1`` handshake
+reductions to one sector, same operator and tag                   combined; one acknowledgment with the count
+reductions to one sector, other operator or tag                   the open entry is closed and sent first
+READ or WRITE to a sector with an open merge entry                sent after the merged reduction
+EVICT and later READ of the same sectors                          the EVICT enters the directory before the READ is presented on ``l2_in0``
+far EVICT and a local write-notify of the same line               applied in the order in which the directory takes them, which is free; the invalidation may leave out the evicted sectors
+READ and a later EVICT of the same sectors                        the EVICT leaves without those sectors while the READ is outstanding, so the home keeps them present
+APB access to a core register or the PHY window during ``rst_n``  completes at once with ``apb_pslverr`` high, no effect
+APB register access during ``preset_n``                           no transfer (``apb_pready`` low); the core keeps its configuration
+PHY window access in flight at ``preset_n``                       abandoned; the PHY access completes inside the block, and its result is dropped
+================================================================  =====================================================================================================================================================================================================
 
 Reset behaviour at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,9 +164,11 @@ address        name               domain  access  contents
 =============  =================  ======  ======  ==================================================================
 0x000          ``ID``             pclk    RO      0x0CCB_0001
 0x004          ``SCRATCH``        pclk    RW      32 bits, reset 0
-0x100          ``CONTROL``        clk     RW      7:0 merge window in cycles (reset 8; 0 sends each reduction alone), 8 inject a parity error into the next directory entry written by an RDATA (clears itself when used)
-0x104          ``STATUS``         clk     RO      0 directory clear done, 1 link up (far credits loaded and confirmed), 2 parity error seen (sticky until ``rst_n``), 3 invalidation tracker full, 4 request tracker full
+0x100          ``CONTROL``        clk     RW      7:0 merge window in cycles (reset 8; 0 sends each reduction alone), 8 inject a parity error into the next directory entry written by an RDATA (clears itself when used; every presence set writes its entry, even one that changes nothing)
+0x104          ``STATUS``         clk     RO      0 directory clear done, 1 link up (far credits loaded and confirmed), 2 parity error seen (sticky until ``rst_n``), 3 invalidation tracker full (every entry taken), 4 request tracker full
 0x108          ``INVAL_COUNT``    clk     RO      invalidations sent since ``rst_n``, wrapping
 0x10C          ``RELEASE_COUNT``  clk     RO      releases returned since ``rst_n``, wrapping
 0x800-0xFFC    PHY window         clk     RW      PHY register ``paddr[10:0]`` through ``reg_*``, with write data, read data and completion as the PHY gives them
 =============  =================  ======  ======  ==================================================================
+
+Bits that the table does not name read as zero, and writes to them are ignored.

@@ -165,9 +165,9 @@ The models assume the following rules at the L2 ports and the reset pin.
    * - Rule
      - Statement
    * - I1
-     - At the home die, the L2 presents a write-notify for a line only after
-       every read data it issued for that line has completed its ``l2_out1``
-       handshake.
+     - At the home die, the L2 hands over a write-notify for a line no earlier
+       than the cycle in which the last beat of every read data it issued for
+       that line hands over on ``l2_out1``.
    * - I2
      - At the home die, the L2 presents no read data for a line between that
        line's write-notify and its release. A held read is then served with
@@ -487,6 +487,11 @@ What the models leave out
 * Parity errors land only between lookups, at most once. An upset in a word
   that a lookup in flight writes back is overwritten by the value read before
   it, which is harmless.
+* READs of sectors that the L2 already holds, and EVICTs sent while the L2's
+  own READ of the sector is outstanding. The message model's L2 reads only
+  sectors that it does not hold, so it never meets an EVICT that crosses its
+  own READ's data, and the request path's filter of such EVICTs is tested by
+  the testbench alone.
 * Latency and throughput. The models check order and outcome, not cycle
   counts across the link.
 

@@ -78,6 +78,8 @@ total                                             1.55     3.775
 
 That is 3.775 of 4 slots. On the L2 side, ``l2_in0`` carries 0.825 beats per cycle and ``l2_in1`` 0.9 (0.6 acknowledgments per cycle ride in the 0.675 CONT beats). A port beat carries one sector, so single-sector reads are slower: with one READ header per sector each way, the link carries at most 1.25 sectors per cycle in each direction when both dies only read single sectors.
 
+The rate holds for this traffic when no invalidation flows. An INVAL waits at the head of the response path until earlier read data has left the ``l2_in1`` port register, so reads that take directory victims, and the invalidations that they send, lower it.
+
 Units
 -----
 
@@ -103,7 +105,9 @@ APB registers       ``pclk`` registers, handshake into the ``clk`` domain, core 
 Request path
 ~~~~~~~~~~~~
 
-A READ or WRITE taken from ``l2_out0`` gets a free request tracker entry, whose index replaces the L2's tag, and the tracker stores the L2-side header (opcode, tag, address, mask, and a count of 1). A REDUCE goes to the atomic merge unit. An EVICT goes to the request queue unchanged. A READ or WRITE whose sectors meet an open merge entry of the same line closes that entry and waits until the merged reduction has entered the request queue. The request queue holds eight beats.
+A READ or WRITE taken from ``l2_out0`` gets a free request tracker entry, whose index replaces the L2's tag, and the tracker stores the L2-side header (opcode, tag, address, mask, and a count of 1). A REDUCE goes to the atomic merge unit. An EVICT goes to the request queue without the sectors of READs that are still outstanding (below). A READ or WRITE whose sectors meet an open merge entry of the same line closes that entry and waits until the merged reduction has entered the request queue. The request queue holds eight beats.
+
+A home directory applies an EVICT after the presence set of any READ sent ahead of it, so an EVICT that the L2 sends while its own READ of the sector is still fetching would clear a sector that the RDATA then installs. The request path therefore counts outstanding READs in four groups of lines (address bits 5:4), each with a count and the union of its READs' sectors. A READ is counted when it leaves the head and uncounted in the cycle after its RDATA's last beat completes its ``l2_in1`` handshake, and the union clears when the count reaches zero. An EVICT at the head loses the union's sectors. An RDATA that completes while an EVICT taken before it is still between the pins and the head (at most three beats) would otherwise uncount too early, so after each completion the group loses every sector for the next three beats that load into the head. Four groups keep the block at its frozen outline, at the cost of sectors kept present for READs of other lines in the group.
 
 Atomic merge
 ~~~~~~~~~~~~
@@ -135,7 +139,7 @@ Presence sets and write-notifies enter the operation queue in the order of their
 
 Presence is set when the home L2 hands over the read data, not when the far READ arrives, because a local write that overtook a queued far read would otherwise leave a far copy that the directory does not know. Presence is cleared when the invalidation is sent, never when it is acknowledged, because a far re-read may set it again in between. Far write-throughs leave the directory as it is. An EVICT leaves the ingress request buffer only when it enters the operation queue, so the READ behind it reaches the home L2 after the EVICT has been applied.
 
-Victims are chosen from the ways without a parity error, by a free-running round-robin pointer of the bank. A way with a parity error counts as a hit with every sector present for each write-notify to its set, so the notify always invalidates its written sectors. Such a way is never chosen as a victim or rewritten until reset, and it sets ``STATUS[2]``, because its tag can no longer be trusted. ``CONTROL[8]`` inverts the parity bit of the next entry written by a presence set, which is how the testbench injects the error.
+Victims are chosen from the ways without a parity error, by a free-running round-robin pointer of the bank. A way with a parity error counts as a hit with every sector present for each write-notify to its set, so the notify always invalidates its written sectors. A presence set never matches a way with a parity error, and allocates another way for its line. Such a way is never chosen as a victim or rewritten until reset, and it sets ``STATUS[2]``, because its tag can no longer be trusted. ``CONTROL[8]`` inverts the parity bit of the next entry written by a presence set, which is how the testbench injects the error. Every presence set writes its entry, even one that changes nothing, so a pending injection lands on the next one.
 
 After ``rst_n`` the directory writes zero to every set of all sixteen macros at once (256 cycles). No port is ready until it is done.
 
@@ -152,12 +156,12 @@ D2     merge the change into the registered word, write the whole word back, all
 
 The macros have no write mask and each word holds two ways, so D1 registers the whole word and D2 writes it whole. A lookup that will write is known at the end of D1, and its write takes the bank's single port in D2, in which cycle no lookup may start in D0. Lookups otherwise start back to back. A lookup in D1 of the word that D2 writes in the same cycle takes the written word by bypass in place of the macro's output. The D1 path (macro access, tag compare, 8-way select) fits one cycle only with the compare logic at the macro pins (Budgets below).
 
-The operation queue issues an operation only if the invalidation tracker and the response queue can take the entry and the invalidation that every operation in flight might need.
+The operation queue issues an operation only while the free invalidation tracker entries outnumber the operations in D1 and D2, and the free response-queue entries outnumber those operations and the invalidation leaving the tracker, since each of them may still take one. Every tracker entry can therefore be taken.
 
 Invalidation tracker
 ~~~~~~~~~~~~~~~~~~~~
 
-Every write-notify takes an entry, and so does every victim invalidation. An entry holds the line address (bits 39:4), the sector mask, the notify tag, whether an invalidation is outstanding, and a link to the newest older valid entry of the same line, found by an address match over every entry when the entry is taken. Entries of one line therefore leave in the order they were taken. An entry leaves once its invalidation is acknowledged and the entry it links to has left: a notify entry on ``l2_release``, a victim entry without a release. At most one entry leaves per cycle, a release before a victim. A notify that needs no invalidation and waits for nothing is released in the cycle after its entry is taken. The address match is made in D2 against the tracker registers, which already hold the entry that the operation one cycle ahead took, and it leaves out an entry leaving in the same cycle, since nothing would clear the link later. The link id of an invalidation is the entry index. The depth is ``INV_TRACKER_DEPTH``, planned at 32 with 16 to 48 accepted. The first synthesis held 125,812 cells (``runs/``), far above the planned 50,000, so the depth is 16, the nearest to that size. The release rate for shared writes is the depth divided by the link round trip of about 18 cycles, so 16 entries release close to one shared write a cycle.
+Every write-notify takes an entry, and so does every victim invalidation. An entry holds the line address (bits 39:4), the sector mask, the notify tag, whether an invalidation is outstanding, and a link to the newest older valid entry of the same line, found by an address match over every entry when the entry is taken. Entries of one line therefore leave in the order they were taken. An entry leaves once its invalidation is acknowledged and the entry it links to has left: a notify entry on ``l2_release``, a victim entry without a release. At most one entry leaves per cycle, a release before a victim. A notify that needs no invalidation and waits for nothing is released in the cycle after its entry is taken. The address match is made in D2 against the tracker registers, which already hold the entry that the operation one cycle ahead took, and it leaves out an entry leaving in the same cycle, since nothing would clear the link later. The link id of an invalidation is the entry index. The depth is ``INV_TRACKER_DEPTH``, planned at 32 with 16 to 48 accepted. The first synthesis held 125,812 cells (``runs/``), far above the planned 50,000, so the depth is 16, the nearest to that size. The release rate for shared writes is the depth divided by the round trip from write-notify to release. With the far L2 acknowledging at once, a shared write-notify alone is released 29 cycles after its handshake, and 63 shared writes to distinct lines offered back to back are released at 0.485 a cycle at depth 16 (bench run ``latency``).
 
 Request tracker
 ~~~~~~~~~~~~~~~
@@ -178,12 +182,14 @@ Latency
 
 Latencies without contention are counted from the cycle in which the port handshake happens, or the flit is on ``rx_flit``, as cycle 0.
 
-=============================================  ==============================================================  ======  ======
-path                                           stages                                                          cycles  target
-=============================================  ==============================================================  ======  ======
-write-notify to INVAL header on ``tx_flit``    port register, queue and D0, D1, D2, packer, flit register      6       7
-ACK header on ``rx_flit`` to ``l2_release``    RX register, decode and tracker, release select, port register  4       5
-=============================================  ==============================================================  ======  ======
+==================================================  ====================================================================  ======  ======
+path                                                stages                                                                cycles  target
+==================================================  ====================================================================  ======  ======
+write-notify to INVAL header on ``tx_flit``         port register, queue and D0, D1, D2, packer, flit register            6       7
+ACK header on ``rx_flit`` to ``l2_release``         RX register, decode and tracker, release select, port register        4       5
+INVAL header on ``rx_flit`` to ``l2_inval_valid``   RX register, parse and response buffer, response path, port register  5
+``l2_iack`` handshake to ACK header on ``tx_flit``  port register, acknowledgment queue, packer, flit register            4
+==================================================  ====================================================================  ======  ======
 
 Clocks, resets and test
 -----------------------

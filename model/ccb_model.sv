@@ -357,6 +357,7 @@ package ccb_model;
   int unsigned released_writes = 0;
   int notify_to_inval = -1;
   int ack_to_release = -1;
+  longint unsigned last_release_wait = 0;
   longint unsigned measure_inval_cycle = 0;
   longint unsigned measure_ack_cycle = 0;
 
@@ -931,6 +932,7 @@ package ccb_model;
         dut_version[key_of(notifies[found].line, sector)] = dut_version_of(notifies[found].line, sector) + 1;
       end
     dut_memory[notifies[found].line] = line_data;
+    last_release_wait = cycle - notifies[found].cycle;
     notifies.delete(found);
     release_log.push_back(cycle);
     release_count++;

@@ -89,9 +89,13 @@ endtask
 
 // one notify at a time to a sector that the far die holds
 task automatic test_latency();
+  localparam int SHARED_LINES = 64;
   int worst_inval;
   int worst_release;
-  watchdog = 8000;
+  line_t shared[SHARED_LINES];
+  longint unsigned shared_start;
+  int unsigned shared_released;
+  watchdog = 16000;
   worst_inval = -1;
   worst_release = -1;
   for (int bank = 0; bank < 4; bank++) begin
@@ -114,6 +118,27 @@ task automatic test_latency();
   end
   $display("FIGURE notify_to_invalidate_cycles %0d", worst_inval);
   $display("FIGURE ack_to_release_cycles %0d", worst_release);
+
+  // shared writes to distinct lines, alone and back to back
+  for (int index = 0; index < SHARED_LINES; index++) begin
+    shared[index] = make_line(0, index % 4, 96 + index / 4, 70);
+    far_read(shared[index], 4'b0001);
+  end
+  cycles(40);
+  if (!ccb_local_l2::notify(shared[0], 4'b0001, 1))
+    fail("no notify tag for the round trip");
+  wait_released("round trip");
+  note($sformatf("shared write alone: notify to release %0d cycles", last_release_wait));
+  cycles(40);
+  shared_start = cycle;
+  shared_released = release_count;
+  for (int index = 1; index < SHARED_LINES; index++)
+    if (!ccb_local_l2::notify(shared[index], 4'b0001, 1))
+      fail($sformatf("no notify tag for shared write %0d", index));
+  wait_released("shared writes");
+  note($sformatf("%0d shared writes to distinct lines released in %0d cycles from the first offer, %0.3f a cycle",
+                 release_count - shared_released, release_log[$] - shared_start,
+                 per_cycle(release_count - shared_released, release_log[$] - shared_start)));
   drain("latency");
 endtask
 
