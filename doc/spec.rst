@@ -78,7 +78,7 @@ total                                             1.55     3.775
 
 That is 3.775 of 4 slots. On the L2 side, ``l2_in0`` carries 0.825 beats per cycle and ``l2_in1`` 0.9 (0.6 acknowledgments per cycle ride in the 0.675 CONT beats). A port beat carries one sector, so single-sector reads are slower: with one READ header per sector each way, the link carries at most 1.25 sectors per cycle in each direction when both dies only read single sectors.
 
-The rate holds for this traffic when no invalidation flows. An INVAL waits at the head of the response path until earlier read data has left the ``l2_in1`` port register, so reads that take directory victims, and the invalidations that they send, lower it.
+The rate holds for this traffic when no invalidation flows. An INVAL waits at the head of the response path until earlier read data has left the ``l2_in1`` port register, so reads that take directory victims, and the invalidations that they send, lower it. With the workload's lines spread over 128 bank and set pairs of 16 lines each (testbench option ``+workload_sets=128``), so that presence sets take victims once a set holds eight lines, the testbench measures 1.397 sectors per cycle leaving the bridge and 1.500 arriving.
 
 Units
 -----

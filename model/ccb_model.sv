@@ -206,7 +206,14 @@ package ccb_model;
   endfunction
 
   // the k-th line of a serial that visits every bank and set before reusing one
+  // with workload_sets set, the lines cycle through that many bank and set pairs, 16 lines each, so
+  // that presence sets take directory victims once a set holds eight
+  int workload_sets = 0;
+
   function automatic line_t sequence_line(input bit far_home, input int region, input int index);
+    if (workload_sets > 0)
+      return make_line(far_home, (index % workload_sets) % 4, (index % workload_sets) / 4,
+                       region * 4096 + (index / workload_sets) % 16);
     return make_line(far_home, index % 4, (index / 4) % 256, region * 4096 + index / 1024);
   endfunction
 

@@ -517,6 +517,8 @@ module ccb_tb;
       ;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    if ($value$plusargs("workload_sets=%d", workload_sets))
+      ;
     trace = $test$plusargs("trace");
     for (int index = 0; index < PHY_REGISTERS; index++)
       phy_registers[index] = mix({32'h0000_0ace, 32'(index)});

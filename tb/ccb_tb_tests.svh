@@ -39,7 +39,9 @@ task automatic test_workload();
   int unsigned ack_start;
   real egress;
   real ingress;
+  string figure;
   watchdog = 16000;
+  figure = workload_sets > 0 ? "victims_" : "";
   paced = 1;
   paced_region = 3;
   max_dut_requests = 200;
@@ -59,12 +61,12 @@ task automatic test_workload();
     cycles(1);
   egress = per_cycle(ccb_far_link::egress_sectors, window_end - window_start);
   ingress = per_cycle(ccb_far_link::ingress_slots, window_end - window_start) / 2.0;
-  $display("FIGURE egress_sectors_per_cycle %0.3f", egress);
-  $display("FIGURE ingress_sectors_per_cycle %0.3f", ingress);
-  $display("FIGURE full_start_ns %0.1f", real'(window_start) * period_ns);
-  $display("FIGURE full_end_ns %0.1f", real'(window_end) * period_ns);
-  $display("FIGURE l2_in1_beats_per_cycle %0.3f", per_cycle(in1_beats - in1_start, window_end - window_start));
-  $display("FIGURE l2_in1_ack_beats_per_cycle %0.3f", per_cycle(in1_ack_beats - in1_ack_start, window_end - window_start));
+  $display("FIGURE %segress_sectors_per_cycle %0.3f", figure, egress);
+  $display("FIGURE %singress_sectors_per_cycle %0.3f", figure, ingress);
+  $display("FIGURE %sfull_start_ns %0.1f", figure, real'(window_start) * period_ns);
+  $display("FIGURE %sfull_end_ns %0.1f", figure, real'(window_end) * period_ns);
+  $display("FIGURE %sl2_in1_beats_per_cycle %0.3f", figure, per_cycle(in1_beats - in1_start, window_end - window_start));
+  $display("FIGURE %sl2_in1_ack_beats_per_cycle %0.3f", figure, per_cycle(in1_ack_beats - in1_ack_start, window_end - window_start));
   if (ack_entries_in_cont - cont_start < ack_entries_in_ack - ack_start)
     fail($sformatf("l2_in1 carried %0d acknowledgments in CONT beats and %0d in ACK beats under read traffic",
                    ack_entries_in_cont - cont_start, ack_entries_in_ack - ack_start));
@@ -80,8 +82,8 @@ task automatic test_workload();
   // idle link with the clock running
   ccb_far_link::idle_start = cycle + 20;
   ccb_far_link::idle_end = cycle + 1020;
-  $display("FIGURE idle_start_ns %0.1f", real'(cycle + 20) * period_ns);
-  $display("FIGURE idle_end_ns %0.1f", real'(cycle + 1020) * period_ns);
+  $display("FIGURE %sidle_start_ns %0.1f", figure, real'(cycle + 20) * period_ns);
+  $display("FIGURE %sidle_end_ns %0.1f", figure, real'(cycle + 1020) * period_ns);
   cycles(1030);
   if (ccb_far_link::idle_violations != 0)
     fail($sformatf("dut sent %0d flits that are not idle with the link at rest", ccb_far_link::idle_violations));
