@@ -48,6 +48,7 @@ package ccb_far_l2;
   logic [3:0] link_mask[256];
   int response_left = 0;
   delayed_ack_t delayed_acks[$];
+  logic [8:0] held_inval_acks[$];
   message_t directed[$];
 
   // paced workload
@@ -74,6 +75,7 @@ package ccb_far_l2;
       link_kind[index] = KIND_FREE;
     response_left = 0;
     delayed_acks.delete();
+    held_inval_acks.delete();
     directed.delete();
     write_credit = 0;
     read_credit = 0;
@@ -90,7 +92,8 @@ package ccb_far_l2;
 
   function automatic bit idle();
     return outstanding() == 0 && pending_writes.size() == 0 && waiting_writes.size() == 0 && deferred_reads.size() == 0 &&
-           directed.size() == 0 && delayed_acks.size() == 0 && tx_requests.size() == 0 && tx_responses.size() == 0 &&
+           directed.size() == 0 && delayed_acks.size() == 0 && held_inval_acks.size() == 0 && tx_requests.size() == 0 &&
+           tx_responses.size() == 0 &&
            staged_responses.size() == 0 && held_answers.size() == 0 &&
            tx_acks.size() == 0 && rx_requests.size() == 0 && rx_responses.size() == 0;
   endfunction
@@ -256,6 +259,7 @@ package ccb_far_l2;
     record.header = message.header;
     record.data = message.data[0];
     record.serial = 0;
+    record.reading = 4'b0000;
     far_requests.push_back(record);
   endfunction
 
@@ -443,7 +447,10 @@ package ccb_far_l2;
       delay = 0;
       if (inval_ack_delay.exists(key_of(line, lowest_sector(mask))))
         delay = inval_ack_delay[key_of(line, lowest_sector(mask))];
-      queue_ack({LINK_KIND_INVAL, 8'(id)}, delay);
+      if (hold_far_inval_acks)
+        held_inval_acks.push_back({LINK_KIND_INVAL, 8'(id)});
+      else
+        queue_ack({LINK_KIND_INVAL, 8'(id)}, delay);
       return;
     end
     if (link_kind[id] != KIND_READ || link_line[id] != hdr_addr(response.header) || link_mask[id] != mask) begin
@@ -474,6 +481,9 @@ package ccb_far_l2;
       held_answers.delete(pick);
     end
     take_response();
+    if (!hold_far_inval_acks)
+      while (held_inval_acks.size() > 0)
+        void'(release_inval_ack());
 
     // reads held behind a far write
     for (int index = 0; index < deferred_reads.size(); index++)
@@ -520,6 +530,14 @@ package ccb_far_l2;
         generate_traffic();
     end
     generate_local_writes();
+  endfunction
+
+  // the oldest held acknowledgment of an invalidation leaves
+  function automatic bit release_inval_ack();
+    if (held_inval_acks.size() == 0)
+      return 0;
+    queue_ack(held_inval_acks.pop_front());
+    return 1;
   endfunction
 
   // requests that a test asks of the far die

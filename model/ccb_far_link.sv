@@ -157,8 +157,9 @@ package ccb_far_link;
       fail($sformatf("dut sent opcode %0d on the link (header %016h)", op, header));
       return;
     end
+    // an EVICT whose every sector the bridge held back arrives with an empty mask, and its mask is checked against the L2's
     case (op)
-      OP_READ, OP_RDATA, OP_INVAL, OP_EVICT:
+      OP_READ, OP_RDATA, OP_INVAL:
         if (mask == 4'b0000)
           fail($sformatf("dut sent a header with an empty mask (%016h)", header));
       OP_WRITE, OP_REDUCE:

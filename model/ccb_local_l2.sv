@@ -111,6 +111,7 @@ package ccb_local_l2;
     if (tag < 0 || mask == 4'b0000)
       return 0;
     tag_kind[tag] = KIND_READ;
+    tag_issued[tag] = 0;
     tag_line[tag] = line;
     tag_mask[tag] = mask;
     read_expect_valid[tag] = 0;
@@ -199,7 +200,12 @@ package ccb_local_l2;
     line = far_home_lines[$urandom_range(0, far_home_lines.size() - 1)];
     pick = $urandom_range(0, 999);
     if (pick < dut_read_per_mille) begin
-      void'(read(line, random_mask(readable(line))));
+      logic [3:0] allowed;
+      allowed = readable(line);
+      if (dut_reread_per_mille > 0)
+        if ($urandom_range(0, 999) < dut_reread_per_mille)
+          allowed = ~dut_reading_mask(line);
+      void'(read(line, random_mask(allowed)));
       return;
     end
     pick -= dut_read_per_mille;

@@ -20,11 +20,20 @@ package ccb_model;
     line_data_t data;
   } cached_t;
 
+  // reading: for an EVICT, the sectors of READs of its line outstanding at its l2_out0 handshake
   typedef struct packed {
     logic [HDR_BITS-1:0] header;
     sector_t data;
     longint unsigned serial;
+    logic [3:0] reading;
   } request_t;
+
+  typedef struct packed {
+    line_t line;
+    logic [3:0] sent;
+    logic [3:0] arrived;
+    logic [3:0] reading;
+  } evict_t;
 
   typedef struct packed {
     logic [7:0] tag;
@@ -224,6 +233,9 @@ package ccb_model;
   int far_local_write_per_mille = 0;
   int far_requests_per_cycle = 1;
 
+  // share of the dut's random reads that may include sectors its L2 holds
+  int dut_reread_per_mille = 0;
+
   // workload rates in sectors per 1000 cycles, paced exactly
   bit paced = 0;
   int paced_write_rate = 600;
@@ -248,6 +260,7 @@ package ccb_model;
   bit far_request_drain = 1;
   bit far_response_drain = 1;
   int far_ack_delay = 0;
+  bit hold_far_inval_acks = 0;
   bit hold_home_reads = 0;
   line_t held_read_line = '0;
   bit hold_home_acks = 0;
@@ -281,6 +294,7 @@ package ccb_model;
   longint unsigned sector_waiting[sector_key_t][$];
 
   int tag_kind[256];
+  bit tag_issued[256];
   line_t tag_line[256];
   logic [3:0] tag_mask[256];
   logic [2:0] tag_operator[256];
@@ -343,6 +357,8 @@ package ccb_model;
   } merge_t;
 
   merge_t merge_log[$];
+  evict_t evict_log[$];
+  int unsigned evicts_narrowed = 0;
   longint unsigned reduce_cycles[logic [7:0]][$];
   int unsigned matched_inval_count = 0;
   int unsigned merged_groups = 0;
@@ -434,6 +450,7 @@ package ccb_model;
     reduce_groups_acked.delete();
     for (int index = 0; index < 256; index++) begin
       tag_kind[index] = KIND_FREE;
+      tag_issued[index] = 0;
       tag_far_acked[index] = 0;
       reduce_issued[index] = 0;
       reduce_made[index] = 0;
@@ -453,6 +470,7 @@ package ccb_model;
     parity_sets.delete();
     set_handover_cycle.delete();
     merge_log.delete();
+    evict_log.delete();
     reduce_cycles.delete();
     victim_ids.delete();
     inval_count = 0;
@@ -505,6 +523,16 @@ package ccb_model;
     return operand;
   endfunction
 
+  // sectors of the L2's READs of a line that have passed l2_out0 and not yet completed on l2_in1
+  function automatic logic [3:0] reads_outstanding(input line_t line);
+    logic [3:0] mask;
+    mask = 4'b0000;
+    for (int tag = 0; tag < 256; tag++)
+      if (tag_kind[tag] == KIND_READ && tag_issued[tag] && tag_line[tag] == line)
+        mask |= tag_mask[tag];
+    return mask;
+  endfunction
+
   function automatic void dut_request_issued(input logic [HDR_BITS-1:0] header, input sector_t data);
     request_t request;
     logic [7:0] tag;
@@ -515,6 +543,16 @@ package ccb_model;
     request.header = header;
     request.data = data;
     request.serial = dut_sequence;
+    request.reading = 4'b0000;
+    if (hdr_op(header) == OP_READ)
+      tag_issued[tag] = 1;
+
+    // The L2 gives up the sectors at the handshake, so read data that completed while the EVICT queued is dropped too.
+    if (hdr_op(header) == OP_EVICT) begin
+      request.reading = reads_outstanding(line);
+      if (dut_cache.exists(line))
+        dut_cache[line].valid &= ~hdr_mask(header);
+    end
     if (hdr_op(header) == OP_REDUCE) begin
       reduce_cycles[tag].push_back(cycle);
       reduce_operands[tag].push_back(data);
@@ -567,6 +605,27 @@ package ccb_model;
       return;
     end
     expected = dut_requests.pop_front();
+
+    // An EVICT may arrive narrowed, down to an empty mask, and must leave out the sectors of a READ of its line that was
+    // outstanding at its l2_out0 handshake, or the home die would drop the presence of the copy that READ brings.
+    if (hdr_op(header) == OP_EVICT && hdr_op(expected.header) == OP_EVICT && hdr_addr(header) == hdr_addr(expected.header) &&
+        hdr_aux(header) == hdr_aux(expected.header)) begin
+      evict_t record;
+      record.line = hdr_addr(header);
+      record.sent = hdr_mask(expected.header);
+      record.arrived = hdr_mask(header);
+      record.reading = expected.reading;
+      evict_log.push_back(record);
+      if ((record.arrived & ~record.sent) != 4'b0000)
+        fail($sformatf("EVICT of line %s arrived with mask %b, the L2 evicted only %b", line_name(record.line), record.arrived,
+                       record.sent));
+      if ((record.arrived & record.reading) != 4'b0000)
+        fail($sformatf("EVICT of line %s arrived with mask %b, which clears sectors %b of a READ outstanding at its l2_out0 handshake",
+                       line_name(record.line), record.arrived, record.arrived & record.reading));
+      if (record.arrived != record.sent)
+        evicts_narrowed++;
+      return;
+    end
     if (hdr_op(header) != hdr_op(expected.header) || hdr_addr(header) != hdr_addr(expected.header) ||
         hdr_mask(header) != hdr_mask(expected.header) || hdr_aux(header) != hdr_aux(expected.header)) begin
       fail($sformatf("far die received request %016h, expected %016h next", header, expected.header));

@@ -78,6 +78,7 @@ module ccb_requester_l2
     incomplete_rdata.delete(read_response_sequence[tag]);
     dut_reading[tag_line[tag]] = dut_reading_mask(tag_line[tag]) & ~tag_mask[tag];
     tag_kind[tag] = KIND_FREE;
+    tag_issued[tag] = 0;
     completed_dut_requests++;
   endfunction
 
