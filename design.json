@@ -79,13 +79,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,evict_during_read",
       "+test=collide",
       "+test=atomic",
       "+test=backpressure",
       "+test=directory",
       "+test=packing",
-      "+test=apb",
+      "+test=apb,tracker_refill",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=far_reset",

@@ -8,8 +8,11 @@ module ccb_tb;
   real period_ns = 1.0;
   real pclk_half_ns = 5.0035;
   string test = "workload";
+  string tests[$];
+  string running = "";
   int seed = 1;
   longint unsigned watchdog = 20000;
+  longint unsigned test_start = 0;
 
   logic clk = 0;
   logic pclk = 0;
@@ -178,9 +181,9 @@ module ccb_tb;
 
   // watchdog
   always @(negedge clk)
-    if (cycle > watchdog || errors > error_limit) begin
-      if (cycle > watchdog)
-        fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog));
+    if (cycle > test_start + watchdog || errors > error_limit) begin
+      if (cycle > test_start + watchdog)
+        fail($sformatf("watchdog: test %s still running after %0d cycles", running, watchdog));
       verdict();
     end
 
@@ -311,6 +314,7 @@ module ccb_tb;
     far_evict_per_mille = 0;
     far_local_write_per_mille = 0;
     far_requests_per_cycle = 1;
+    dut_reread_per_mille = 0;
     paced = 0;
     in0_ready_percent = 100;
     in1_ready_percent = 100;
@@ -323,6 +327,7 @@ module ccb_tb;
     far_request_drain = 1;
     far_response_drain = 1;
     far_ack_delay = 0;
+    hold_far_inval_acks = 0;
     hold_home_reads = 0;
     hold_home_acks = 0;
     hold_far_answers = 0;
@@ -350,6 +355,7 @@ module ccb_tb;
     stall_percent = 0;
     far_request_drain = 1;
     far_response_drain = 1;
+    hold_far_inval_acks = 0;
     hold_home_reads = 0;
     hold_home_acks = 0;
     hold_far_answers = 0;
@@ -525,31 +531,49 @@ module ccb_tb;
     reset_transactions();
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
 
+    // a run may hold several tests, separated by commas, each after a link reset of its own
+    begin
+      int first;
+      first = 0;
+      for (int index = 0; index <= test.len(); index++)
+        if (index == test.len() || test[index] == ",") begin
+          tests.push_back(test.substr(first, index - 1));
+          first = index + 1;
+        end
+    end
+
     // power-up: both dies and the APB domain leave reset
     repeat (20) @(negedge pclk);
     preset_n = 1;
-    case (test)
-      "far_reset": ;
-      default: begin
+    foreach (tests[index]) begin
+      running = tests[index];
+      if (index > 0) begin
+        note($sformatf("test %s", running));
+        defaults();
+        test_start = cycle;
+      end
+      if (running != "far_reset") begin
         link_reset(0);
         wait_link("start");
       end
-    endcase
 
-    case (test)
-      "workload": test_workload();
-      "latency": test_latency();
-      "collide": test_collide();
-      "atomic": test_atomic();
-      "backpressure": test_backpressure();
-      "directory": test_directory();
-      "packing": test_packing();
-      "apb": test_apb();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "far_reset": test_far_reset();
-      default: fail($sformatf("no test named %s", test));
-    endcase
+      case (running)
+        "workload": test_workload();
+        "latency": test_latency();
+        "collide": test_collide();
+        "atomic": test_atomic();
+        "backpressure": test_backpressure();
+        "directory": test_directory();
+        "packing": test_packing();
+        "apb": test_apb();
+        "reset_core": test_reset_core();
+        "reset_apb": test_reset_apb();
+        "far_reset": test_far_reset();
+        "evict_during_read": test_evict_during_read();
+        "tracker_refill": test_tracker_refill();
+        default: fail($sformatf("no test named %s", running));
+      endcase
+    end
     verdict();
   end
 

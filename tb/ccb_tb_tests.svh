@@ -6,6 +6,9 @@ localparam logic [11:0] ADDR_INVAL_COUNT = 12'h108;
 localparam logic [11:0] ADDR_RELEASE_COUNT = 12'h10C;
 localparam logic [11:0] ADDR_WINDOW = 12'h800;
 
+// ccb's default, since the bench builds it without parameters and cannot read them
+localparam int INV_TRACKER_DEPTH = 16;
+
 // STATUS and the counters at rest
 task automatic check_registers(input string what);
   logic [31:0] value;
@@ -696,6 +699,65 @@ task automatic test_directory();
   drain("directory");
 endtask
 
+// write-notifies against a full invalidation tracker, whose entries are freed one acknowledgment at a time
+task automatic test_tracker_refill();
+  localparam int WAITING = 4;
+  line_t lines[INV_TRACKER_DEPTH + WAITING];
+  watchdog = 10000;
+  home_read_delay = 0;
+
+  // the far die holds sector 0 of lines in different sets
+  foreach (lines[index]) begin
+    lines[index] = make_line(0, index % 4, 40 + index, 990);
+    ccb_far_l2::ask(OP_READ, lines[index], 4'b0001, 3'd0);
+  end
+  foreach (lines[index])
+    wait_far_installed(lines[index], 4'b0001);
+  cycles(40);
+
+  // notifies of whole lines 12 cycles apart, with every acknowledgment held at the far die
+  hold_far_inval_acks = 1;
+  foreach (lines[index])
+    void'(ccb_local_l2::notify(lines[index], 4'b1111, 1, 0, 12 * index));
+  cycles(12 * $size(lines) + 80);
+  check_tracker("acknowledgments held", INV_TRACKER_DEPTH, 0);
+
+  // each acknowledgment lets the next waiting notify take the freed entry
+  for (int returned = 1; returned <= WAITING; returned++) begin
+    void'(ccb_far_l2::release_inval_ack());
+    cycles(80);
+    check_tracker($sformatf("%0d acknowledgments returned", returned), INV_TRACKER_DEPTH + returned, returned);
+  end
+
+  // with no notify left waiting, a freed entry stays free
+  void'(ccb_far_l2::release_inval_ack());
+  cycles(80);
+  check_tracker("a free entry", INV_TRACKER_DEPTH + WAITING, WAITING + 1);
+
+  hold_far_inval_acks = 0;
+  wait_released("tracker refill");
+  if (release_count != $size(lines))
+    fail($sformatf("%0d notifies gave %0d releases", $size(lines), release_count));
+  drain("tracker refill");
+endtask
+
+// invalidations sent and releases so far, against the far die's count, INVAL_COUNT and STATUS[3]
+task automatic check_tracker(input string what, input int sent, input int released);
+  logic [31:0] value;
+  int outstanding;
+  outstanding = sent - released;
+  if (inval_count != sent)
+    fail($sformatf("%s: %0d invalidations reached the far die, expected %0d", what, inval_count, sent));
+  if (release_count != released)
+    fail($sformatf("%s: %0d writes released, expected %0d", what, release_count, released));
+  apb_read(ADDR_INVAL_COUNT, value);
+  if (value != sent)
+    fail($sformatf("%s: INVAL_COUNT reads %0d, expected %0d", what, value, sent));
+  apb_read(ADDR_STATUS, value);
+  if (value[3] != (outstanding == INV_TRACKER_DEPTH))
+    fail($sformatf("%s: STATUS reads %08h with %0d of %0d tracker entries taken", what, value, outstanding, INV_TRACKER_DEPTH));
+endtask
+
 // order between read data and invalidations, and between notifies of one line
 task automatic meeting_cases();
   line_t line;
@@ -780,6 +842,134 @@ function automatic int requester_tag(input line_t line);
       return tag;
   return -1;
 endfunction
+
+// EVICTs of the dut's L2 while its own READ of the line is outstanding
+task automatic test_evict_during_read();
+  line_t line;
+  bit arrived;
+  int before_last_beat;
+  int after_last_beat;
+  watchdog = 12000;
+  before_last_beat = 0;
+  after_last_beat = 0;
+
+  // An EVICT with no READ outstanding may still arrive narrowed, since the bridge tracks READs by groups of lines and
+  // need not forget a group at once. Its mask is reported for the record.
+  line = make_line(1, 0, 30, 710);
+  void'(ccb_local_l2::read(line, 4'b0011));
+  wait_dut_idle("evict at rest, read");
+  cycles(60);
+  ccb_local_l2::evict(line, 4'b0001);
+  wait_evict_arrived(line, arrived);
+  if (arrived)
+    note($sformatf("with no READ outstanding for 60 cycles, an EVICT of line %s sector 0 arrived with mask %b",
+                   line_name(line), evict_log[$].arrived));
+  far_write_done(line, 4'b0011);
+
+  // The L2 reads sectors that it holds again and drops them while l2_in1 holds the read data back. The far write that
+  // follows must reach the copy that the read data brings.
+  for (int round = 0; round < 3; round++) begin
+    logic [3:0] held;
+    logic [3:0] reread;
+    logic [3:0] dropped;
+    held = (round == 2) ? 4'b0011 : 4'b0001;
+    reread = (round == 2) ? 4'b1110 : 4'b1111;
+    dropped = held;
+    line = make_line(1, round + 1, 31 + round, 720 + round);
+    void'(ccb_local_l2::read(line, held));
+    wait_dut_idle("evict during read, first read");
+    cycles(20);
+    in1_ready_percent = 0;
+    reread_then_evict(line, reread, dropped, round == 1 ? 4 : 18);
+    cycles(100);
+    in1_ready_percent = 100;
+    wait_dut_idle("evict during read, read data");
+    if (dut_holds(line) != ((held & ~dropped) | reread))
+      fail($sformatf("after the read of line %s the L2 holds sectors %b, expected %b", line_name(line), dut_holds(line),
+                     (held & ~dropped) | reread));
+    cycles(25);
+    far_write_done(line, 4'b1111);
+  end
+
+  // The EVICT reaches l2_out0 from the cycle in which l2_in1 takes the read data to a few cycles after its last beat.
+  for (int offset = 0; offset < 8; offset++) begin
+    int tag;
+    line = make_line(1, offset % 4, 40 + offset, 730 + offset);
+    void'(ccb_local_l2::read(line, 4'b0001));
+    wait_dut_idle("evict at the last beat, first read");
+    in1_ready_percent = 0;
+    void'(ccb_local_l2::read(line, 4'b1111));
+    tag = requester_tag(line);
+    while (tag >= 0 && !read_expect_valid[tag])
+      cycles(1);
+    cycles(30);
+    ccb_local_l2::evict(line, 4'b0001, offset);
+    in1_ready_percent = 100;
+    wait_dut_idle("evict at the last beat, read data");
+    wait_evict_arrived(line, arrived);
+    if (arrived) begin
+      if (evict_log[$].reading != 4'b0000)
+        before_last_beat++;
+      else
+        after_last_beat++;
+    end
+    cycles(25);
+    far_write_done(line, 4'b1111);
+  end
+
+  if (before_last_beat == 0 || after_last_beat == 0)
+    fail($sformatf("of the EVICTs around the last beat of read data, %0d left l2_out0 before it and %0d after it",
+                   before_last_beat, after_last_beat));
+  note($sformatf("%0d EVICTs reached the far die, %0d of them with a narrower mask than the L2 sent", evict_log.size(),
+                 evicts_narrowed));
+  drain("evict during read");
+endtask
+
+// a READ of the line whose l2_out0 handshake is followed, after spacing cycles, by an EVICT of dropped
+task automatic reread_then_evict(input line_t line, input logic [3:0] reread, input logic [3:0] dropped, input int spacing);
+  int tag;
+  bit arrived;
+  longint unsigned start;
+  void'(ccb_local_l2::read(line, reread));
+  tag = requester_tag(line);
+  start = cycle;
+  while (tag >= 0 && !tag_issued[tag] && cycle < start + 200)
+    cycles(1);
+  cycles(spacing - 1);
+  ccb_local_l2::evict(line, dropped);
+  wait_evict_arrived(line, arrived);
+  if (arrived)
+    if ((evict_log[$].reading & reread) != reread)
+      fail($sformatf("the EVICT of line %s left l2_out0 after its READ had completed", line_name(line)));
+endtask
+
+function automatic bit last_evict_of(input line_t line);
+  if (evict_log.size() == 0)
+    return 0;
+  return evict_log[$].line == line;
+endfunction
+
+// returns 1 once the EVICT of line is the newest at the far die
+task automatic wait_evict_arrived(input line_t line, output bit arrived);
+  longint unsigned start;
+  start = cycle;
+  while (!last_evict_of(line) && cycle < start + 300)
+    cycles(1);
+  arrived = last_evict_of(line);
+  if (!arrived)
+    fail($sformatf("the EVICT of line %s never reached the far die", line_name(line)));
+endtask
+
+// a write of the far die's own L2, released once every copy it invalidates is gone
+task automatic far_write_done(input line_t line, input logic [3:0] mask);
+  longint unsigned start;
+  ccb_far_l2::local_write(line, mask);
+  start = cycle;
+  while ((ccb_far_l2::waiting_writes.size() > 0 || ccb_far_l2::pending_writes.size() > 0) && cycle < start + 1000)
+    cycles(1);
+  if (ccb_far_l2::waiting_writes.size() > 0 || ccb_far_l2::pending_writes.size() > 0)
+    fail($sformatf("the far write of line %s was never applied", line_name(line)));
+endtask
 
 // the densest legal flits from the far die
 task automatic test_packing();
