@@ -88,7 +88,7 @@ Reductions with the same line, sector, operator and tag that arrive within the m
 
 The home L2 receives far requests on ``l2_in0`` with the link id in ``id``, and must return that id unchanged in its response on ``l2_out1``. EVICT notices stop at the bridge's directory and never reach ``l2_in0``.
 
-An EVICT taken on ``l2_out0`` while a READ of the same line is outstanding leaves the bridge without the sectors of that READ, so the home directory keeps them present and a later write-notify invalidates them. A READ is outstanding from its ``l2_out0`` handshake up to and including the cycle of the ``l2_in1`` handshake of its RDATA's last beat. The bridge counts outstanding READs in four groups of lines (address bits 5:4), so it may also leave out the sectors of READs of other lines in the same group. An EVICT left with no sector is sent with an empty mask, and the home directory applies it as no change. A sector kept present costs at most an invalidation, which the L2 acknowledges with no change (rule 5).
+An EVICT taken on ``l2_out0`` while a READ of the same line is outstanding leaves the bridge without the sectors of that READ, so the home directory keeps them present and a later write-notify invalidates them. A READ is outstanding from its ``l2_out0`` handshake up to and including the cycle of the ``l2_in1`` handshake of its RDATA's last beat. The bridge counts outstanding READs in four groups of lines (address bits 5:4), so it may also leave out the sectors of READs of other lines in the same group, and every sector of an EVICT taken on ``l2_out0`` before the last beat of a READ of that group completed. An EVICT left with no sector is sent with an empty mask, and the home directory applies it as no change. A sector kept present costs at most an invalidation, which the L2 acknowledges with no change (rule 5).
 
 Responses (``l2_out1``, ``l2_in1``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

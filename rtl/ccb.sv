@@ -582,6 +582,7 @@ module ccb
     .o0_valid       (o0_valid),
     .o0_ready       (o0_ready),
     .o0_beat        (o0_beat),
+    .o0_skid        (~l2_out0_ready),
     .free_valid     (free_valid),
     .free_id        (free_id),
     .alloc_request  (alloc_request),

@@ -9,6 +9,7 @@ module ccb_evict_filter
 
   // request path head
   input  logic                head_load,
+  input  logic [1:0]          path_beats,
   input  logic                read_sent,
   input  logic [HDR_BITS-1:0] head_header,
   output logic [3:0]          evict_mask,
@@ -67,8 +68,7 @@ module ccb_evict_filter
   assign read_group = head_header[GROUP_LSB +: GROUP_BITS];
 
   // an RDATA that completes after an EVICT was taken on l2_out0 but before the EVICT reaches the head must
-  // still filter it. At most three such beats are behind the completion (head and both port entries), so the
-  // group stays closed for the next three beats to load.
+  // still filter it, so the group stays closed until the beats then between the pins and the head have loaded.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic                 read_up;
     logic                 read_down;
@@ -90,7 +90,7 @@ module ccb_evict_filter
         else if (read_up)
           sectors[g] <= sectors[g] | hdr_mask(head_header);
         if (read_down)
-          recent[g] <= 2'd3;
+          recent[g] <= path_beats;
         else if (head_load & (recent[g] != 2'd0))
           recent[g] <= recent[g] - 2'd1;
       end

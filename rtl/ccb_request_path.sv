@@ -12,6 +12,7 @@ module ccb_request_path
   input  logic                   o0_valid,
   output logic                   o0_ready,
   input  logic [BEAT_BITS-1:0]   o0_beat,
+  input  logic                   o0_skid,
 
   // request tracker
   input  logic                   free_valid,
@@ -97,6 +98,7 @@ module ccb_request_path
     .rst         (rst),
     .wake        (filter_wake),
     .head_load   (load_valid),
+    .path_beats  (2'(head_valid) + 2'(o0_valid) + 2'(o0_skid)),
     .read_sent   (read_sent),
     .head_header (head_header),
     .evict_mask  (evict_mask),

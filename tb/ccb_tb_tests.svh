@@ -880,16 +880,15 @@ task automatic test_evict_during_read();
   before_last_beat = 0;
   after_last_beat = 0;
 
-  // An EVICT with no READ outstanding may still arrive narrowed, since the bridge tracks READs by groups of lines and
-  // need not forget a group at once. Its mask is reported for the record.
+  // with no READ outstanding and the request path idle, an EVICT keeps every sector
   line = make_line(1, 0, 30, 710);
   void'(ccb_local_l2::read(line, 4'b0011));
   wait_dut_idle("evict at rest, read");
   cycles(60);
   ccb_local_l2::evict(line, 4'b0001);
   wait_evict_arrived(line, arrived);
-  if (arrived)
-    note($sformatf("with no READ outstanding for 60 cycles, an EVICT of line %s sector 0 arrived with mask %b",
+  if (arrived && evict_log[$].arrived != 4'b0001)
+    fail($sformatf("with no READ outstanding for 60 cycles, an EVICT of line %s sector 0 arrived with mask %b",
                    line_name(line), evict_log[$].arrived));
   far_write_done(line, 4'b0011);
 
