@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of ``ccb`` was reviewed before design work against the requirements alone, by working concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards). A second review of the plan added cases N1 to N6, and the protocol model and the testbench found M1 during design, which changed the architecture and is entered here in the same way. Every fault below was shown by a failing case, and the plan and the specification were changed as stated. No requirement was eased.
+The plan of ``ccb`` was reviewed before design work against the requirements alone, by working concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards). A second review of the plan added cases N1 to N6, and the protocol model and the testbench found M1 during design, which changed the architecture and is entered here in the same way. Cases F1 and F2 were found in the frozen RTL by working cases from the ports, and their repair (the EVICT filter of the request path, and the directory's room for operations in flight) is entered in the same way. Every fault below was shown by a failing case, and the plan and the specification were changed as stated. No requirement was eased.
 
 Status gives the state of the test or run that covers the case, at the commit named in ``README.md``.
 
@@ -122,4 +122,16 @@ Status gives the state of the test or run that covers the case, at the commit na
      - serious
      - A small order queue at the port registers records whether a presence set or a notify was handed over first, and the directory takes the two sources in that order.
      - message model (fault 6); bench runs ``collide`` and ``reset_core``, and the seeded ``collide`` run that first showed it
+     - passes
+   * - F1
+     - The requesting L2 holds sector 0 of line X, sends READ X of all four sectors, then drops sector 0 and sends EVICT X of sector 0 while ``l2_in1`` holds the read data back. The home directory applies the EVICT after the READ's presence set and clears sector 0, the read data then installs it at the requesting die, and a later write-notify invalidates sectors 1 to 3 only and is released with the far copy of sector 0 live.
+     - serious
+     - The requesting bridge removes from an EVICT the sectors of its READs still outstanding, counted by group of lines, so the home keeps them present (specification, Request path).
+     - bench run ``latency,evict_during_read``
+     - passes
+   * - F2
+     - With 16 tracker entries and acknowledgments held back, write-notifies to 20 shared lines leave only 13 invalidations, because the directory issued only with four entries free whether or not a lookup was in flight, and ``STATUS[3]`` reads full with three entries free.
+     - minor
+     - The directory issues while the free entries outnumber the operations in D1 and D2, and the response queue likewise, so every entry can be taken.
+     - bench run ``apb,tracker_refill``
      - passes
