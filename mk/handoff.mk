@@ -88,6 +88,17 @@ $(HANDOFF_BUILD)/lib/ccb_%.lib: $(HANDOFF_NETLIST) $(HANDOFF_BUILD)/spef/ccb_%.s
 	  $(HANDOFF_STA) flow/handoff/liberty.tcl > $(HANDOFF_BUILD)/lib/ccb_$*.log 2>&1
 	mv $@.new $@
 
+# hold models, one session a corner
+# The models above hold each output's clock-to-output from the late clock
+# arrival, which reads an output's hold optimistic at the top. Each hold model
+# is its corner's model with those arcs moved to the early arrival.
+HANDOFF_HOLD_LIB = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/lib/ccb_$(corner)_hold.lib)
+
+$(HANDOFF_BUILD)/lib/ccb_%_hold.lib: $(HANDOFF_BUILD)/lib/ccb_%.lib flow/handoff/liberty_hold.tcl flow/handoff/load.tcl
+	$(call handoff_sta_env,$*) HANDOFF_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_SPEF_ONCE=1 HANDOFF_CORNER=$* HANDOFF_LATE_LIB=$< HANDOFF_LIB=$@.new \
+	  $(HANDOFF_STA) flow/handoff/liberty_hold.tcl > $(HANDOFF_BUILD)/lib/ccb_$*_hold.log 2>&1
+	mv $@.new $@
+
 # abstract, netlists and layout
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_BUILD)/,ccb.lef ccb.v ccb_lvs.v)
 
@@ -106,7 +117,7 @@ $(HANDOFF_BUILD)/ccb.gds: $(HANDOFF_GDS)
 
 .PHONY: handoff check-handoff check-handoff-bad flat-timing
 
-handoff: $(HANDOFF_BUILD)/ccb.gds $(HANDOFF_VIEWS) $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_MODE_SDC)
+handoff: $(HANDOFF_BUILD)/ccb.gds $(HANDOFF_VIEWS) $(HANDOFF_LIB) $(HANDOFF_HOLD_LIB) $(HANDOFF_SPEF) $(HANDOFF_MODE_SDC)
 
 # the views read back: pins, layers and each port's timing through the Liberty
 HANDOFF_CHECK = python3 checks/handoff/check_views.py --build $(HANDOFF_BUILD) --corners '$(HANDOFF_CORNERS)' \
