@@ -6,21 +6,15 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 
-# Each port's worst slack through the Liberty model in a one-instance top must
-# match the flat timing of the same port within TOLERANCE_PS. Both sides are
-# timed without derates (write_timing_model sets them aside), from the same
-# clocks, budgets and uncertainty, and at no port load, so any difference is
-# the model's. On run full-6 the inputs and the outputs' setup matched to
-# 0.01 ps, and 1 ps stays well below any cell delay, so an arc that moves by a
-# cell fails. The bounds from the resets (set_max_delay) are no clock's budget
-# and are left out.
+# Each port's worst slack through the Liberty models in a one-instance top must
+# match the flat timing of the same port within TOLERANCE_PS, setup through
+# ccb_CORNER.lib and hold through ccb_CORNER_hold.lib. Both sides are timed
+# without derates (write_timing_model sets them aside), from the same clocks,
+# budgets and uncertainty, and at no port load, so any difference is the
+# model's. 1 ps stays well below any cell delay, so an arc that moves by a cell
+# fails. The bounds from the resets (set_max_delay) are no clock's budget and
+# are left out.
 TOLERANCE_PS = 1.0
-
-# The model holds one clock-to-output table per output, from the late clock
-# arrival, so the top reads an output's hold optimistic by the launch clock's
-# early-to-late spread, 14 to 25 ps at SS on run full-6. The top must keep that
-# margin, and the check allows up to this much, in that direction only.
-OUTPUT_HOLD_ALLOWANCE_PS = 30.0
 
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_LAYER = "M9"
@@ -184,7 +178,7 @@ def time_through_model(library, pins, build, work, threads):
 
 def check_timing(corner, flat_file, top, failures, report):
     latency, flat = read_paths(flat_file)
-    compared, worst, left_out, spread = 0, (0.0, None), 0, []
+    compared, worst, left_out, output_hold = 0, (0.0, None), 0, []
     for key, slack in flat.items():
         if key[0] == "direction":
             continue
@@ -201,13 +195,10 @@ def check_timing(corner, flat_file, top, failures, report):
         difference = top[key] - expected
         compared += 1
         if (direction, check) == ("output", "hold"):
-            spread.append(difference)
-            allowed = -TOLERANCE_PS <= difference <= OUTPUT_HOLD_ALLOWANCE_PS
-        else:
-            allowed = abs(difference) <= TOLERANCE_PS
-            if abs(difference) > abs(worst[0]):
-                worst = (difference, key)
-        if not allowed:
+            output_hold.append(difference)
+        if abs(difference) > abs(worst[0]):
+            worst = (difference, key)
+        if abs(difference) > TOLERANCE_PS:
             failures.append(f"{corner}: {check} of {port} ({launch}) {top[key]:.1f} ps through the Liberty, "
                             f"{expected:.1f} ps flat")
     for key in top:
@@ -217,7 +208,7 @@ def check_timing(corner, flat_file, top, failures, report):
         failures.append(f"{corner}: no port path compared")
     report.append(f"{corner}: {compared} port paths compared, largest difference {worst[0]:+.2f} ps"
                   f"{'' if worst[1] is None else ' at ' + worst[1][1] + ' ' + worst[1][0]}, "
-                  f"output hold optimistic by {min(spread, default=0):.1f} to {max(spread, default=0):.1f} ps, "
+                  f"output hold {min(output_hold, default=0):+.2f} to {max(output_hold, default=0):+.2f} ps, "
                   f"{left_out} path-delay paths not compared")
 
 
@@ -260,12 +251,15 @@ def main():
             {pin: ("inout" if pin in supplies else direction) for pin, direction in lvs.items()}, failures)
 
     for corner in options.corners.split():
-        library = view(f"lib/ccb_{corner}.lib")
-        cell, lib_pins = liberty_view(library)
-        if cell != "ccb":
-            failures.append(f"{library}: cell {cell}, not ccb")
-        compare(f"ccb_{corner}.lib against {lef.name}", lef_pins, lib_pins, failures)
-        top = time_through_model(library, lef_pins, build, work / corner, options.threads)
+        top = {}
+        for name, check in ((corner, "setup"), (f"{corner}_hold", "hold")):
+            library = view(f"lib/ccb_{name}.lib")
+            cell, lib_pins = liberty_view(library)
+            if cell != "ccb":
+                failures.append(f"{library}: cell {cell}, not ccb")
+            compare(f"ccb_{name}.lib against {lef.name}", lef_pins, lib_pins, failures)
+            paths = time_through_model(library, lef_pins, build, work / name, options.threads)
+            top.update({key: value for key, value in paths.items() if key[0] in (check, "direction")})
         check_timing(corner, build / "check" / f"flat_ports_{corner}.tsv", top, failures, report)
 
     print("\n".join(report))
