@@ -133,17 +133,30 @@ Views
 
 ``make handoff`` (``mk/handoff.mk``) writes the views from the routed database into ``build/handoff/``, and ``make check-handoff`` reads them back and compares each port's timing through the Liberty views with the flat layout.
 
-==========================================  ==============================================================================
-view                                        contents
-==========================================  ==============================================================================
-``ccb.gds``                                 layout of the block, with the SRAMs and the PHY as empty cells that the top merges in
-``ccb.lef``                                 abstract, with the signal pins on M3, M4 and M5 and the supply pins on M9
-``lib/ccb_SS.lib``, ``_TT``, ``_FF``        timing model at each corner, with the clock tree's delay inside its arcs and no on-chip variation
-``ccb.v``                                   netlist of the block without taps, fill and decap cells
-``ccb_lvs.v``                               netlist with every cell, for LVS of the top
-``spef/ccb_SS.spef``, ``_TT``, ``_FF``      extracted parasitics of the routed block
-``sdc/ccb_func.sdc``, ``ccb_shift.sdc``     constraints of each mode as the timer reads them, with the reference registers of the port budgets named
-==========================================  ==============================================================================
+===================================================  ==================================================================================================================
+view                                                 contents
+===================================================  ==================================================================================================================
+``ccb.gds``                                          layout of the block, with the SRAMs and the PHY as empty cells that the top merges in
+``ccb.lef``                                          abstract, with the signal pins on M3, M4 and M5 and the supply pins on M9
+``lib/ccb_SS.lib``, ``_TT``, ``_FF``                 timing model at each corner for setup, with the clock tree's delay inside its arcs and no on-chip variation
+``lib/ccb_SS_hold.lib``, ``_TT_hold``, ``_FF_hold``  timing model at each corner for hold, the same but with each output's clock-to-output from the early clock arrival
+``ccb.v``                                            netlist of the block without taps, fill and decap cells
+``ccb_lvs.v``                                        netlist with every cell, for LVS of the top
+``spef/ccb_SS.spef``, ``_TT``, ``_FF``               extracted parasitics of the routed block
+``sdc/ccb_func.sdc``, ``ccb_shift.sdc``              constraints of each mode as the timer reads them, with the reference registers of the port budgets named
+===================================================  ==================================================================================================================
+
+The top times setup at each corner through ``ccb_SS.lib``, ``ccb_TT.lib`` or ``ccb_FF.lib`` and hold through the ``_hold`` model of the same corner, for example with the first read as the corner's maximum library and the second as its minimum library (``read_liberty -max`` and ``-min`` in OpenSTA). The two models of a corner differ only in the outputs' clock-to-output arcs. OpenSTA's ``write_timing_model`` writes those from the late arrival alone, and the hold model moves each output's arcs by that output's early less late arrival in the flat timing without derates. The two arrivals differ even without derates, because the kit's pin capacitances are ranges whose low end is taken for the early arrival. The move is exact at the block's own output load and keeps the late arrival's slope over any load that the top adds.
+
+``make check-handoff`` holds every port's setup through the setup model and every port's hold through the hold model to the flat timing within 1 ps at each corner, both without derates. A top that times hold through the hold models therefore keeps no margin of its own at the block's ports beyond that 1 ps. A top that times hold through the setup models reads the hold of every path from the block's outputs optimistic, and must keep the following margin on those paths. The figures come from the views of run full-14's clock-tree database with placement parasitics (``runs/handoff-hold-1.rst``), and will be replaced by the release run's.
+
+======  ==============================================
+corner  output hold read optimistic by the setup model
+======  ==============================================
+SS      13.3 to 27.6 ps
+TT      8.3 to 19.0 ps
+FF      5.7 to 14.4 ps
+======  ==============================================
 
 The corners are those of the ASAP7 libraries: SS at 0.63 V, TT at 0.70 V and FF at 0.77 V. ASAP7's extraction rules have one corner, so the three SPEF files hold the same extraction. The SRAM views are typical-only and are used at every corner with a 10% derate, so every Liberty arc and every power figure that passes through an SRAM is an estimate. The PHY's views carry the same figures at every corner.
 

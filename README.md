@@ -84,6 +84,6 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow up to legal placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) beside the floorplan rules check (`make check-floorplan`) and the grid check. It takes the machine it runs on: 8 sign-off jobs beside 4 flow threads, then 8 for the early run. On clean clones with an empty HOME it passed in 1,075 s at commit afe07a0 on three cores beside a detailed route on twelve, in 1,277 s (21.3 minutes) at commit 2f0e8ed on an otherwise idle machine, and in 1,408 s at commit cfa18c9 beside a global route and a pin-access step; with four threads it took 24 to 27 minutes (commits f0f8a22 to 72c32d1). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route route-more eco final gds` are its stages: the detailed router runs its whole schedule in the route stage, since it cannot resume, the further passes run only on a route left with violations, and the ECO stage repairs the routed database against the sign-off's own extraction of it (`signoff run --only parasitics`), routes the changed nets anew with those whose kept wire meets a pin away from its access point, and fills), runs the whole sign-off (`signoff run signoff/ccb.toml --record`, 12 jobs) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make handoff` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and mode SDCs under `build/handoff`), `make check-handoff` and `make check-handoff-bad` (the views read back), `make flat-timing` (both modes at SS, TT and FF from the routed database), `make layout-png` (the picture of a stage's database), `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
+It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow up to legal placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) beside the floorplan rules check (`make check-floorplan`) and the grid check. It takes the machine it runs on: 8 sign-off jobs beside 4 flow threads, then 8 for the early run. On clean clones with an empty HOME it passed in 1,075 s at commit afe07a0 on three cores beside a detailed route on twelve, in 1,277 s (21.3 minutes) at commit 2f0e8ed on an otherwise idle machine, and in 1,408 s at commit cfa18c9 beside a global route and a pin-access step; with four threads it took 24 to 27 minutes (commits f0f8a22 to 72c32d1). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route route-more eco final gds` are its stages: the detailed router runs its whole schedule in the route stage, since it cannot resume, the further passes run only on a route left with violations, and the ECO stage repairs the routed database against the sign-off's own extraction of it (`signoff run --only parasitics`), routes the changed nets anew with those whose kept wire meets a pin away from its access point, and fills), runs the whole sign-off (`signoff run signoff/ccb.toml --record`, 12 jobs) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make handoff` (GDS, abstract LEF, Liberty at SS, TT and FF for setup and for hold, netlists, SPEF and mode SDCs under `build/handoff`), `make check-handoff` and `make check-handoff-bad` (the views read back), `make flat-timing` (both modes at SS, TT and FF from the routed database), `make layout-png` (the picture of a stage's database), `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
 
 The project needs these installed tools: the `signoff` command, which is the project's sign-off and is configured in `signoff/ccb.toml`; OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform; Yosys with `read_slang`; Verilator; Icarus Verilog; KLayout with its Python module; rumur, from Debian's packages, for the protocol models; and jemalloc (Debian's libjemalloc2), which the detailed router runs with, since with the C library's allocator its memory outgrows the machine.
