@@ -18,6 +18,8 @@ foreach port [get_ports -filter "direction == output" *] {
       set paths [$vertex path_iterator $edge $side]
       while {[$paths has_next]} {
         set path [$paths next]
+        # Only register launches at a rising clock edge count, as in the model.
+        # A tag that reads otherwise leaves an arc unmoved, which stops the session.
         if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^ clk_src } [$path tag] -> clock]} continue
         set time [$path arrival]
         if {[dict exists $arrivals $clock $side]} {
