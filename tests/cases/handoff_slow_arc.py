@@ -3,7 +3,7 @@ import sys
 from pathlib import Path
 
 # the SS model with the setup of l2_out0_valid 20 ps longer; the check's
-# tolerance is 2 ps
+# tolerance is 1 ps
 build, out = Path(sys.argv[1]), Path(sys.argv[2])
 text = (build / "lib" / "ccb_SS.lib").read_text()
 pin = re.search(r'^    pin\("l2_out0_valid"\) \{\n.*?^    \}\n', text, re.S | re.M)
