@@ -880,6 +880,14 @@ task automatic test_evict_during_read();
   before_last_beat = 0;
   after_last_beat = 0;
 
+  // an EVICT as the first request after reset keeps every sector
+  line = make_line(1, 1, 29, 709);
+  ccb_local_l2::evict(line, 4'b0110);
+  wait_evict_arrived(line, arrived);
+  if (arrived && evict_log[$].arrived != 4'b0110)
+    fail($sformatf("the first EVICT after reset, of line %s sectors 0110, arrived with mask %b", line_name(line),
+                   evict_log[$].arrived));
+
   // with no READ outstanding and the request path idle, an EVICT keeps every sector
   line = make_line(1, 0, 30, 710);
   void'(ccb_local_l2::read(line, 4'b0011));
@@ -942,6 +950,30 @@ task automatic test_evict_during_read();
     cycles(25);
     far_write_done(line, 4'b1111);
   end
+
+  // An open merge entry of sector 0 holds the EVICT in the request path while the read data completes behind it, so
+  // the EVICT reaches the head after the READ has been uncounted and must still leave without sector 0.
+  apb_write(ADDR_CONTROL, 32'd120);
+  line = make_line(1, 3, 60, 740);
+  void'(ccb_local_l2::read(line, 4'b0001));
+  wait_dut_idle("held evict, first read");
+  in1_ready_percent = 0;
+  void'(ccb_local_l2::read(line, 4'b1111));
+  while (requester_tag(line) >= 0 && !read_expect_valid[requester_tag(line)])
+    cycles(1);
+  cycles(30);
+  void'(ccb_local_l2::reduce(line, 0, RED_ADD, -2, 0));
+  ccb_local_l2::evict(line, 4'b0001, 4);
+  cycles(40);
+  in1_ready_percent = 100;
+  wait_dut_idle("held evict, read data");
+  wait_evict_arrived(line, arrived);
+  if (arrived && evict_log[$].arrived[0])
+    fail($sformatf("an EVICT of line %s held behind a merge entry while the read data completed cleared sector 0",
+                   line_name(line)));
+  cycles(25);
+  far_write_done(line, 4'b1111);
+  apb_write(ADDR_CONTROL, 32'd8);
 
   if (before_last_beat == 0 || after_last_beat == 0)
     fail($sformatf("of the EVICTs around the last beat of read data, %0d left l2_out0 before it and %0d after it",
