@@ -6,29 +6,29 @@
 
 The picture is of run full-11 (flow ebfd7e8, RTL 00cb651): its final database after the ECO stage, routed with none of the router's violations left, drawn from its DEF (`make layout-png`), with the SRAM columns at both sides of the core, the smaller macros along the south edge and the PHY's keep-out hatched between them; the wires of M2 to M7 cover the core. Full-6's picture of its one-pass route is runs/full-6.png.
 
-The design is **not signed off**. The latest layout, run full-11 after its ECO stage (flow of commit ebfd7e8; its records land with commit 9394c9c and later), is routed and judged by the sign-off's checks one group at a time: `drc`, `lvs`, `electrical`, `parasitics` and `rtl` pass; `slack` misses by 10.2 ps of setup and 6.1 ps of hold at SS on ten input-port endpoints, `routing` by one M3 marker, and the own skew check reads 144.0 ps against 80 ps (runs/full-11.rst); the trim of the tree that targets that skew is in the flow since commit 1d094a5, and run full-13 (flow afe07a0, whose global-route stage also repairs hold, so that the detailed router routes the hold cells) took it from an empty build folder through detailed routing (runs/full-13.rst): a clean route after eight passes, on which the sign-off's extraction reads setup -80.7 ps at 404 endpoints at SS and hold met but for -3.3 ps at two scan inputs at FF, and the own skew check 98.7 ps at SS and 97.3 ps at FF; its ECO stage has not run. No whole `make signoff` has run on the current flow. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
+The design is **not signed off**. The RTL was frozen again at commit 3b40b87 to mend two defects (see RTL freeze), so every layout figure below comes from the RTL of 00cb651 except run full-14's, which is of d918e7c and stops at global routing (runs/full-14.rst); the frozen RTL has not been laid out to the end. On the RTL of 00cb651, the latest layout, run full-11 after its ECO stage (flow of commit ebfd7e8; its records land with commit 9394c9c and later), is routed and judged by the sign-off's checks one group at a time: `drc`, `lvs`, `electrical`, `parasitics` and `rtl` pass; `slack` misses by 10.2 ps of setup and 6.1 ps of hold at SS on ten input-port endpoints, `routing` by one M3 marker, and the own skew check reads 144.0 ps against 80 ps (runs/full-11.rst); the trim of the tree that targets that skew is in the flow since commit 1d094a5, and run full-13 (flow afe07a0, whose global-route stage also repairs hold, so that the detailed router routes the hold cells) took it from an empty build folder through detailed routing (runs/full-13.rst): a clean route after eight passes, on which the sign-off's extraction reads setup -80.7 ps at 404 endpoints at SS and hold met but for -3.3 ps at two scan inputs at FF, and the own skew check 98.7 ps at SS and 97.3 ps at FF; its ECO stage has not run. No whole `make signoff` has run on the current flow. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
 
 ## RTL freeze
 
-The RTL is frozen at commit 00cb651. Later changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit 3b40b87. Later changes need a reason from a report, a review or a failing test. It replaces the freeze at commit 00cb651 to mend two defects: an EVICT that the requesting L2 sent while its own READ of the sector was still fetching cleared the home's presence of a sector that the RDATA then installed, so a later write was released with the far copy live; and the directory kept three invalidation tracker entries and four response-queue entries in reserve, so the tracker never filled (13 of 16 outstanding). The mend is in commit d918e7c, and 3b40b87 makes the EVICT filter reopen a group as soon as the beats that were in flight at a read's completion have passed. Every layout run in runs/ up to full-13 is of the RTL of 00cb651; run full-14 is of d918e7c, whose netlist differs from the frozen one only in that count.
 
 | item | value |
 | --- | --- |
-| RTL commit | 00cb651 |
-| synthesized cells | 119,365, with the 24 SRAMs and the PHY (flow of commit ff7a450, run full-4) |
+| RTL commit | 3b40b87 |
+| synthesized cells | 119,722, with the 24 SRAMs and the PHY (flow of commit 94c5733); 119,757 at d918e7c (run full-14) and 119,365 at 00cb651 |
 | `INV_TRACKER_DEPTH` | 16 |
-| die | 330.912 x 208.440 um |
+| die | 330.912 x 208.440 um, unchanged from 00cb651 |
 | core | 328.752 x 205.200 um, at (1.080, 2.160) |
-| starting utilization | 53.0% at an aspect of 1.60 |
+| starting utilization | 53.1% at an aspect of 1.60 (19,808 um2 of cells) |
 
 ## Targets and results
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| egress throughput, both L2 channels busy on both dies | at least 1.5 sectors per cycle | 1.500 | bench run `workload`, commit 00cb651 |
-| ingress throughput | at least 1.5 sectors per cycle | 1.500 | bench run `workload`, commit 00cb651 |
-| write-notify to invalidation flit | at most 7 cycles | 6 | bench run `latency`, commit 00cb651 |
-| acknowledgment flit to release | at most 5 cycles | 4 | bench run `latency`, commit 00cb651 |
+| egress throughput, both L2 channels busy on both dies | at least 1.5 sectors per cycle | 1.500 without invalidations; 1.397 with the workload's lines in 128 sets, where presence sets take directory victims (`+workload_sets=128`, run by hand) | bench run `workload`, commit b54a999 (RTL 3b40b87) |
+| ingress throughput | at least 1.5 sectors per cycle | 1.500 without invalidations; 1.500 in 128 sets | bench run `workload`, commit b54a999 (RTL 3b40b87) |
+| write-notify to invalidation flit | at most 7 cycles | 6 | bench run `latency,evict_during_read`, commit b54a999 (RTL 3b40b87) |
+| acknowledgment flit to release | at most 5 cycles | 4 | bench run `latency,evict_during_read`, commit b54a999 (RTL 3b40b87) |
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | on full-11 after its ECO stage (flow ebfd7e8), the sign-off with extracted parasitics: -10.2 ps at 6 endpoints in `func` at SS, all on input ports of `u_port_out1`, met at TT and FF; -25.4 ps after the clock tree, placement parasitics (full-5, repeated in full-6); on the routed GDS with extracted parasitics -104 ps at 396 endpoints (-9.69 ns in all) in `func` at SS, met at TT and FF, besides the scan inputs, which `func` times against the ports' 4 ns input budget on the 1 ns clock (-3.2 ns); on full-10's GDS after its ECO stage -293.0 ps at 3,690 endpoints in `func` at SS, met at TT and FF; on full-11's clean route, before its ECO stage, -69.6 ps at 311 endpoints; on full-13's clean route -80.7 ps at 404 endpoints | runs/full-5; sign-off run full-6 (both RTL 00cb651); `signoff run --only parasitics,slack,...` on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
 | hold at SS and FF | slack at least 0 | on full-11 after its ECO stage: -6.1 ps at 4 endpoints at SS in both modes (input ports of `u_port_out1`), met at TT and FF; +5.6 ps after 10,065 hold buffers, placement parasitics (full-5); on the routed GDS -83 ps at SS (27 endpoints) and -66 ps at FF (277 endpoints), the worst from the scan inputs, in both modes; on full-10's GDS after its ECO stage -5.8 ps at SS (3 endpoints), -8.1 ps at TT (1), -31.3 ps at FF (7); on full-11's clean route -32.7 ps at SS (34) and -56.7 ps at FF (347); on full-13's clean route, with hold repaired in the global-route stage, +19.4 ps at SS and -3.3 ps at FF (2 scan-input endpoints), before any ECO | runs/full-5; sign-off run full-6; sign-off slack on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
 | placed cells | about 50,000, an estimate (sign-off's size bar 150,000 at synthesis) | 119,340 standard cells at synthesis, 143,058 routed, derived unit by unit from the specified storage (35,242 bits) in doc/spec.rst | runs/full-6, `flow/unit_size.py` |
@@ -42,16 +42,17 @@ The RTL is frozen at commit 00cb651. Later changes need a reason from a report, 
 | idle standard-cell power | at most 15% of full load | 2.5% (1.369 of 54.14 mW) at TT with extracted parasitics, an estimate where it rests on the typical-only SRAM views | `make check-idle-power` on runs/full-6 |
 | static IR drop | within 3% per rail | 1.50% on VDD, 1.38% on VSS on full-10's clean route (grid of commit ac7d923); 7.53% and 7.36% in full-6; estimates, since the macros' power is taken from `power.macro_mw` | `signoff run --only clocks,electrical,ir,power -D stage=5_2_route_more` on full-10 (runs/full-10.rst); sign-off run full-6 |
 | protocol models | no error, each broken rule caught | 3 models pass, 18 of 18 broken rules caught | `make model`, doc/models.rst |
-| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20 | sign-off run full-6, the same survivors as in CI since a681e4c (RTL 00cb651) |
-| line and branch coverage | 90% each | 99.28% of lines, 98.76% of branches | sign-off run full-6 and CI |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (one more proved equivalent and replaced) | CI at commit 6f3bc85 (RTL 3b40b87); survivors: `ccb_port_out.sv:55` and `ccb_core_regs.sv:85`, as since a681e4c, and `ccb_evict_filter.sv:82`, the reset value of a group's reopen count inverted to 1, which the first beat to load into the head always counts back to 0 before any beat is checked, so no input shows it (the sign-off's proof did not decide it) |
+| line and branch coverage | 90% each | 99.30% of lines, 98.81% of branches | CI at commit 6f3bc85 (RTL 3b40b87) |
 
 ## What is closed and what is open
 
-Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at 00cb651), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, every run passes from zeros, ones and random starts, all four bench figures met, 29 of 30 mutants caught, coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow of commit 4f714c9 ran from an empty build folder to GDS in about 3.5 hours on 12 threads with one pass of the detailed router (run full-6). The current flow adds the further routing passes and the ECO stage, and has so far run to global routing, where its repair stopped on congestion (run full-7). `make signoff` chains the flow with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
+Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at 3b40b87, after 00cb651; see RTL freeze), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, two of which also carry the tests `evict_during_read` and `tracker_refill` of the two defects mended at the new freeze; every run passes, all four bench figures met, mutants and coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow of commit 4f714c9 ran from an empty build folder to GDS in about 3.5 hours on 12 threads with one pass of the detailed router (run full-6). The current flow adds the further routing passes and the ECO stage, and has so far run to global routing, where its repair stopped on congestion (run full-7). `make signoff` chains the flow with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
 
-Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), DRC and LVS on full-10's GDS after its ECO stage (the sign-off's `drc` and `lvs` pass but for the pending rows they ask to remove, which are gone), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record).
+Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; since commit a289999 the Liberty views come in pairs per corner, `ccb_CORNER.lib` for setup and `ccb_CORNER_hold.lib` for hold, whose outputs' clock-to-output arcs come from the early clock arrival, and the check holds every port path to 1 ps; on full-14's clock-tree database the outputs' hold read 13.3 to 27.6 ps optimistic at SS through the setup model and within 0.005 ps through the hold model, runs/handoff-hold-1.rst; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), DRC and LVS on full-10's GDS after its ECO stage (the sign-off's `drc` and `lvs` pass but for the pending rows they ask to remove, which are gone), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record).
 
 Open, each with its figure in `signoff/pending` or above:
+- Layout of the frozen RTL (3b40b87). No layout of it has been made. Run full-14, of the first mend (d918e7c, whose netlist differs only in the filter's reopen count), was taken from an empty build folder through the global-route stage and stopped there, since the detailed route could not end within the session (runs/full-14.rst): synthesis to the tree in 35 minutes, the same outline as at 00cb651, the trim leaving the clock pins 91.7 ps apart at global route (71.0 ps in full-13), and setup -65.1 ps and hold -11.8 ps at the end of the stage (-41.5 and +6.5 ps in full-13), with 152,893 cells, 11,663 more than full-13, most of them 9,296 delay buffers that the trim placed because this tree's late tail set its target above the median. Every other layout figure in this README is of the RTL of 00cb651.
 - Detailed routing and the ECO stage. Run full-10 (flow 6c9531d, twelve threads, idle machine) routed clean: the router's six passes took 2 hours 44 minutes and left none of its violations (61,881 after the first), with a peak of 47.7 GB, and the sign-off's routing check passes on that route (runs/full-10.rst). Its ECO stage, with the flow of commit 2ed8ee0 on the repaired database, completed: the route after the repair left none of the router's violations after seven passes in 2 hours 19 minutes (peak 47.8 GB, up to 6.3 GB in swap), and the GDS followed. On that GDS the sign-off's `lvs` finds no short and no open, and the own checks give 224.9 ps of clock skew at SS and 179.3 ps at FF (a miss; see Clocks below), 9.0% SLVT and 62.2% utilization (runs/full-10.rst); on the same layout the sign-off's `drc` passes but for the row it asks to remove, `slack` reads -293.0 ps of setup at SS in `func` and -31.3 ps of hold at FF, and `electrical` 291 pins over the slew limit at SS; its `clocks` and `routing` results were lost with the machine before they were read (runs/full-10.rst). Three faults of the stage were found and fixed: its extraction rewrote the route that it then saved (odb's wire ordering), and crashed in four of seven tries, so the repair now reads the sign-off's own extraction (commit da904b9); and the router stopped five times, each time in the third pass of a start, on a pin whose kept wire a work area holds without any of the pin's access points (DRT-1231). The router's work areas are boxes of whole global-routing cells, and each stopping pin is met on a grid line with its access point beyond it, 3 units away or on the other leg of a scan enable. Since commit 2ed8ee0 the stage routes such nets anew, 3,164 on full-10's repaired database with all five stopping nets among them, and a stop still restarts the route (commits 7b971ec to 2ed8ee0); the list of commit 95cb7cc, from the distance to the access point, had missed the fifth. Each of the ECO route's first three passes reworks the whole die, 36 to 48 minutes each on twelve threads, and peaks at 47.8 GB with up to 6.6 GB in swap.
 - Global-route hold: since commit afe07a0 the global-route stage repairs hold after the trim, with the port budgets read again from the trimmed tree and the ECO stage's 15 ps margin, so that the detailed router routes the hold cells in its own schedule; in full-11 the ECO stage placed 2,139 hold buffers and its route of 17,488 nets took 2 hours 25 minutes. In run full-13 the stage's repair session took 41 minutes: 1,228 slew buffers, setup to -41.5 ps at global route, and hold from -34.4 to +6.5 ps with 5,608 delay cells, 4,084 of them on scan inputs, with no grid cell over capacity after it (runs/full-13.rst). Before: in full-10 the slew repair in the global-route stage made the incremental route reroute 452 clock nets round the crowded north band, which took hold from -59 to -113 ps at global route. That repair is now left to the ECO stage, and the stage then ends at -49.0 ps of setup and -59.2 ps of hold (307 endpoints) with global-route parasitics; the hold misses left come from clock nets that the main route already took round the band (runs/full-10.rst).
 - Electrical: closed on full-11 after its ECO stage: the sign-off's `electrical` check meets every slew and capacitance limit on the final database (runs/full-11.rst), and the `ccb:electrical` row is removed. Before: on full-10's clean route, before the ECO stage, 142 pins over the 320 ps slew limit at SS (worst 614 ps) and one driver over its capacitance, left by the global-route stage to the ECO stage (sign-off `electrical` on `5_2_route_more`, runs/full-10.rst); after the ECO stage 291 pins at SS (worst 736 ps) and 16 to 17 drivers over their capacitance (worst 36.5 fF against 23.04); full-6 had 3,659 at SS.
@@ -84,6 +85,6 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow up to legal placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) beside the floorplan rules check (`make check-floorplan`) and the grid check. It takes the machine it runs on: 8 sign-off jobs beside 4 flow threads, then 8 for the early run. On clean clones with an empty HOME it passed in 1,075 s at commit afe07a0 on three cores beside a detailed route on twelve, in 1,277 s (21.3 minutes) at commit 2f0e8ed on an otherwise idle machine, and in 1,408 s at commit cfa18c9 beside a global route and a pin-access step; with four threads it took 24 to 27 minutes (commits f0f8a22 to 72c32d1). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route route-more eco final gds` are its stages: the detailed router runs its whole schedule in the route stage, since it cannot resume, the further passes run only on a route left with violations, and the ECO stage repairs the routed database against the sign-off's own extraction of it (`signoff run --only parasitics`), routes the changed nets anew with those whose kept wire meets a pin away from its access point, and fills), runs the whole sign-off (`signoff run signoff/ccb.toml --record`, 12 jobs) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make handoff` (GDS, abstract LEF, Liberty at SS, TT and FF for setup and for hold, netlists, SPEF and mode SDCs under `build/handoff`), `make check-handoff` and `make check-handoff-bad` (the views read back), `make flat-timing` (both modes at SS, TT and FF from the routed database), `make layout-png` (the picture of a stage's database), `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
+It runs the sign-off command on the RTL and the bench with coverage and mutants (`signoff run signoff/ccb.toml --only lock,design,bench,coverage,mutants`) beside the flow up to legal placement on a fresh build folder, then the early sign-off on the placed database (constraints and taps in both modes) beside the floorplan rules check (`make check-floorplan`) and the grid check. It takes the machine it runs on: 8 sign-off jobs beside 4 flow threads, then 8 for the early run. On clean clones with an empty HOME it passed in 1,037 s at commit 6f3bc85 on four cores beside a global route on twelve, in 1,075 s at commit afe07a0 on three cores beside a detailed route on twelve, in 1,277 s (21.3 minutes) at commit 2f0e8ed on an otherwise idle machine, and in 1,408 s at commit cfa18c9 beside a global route and a pin-access step; with four threads it took 24 to 27 minutes (commits f0f8a22 to 72c32d1). `make signoff` rebuilds the block from an empty build folder to GDS (`make synth floorplan place cts grt route route-more eco final gds` are its stages: the detailed router runs its whole schedule in the route stage, since it cannot resume, the further passes run only on a route left with violations, and the ECO stage repairs the routed database against the sign-off's own extraction of it (`signoff run --only parasitics`), routes the changed nets anew with those whose kept wire meets a pin away from its access point, and fills), runs the whole sign-off (`signoff run signoff/ccb.toml --record`, 12 jobs) and then the own checks (`make checks scan-check xcheck`); it takes hours and runs outside CI. Other targets: `make handoff` (GDS, abstract LEF, Liberty at SS, TT and FF for setup and for hold, netlists, SPEF and mode SDCs under `build/handoff`), `make check-handoff` and `make check-handoff-bad` (the views read back), `make flat-timing` (both modes at SS, TT and FF from the routed database), `make layout-png` (the picture of a stage's database), `make early`, `make bench`, `make lint`, `make checks-bad`, `make scan-check-bad`, `make xcheck-bad`, `make model` (protocol models, outside CI, about three minutes), `make views` (PHY views). Every result goes under `build/`, which is never committed.
 
 The project needs these installed tools: the `signoff` command, which is the project's sign-off and is configured in `signoff/ccb.toml`; OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform; Yosys with `read_slang`; Verilator; Icarus Verilog; KLayout with its Python module; rumur, from Debian's packages, for the protocol models; and jemalloc (Debian's libjemalloc2), which the detailed router runs with, since with the C library's allocator its memory outgrows the machine.

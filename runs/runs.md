@@ -26,3 +26,4 @@ Each row is one run that decided something; its record is the `.rst` of the same
 | [full-11](full-11.rst) | RTL 00cb651, flow 1982da0 (global-route hook of 50cc9d9), from an empty build folder on a new machine, 12 threads; trial B with repeaters every 60 um on the tree | detailed route clean after eight passes (2 h 41 min); the sign-off's timing on it; trial B to global route; ECO stage at ebfd7e8 (repair 65 min, ECO route clean after seven passes, GDS) and the sign-off's timing, electrical, drc, lvs and routing on it | -32.4 after the tree; -49.0 at global route; -69.6 on the clean route (extracted, sign-off); -10.2 at 6 endpoints after the ECO stage (sign-off) | -6,050 on the clean route | +9.5 ps after 3,901 hold buffers; -59.2 ps at global route; -56.7 ps at 347 endpoints at FF on the clean route; -6.1 ps at 4 endpoints at SS after the ECO stage, met at TT and FF | 0 in the main route | 63,794 after the first pass, 0 after the eighth (router); ECO route 0 after the seventh pass; sign-off `drc` passes, `routing` finds 1 M3 corner-spacing marker | not kept | not kept | 133,470 in the legalizer's count at global route |
 | [full-12](full-12.rst) | RTL 00cb651, flow 873eed8 from an empty build folder, 12 threads; global route again at 1d094a5 on 4 threads, with the clock trim in a session of its own | global route (the trim in the main route's session took the latest clock pin to 829.6 ps and was stopped; again with the trim in its own session, complete) | -32.4 after the tree; -40.7 at global route | -2,737 at endpoints after the stage's repair | +9.5 ps after 3,901 hold buffers; -34.4 ps at global route | 0 in the main route | not routed | not kept | not kept | 134,399 in the legalizer's count at global route |
 | [full-13](full-13.rst) | RTL 00cb651, flow 681fe27 through the tree and afe07a0 from global route (hold repair in the global-route stage), from an empty build folder on a new machine, 12 threads | detailed route clean after eight passes (3 h 6 min, peak 49.0 GB resident with 6.0 GB in swap); the sign-off's extraction and timing on it; own skew 98.7 ps at SS | -32.4 after the tree; -41.5 at global route; -80.7 on the clean route (404 endpoints, extracted, sign-off) | -2,583 at global route; -7,120 on the clean route | +9.5 ps after 3,901 hold buffers; +6.5 ps at global route after 5,608 more; on the clean route +19.4 ps at SS, -3.3 ps at FF (2 endpoints) | 0 in the main route and after the repair | 78,872 after the first pass, 0 after the eighth (router) | not kept | not kept | 141,230 at global route |
+| [full-14](full-14.rst) | RTL d918e7c (the first mend of the two defects; frozen since at 3b40b87), flow 94c5733, from an empty build folder on a new machine, 12 threads | global route (stopped before the detailed route) | -0.07 after the tree; -126.4 before the stage's repair; -65.1 at the end of the global-route stage | -3,494 at the end of the global-route stage | +3.2 ps after the tree; -11.8 ps at the end of the global-route stage after 5,283 hold buffers | 0 in the main route; not read after the repair | not routed | 19,822 um2 of cells at synthesis | 53.1% at synthesis | 119,757 at synthesis, 152,893 at global route |
