@@ -107,7 +107,7 @@ Request path
 
 A READ or WRITE taken from ``l2_out0`` gets a free request tracker entry, whose index replaces the L2's tag, and the tracker stores the L2-side header (opcode, tag, address, mask, and a count of 1). A REDUCE goes to the atomic merge unit. An EVICT goes to the request queue without the sectors of READs that are still outstanding (below). A READ or WRITE whose sectors meet an open merge entry of the same line closes that entry and waits until the merged reduction has entered the request queue. The request queue holds eight beats.
 
-A home directory applies an EVICT after the presence set of any READ sent ahead of it, so an EVICT that the L2 sends while its own READ of the sector is still fetching would clear a sector that the RDATA then installs. The request path therefore counts outstanding READs in four groups of lines (address bits 5:4), each with a count and the union of its READs' sectors. A READ is counted when it leaves the head and uncounted in the cycle after its RDATA's last beat completes its ``l2_in1`` handshake, and the union clears when the count reaches zero. An EVICT at the head loses the union's sectors. An RDATA that completes while an EVICT taken before it is still between the pins and the head would otherwise uncount too early, so after each completion every sector of the group is removed from the beats then in the head and the port register (at most three) as they reach the head. Four groups keep the block at its frozen outline, at the cost of sectors kept present for READs of other lines in the group.
+A home directory applies an EVICT after the presence set of any READ sent ahead of it, so an EVICT that the L2 sends while its own READ of the sector is still fetching would clear a sector that the RDATA then installs. The request path therefore counts outstanding READs in four groups of lines (address bits 5:4), each with a count and the union of its READs' sectors. A READ is counted when it leaves the head and uncounted in the cycle after its RDATA's last beat completes its ``l2_in1`` handshake, and the union clears when the count reaches zero. An EVICT at the head loses the union's sectors. An RDATA that completes while an EVICT taken before it is still between the pins and the head would otherwise uncount too early, so after each completion every sector of the group is removed from the beats then in the port register and, unless it leaves in that cycle, the head (at most three) as they reach the head. Four groups keep the block at its frozen outline, at the cost of sectors kept present for READs of other lines in the group.
 
 Atomic merge
 ~~~~~~~~~~~~

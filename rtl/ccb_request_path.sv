@@ -87,18 +87,22 @@ module ccb_request_path
   assign o0_ready = ~head_valid | head_leave;
 
   // sectors of an EVICT that a READ of the line still fetches stay present at the home
+  // (the filter counts the beats between the pins and the head at a completion; a head beat that leaves
+  // in that cycle was checked in it, so it counts only if it stays)
   logic       read_sent;
   logic [3:0] evict_mask;
   logic       filter_wake;
+  logic       head_stays;
 
   assign read_sent = head_sent & head_tracked & ~head_write;
+  assign head_stays = head_valid & ~head_leave;
 
   ccb_evict_filter u_evict_filter (
     .clk         (clk),
     .rst         (rst),
     .wake        (filter_wake),
     .head_load   (load_valid),
-    .path_beats  (2'(head_valid) + 2'(o0_valid) + 2'(o0_skid)),
+    .path_beats  (2'(head_stays) + 2'(o0_valid) + 2'(o0_skid)),
     .read_sent   (read_sent),
     .head_header (head_header),
     .evict_mask  (evict_mask),
