@@ -161,7 +161,7 @@ The operation queue issues an operation only while the free invalidation tracker
 Invalidation tracker
 ~~~~~~~~~~~~~~~~~~~~
 
-Every write-notify takes an entry, and so does every victim invalidation. An entry holds the line address (bits 39:4), the sector mask, the notify tag, whether an invalidation is outstanding, and a link to the newest older valid entry of the same line, found by an address match over every entry when the entry is taken. Entries of one line therefore leave in the order they were taken. An entry leaves once its invalidation is acknowledged and the entry it links to has left: a notify entry on ``l2_release``, a victim entry without a release. At most one entry leaves per cycle, a release before a victim. A notify that needs no invalidation and waits for nothing is released in the cycle after its entry is taken. The address match is made in D2 against the tracker registers, which already hold the entry that the operation one cycle ahead took, and it leaves out an entry leaving in the same cycle, since nothing would clear the link later. The link id of an invalidation is the entry index. The depth is ``INV_TRACKER_DEPTH``, planned at 32 with 16 to 48 accepted. The first synthesis held 125,812 cells (``runs/``), far above the planned 50,000, so the depth is 16, the nearest to that size. The release rate for shared writes is the depth divided by the round trip from write-notify to release. With the far L2 acknowledging at once, a shared write-notify alone is released 29 cycles after its handshake, and 63 shared writes to distinct lines offered back to back are released at 0.485 a cycle at depth 16 (bench run ``latency``).
+Every write-notify takes an entry, and so does every victim invalidation. An entry holds the line address (bits 39:4), the sector mask, the notify tag, whether an invalidation is outstanding, and a link to the newest older valid entry of the same line, found by an address match over every entry when the entry is taken. Entries of one line therefore leave in the order they were taken. An entry leaves once its invalidation is acknowledged and the entry it links to has left: a notify entry on ``l2_release``, a victim entry without a release. At most one entry leaves per cycle, a release before a victim. A notify that needs no invalidation and waits for nothing is released in the cycle after its entry is taken. The address match is made in D2 against the tracker registers, which already hold the entry that the operation one cycle ahead took, and it leaves out an entry leaving in the same cycle, since nothing would clear the link later. The link id of an invalidation is the entry index. The depth is ``INV_TRACKER_DEPTH``, planned at 32 with 16 to 48 accepted. The first synthesis held 125,812 cells (``runs/``), far above the planned 50,000, so the depth is 16, the nearest to that size. The release rate for shared writes is the depth divided by the round trip from write-notify to release. Between two slices a shared write-notify alone is released 31 cycles after its handshake, plus the cycles that the far L2 takes from ``l2_inval_valid`` to its ``l2_iack`` handshake, so 32 cycles when it acknowledges in the next cycle, which gives 0.5 releases a cycle at depth 16. The testbench's far die answers sooner than a slice. Against it a shared write-notify alone is released 29 cycles after its handshake, and 63 shared writes to distinct lines offered back to back are released at 0.485 a cycle at depth 16 (bench run ``latency``).
 
 Request tracker
 ~~~~~~~~~~~~~~~
