@@ -31,7 +31,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CCB_SRAM_LIBS) $(CCB_ROOT)/views/
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CCB_SRAM_LIBS) $(CCB_ROOT)/views/d2d_phy_fast.lib
 
 # floorplan
-export CCB_CORE_UTILIZATION = 53
+# at 53 the frozen RTL's cells round the core one 0.432 um step wider, past
+# the die area goal (69,065 against 69,000 um2)
+export CCB_CORE_UTILIZATION = 53.1
 export CCB_UTILIZATION_LIMIT = 65
 export CCB_ASPECT_RATIO = 1.6
 export CCB_EDGE_MARGIN = 1.08
