@@ -259,7 +259,9 @@ package ccb_far_l2;
     record.header = message.header;
     record.data = message.data[0];
     record.serial = 0;
+    record.cycle = cycle;
     record.reading = 4'b0000;
+    record.group_reading = 0;
     far_requests.push_back(record);
   endfunction
 

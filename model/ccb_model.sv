@@ -20,12 +20,15 @@ package ccb_model;
     line_data_t data;
   } cached_t;
 
-  // reading: for an EVICT, the sectors of READs of its line outstanding at its l2_out0 handshake
+  // for an EVICT, at its l2_out0 handshake: reading, the sectors of READs of its line outstanding; group_reading, a READ
+  // of its group outstanding
   typedef struct packed {
     logic [HDR_BITS-1:0] header;
     sector_t data;
     longint unsigned serial;
+    longint unsigned cycle;
     logic [3:0] reading;
+    logic group_reading;
   } request_t;
 
   typedef struct packed {
@@ -33,6 +36,8 @@ package ccb_model;
     logic [3:0] sent;
     logic [3:0] arrived;
     logic [3:0] reading;
+    logic group_reading;
+    longint unsigned cycle;
   } evict_t;
 
   typedef struct packed {
@@ -298,6 +303,7 @@ package ccb_model;
   // requests of the dut's L2, in l2_out0 order
   longint unsigned dut_sequence = 0;
   request_t dut_requests[$];
+  longint unsigned read_done_cycle = 0;
   longint unsigned sector_waiting[sector_key_t][$];
 
   int tag_kind[256];
@@ -541,6 +547,14 @@ package ccb_model;
     return mask;
   endfunction
 
+  // the bridge counts outstanding READs in four groups of lines, by address bits 5:4
+  function automatic bit group_reads_outstanding(input line_t line);
+    for (int tag = 0; tag < 256; tag++)
+      if (tag_kind[tag] == KIND_READ && tag_issued[tag] && tag_line[tag][5:4] == line[5:4])
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void dut_request_issued(input logic [HDR_BITS-1:0] header, input sector_t data);
     request_t request;
     logic [7:0] tag;
@@ -551,13 +565,18 @@ package ccb_model;
     request.header = header;
     request.data = data;
     request.serial = dut_sequence;
+    request.cycle = cycle;
     request.reading = 4'b0000;
+    request.group_reading = 0;
     if (hdr_op(header) == OP_READ)
       tag_issued[tag] = 1;
 
     // The L2 gives up the sectors at the handshake, so read data that completed while the EVICT queued is dropped too.
+    // The requester takes l2_out0 ahead of l2_in1 in a cycle, so a READ whose last beat completes in the EVICT's
+    // handshake cycle still counts as outstanding here.
     if (hdr_op(header) == OP_EVICT) begin
       request.reading = reads_outstanding(line);
+      request.group_reading = group_reads_outstanding(line);
       if (dut_cache.exists(line))
         dut_cache[line].valid &= ~hdr_mask(header);
     end
@@ -614,8 +633,9 @@ package ccb_model;
     end
     expected = dut_requests.pop_front();
 
-    // An EVICT may arrive narrowed, down to an empty mask, and must leave out the sectors of a READ of its line that was
-    // outstanding at its l2_out0 handshake, or the home die would drop the presence of the copy that READ brings.
+    // An EVICT taken while a READ of its group was outstanding may arrive narrowed, down to an empty mask, but must leave
+    // out the sectors of a READ of its own line outstanding at its l2_out0 handshake, or the home die would drop the
+    // presence of the copy that READ brings. Any other EVICT arrives with the mask that the L2 sent.
     if (hdr_op(header) == OP_EVICT && hdr_op(expected.header) == OP_EVICT && hdr_addr(header) == hdr_addr(expected.header) &&
         hdr_aux(header) == hdr_aux(expected.header)) begin
       evict_t record;
@@ -623,10 +643,15 @@ package ccb_model;
       record.sent = hdr_mask(expected.header);
       record.arrived = hdr_mask(header);
       record.reading = expected.reading;
+      record.group_reading = expected.group_reading;
+      record.cycle = expected.cycle;
       evict_log.push_back(record);
       if ((record.arrived & ~record.sent) != 4'b0000)
         fail($sformatf("EVICT of line %s arrived with mask %b, the L2 evicted only %b", line_name(record.line), record.arrived,
                        record.sent));
+      else if (!record.group_reading && record.arrived != record.sent)
+        fail($sformatf("EVICT of line %s arrived with mask %b, the L2 evicted %b with no READ of its group outstanding at its l2_out0 handshake",
+                       line_name(record.line), record.arrived, record.sent));
       if ((record.arrived & record.reading) != 4'b0000)
         fail($sformatf("EVICT of line %s arrived with mask %b, which clears sectors %b of a READ outstanding at its l2_out0 handshake",
                        line_name(record.line), record.arrived, record.arrived & record.reading));

@@ -79,6 +79,7 @@ module ccb_requester_l2
     dut_reading[tag_line[tag]] = dut_reading_mask(tag_line[tag]) & ~tag_mask[tag];
     tag_kind[tag] = KIND_FREE;
     tag_issued[tag] = 0;
+    read_done_cycle = cycle;
     completed_dut_requests++;
   endfunction
 
