@@ -80,7 +80,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,evict_during_read",
+      "+test=latency,evict_during_read,evict_at_completion",
       "+test=collide",
       "+test=atomic",
       "+test=backpressure",

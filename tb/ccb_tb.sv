@@ -573,6 +573,7 @@ module ccb_tb;
         "far_reset": test_far_reset();
         "evict_during_read": test_evict_during_read();
         "tracker_refill": test_tracker_refill();
+        "evict_at_completion": test_evict_at_completion();
         default: fail($sformatf("no test named %s", running));
       endcase
     end

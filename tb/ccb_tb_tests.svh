@@ -1029,6 +1029,103 @@ task automatic far_write_done(input line_t line, input logic [3:0] mask);
     fail($sformatf("the far write of line %s was never applied", line_name(line)));
 endtask
 
+// EVICTs at and after the last beat of read data, behind WRITEs that keep the head of the request path loading
+task automatic test_evict_at_completion();
+  line_t line;
+  evict_t record;
+  watchdog = 8000;
+
+  // After the group's only READ, of another line, completes, an EVICT clears every sector.
+  for (int index = 0; index < 4; index++) begin
+    int spacing;
+    spacing = (index == 3) ? 20 : index + 1;
+    line = make_line(1, index, 80 + index, 750);
+    void'(ccb_local_l2::read(line, 4'b1111));
+    wait_dut_idle("evict after the group's read, first read");
+    evict_near_last_beat(make_line(1, index, 80 + index, 751), 4'b0100, line, spacing, 7, record);
+    if (record.line == line) begin
+      if (record.group_reading)
+        fail($sformatf("the EVICT of line %s found a READ of its group outstanding at its handshake", line_name(line)));
+      if (record.arrived != 4'b1111)
+        fail($sformatf("an EVICT of line %s taken %0d cycles after the last beat of its group's only READ arrived with mask %b, not 1111",
+                       line_name(line), spacing, record.arrived));
+    end
+    far_write_done(line, 4'b1111);
+  end
+
+  // An EVICT taken in the cycle of the last beat of a READ of its own line leaves out that READ's sectors, with the head
+  // empty and with it loading.
+  for (int stream = 0; stream <= 6; stream += 6) begin
+    line = make_line(1, stream / 3, 84 + stream, 752);
+    void'(ccb_local_l2::read(line, 4'b1111));
+    wait_dut_idle("evict at the last beat, first read");
+    evict_near_last_beat(line, 4'b0010, line, 0, stream, record);
+    if (record.line == line) begin
+      if (record.reading != 4'b0010)
+        fail($sformatf("the EVICT of line %s found sectors %b of its line's READ outstanding at its handshake, not 0010",
+                       line_name(line), record.reading));
+      if ((record.arrived & 4'b0010) != 4'b0000)
+        fail($sformatf("an EVICT of line %s taken with the last beat of its READ of sector 1 arrived with mask %b",
+                       line_name(line), record.arrived));
+    end
+    far_write_done(line, 4'b1111);
+  end
+  drain("evict at completion");
+endtask
+
+// A READ's single beat of read data is held on l2_in1 while stream WRITEs to lines of the other groups are taken one a
+// cycle, the last in the cycle of the beat's handshake (or the cycle before when spacing is 0), and an EVICT of all of
+// evict_line is taken spacing cycles after that handshake.
+task automatic evict_near_last_beat(input line_t read_line, input logic [3:0] read_mask, input line_t evict_line,
+                                    input int spacing, input int stream, output evict_t record);
+  int tag;
+  bit arrived;
+  longint unsigned start;
+  longint unsigned last_beat;
+  longint unsigned stream_end;
+  record = '0;
+  in1_ready_percent = 0;
+  if (!ccb_local_l2::read(read_line, read_mask)) begin
+    fail($sformatf("no tag for the READ of line %s", line_name(read_line)));
+    return;
+  end
+  tag = requester_tag(read_line);
+  start = cycle;
+  while (!(read_expect_valid[tag] && l2_in1_valid && hdr_op(l2_in1_data[BEAT_BITS-1 -: HDR_BITS]) == OP_RDATA) &&
+         cycle < start + 500)
+    cycles(1);
+  if (!l2_in1_valid)
+    fail($sformatf("the read data of line %s never reached l2_in1", line_name(read_line)));
+
+  last_beat = cycle + stream + 4;
+  stream_end = (spacing == 0) ? last_beat - 1 : last_beat;
+  for (int index = 0; index < stream; index++)
+    void'(ccb_local_l2::write(make_line(1, (int'(read_line[5:4]) + 1 + index % 3) % 4, 90 + index, 760), index % 4,
+                              random_sector(), int'(stream_end - stream + 1 + index - cycle)));
+  ccb_local_l2::evict(evict_line, 4'b1111, int'(last_beat + spacing - cycle));
+
+  // Ready is raised just after a rising edge, so the requester takes the beat at the next falling edge without a race
+  // against it.
+  while (cycle < last_beat - 1)
+    cycles(1);
+  @(posedge clk);
+  in1_ready_percent = 100;
+  @(negedge clk);
+  @(posedge clk);
+  if (read_done_cycle != last_beat || requester.out0_pending || ccb_local_l2::issue_queue.size() != (spacing > 0 ? 1 : 0))
+    fail($sformatf("the read data of line %s and the WRITEs ahead of the EVICT were not taken by cycle %0d", line_name(read_line),
+                   last_beat));
+
+  wait_evict_arrived(evict_line, arrived);
+  if (arrived) begin
+    record = evict_log[$];
+    if (record.cycle != last_beat + spacing)
+      fail($sformatf("the EVICT of line %s was taken in cycle %0d, not %0d", line_name(evict_line), record.cycle,
+                     last_beat + spacing));
+  end
+  wait_dut_idle("evict near the last beat");
+endtask
+
 // the densest legal flits from the far die
 task automatic test_packing();
   watchdog = 12000;
