@@ -127,7 +127,7 @@ Status gives the state of the test or run that covers the case, at the commit na
      - The requesting L2 holds sector 0 of line X, sends READ X of all four sectors, then drops sector 0 and sends EVICT X of sector 0 while ``l2_in1`` holds the read data back. The home directory applies the EVICT after the READ's presence set and clears sector 0, the read data then installs it at the requesting die, and a later write-notify invalidates sectors 1 to 3 only and is released with the far copy of sector 0 live.
      - serious
      - The requesting bridge removes from an EVICT the sectors of its READs still outstanding, counted by group of lines, so the home keeps them present (specification, Request path).
-     - bench run ``latency,evict_during_read``
+     - bench run ``latency,evict_during_read,evict_at_completion``
      - passes
    * - F2
      - With 16 tracker entries and acknowledgments held back, write-notifies to 20 shared lines leave only 13 invalidations, because the directory issued only with four entries free whether or not a lookup was in flight, and ``STATUS[3]`` reads full with three entries free.

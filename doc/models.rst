@@ -491,7 +491,11 @@ What the models leave out
   own READ of the sector is outstanding. The message model's L2 reads only
   sectors that it does not hold, so it never meets an EVICT that crosses its
   own READ's data, and the request path's filter of such EVICTs is tested by
-  the testbench alone.
+  the testbench alone. The testbench accepts a narrowed EVICT only if a READ
+  of its group of lines was outstanding at the EVICT's ``l2_out0`` handshake
+  (Requests in ``doc/interface.rst``), and such an EVICT must still leave out
+  the sectors of the READs of its own line outstanding then. Every other
+  EVICT must reach the home die with the mask that the L2 sent.
 * Latency and throughput. The models check order and outcome, not cycle
   counts across the link.
 
