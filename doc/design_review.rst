@@ -135,3 +135,9 @@ Status gives the state of the test or run that covers the case, at the commit na
      - The directory issues while the free entries outnumber the operations in D1 and D2, and the response queue likewise, so every entry can be taken.
      - bench run ``apb,tracker_refill``
      - passes
+   * - F3
+     - The requesting L2 holds all of line Y and reads another line of Y's group while ``l2_in1`` holds the read data back and WRITEs keep loading the request path's head. The read data completes in a cycle in which the head beat leaves, and an EVICT of Y sent 20 cycles later arrives at the home with no sectors, so the home keeps Y present and a later write-notify of Y waits for an invalidation that the far die did not need.
+     - minor
+     - At a completion the filter counts the head beat only if it stays in that cycle, since a beat that leaves was checked in it (specification, Request path).
+     - bench run ``latency,evict_during_read,evict_at_completion``
+     - passes
