@@ -10,25 +10,25 @@ The design is **not signed off**. The RTL was frozen again at commit 3b40b87 to 
 
 ## RTL freeze
 
-The RTL is frozen at commit 3b40b87. Later changes need a reason from a report, a review or a failing test. It replaces the freeze at commit 00cb651 to mend two defects: an EVICT that the requesting L2 sent while its own READ of the sector was still fetching cleared the home's presence of a sector that the RDATA then installed, so a later write was released with the far copy live; and the directory kept three invalidation tracker entries and four response-queue entries in reserve, so the tracker never filled (13 of 16 outstanding). The mend is in commit d918e7c, and 3b40b87 makes the EVICT filter reopen a group as soon as the beats that were in flight at a read's completion have passed. Every layout run in runs/ up to full-13 is of the RTL of 00cb651; run full-14 is of d918e7c, whose netlist differs from the frozen one only in that count.
+The RTL is frozen at commit cbc92cc. Later changes need a reason from a report, a review or a failing test. It replaces the freeze at commit 3b40b87 to mend the EVICT filter. At a read's completion the filter counted the beat in the head even when that beat left in the same cycle, so after a completion in a cycle in which the head was loading, the next EVICT of the group to reach the head, however much later, lost every sector, and the home kept present sectors that the far die had dropped. The freeze at 3b40b87 had itself replaced the one at 00cb651 to mend two defects: an EVICT that the requesting L2 sent while its own READ of the sector was still fetching cleared the home's presence of a sector that the RDATA then installed, so a later write was released with the far copy live; and the directory kept three invalidation tracker entries and four response-queue entries in reserve, so the tracker never filled (13 of 16 outstanding). Every layout run in runs/ up to full-13 is of the RTL of 00cb651, run full-14 is of d918e7c, full-15 of 3b40b87 and full-16 of cbc92cc.
 
 | item | value |
 | --- | --- |
-| RTL commit | 3b40b87 |
-| synthesized cells | 119,722, with the 24 SRAMs and the PHY (flow of commit 94c5733); 119,757 at d918e7c (run full-14) and 119,365 at 00cb651 |
+| RTL commit | cbc92cc |
+| synthesized cells | 120,334, with the 24 SRAMs and the PHY (run full-16); 119,722 at 3b40b87 (run full-15), 119,757 at d918e7c and 119,365 at 00cb651 |
 | `INV_TRACKER_DEPTH` | 16 |
-| die | 330.912 x 208.440 um, unchanged from 00cb651 |
+| die | 330.912 x 208.440 um (68,975 um2), unchanged from 00cb651 |
 | core | 328.752 x 205.200 um, at (1.080, 2.160) |
-| starting utilization | 53.1% at an aspect of 1.60 (19,808 um2 of cells) |
+| starting utilization | 53.2% at an aspect of 1.60 (19,887 um2 of cells), with the flow's target at 53.1% since commit 76664f0, which keeps this outline |
 
 ## Targets and results
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| egress throughput, both L2 channels busy on both dies | at least 1.5 sectors per cycle | 1.500 without invalidations; 1.397 with the workload's lines in 128 sets, where presence sets take directory victims (`+workload_sets=128`, run by hand) | bench run `workload`, commit b54a999 (RTL 3b40b87) |
-| ingress throughput | at least 1.5 sectors per cycle | 1.500 without invalidations; 1.500 in 128 sets | bench run `workload`, commit b54a999 (RTL 3b40b87) |
-| write-notify to invalidation flit | at most 7 cycles | 6 | bench run `latency,evict_during_read`, commit b54a999 (RTL 3b40b87) |
-| acknowledgment flit to release | at most 5 cycles | 4 | bench run `latency,evict_during_read`, commit b54a999 (RTL 3b40b87) |
+| egress throughput, both L2 channels busy on both dies | at least 1.5 sectors per cycle | 1.500 without invalidations (commit 53e8552, RTL cbc92cc); 1.397 with the workload's lines in 128 sets, where presence sets take directory victims (`+workload_sets=128`, run by hand at commit b54a999, RTL 3b40b87) | bench run `workload` |
+| ingress throughput | at least 1.5 sectors per cycle | 1.500 without invalidations (commit 53e8552, RTL cbc92cc); 1.500 in 128 sets (by hand at b54a999, RTL 3b40b87) | bench run `workload` |
+| write-notify to invalidation flit | at most 7 cycles | 6 | bench run `latency,evict_during_read,evict_at_completion`, commit 53e8552 (RTL cbc92cc) |
+| acknowledgment flit to release | at most 5 cycles | 4 | bench run `latency,evict_during_read,evict_at_completion`, commit 53e8552 (RTL cbc92cc) |
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | on full-11 after its ECO stage (flow ebfd7e8), the sign-off with extracted parasitics: -10.2 ps at 6 endpoints in `func` at SS, all on input ports of `u_port_out1`, met at TT and FF; -25.4 ps after the clock tree, placement parasitics (full-5, repeated in full-6); on the routed GDS with extracted parasitics -104 ps at 396 endpoints (-9.69 ns in all) in `func` at SS, met at TT and FF, besides the scan inputs, which `func` times against the ports' 4 ns input budget on the 1 ns clock (-3.2 ns); on full-10's GDS after its ECO stage -293.0 ps at 3,690 endpoints in `func` at SS, met at TT and FF; on full-11's clean route, before its ECO stage, -69.6 ps at 311 endpoints; on full-13's clean route -80.7 ps at 404 endpoints | runs/full-5; sign-off run full-6 (both RTL 00cb651); `signoff run --only parasitics,slack,...` on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
 | hold at SS and FF | slack at least 0 | on full-11 after its ECO stage: -6.1 ps at 4 endpoints at SS in both modes (input ports of `u_port_out1`), met at TT and FF; +5.6 ps after 10,065 hold buffers, placement parasitics (full-5); on the routed GDS -83 ps at SS (27 endpoints) and -66 ps at FF (277 endpoints), the worst from the scan inputs, in both modes; on full-10's GDS after its ECO stage -5.8 ps at SS (3 endpoints), -8.1 ps at TT (1), -31.3 ps at FF (7); on full-11's clean route -32.7 ps at SS (34) and -56.7 ps at FF (347); on full-13's clean route, with hold repaired in the global-route stage, +19.4 ps at SS and -3.3 ps at FF (2 scan-input endpoints), before any ECO | runs/full-5; sign-off run full-6; sign-off slack on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
 | placed cells | about 50,000, an estimate (sign-off's size bar 150,000 at synthesis) | 119,340 standard cells at synthesis, 143,058 routed, derived unit by unit from the specified storage (35,242 bits) in doc/spec.rst | runs/full-6, `flow/unit_size.py` |
@@ -47,7 +47,7 @@ The RTL is frozen at commit 3b40b87. Later changes need a reason from a report, 
 
 ## What is closed and what is open
 
-Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at 3b40b87, after 00cb651; see RTL freeze), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, two of which also carry the tests `evict_during_read` and `tracker_refill` of the two defects mended at the new freeze; every run passes, all four bench figures met, mutants and coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow of commit 4f714c9 ran from an empty build folder to GDS in about 3.5 hours on 12 threads with one pass of the detailed router (run full-6). The current flow adds the further routing passes and the ECO stage, and has so far run to global routing, where its repair stopped on congestion (run full-7). `make signoff` chains the flow with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
+Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at cbc92cc, after 3b40b87 and 00cb651; see RTL freeze), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, two of which also carry the tests `evict_during_read`, `evict_at_completion` and `tracker_refill` of the three defects mended at the last two freezes; every run passes, all four bench figures met, mutants and coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow of commit 4f714c9 ran from an empty build folder to GDS in about 3.5 hours on 12 threads with one pass of the detailed router (run full-6). The current flow adds the further routing passes and the ECO stage, and has so far run to global routing, where its repair stopped on congestion (run full-7). `make signoff` chains the flow with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
 
 Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; since commit a289999 the Liberty views come in pairs per corner, `ccb_CORNER.lib` for setup and `ccb_CORNER_hold.lib` for hold, whose outputs' clock-to-output arcs come from the early clock arrival, and the check holds every port path to 1 ps; on full-14's clock-tree database the outputs' hold read 13.3 to 27.6 ps optimistic at SS through the setup model and within 0.005 ps through the hold model, runs/handoff-hold-1.rst; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), DRC and LVS on full-10's GDS after its ECO stage (the sign-off's `drc` and `lvs` pass but for the pending rows they ask to remove, which are gone), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record).
 
