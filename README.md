@@ -42,8 +42,8 @@ The RTL is frozen at commit cbc92cc. Later changes need a reason from a report, 
 | idle standard-cell power | at most 15% of full load | 2.5% (1.369 of 54.14 mW) at TT with extracted parasitics, an estimate where it rests on the typical-only SRAM views | `make check-idle-power` on runs/full-6 |
 | static IR drop | within 3% per rail | 1.50% on VDD, 1.38% on VSS on full-10's clean route (grid of commit ac7d923); 7.53% and 7.36% in full-6; estimates, since the macros' power is taken from `power.macro_mw` | `signoff run --only clocks,electrical,ir,power -D stage=5_2_route_more` on full-10 (runs/full-10.rst); sign-off run full-6 |
 | protocol models | no error, each broken rule caught | 3 models pass, 18 of 18 broken rules caught | `make model`, doc/models.rst |
-| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (one more proved equivalent and replaced) | CI at commit 6f3bc85 (RTL 3b40b87); survivors: `ccb_port_out.sv:55` and `ccb_core_regs.sv:85`, as since a681e4c, and `ccb_evict_filter.sv:82`, the reset value of a group's reopen count inverted to 1, which the first beat to load into the head always counts back to 0 before any beat is checked, so no input shows it (the sign-off's proof did not decide it) |
-| line and branch coverage | 90% each | 99.30% of lines, 98.81% of branches | CI at commit 6f3bc85 (RTL 3b40b87) |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (one more proved equivalent and replaced) | CI at commit 7daac8e (RTL cbc92cc; the same at 6f3bc85, RTL 3b40b87); survivors: `ccb_port_out.sv:55` and `ccb_core_regs.sv:85`, as since a681e4c, and `ccb_evict_filter.sv:82`, the reset value of a group's reopen count inverted to 1, which the first beat to load into the head always counts back to 0 before any beat is checked, so no input shows it (the sign-off's proof did not decide it) |
+| line and branch coverage | 90% each | 99.30% of lines, 98.81% of branches | CI at commit 7daac8e (RTL cbc92cc; the same at 6f3bc85, RTL 3b40b87) |
 
 ## What is closed and what is open
 
