@@ -1,0 +1,80 @@
+Run full-16
+===========
+
+Run full-16 builds ``ccb`` from the RTL frozen at commit cbc92cc, which mends the EVICT filter's count at a read's completion, with the flow of commit 76664f0 (the trim bounded at the median as in full-15, and a starting utilization of 53.1%). It ran ``make synth`` to ``make grt`` and then ``make route`` at ``FLOW_THREADS=12`` in the main checkout, on an idle machine apart from the reading sessions and the CI run named below. Every stage was redone, since the synthesized netlist changed.
+
+Outline
+-------
+
+Synthesis gives 120,334 cells and 19,887 um2 of standard cells, against 119,722 and 19,808 um2 for 3b40b87, although the RTL change is one gate. At the flow's earlier target of 53% the core came out one 0.432 um step wider, a die of 331.344 x 208.440 um (69,065 um2), which is over the die area goal of 69,000 um2. That first floorplan was stopped, and the target is now 53.1%, which gives the frozen outline again (die 330.912 x 208.440 um, 68,975 um2) at 53.2% starting utilization::
+
+    [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 331.344 208.440 ) um     (target 53%)
+    DIE_AREA="0 0 330.912 208.440"                                          (target 53.1%)
+    [INFO IFP-0103] Total instances area:             35897.208 um^2
+
+Stage times
+-----------
+
+===================  ==========  =========================================================================
+stage                minutes     note
+===================  ==========  =========================================================================
+synthesis            4.1         120,334 cells
+floorplan            2.0         the frozen outline, 53.2% starting utilization
+placement            22.0        the floorplan built again first, since the target's comment changed its setup section
+clock tree           17.2        setup -16.8 ps, hold +7.4 ps against the 10 ps margin
+main global route    19.9        no grid cell over capacity, 2,110,042 um
+clock trim           6.0         103 nets cut (237 buffers), 20 drivers resized, 2,519 delay buffers
+global-route repair  51.2        slew 1,227 buffers, setup 503 resized cells, then hold; 144,569 cells after it
+===================  ==========  =========================================================================
+
+The tree is a new one, since the placement is: -16.8 ps of setup after it, against -50.0 ps in full-15.
+
+Global-route stage
+------------------
+
+The trim::
+
+    clock trim at global route: 37110 pins, min 559.2, p1 571.4, median 598.2, p99 664.9, max 744.1 ps; p1 to p99 93.5 ps
+    clock trim after the cut: 37110 pins, min 559.2, p1 571.4, median 597.7, p99 652.1, max 707.9 ps; p1 to p99 80.7 ps
+    clock trim: 20 drivers of pins after 657.7 ps resized to BUFx12f_ASAP7_75t_L
+    clock trim after the resize: 37110 pins, min 559.2, p1 571.4, median 597.7, p99 651.2, max 715.3 ps; p1 to p99 79.8 ps
+    clock trim: window 602.8 to 657.8 ps, median 597.7 ps, pins before 597.7 ps get a delay buffer
+    clock trim round 3: 37110 pins, min 595.7, p1 598.3, median 616.7, p99 651.4, max 715.3 ps; p1 to p99 53.1 ps
+
+The pins end 119.6 ps apart (full-15: 93.8 ps), with the 1st to 99th percentile at 53.1 ps (56.2). The latest pins, read on ``5_1_grt_clock.odb``, are flops of the entry tree of ``u_ingress.u_request_buffer.g_entry[19]``. That tree is late throughout, since its clock passes twelve stages from the root and its second-level buffers take 61 and 71 ps after 43 ps of wire into them, for 665 to 680 ps at most of its flops against a median of 598 ps. Its leaf nets are long for their load (six flops over 127 um on ``clknet_leaf_26``), and the trim cut that one into three groups, whose buffers (``clksplit_154`` to ``clksplit_156``) put its flops at 698 to 715 ps. The resize made the latest pin 7.4 ps later, since the stronger buffers load the nets above them.
+
+A trial ran only the trim again on this run's ``5_1_grt_main.odb`` (3 threads, beside the detailed route, not on main) with the cut leaving alone every net that drives a flop or a macro. It cut 54 nets instead of 103 and ended later, with the latest pin at 722.6 ps and the 1st to 99th percentile at 56.4 ps, so the cut of those nets is not what makes them late. The leaf nets of this entry tree span too much of the north band for their six or seven flops, which is a matter for the tree's clustering, not for the trim.
+
+The repair session::
+
+    [INFO RSZ-0034] Found 712 slew violations.
+    [INFO RSZ-0038] Inserted 1227 buffers in 636 nets.
+        final |       1 |     503 |        0 |      0 |     0 |    -0.0% |  -46.986 |   -18114.3 |    -1198.5 |    134 | u_port_wnotify.u_gate_main.u_icg/ENA
+    [INFO RSZ-0046] Found 5665 endpoints with hold violations.
+        final |       4 |    3453 |            0 |    +1.5% |  15.000 |   0.000 | u_port_in1.skid_data[290]$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 3453 hold buffers.
+    worst slack max -47.66
+    worst slack min -8.71
+    tns max -1960.66
+
+The hold repair met its 15 ps margin in its own view; the detailed placement and incremental route after it leave 6 endpoints below zero at FF (``report_checks -path_delay min`` on ``5_1_grt.odb``, 2 threads), against 59 in full-15: two PHY inputs from ``u_egress.u_streamer.tx_flit`` (-8.7 and -4.5 ps), one request-buffer entry to another (-8.1 ps), and three more no worse than -4.5 ps. The worst setup path runs from ``u_ingress.u_request_buffer.head_select[19]`` to ``u_port_in0.skid_data[71]`` and passes two hold cells that the repair put behind the select gates, where the entries' paths join it (108.7 and 147.7 ps at SS)::
+
+      91.8  712.6 v u_ingress.u_request_buffer.head_select[19]$_SDFFE_PP0P_/QN (SDFHx4_ASAP7_75t_L)
+     108.7 1354.2 v hold31370/Y (HB4xp67_ASAP7_75t_R)
+     147.7 1539.7 v hold31371/Y (HB4xp67_ASAP7_75t_R)
+            1565.6   data arrival time
+             552.3 1552.3   clock network delay (propagated)
+             -47.7   slack (VIOLATED)
+
+Here the skid register's clock is 68.6 ps earlier than the select register's at SS, the reverse of full-15.
+
+Detailed route
+--------------
+
+The router (``make route``, 12 threads) started at 01:23 on ``5_1_grt.odb``, with the CI run on three cores beside it for its first 15 minutes and the trim trial above for 8.
+
+=====  ==========  ==================  ==================
+pass   violations  minutes (full-16)   minutes (full-15)
+=====  ==========  ==================  ==================
+0      89,239      46.8                48.5 (90,336)
+=====  ==========  ==================  ==================
