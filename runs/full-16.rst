@@ -71,10 +71,26 @@ Here the skid register's clock is 68.6 ps earlier than the select register's at 
 Detailed route
 --------------
 
-The router (``make route``, 12 threads) started at 01:23 on ``5_1_grt.odb``, with the CI run on three cores beside it for its first 15 minutes and the trim trial above for 8.
+The router (``make route``, 12 threads) started at 01:23 on ``5_1_grt.odb``, with the CI run on three cores beside it for its first 12 minutes and the trim trial above for 8.
 
 =====  ==========  ==================  ==================
 pass   violations  minutes (full-16)   minutes (full-15)
 =====  ==========  ==================  ==================
-0      89,239      46.8                48.5 (90,336)
+0      89,239      47.0                48.5 (90,336)
+1      18,485      65.5                74.3 (19,232)
+2      15,360      54.7                not ended
+3      890         32.3
+4      171         11.3
+5      86          9.1
+6      46          25.9
+7      not ended   stopped at its start
 =====  ==========  ==================  ==================
+
+Pin access and track assignment took about 7 minutes. The router's own count of its peak memory is 47.8 GB, as in full-13 and full-15, with up to 3 GB in swap. The sixth and seventh passes (5 and 6 above) are the router's guide-tile passes and ran mostly on one thread, one work area taking most of the time.
+
+The route was stopped at 05:36, 4 hours 13 minutes into the stage, at the start of its eighth pass with 46 violations left, to end the session with nothing running. So this run has no routed database either. Its ``5_1_grt.odb`` is kept in the build folder, and ``make route`` starts from it. Each of the first three passes was slower than in full-13 (39.2, 53.9 and 43.1 minutes), with more violations, although the design has 3,300 cells more than full-13 at global route and the machine was idle but for the CI run.
+
+Not run
+-------
+
+The detailed route's end, the ECO stage, the GDS, the sign-off, the own skew check and the hand-off views were not run on this RTL. The congestion after the repair's incremental route was not read.
