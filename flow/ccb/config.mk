@@ -170,6 +170,12 @@ export CCB_ROUTE_MORE_ITERATIONS = 64
 # extraction against the sign-off's own
 export CCB_ECO_SETUP_MARGIN = 10
 export CCB_ECO_HOLD_MARGIN = 15
+# the tree's trim on the extraction (eco_clock.tcl): a band of this many ps,
+# 10 ps inside the skew limit of 80 ps for the route's change to the trimmed
+# nets, in rounds of stronger cells above the late pins and delay buffers in
+# front of the early ones
+export CCB_ECO_SKEW_BAND = 70
+export CCB_ECO_SKEW_ROUNDS = 3
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(CCB_DIR)/final.tcl

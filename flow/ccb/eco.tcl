@@ -16,27 +16,39 @@ source [file join [file dirname [file normalize [info script]]] final.tcl]
 # for each corner (mk/flow.mk). The session extracts nothing itself: odb's wire
 # ordering in extract_parasitics rewrites the wires that it reads, and a
 # database written after it would carry the rewritten route.
-# The estimate from the global route's guides comes first, so that the repair
-# re-estimates each net it changes from its incremental route. Without it the
-# resizer times a changed net by wire-load models, which the kit leaves empty
-# (EST-0027), so that its new buffers looked free. That is the likely cause of
-# the 208 ps of setup and the 150 slew misses that full-10 lost once they were
-# routed.
-estimate_parasitics -global_routing
-foreach {corner name} {slow SS fast FF} {
-  read_spef -corner $corner [file join [setting CCB_ECO_PARASITICS] $name.spef]
-}
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
 
-# repair on the routed database
 # unchanged cells stay where they are, so that only new and resized cells
 # move and the router reroutes only their nets
 set before [dict create]
 foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# The tree is trimmed first, on the extraction alone (eco_clock.tcl), so that
+# the repair times the data paths against the clock that the route will have.
+# No estimate is set yet: with one set, each net that a changed cell touches
+# is estimated anew, and on the global route's database the trim's first
+# stronger leaf buffer then seemed to make its pins 75 ps earlier.
+proc eco_read_parasitics {} {
+  foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner [file join [setting CCB_ECO_PARASITICS] $name.spef]
+  }
+}
+eco_read_parasitics
+source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
+# The estimate from the global route's guides is then set and the SPEFs are
+# read again, so that the repair re-estimates each net it changes from its
+# incremental route. Without it the resizer times a changed net by wire-load
+# models, which the kit leaves empty (EST-0027), so that its new buffers looked
+# free. That is the likely cause of the 208 ps of setup and the 150 slew misses
+# that full-10 lost once they were routed.
+estimate_parasitics -global_routing
+eco_read_parasitics
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# repair on the routed database
 # the cells that the flow bars, as in the other stages; the session loads the
 # database without them barred, and full-11's repair put in a NOR2x1p5
 set_dont_use $::env(DONT_USE_CELLS)
@@ -68,6 +80,11 @@ foreach inst [[block] getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+# clock gates that the trim made stronger get their status back
+foreach entry $::ec_restore {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
 }
 puts "eco: [llength $changed] cells added, resized or moved"
 
