@@ -71,24 +71,57 @@ Here the skid register's clock is 68.6 ps earlier than the select register's at 
 Detailed route
 --------------
 
-The router (``make route``, 12 threads) started at 01:23 on ``5_1_grt.odb``, with the CI run on three cores beside it for its first 12 minutes and the trim trial above for 8.
+The router (``make route``, 12 threads) first started at 01:23 on ``5_1_grt.odb``, with the CI run on three cores beside it for its first 12 minutes and the trim trial above for 8. It was stopped at 05:36, 4 hours 13 minutes in, at the start of its eighth pass with 46 violations left, to end that session with nothing running. The next session started it again at 05:53 from the same ``5_1_grt.odb`` (the router cannot resume, so the schedule began again at its first pass), on an idle machine but for the reading sessions named below, and it ended clean at 10:14:
 
-=====  ==========  ==================  ==================
-pass   violations  minutes (full-16)   minutes (full-15)
-=====  ==========  ==================  ==================
-0      89,239      47.0                48.5 (90,336)
-1      18,485      65.5                74.3 (19,232)
-2      15,360      54.7                not ended
-3      890         32.3
-4      171         11.3
-5      86          9.1
-6      46          25.9
-7      not ended   stopped at its start
-=====  ==========  ==================  ==================
+=====  ==========  ===================  ==================  ==================
+pass   violations  minutes (2nd start)  minutes (1st start)  minutes (full-15)
+=====  ==========  ===================  ==================  ==================
+0      89,239      40.5                 47.0                48.5 (90,336)
+1      18,485      54.1                 65.5                74.3 (19,232)
+2      15,360      41.2                 54.7                not ended
+3      890         25.8                 32.3
+4      171         9.3                  11.3
+5      86          7.3                  9.1
+6      46          24.4                 25.9
+7      12          25.2                 stopped at its start
+8      12          8.1
+9      0           19.9
+=====  ==========  ===================  ==================  ==================
 
-Pin access and track assignment took about 7 minutes. The router's own count of its peak memory is 47.8 GB, as in full-13 and full-15, with up to 3 GB in swap. The sixth and seventh passes (5 and 6 above) are the router's guide-tile passes and ran mostly on one thread, one work area taking most of the time.
+Both starts left the same counts after every pass, so at 12 threads the route repeats. The second start's passes were 13 to 17% quicker in the first four passes; it ran with nothing beside it. Pin access and track assignment took about 6 minutes, and the router took 4 h 15 min 53 s in all (the stage 4 h 21 min 56 s). The router's own count of its peak memory is 47.8 GB, as in full-13 and full-15, and the stage's resident peak 48.96 GB, with up to 3.2 GB in swap. Passes 5 to 8 are the router's guide-tile passes and ran mostly on one thread; the last, a stubborn-tile pass, cleared the last 12. ``make route-more`` then found no violation left and wrote ``5_2_route_more.odb`` in 21 s.
 
-The route was stopped at 05:36, 4 hours 13 minutes into the stage, at the start of its eighth pass with 46 violations left, to end the session with nothing running. So this run has no routed database either. Its ``5_1_grt.odb`` is kept in the build folder, and ``make route`` starts from it. Each of the first three passes was slower than in full-13 (39.2, 53.9 and 43.1 minutes), with more violations, although the design has 3,300 cells more than full-13 at global route and the machine was idle but for the CI run.
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 37:06:37, elapsed time = 04:15:53, memory = 2909.76 (MB), peak = 47812.53 (MB)
+
+Clean route, timed by the sign-off's extraction
+-----------------------------------------------
+
+``signoff run signoff/ccb.toml --only parasitics,slack,electrical,clocks -D stage=5_2_route_more -j 12 --out build/flow-ccb/eco-signoff``, started at 10:18, on ``5_2_route_more.odb``. Its SPEFs are the ones that the ECO stage repairs against (``mk/flow.mk``), so the stage's first step is done::
+
+    PASS  parasitics   3 of 3 items passed, 892 s
+    OPEN  slack        33 of 36 items passed, 896 s
+        fail setup/func/SS: -0.10993 ns (at least 0), u_ingress.u_request_buffer.head_select[19]$_SDFFE_PP0P_/QN to u_port_in0.skid_data[71]$_DFF_P_/D; 373 of 76856 endpoints miss, by 8.28 ns in all
+        fail hold/func/FF: -0.012694 ns (at least 0), u_egress.u_streamer.tx_flit[311]$_SDFF_PP0_/QN to u_phy/tx_flit[311]; 24 of 76861 endpoints miss, by 0.08235 ns in all
+        fail hold/shift/FF: (the same)
+    FAIL  electrical   7 of 13 items passed, 882 s
+        fail slew/func/SS: 16 pins over; worst _132064_/A2 0.3421 ns (at most 0.32), _132139_/A2 0.3421 ns (at most 0.32)
+        fail slew/func/TT: 8 pins over; worst _132064_/A2 0.3312 ns (at most 0.32)
+        fail slew/func/FF: 8 pins over; worst _132064_/A2 0.3322 ns (at most 0.32)
+
+(``shift`` reads the same slew.) Setup is met at TT and FF, hold at SS and TT. Against full-13's clean route (RTL 00cb651): setup -109.9 ps at 373 endpoints against -80.7 ps at 404, hold at FF -12.7 ps at 24 endpoints (all PHY inputs from ``u_egress.u_streamer.tx_flit``) against -3.3 ps at 2, and hold at SS met in both.
+
+The worst setup path is the one that the global route named (-47.7 ps there), now 62 ps worse. Its launch clock reaches ``head_select[19]`` at 583.9 ps through six delay buffers of the balance after the tree (``delaybuf_43_clk`` to ``delaybuf_48_clk``, 148 ps), while the skid register's clock arrives at 509.5 ps; the data path is the select's fan-out, five buffers in series from placement (``place19848`` to ``place19843``, 478 ps), then the gate ``_137735_``, the two hold cells ``hold31370`` and ``hold31371`` (108 and 149 ps) and the skid register's input gates, 999 ps from the clock pin to ``D``. So the path loses 74 ps to the clock and about 480 ps to a buffer chain on a high fan-out select, and the hold cells that sit on it were put there for other paths through the same gates.
+
+The own skew check on the same extraction (``make check-skew CHECK_SKEW_DB=.../5_2_route_more.odb CHECK_SKEW_SPEF=.../SS.spef``, then ``FF.spef``, 2 threads each)::
+
+    slow: clk, 37,110 pins, skew 100.0 ps, earliest 545.8 ps at u_atomic.entry_age[0]$_SDFFE_PP0P_/CLK, latest 645.9 ps at u_ingress.u_request_buffer.g_entry[8].entry[127]$_DFF_P_/CLK
+    slow: PHY clock pin u_phy/clk at 607.9 ps
+    fast: clk, 37,110 pins, skew 83.2 ps, earliest 317.8 ps at u_egress.u_request_sectors.g_entry[1].entry[53]$_DFF_P_/CLK, latest 400.9 ps at u_ingress.u_request_buffer.g_entry[8].entry[127]$_DFF_P_/CLK
+    FAIL clock_skew: clk skew 100.0 ps at slow and 83.2 ps at fast
+
+The extraction puts the whole tree about 40 ps earlier than the global route's estimate did, and shrinks the spread from 119.6 to 100.0 ps: the latest pins are again request-buffer entry flops (now of ``g_entry[8]``), the earliest a ``u_atomic`` flop, as in full-13.
 
 Not run
 -------

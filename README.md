@@ -6,7 +6,7 @@
 
 The picture is of run full-11 (flow ebfd7e8, RTL 00cb651): its final database after the ECO stage, routed with none of the router's violations left, drawn from its DEF (`make layout-png`), with the SRAM columns at both sides of the core, the smaller macros along the south edge and the PHY's keep-out hatched between them; the wires of M2 to M7 cover the core. Full-6's picture of its one-pass route is runs/full-6.png.
 
-The design is **not signed off**. The RTL was frozen again at commit cbc92cc to mend the EVICT filter (see RTL freeze), so every layout figure below comes from older RTL except those of run full-16, the first layout of cbc92cc (flow 76664f0, from an empty build folder, 12 threads): its global-route stage ends at -47.7 ps of setup and -8.7 ps of hold (6 endpoints) with the flow's estimate, with the clock pins 119.6 ps apart after the trim, and its detailed route (12 threads) left 89,239 of its own violations after the first pass, 15,360 after the third and 46 after the seventh, and was stopped at the start of its eighth pass, 4 hours 13 minutes into the stage, when the session ended; there is no routed database of the frozen RTL, and the global-route database is kept in the build folder. Its ECO stage, GDS and sign-off have not run (runs/full-16.rst). Run full-15, of 3b40b87, was stopped in its detailed route (runs/full-15.rst), and run full-14, of d918e7c, at global routing (runs/full-14.rst). On the RTL of 00cb651, the latest layout, run full-11 after its ECO stage (flow of commit ebfd7e8; its records land with commit 9394c9c and later), is routed and judged by the sign-off's checks one group at a time: `drc`, `lvs`, `electrical`, `parasitics` and `rtl` pass; `slack` misses by 10.2 ps of setup and 6.1 ps of hold at SS on ten input-port endpoints, `routing` by one M3 marker, and the own skew check reads 144.0 ps against 80 ps (runs/full-11.rst); the trim of the tree that targets that skew is in the flow since commit 1d094a5, and run full-13 (flow afe07a0, whose global-route stage also repairs hold, so that the detailed router routes the hold cells) took it from an empty build folder through detailed routing (runs/full-13.rst): a clean route after eight passes, on which the sign-off's extraction reads setup -80.7 ps at 404 endpoints at SS and hold met but for -3.3 ps at two scan inputs at FF, and the own skew check 98.7 ps at SS and 97.3 ps at FF; its ECO stage has not run. No whole `make signoff` has run on the current flow. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
+The design is **not signed off**. The RTL was frozen again at commit cbc92cc to mend the EVICT filter (see RTL freeze), so every layout figure below comes from older RTL except those of run full-16, the first layout of cbc92cc (flow 76664f0, from an empty build folder, 12 threads): its global-route stage ends at -47.7 ps of setup and -8.7 ps of hold (6 endpoints) with the flow's estimate, with the clock pins 119.6 ps apart after the trim, and its detailed route, started again from that database after a first start was stopped at the end of a session, ended with none of the router's violations after ten passes in 4 hours 16 minutes (12 threads). On that clean route the sign-off's extraction reads setup -109.9 ps at 373 endpoints in `func` at SS, hold -12.7 ps at 24 endpoints at FF (PHY inputs), 16 pins over the slew limit at SS, and the own skew check 100.0 ps at SS and 83.2 ps at FF. Its ECO stage, GDS and sign-off have not run; the ECO stage now trims the tree on the extraction before its repair (commit 897ffc4), and its first step, the sign-off's extraction, is in the build folder (runs/full-16.rst). Run full-15, of 3b40b87, was stopped in its detailed route (runs/full-15.rst), and run full-14, of d918e7c, at global routing (runs/full-14.rst). On the RTL of 00cb651, the latest layout, run full-11 after its ECO stage (flow of commit ebfd7e8; its records land with commit 9394c9c and later), is routed and judged by the sign-off's checks one group at a time: `drc`, `lvs`, `electrical`, `parasitics` and `rtl` pass; `slack` misses by 10.2 ps of setup and 6.1 ps of hold at SS on ten input-port endpoints, `routing` by one M3 marker, and the own skew check reads 144.0 ps against 80 ps (runs/full-11.rst); the trim of the tree that targets that skew is in the flow since commit 1d094a5, and run full-13 (flow afe07a0, whose global-route stage also repairs hold, so that the detailed router routes the hold cells) took it from an empty build folder through detailed routing (runs/full-13.rst): a clean route after eight passes, on which the sign-off's extraction reads setup -80.7 ps at 404 endpoints at SS and hold met but for -3.3 ps at two scan inputs at FF, and the own skew check 98.7 ps at SS and 97.3 ps at FF; its ECO stage has not run. No whole `make signoff` has run on the current flow. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
 
 ## RTL freeze
 
@@ -29,15 +29,15 @@ The RTL is frozen at commit cbc92cc. Later changes need a reason from a report, 
 | ingress throughput | at least 1.5 sectors per cycle | 1.500 without invalidations (commit 53e8552, RTL cbc92cc); 1.500 in 128 sets (by hand at b54a999, RTL 3b40b87) | bench run `workload` |
 | write-notify to invalidation flit | at most 7 cycles | 6 | bench run `latency,evict_during_read,evict_at_completion`, commit 53e8552 (RTL cbc92cc) |
 | acknowledgment flit to release | at most 5 cycles | 4 | bench run `latency,evict_during_read,evict_at_completion`, commit 53e8552 (RTL cbc92cc) |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | on full-11 after its ECO stage (flow ebfd7e8), the sign-off with extracted parasitics: -10.2 ps at 6 endpoints in `func` at SS, all on input ports of `u_port_out1`, met at TT and FF; -25.4 ps after the clock tree, placement parasitics (full-5, repeated in full-6); on the routed GDS with extracted parasitics -104 ps at 396 endpoints (-9.69 ns in all) in `func` at SS, met at TT and FF, besides the scan inputs, which `func` times against the ports' 4 ns input budget on the 1 ns clock (-3.2 ns); on full-10's GDS after its ECO stage -293.0 ps at 3,690 endpoints in `func` at SS, met at TT and FF; on full-11's clean route, before its ECO stage, -69.6 ps at 311 endpoints; on full-13's clean route -80.7 ps at 404 endpoints | runs/full-5; sign-off run full-6 (both RTL 00cb651); `signoff run --only parasitics,slack,...` on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
-| hold at SS and FF | slack at least 0 | on full-11 after its ECO stage: -6.1 ps at 4 endpoints at SS in both modes (input ports of `u_port_out1`), met at TT and FF; +5.6 ps after 10,065 hold buffers, placement parasitics (full-5); on the routed GDS -83 ps at SS (27 endpoints) and -66 ps at FF (277 endpoints), the worst from the scan inputs, in both modes; on full-10's GDS after its ECO stage -5.8 ps at SS (3 endpoints), -8.1 ps at TT (1), -31.3 ps at FF (7); on full-11's clean route -32.7 ps at SS (34) and -56.7 ps at FF (347); on full-13's clean route, with hold repaired in the global-route stage, +19.4 ps at SS and -3.3 ps at FF (2 scan-input endpoints), before any ECO | runs/full-5; sign-off run full-6; sign-off slack on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | on full-16's clean route (RTL cbc92cc, flow 76664f0), before its ECO stage, with the sign-off's extraction: -109.9 ps at 373 endpoints in `func` at SS (-8.28 ns in all), met at TT and FF; the figures after it are of the RTL of 00cb651: on full-11 after its ECO stage (flow ebfd7e8), the sign-off with extracted parasitics: -10.2 ps at 6 endpoints in `func` at SS, all on input ports of `u_port_out1`, met at TT and FF; -25.4 ps after the clock tree, placement parasitics (full-5, repeated in full-6); on the routed GDS with extracted parasitics -104 ps at 396 endpoints (-9.69 ns in all) in `func` at SS, met at TT and FF, besides the scan inputs, which `func` times against the ports' 4 ns input budget on the 1 ns clock (-3.2 ns); on full-10's GDS after its ECO stage -293.0 ps at 3,690 endpoints in `func` at SS, met at TT and FF; on full-11's clean route, before its ECO stage, -69.6 ps at 311 endpoints; on full-13's clean route -80.7 ps at 404 endpoints | sign-off `parasitics,slack` on full-16's clean route (runs/full-16.rst); runs/full-5; sign-off run full-6 (both RTL 00cb651); `signoff run --only parasitics,slack,...` on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
+| hold at SS and FF | slack at least 0 | on full-16's clean route, before its ECO stage: met at SS and TT, -12.7 ps at 24 endpoints at FF in both modes, all PHY inputs from `u_egress.u_streamer.tx_flit`; the figures after it are of the RTL of 00cb651: on full-11 after its ECO stage: -6.1 ps at 4 endpoints at SS in both modes (input ports of `u_port_out1`), met at TT and FF; +5.6 ps after 10,065 hold buffers, placement parasitics (full-5); on the routed GDS -83 ps at SS (27 endpoints) and -66 ps at FF (277 endpoints), the worst from the scan inputs, in both modes; on full-10's GDS after its ECO stage -5.8 ps at SS (3 endpoints), -8.1 ps at TT (1), -31.3 ps at FF (7); on full-11's clean route -32.7 ps at SS (34) and -56.7 ps at FF (347); on full-13's clean route, with hold repaired in the global-route stage, +19.4 ps at SS and -3.3 ps at FF (2 scan-input endpoints), before any ECO | sign-off `parasitics,slack` on full-16's clean route (runs/full-16.rst); runs/full-5; sign-off run full-6; sign-off slack on full-10 (runs/full-10.rst); sign-off parasitics on full-11 (runs/full-11.rst) |
 | placed cells | about 50,000, an estimate (sign-off's size bar 150,000 at synthesis) | 119,340 standard cells at synthesis, 143,058 routed, derived unit by unit from the specified storage (35,242 bits) in doc/spec.rst | runs/full-6, `flow/unit_size.py` |
 | starting utilization | 53% | 53.0% | `make check-floorplan` on runs/full-5 |
 | utilization after routing | at most 65% (the flow's limit) | 61.1% of the core, taps included | `make check-utilization` on runs/full-6 |
 | outline aspect | 1.6:1, long south edge on the die edge | 328.752 x 205.2 um core (1.60) | runs/full-5 |
 | signals on M1 to M7, M8 and M9 for power | | full-10, after its ECO stage: routed clean by the detailed router, and the sign-off's `lvs` on its GDS finds no short and no open, and its `drc` finds no marker in a rule beyond the stock blocks' on its 143 windows (the `ccb:drc` row is removed); full-6's one-pass route had 90,839 router violations, 4,664 shorts in the GDS, and 19 of the deck's rules failing | `signoff run --only drc,lvs` on full-10 (runs/full-10.rst); sign-off run full-6 (`routing`, `lvs`, `drc`) |
 | SLVT share | at most 32% of cells | 10.0% of the routed netlist's standard cells | `make check-slvt` on runs/full-6 |
-| clock skew across flops and the PHY clock pin | at most 80 ps | 98.7 ps at SS, 97.3 ps at FF on full-13's clean route before its ECO stage (flow afe07a0, with the tree's trim on the global route), with the sign-off's extraction; 147.4 ps at SS, 112.5 ps at FF on full-11's clean route before its ECO stage; 224.9 ps at SS, 179.3 ps at FF on full-10's layout after its ECO stage, extracted parasitics; 132.3 ps at SS, 93.0 ps at FF (full-6); after the tree with placement parasitics 127.7 ps at SS and 115.0 ps at FF in full-7, against 161.1 and 124.2 ps for full-6's tree | `make check-skew` on full-13 (runs/full-13.rst), on full-11 (runs/full-11.rst) and full-10 (runs/full-10.rst), on runs/full-6 and on full-7's tree (runs/full-7.rst) |
+| clock skew across flops and the PHY clock pin | at most 80 ps | 100.0 ps at SS, 83.2 ps at FF on full-16's clean route (RTL cbc92cc) before its ECO stage, with the sign-off's extraction; the figures after it are of the RTL of 00cb651: 98.7 ps at SS, 97.3 ps at FF on full-13's clean route before its ECO stage (flow afe07a0, with the tree's trim on the global route), with the sign-off's extraction; 147.4 ps at SS, 112.5 ps at FF on full-11's clean route before its ECO stage; 224.9 ps at SS, 179.3 ps at FF on full-10's layout after its ECO stage, extracted parasitics; 132.3 ps at SS, 93.0 ps at FF (full-6); after the tree with placement parasitics 127.7 ps at SS and 115.0 ps at FF in full-7, against 161.1 and 124.2 ps for full-6's tree | `make check-skew` on full-16 (runs/full-16.rst), on full-13 (runs/full-13.rst), on full-11 (runs/full-11.rst) and full-10 (runs/full-10.rst), on runs/full-6 and on full-7's tree (runs/full-7.rst) |
 | directory read, tag compare and way select in one cycle | | in one stage (D1), +31.9 ps from the macro to the D2 word | runs/real-6 |
 | idle standard-cell power | at most 15% of full load | 2.5% (1.369 of 54.14 mW) at TT with extracted parasitics, an estimate where it rests on the typical-only SRAM views | `make check-idle-power` on runs/full-6 |
 | static IR drop | within 3% per rail | 1.50% on VDD, 1.38% on VSS on full-10's clean route (grid of commit ac7d923); 7.53% and 7.36% in full-6; estimates, since the macros' power is taken from `power.macro_mw` | `signoff run --only clocks,electrical,ir,power -D stage=5_2_route_more` on full-10 (runs/full-10.rst); sign-off run full-6 |
@@ -52,7 +52,7 @@ Closed: the specification and interface manual (doc/), the protocol models, the 
 Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; since commit a289999 the Liberty views come in pairs per corner, `ccb_CORNER.lib` for setup and `ccb_CORNER_hold.lib` for hold, whose outputs' clock-to-output arcs come from the early clock arrival, and the check holds every port path to 1 ps; on full-14's clock-tree database the outputs' hold read 13.3 to 27.6 ps optimistic at SS through the setup model and within 0.005 ps through the hold model, runs/handoff-hold-1.rst; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), DRC and LVS on full-10's GDS after its ECO stage (the sign-off's `drc` and `lvs` pass but for the pending rows they ask to remove, which are gone), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record).
 
 Open, each with its figure in `signoff/pending` or above:
-- Layout of the frozen RTL (cbc92cc). Run full-16 (flow 76664f0, twelve threads) took it from an empty build folder: synthesis to the tree in 45 minutes, with 120,334 cells and the outline of 00cb651 at a starting utilization of 53.2% (the flow's target is 53.1% since commit 76664f0, since at 53% the die came out 69,065 um2 against the goal of 69,000), a tree at -16.8 ps of setup and +7.4 ps of hold, the main global route with no grid cell over capacity, the trim leaving the clock pins 119.6 ps apart (53.1 ps from the 1st to the 99th percentile) with 2,519 delay buffers, and the repair session ending at -47.7 ps of setup and -8.7 ps of hold at 6 endpoints with 144,569 cells. The latest clock pins are flops of one request-buffer entry tree, whose leaf nets span up to 127 um for six or seven flops; a trim that left such nets uncut came out later, so the cure is in the tree's clustering. The worst setup path, from the request buffer's head select into `u_port_in0`'s skid registers, passes two hold cells of the global-route repair. Its detailed route (12 threads) left 89,239 of its own violations after the first pass, 15,360 after the third and 46 after the seventh, and was stopped at the start of its eighth pass, 4 hours 13 minutes into the stage, when the session ended; there is no routed database of the frozen RTL, and the global-route database is kept in the build folder. The ECO stage, the GDS, the sign-off, the own skew check and the hand-off views of this layout have not run (runs/full-16.rst). Runs full-15 (of 3b40b87, stopped in its detailed route) and full-14 (of d918e7c, stopped at global routing) are recorded in runs/. Every other layout figure in this README is of the RTL of 00cb651.
+- Layout of the frozen RTL (cbc92cc). Run full-16 (flow 76664f0, twelve threads) took it from an empty build folder: synthesis to the tree in 45 minutes, with 120,334 cells and the outline of 00cb651 at a starting utilization of 53.2% (the flow's target is 53.1% since commit 76664f0, since at 53% the die came out 69,065 um2 against the goal of 69,000), a tree at -16.8 ps of setup and +7.4 ps of hold, the main global route with no grid cell over capacity, the trim leaving the clock pins 119.6 ps apart (53.1 ps from the 1st to the 99th percentile) with 2,519 delay buffers, and the repair session ending at -47.7 ps of setup and -8.7 ps of hold at 6 endpoints with 144,569 cells. The latest clock pins are flops of one request-buffer entry tree, whose leaf nets span up to 127 um for six or seven flops; a trim that left such nets uncut came out later, so the cure is in the tree's clustering. The worst setup path, from the request buffer's head select into `u_port_in0`'s skid registers, passes two hold cells of the global-route repair. Its detailed route (12 threads) was stopped at the start of its eighth pass at the end of one session, with 46 violations left; started again from the global-route database in the next, it repeated every pass's count and ended clean after ten passes (0 to 9) in 4 hours 16 minutes, with a resident peak of 48.96 GB. On the clean route (`5_2_route_more.odb`) the sign-off's `parasitics` passes, `slack` reads setup -109.9 ps at 373 endpoints in `func` at SS (-8.28 ns in all; met at TT and FF) and hold -12.7 ps at 24 endpoints at FF in both modes, all PHY inputs from `u_egress.u_streamer.tx_flit` (met at SS and TT), and `electrical` 16 pins over the 320 ps slew limit at SS (worst 342.1 ps); the own skew check reads 100.0 ps at SS and 83.2 ps at FF, from a `u_atomic` flop to the entry flops of `u_ingress.u_request_buffer.g_entry[8]`. The worst setup path, head select to `u_port_in0`'s skid registers, is launched 74 ps after its capture clock, through six delay buffers of the balance after the tree, and spends about 480 ps in a chain of five placement buffers on the select's fan-out and 257 ps in two hold cells. The ECO stage, the GDS, the sign-off and the hand-off views of this layout have not run (runs/full-16.rst). Runs full-15 (of 3b40b87, stopped in its detailed route) and full-14 (of d918e7c, stopped at global routing) are recorded in runs/. Every other layout figure in this README is of the RTL of 00cb651.
 - Detailed routing and the ECO stage. Run full-10 (flow 6c9531d, twelve threads, idle machine) routed clean: the router's six passes took 2 hours 44 minutes and left none of its violations (61,881 after the first), with a peak of 47.7 GB, and the sign-off's routing check passes on that route (runs/full-10.rst). Its ECO stage, with the flow of commit 2ed8ee0 on the repaired database, completed: the route after the repair left none of the router's violations after seven passes in 2 hours 19 minutes (peak 47.8 GB, up to 6.3 GB in swap), and the GDS followed. On that GDS the sign-off's `lvs` finds no short and no open, and the own checks give 224.9 ps of clock skew at SS and 179.3 ps at FF (a miss; see Clocks below), 9.0% SLVT and 62.2% utilization (runs/full-10.rst); on the same layout the sign-off's `drc` passes but for the row it asks to remove, `slack` reads -293.0 ps of setup at SS in `func` and -31.3 ps of hold at FF, and `electrical` 291 pins over the slew limit at SS; its `clocks` and `routing` results were lost with the machine before they were read (runs/full-10.rst). Three faults of the stage were found and fixed: its extraction rewrote the route that it then saved (odb's wire ordering), and crashed in four of seven tries, so the repair now reads the sign-off's own extraction (commit da904b9); and the router stopped five times, each time in the third pass of a start, on a pin whose kept wire a work area holds without any of the pin's access points (DRT-1231). The router's work areas are boxes of whole global-routing cells, and each stopping pin is met on a grid line with its access point beyond it, 3 units away or on the other leg of a scan enable. Since commit 2ed8ee0 the stage routes such nets anew, 3,164 on full-10's repaired database with all five stopping nets among them, and a stop still restarts the route (commits 7b971ec to 2ed8ee0); the list of commit 95cb7cc, from the distance to the access point, had missed the fifth. Each of the ECO route's first three passes reworks the whole die, 36 to 48 minutes each on twelve threads, and peaks at 47.8 GB with up to 6.6 GB in swap.
 - Global-route hold: since commit afe07a0 the global-route stage repairs hold after the trim, with the port budgets read again from the trimmed tree and the ECO stage's 15 ps margin, so that the detailed router routes the hold cells in its own schedule; in full-11 the ECO stage placed 2,139 hold buffers and its route of 17,488 nets took 2 hours 25 minutes. In run full-13 the stage's repair session took 41 minutes: 1,228 slew buffers, setup to -41.5 ps at global route, and hold from -34.4 to +6.5 ps with 5,608 delay cells, 4,084 of them on scan inputs, with no grid cell over capacity after it (runs/full-13.rst). Before: in full-10 the slew repair in the global-route stage made the incremental route reroute 452 clock nets round the crowded north band, which took hold from -59 to -113 ps at global route. That repair is now left to the ECO stage, and the stage then ends at -49.0 ps of setup and -59.2 ps of hold (307 endpoints) with global-route parasitics; the hold misses left come from clock nets that the main route already took round the band (runs/full-10.rst).
 - Electrical: closed on full-11 after its ECO stage: the sign-off's `electrical` check meets every slew and capacitance limit on the final database (runs/full-11.rst), and the `ccb:electrical` row is removed. Before: on full-10's clean route, before the ECO stage, 142 pins over the 320 ps slew limit at SS (worst 614 ps) and one driver over its capacitance, left by the global-route stage to the ECO stage (sign-off `electrical` on `5_2_route_more`, runs/full-10.rst); after the ECO stage 291 pins at SS (worst 736 ps) and 16 to 17 drivers over their capacitance (worst 36.5 fF against 23.04); full-6 had 3,659 at SS.
