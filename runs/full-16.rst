@@ -123,7 +123,24 @@ The own skew check on the same extraction (``make check-skew CHECK_SKEW_DB=.../5
 
 The extraction puts the whole tree about 40 ps earlier than the global route's estimate did, and shrinks the spread from 119.6 to 100.0 ps: the latest pins are again request-buffer entry flops (now of ``g_entry[8]``), the earliest a ``u_atomic`` flop, as in full-13.
 
+Trim of the tree on the extraction
+----------------------------------
+
+The ECO stage now trims the tree on the sign-off's extraction before its repair (``flow/ccb/eco_clock.tcl``, commit 897ffc4; doc/floorplan.rst). It was run in a reading session on ``5_2_route_more.odb`` with the SPEFs above, 2 threads, nothing written (242 s for the trim, 8 minutes and 4.9 GB for the session)::
+
+    eco clock on the extraction: 37110 pins, min 545.8, p1 553.8, median 578.3, p99 617.6, max 645.9 ps; spread 100.0 ps
+    eco clock round 1: band 549.7 to 619.7 ps, 224 pins after it, 96 before it
+    eco clock round 1: 67 of 140 cells made stronger
+    eco clock round 1: 16 nets with pins before 549.7 ps, 16 delay buffers in all
+    eco clock round 1: 37110 pins, min 547.5, p1 554.1, median 577.6, p99 608.7, max 621.8 ps; spread 74.3 ps
+    eco clock round 2: band 547.5 to 617.5 ps, 23 pins after it, 0 before it
+    eco clock round 2: 10 of 39 cells made stronger
+    eco clock round 2: 37110 pins, min 547.5, p1 553.4, median 577.2, p99 606.2, max 617.1 ps; spread 69.6 ps
+    eco clock round 3: band 547.5 to 617.5 ps, 0 pins after it, 0 before it
+
+Of the 77 cells made stronger, 62 are leaf buffers (``BUFx8`` to ``BUFx12f``), 4 are ``BUFx12f`` made ``BUFx16f``, 2 delay buffers of the trim at global route, and 9 are entry clock gates (``ICGx1`` in RVT to ``ICGx2`` in LVT); 58 of them are in the request buffer's entry trees and 8 in the response buffer's. The spread of 69.6 ps is timed with the changed cells on their old wires; the legalization and the route of their nets have not run, and the 10 ps between the band and the limit is what is left for them. The first try of the trim, through the resizer with the global route's estimate set, showed a leaf buffer making its pins 75 ps earlier, since the resizer estimated the changed nets again with no route for them; the trim therefore swaps cells in odb before any estimate is set.
+
 Not run
 -------
 
-The detailed route's end, the ECO stage, the GDS, the sign-off, the own skew check and the hand-off views were not run on this RTL. The congestion after the repair's incremental route was not read.
+The ECO stage's repair and route (with the trim above as its first step), the GDS, the whole sign-off and the hand-off views were not run on this RTL. The sign-off's ``clocks`` group on the clean route had not ended when the session's records were written. The congestion after the global-route repair's incremental route was not read.
