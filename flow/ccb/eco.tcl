@@ -24,26 +24,26 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The tree is trimmed first, on the extraction alone (eco_clock.tcl), so that
-# the repair times the data paths against the clock that the route will have.
-# No estimate is set yet: with one set, each net that a changed cell touches
-# is estimated anew, and on the global route's database the trim's first
-# stronger leaf buffer then seemed to make its pins 75 ps earlier.
-proc eco_read_parasitics {} {
-  foreach {corner name} {slow SS fast FF} {
-    read_spef -corner $corner [file join [setting CCB_ECO_PARASITICS] $name.spef]
-  }
-}
-eco_read_parasitics
-source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
-# The estimate from the global route's guides is then set and the SPEFs are
-# read again, so that the repair re-estimates each net it changes from its
+# The estimate from the global route's guides is set before the SPEFs are
+# read, so that the repair re-estimates each net it changes from its
 # incremental route. Without it the resizer times a changed net by wire-load
 # models, which the kit leaves empty (EST-0027), so that its new buffers looked
 # free. That is the likely cause of the 208 ps of setup and the 150 slew misses
-# that full-10 lost once they were routed.
+# that full-10 lost once they were routed. It must come before any change to
+# the database: after the trim's changes it found no global route (EST-0005).
 estimate_parasitics -global_routing
-eco_read_parasitics
+foreach {corner name} {slow SS fast FF} {
+  read_spef -corner $corner [file join [setting CCB_ECO_PARASITICS] $name.spef]
+}
+
+# The tree is trimmed first, on the extraction (eco_clock.tcl), so that the
+# repair times the data paths against the clock that the route will have. The
+# trim changes cells in odb before the incremental route is opened: the nets
+# of a swapped cell then keep their extracted parasitics. With the route
+# opened, the trim's first stronger leaf buffer on the global route's
+# database seemed to make its pins 75 ps earlier, since its nets had lost
+# theirs.
+source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

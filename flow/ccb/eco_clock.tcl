@@ -1,6 +1,6 @@
 # Clock skew trim on the routed database, timed on the sign-off's extraction.
-# eco.tcl sources it after it has read the SPEFs and opened the incremental
-# route, and before the repair, so that the repair times the data paths
+# eco.tcl sources it after it has read the SPEFs and before it opens the
+# incremental route for the repair, so that the repair times the data paths
 # against the trimmed tree and the ECO route routes what it changed.
 #
 # The own skew check (checks/target/skew.tcl) takes the spread of the late
@@ -144,9 +144,9 @@ proc ec_path {iterm} {
   return $path
 }
 
-# in odb, so that each changed net keeps its extracted parasitics; through the
-# resizer (replace_cell) the nets lost them for an estimate that had no route
-# yet, and the latest pin seemed 75 ps earlier
+# in odb, with the incremental route not yet opened, so that the nets of a
+# swapped cell keep their extracted parasitics; through the resizer with the
+# route opened they lost them, and the latest pin seemed 75 ps earlier
 proc ec_swap {inst master} {
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
