@@ -138,7 +138,7 @@ The ECO stage now trims the tree on the sign-off's extraction before its repair 
     eco clock round 2: 37110 pins, min 547.5, p1 553.4, median 577.2, p99 606.2, max 617.1 ps; spread 69.6 ps
     eco clock round 3: band 547.5 to 617.5 ps, 0 pins after it, 0 before it
 
-Of the 77 cells made stronger, 62 are leaf buffers (``BUFx8`` to ``BUFx12f``), 4 are ``BUFx12f`` made ``BUFx16f``, 2 delay buffers of the trim at global route, and 9 are entry clock gates (``ICGx1`` in RVT to ``ICGx2`` in LVT); 58 of them are in the request buffer's entry trees and 8 in the response buffer's. The spread of 69.6 ps is timed with the changed cells on their old wires; the legalization and the route of their nets have not run, and the 10 ps between the band and the limit is what is left for them. The first try of the trim, on ``5_1_grt.odb`` with the repair's incremental route already opened, showed a leaf buffer making its pins 75 ps earlier, since the changed nets had lost their parasitics; the trim therefore runs before that route is opened. Run again with the ECO stage's order (the estimate set, the SPEFs read, then the trim; 2 threads, reading only), it gave the same cells and figures as with the SPEFs alone. A first order that set the estimate only after the trim stopped with EST-0005 (no global route), and was mended (commit FIXC).
+Of the 77 cells made stronger, 62 are leaf buffers (``BUFx8`` to ``BUFx12f``), 4 are ``BUFx12f`` made ``BUFx16f``, 2 delay buffers of the trim at global route, and 9 are entry clock gates (``ICGx1`` in RVT to ``ICGx2`` in LVT); 58 of them are in the request buffer's entry trees and 8 in the response buffer's. The spread of 69.6 ps is timed with the changed cells on their old wires; the legalization and the route of their nets have not run, and the 10 ps between the band and the limit is what is left for them. The first try of the trim, on ``5_1_grt.odb`` with the repair's incremental route already opened, showed a leaf buffer making its pins 75 ps earlier, since the changed nets had lost their parasitics; the trim therefore runs before that route is opened. Run again with the ECO stage's order (the estimate set, the SPEFs read, then the trim; 2 threads, reading only), it gave the same cells and figures as with the SPEFs alone. A first order that set the estimate only after the trim stopped with EST-0005 (no global route), and was mended (commit 3c8b8ce).
 
 Not run
 -------
