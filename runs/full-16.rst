@@ -116,7 +116,7 @@ Clean route, timed by the sign-off's extraction
 
 (``shift`` reads the same slew.) The ``clocks`` group took an hour, most of it in its two single-threaded audits at SS; full-11's clean route had 32 clock pins over the 60 ps limit at TT (worst 195.7 ps). Setup is met at TT and FF, hold at SS and TT. Against full-13's clean route (RTL 00cb651): setup -109.9 ps at 373 endpoints against -80.7 ps at 404, hold at FF -12.7 ps at 24 endpoints (all PHY inputs from ``u_egress.u_streamer.tx_flit``) against -3.3 ps at 2, and hold at SS met in both.
 
-The worst setup path is the one that the global route named (-47.7 ps there), now 62 ps worse. Its launch clock reaches ``head_select[19]`` at 583.9 ps through six delay buffers of the balance after the tree (``delaybuf_43_clk`` to ``delaybuf_48_clk``, 148 ps), while the skid register's clock arrives at 509.5 ps; the data path is the select's fan-out, five buffers in series from placement (``place19848`` to ``place19843``, 478 ps), then the gate ``_137735_``, the two hold cells ``hold31370`` and ``hold31371`` (108 and 149 ps) and the skid register's input gates, 999 ps from the clock pin to ``D``. So the path loses 74 ps to the clock and about 480 ps to a buffer chain on a high fan-out select, and the hold cells that sit on it were put there for other paths through the same gates.
+The worst setup path is the one that the global route named (-47.7 ps there), now 62 ps worse. Its launch clock reaches ``head_select[19]`` at 583.9 ps through six delay buffers of the balance after the tree (``delaybuf_43_clk`` to ``delaybuf_48_clk``, 148 ps), while the skid register's clock arrives at 509.5 ps; the data path is the select's fan-out, five buffers in series from placement (``place19848`` to ``place19843``, 478 ps), then the gate ``_137735_``, the two hold cells ``hold31370`` and ``hold31371`` (108 and 149 ps) and the skid register's input gates, 999 ps from the clock pin to ``D``. So the path loses 74 ps to the clock and about 480 ps to a buffer chain on a high fan-out select; the hold cells that sit on it are likely there for other paths through the same gates, since this path is captured before it is launched (not traced).
 
 The own skew check on the same extraction (``make check-skew CHECK_SKEW_DB=.../5_2_route_more.odb CHECK_SKEW_SPEF=.../SS.spef``, then ``FF.spef``, 2 threads each)::
 
