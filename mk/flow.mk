@@ -41,7 +41,7 @@ FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl
 FLOW_TRIM_INPUTS = flow/lib/flow.tcl flow/ccb/grt_clock.tcl flow/ccb/grt_clock_stage.tcl
 FLOW_GRT_REPAIR_INPUTS = flow/lib/flow.tcl flow/ccb/grt_repair_stage.tcl
 FLOW_MORE_INPUTS = flow/ccb/route_more.tcl
-FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/eco_clock.tcl flow/ccb/final.tcl
+FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/eco_clock.tcl flow/ccb/eco_spef.tcl flow/ccb/final.tcl
 FLOW_ECO_ROUTE_INPUTS = flow/ccb/eco_route.tcl flow/ccb/eco_pins.tcl flow/eco_pins.py
 FLOW_FINAL_INPUTS = flow/ccb/final.tcl
 

@@ -19,31 +19,88 @@ source [file join [file dirname [file normalize [info script]]] final.tcl]
 
 # unchanged cells stay where they are, so that only new and resized cells
 # move and the router reroutes only their nets
-set before [dict create]
+set eco_before [dict create]
 foreach inst [[block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The estimate from the global route's guides is set before the SPEFs are
-# read, so that the repair re-estimates each net it changes from its
+# The trim runs on the extraction alone, before any estimate is set
+# (eco_clock.tcl), so that the repair times the data paths against the clock
+# that the route will have. With an estimate set, every net that the trim
+# changed stays marked for a new estimate, and the repair then stops at once
+# (EST-0104, full-16). With no estimate set, the nets of a swapped cell keep
+# their extracted parasitics while the incremental route is open.
+#
+# The trim runs inside an incremental global route, which gives its nets new
+# guides, the delay buffers' new nets among them: a change made before the
+# route is opened is not seen by it, and a pin disconnected and connected again
+# does not mark its net either (EST-0026 at the delay buffers' inputs in a
+# trial). The guides are loaded first, while every net has them: the estimate
+# finds no global route (EST-0005) once new nets without guides are in the
+# database.
+if {![grt::have_routes]} {
+  error "eco: no global route in the database"
+}
+set eco_spefs {slow SS fast FF}
+foreach {corner name} $eco_spefs {
+  read_spef -corner $corner [file join [setting CCB_ECO_PARASITICS] $name.spef]
+}
+set nets_before [dict create]
+foreach net [[block] getNets] {
+  dict set nets_before [$net getName] 1
+}
+global_route -start_incremental
+source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
+global_route -end_incremental -allow_congestion
+
+set trimmed {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $eco_before $name] || [lindex [dict get $eco_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend trimmed $inst
+  }
+}
+# eco_clock.tcl runs at the top level, so the names here are not its own
+# (its 'before' once overwrote this stage's record of the cells); the trim's
+# own counts bound the cells found
+if {[llength $trimmed] > $ec_upsized + $ec_delayed} {
+  error "eco: [llength $trimmed] cells changed by the trim, which counts $ec_upsized stronger cells and $ec_delayed delay buffers"
+}
+puts "eco: [llength $trimmed] cells of the trim"
+
+# The estimate from the global route's guides is then set and the SPEFs are
+# read again, so that the repair re-estimates each net it changes from its
 # incremental route. Without it the resizer times a changed net by wire-load
 # models, which the kit leaves empty (EST-0027), so that its new buffers looked
 # free. That is the likely cause of the 208 ps of setup and the 150 slew misses
-# that full-10 lost once they were routed. It must come before any change to
-# the database: after the trim's changes it found no global route (EST-0005).
-estimate_parasitics -global_routing
-foreach {corner name} {slow SS fast FF} {
-  read_spef -corner $corner [file join [setting CCB_ECO_PARASITICS] $name.spef]
+# that full-10 lost once they were routed. The estimate replaces every net's
+# parasitics, so the extraction is read again after it, without the trim's
+# nets (eco_spef.tcl), which keep the estimate of their new global route.
+source [file join [file dirname [file normalize [info script]]] eco_spef.tcl]
+set trim_nets [dict create]
+foreach inst $trimmed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set trim_nets [$net getName] 1
+    }
+  }
 }
-
-# The tree is trimmed first, on the extraction (eco_clock.tcl), so that the
-# repair times the data paths against the clock that the route will have. The
-# trim changes cells in odb before the incremental route is opened: the nets
-# of a swapped cell then keep their extracted parasitics. With the route
-# opened, the trim's first stronger leaf buffer on the global route's
-# database seemed to make its pins 75 ps earlier, since its nets had lost
-# theirs.
-source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
+set trim_old [dict filter $trim_nets script {net_name value} {dict exists $nets_before $net_name}]
+estimate_parasitics -global_routing
+foreach {corner name} $eco_spefs {
+  set src [file join [setting CCB_ECO_PARASITICS] $name.spef]
+  set dst [file join $::env(RESULTS_DIR) 5_3_eco_$name.spef]
+  set left [eco_spef_without $src $dst $trim_nets]
+  # every net of the trim that was there before it must be in the extraction
+  set missing [dict keys [dict filter $trim_old script {net_name value} {expr {![dict exists $left $net_name]}}]]
+  if {[llength $missing]} {
+    error "eco: [llength $missing] nets of the trim not found in $src, such as [lindex $missing 0]"
+  }
+  read_spef -corner $corner $dst
+  file delete $dst
+}
+puts "eco: [dict size $trim_nets] nets of the trim keep the estimate, [dict size $trim_old] of them left out of the extraction"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -70,7 +127,7 @@ set changed {}
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $eco_before $name] || [dict get $eco_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
