@@ -144,7 +144,24 @@ The ECO stage now trims the tree on the sign-off's extraction before its repair 
 
 Of the 77 cells made stronger, 62 are leaf buffers (``BUFx8`` to ``BUFx12f``), 4 are ``BUFx12f`` made ``BUFx16f``, 2 delay buffers of the trim at global route, and 9 are entry clock gates (``ICGx1`` in RVT to ``ICGx2`` in LVT); 58 of them are in the request buffer's entry trees and 8 in the response buffer's. The spread of 69.6 ps is timed with the changed cells on their old wires; the legalization and the route of their nets have not run, and the 10 ps between the band and the limit is what is left for them. The first try of the trim, on ``5_1_grt.odb`` with the repair's incremental route already opened, showed a leaf buffer making its pins 75 ps earlier, since the changed nets had lost their parasitics; the trim therefore runs before that route is opened. Run again with the ECO stage's order (the estimate set, the SPEFs read, then the trim; 2 threads, reading only), it gave the same cells and figures as with the SPEFs alone. A first order that set the estimate only after the trim stopped with EST-0005 (no global route), and was mended (commit 3c8b8ce).
 
+ECO stage, first start
+----------------------
+
+``make eco`` (12 threads, flow a9b2933) started on ``5_2_route_more.odb`` with the SPEFs above. The trim gave the figures of the reading session (spread 100.0, 74.3 and 69.6 ps after its rounds, 77 cells made stronger, 16 delay buffers), the reports after it read -109.93 ps of setup, -12.69 ps of hold and 16 slew pins, and the stage stopped 10 minutes in, at the start of the repair::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The stage had set the global route's estimate before the trim. With an estimate set, every net that an odb change touches is marked for a new estimate, the repair's guard on incremental parasitics refuses to start while any net is so marked, and neither a second estimate nor the SPEF read clears the marks. On the flow's gcd design the same order (estimate, one buffer swapped in odb, repair) stops the same way, and the order below does not.
+
+Since commit a79b908 the stage reads the SPEFs with no estimate set, opens the incremental global route, trims inside it, and closes it, so that the trim's nets, the delay buffers' new nets among them, get guides; it then sets the estimate and reads the SPEFs again without the trim's nets (``flow/ccb/eco_spef.tcl``), which keep the estimate of their new route instead of their old wire. Three more faults of the stage were found on the way, on a stand-in (run full-17's ``5_1_grt_clock.odb`` with the global route's estimate written as SPEF) and on gcd; none had run on a routed database:
+
+- ``eco_clock.tcl`` runs at the top level, and its own ``before`` overwrote the stage's record of the cells, so that after the repair every cell would have counted as changed, none locked in the legalization, and every wire destroyed. The record is now ``eco_before``, and the stage stops if the trim's cells outnumber its own counts.
+- A pin disconnected and connected again after a change made outside the incremental route does not make that route reroute its net: on the stand-in three delay buffers' inputs had no route (EST-0026), and on gcd a buffer made outside the route kept its output net without wire, while the same buffer made inside it was routed.
+- The tree's net names in odb keep the escapes of the gated clocks' names (``clknet_2_3__leaf_u_ingress.u_request_buffer.g_entry\[19\].entry_clk``), so the first stand-in run stopped at the check that every old net of the trim is found in the SPEF (25 not found); names are now compared with every backslash taken out on both sides. On gcd the filter also stops on a SPEF cut inside a net.
+
+On the stand-in the stage then ran through the trim (21 cells, 31 nets on the estimate, 26 of them taken out of the SPEF) and repair_design (555 slew violations, 1,023 buffers in 180 s) into repair_timing with no EST- error, and was stopped there. The build folder of this run went with its machine before the stage was started again, so the run is continued as full-17, a rebuild of the same RTL and flow (runs/full-17.rst).
+
 Not run
 -------
 
-The ECO stage's repair and route (with the trim above as its first step), the GDS, the whole sign-off and the hand-off views were not run on this RTL. The congestion after the global-route repair's incremental route was not read.
+The ECO stage's repair and route, the GDS, the whole sign-off and the hand-off views were not run on this run's route. The congestion after the global-route repair's incremental route was not read.

@@ -1,0 +1,40 @@
+Run full-17
+===========
+
+Run full-17 rebuilds run full-16 on a new machine, whose build folder started empty since full-16's went with the old one: the frozen RTL of commit cbc92cc, the flow of commit 76664f0 through the detailed route (later commits change only the ECO stage, the records and the README), ``make synth floorplan place cts grt route-more`` at ``FLOW_THREADS=12`` in the main checkout, from 12:43 on 2026-12-25. Beside it ran one CI run (3 cores, first 20 minutes) and, during the global-route repair, the ECO stage's stand-in trials on 2 threads (runs/full-16.rst, "ECO stage, first start").
+
+Repeat of full-16
+-----------------
+
+Every figure read so far is full-16's: 120,334 cells at synthesis, the die of 330.912 x 208.440 um at 53.2% starting utilization, -16.78 ps of setup and +7.44 ps of hold after the tree, 2,110,042 um in the main global route, the trim's 20 resized drivers and 2,519 delay buffers with the clock pins at 595.7 to 715.3 ps (53.1 ps from the 1st to the 99th percentile), and the repair's 1,227 slew buffers, 503 resized cells and 3,453 hold buffers, ending at::
+
+    worst slack max -47.66
+    worst slack min -8.71
+    tns max -1960.66
+
+So at 12 threads the flow repeats from synthesis to the end of the global-route stage on another machine of the same kind.
+
+Stage times
+-----------
+
+===================  ==========  ==============================================================
+stage                minutes     note (full-16's minutes)
+===================  ==========  ==============================================================
+synthesis            3.8         (4.1)
+floorplan            1.4         (2.0)
+placement            20.4        (22.0, with the floorplan built again)
+clock tree           19.0        (17.2)
+main global route    21.1        (19.9)
+clock trim           5.5         (6.0)
+global-route repair  63.5        beside the ECO stand-in trials (51.2)
+===================  ==========  ==============================================================
+
+Detailed route
+--------------
+
+The router started at 14:58 on ``5_1_grt.odb``.
+
+Not run
+-------
+
+The ECO stage, the GDS, the whole sign-off and the hand-off views.

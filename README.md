@@ -6,7 +6,7 @@
 
 The picture is of run full-11 (flow ebfd7e8, RTL 00cb651): its final database after the ECO stage, routed with none of the router's violations left, drawn from its DEF (`make layout-png`), with the SRAM columns at both sides of the core, the smaller macros along the south edge and the PHY's keep-out hatched between them; the wires of M2 to M7 cover the core. Full-6's picture of its one-pass route is runs/full-6.png.
 
-The design is **not signed off**. The RTL was frozen again at commit cbc92cc to mend the EVICT filter (see RTL freeze), so every layout figure below comes from older RTL except those of run full-16, the first layout of cbc92cc (flow 76664f0, from an empty build folder, 12 threads): its global-route stage ends at -47.7 ps of setup and -8.7 ps of hold (6 endpoints) with the flow's estimate, with the clock pins 119.6 ps apart after the trim, and its detailed route, started again from that database after a first start was stopped at the end of a session, ended with none of the router's violations after ten passes in 4 hours 16 minutes (12 threads). On that clean route the sign-off's extraction reads setup -109.9 ps at 373 endpoints in `func` at SS, hold -12.7 ps at 24 endpoints at FF (PHY inputs), 16 pins over the slew limit at SS, and the own skew check 100.0 ps at SS and 83.2 ps at FF. Its ECO stage, GDS and sign-off have not run; the ECO stage now trims the tree on the extraction before its repair (commit 897ffc4), and its first step, the sign-off's extraction, is in the build folder (runs/full-16.rst). Run full-15, of 3b40b87, was stopped in its detailed route (runs/full-15.rst), and run full-14, of d918e7c, at global routing (runs/full-14.rst). On the RTL of 00cb651, the latest layout, run full-11 after its ECO stage (flow of commit ebfd7e8; its records land with commit 9394c9c and later), is routed and judged by the sign-off's checks one group at a time: `drc`, `lvs`, `electrical`, `parasitics` and `rtl` pass; `slack` misses by 10.2 ps of setup and 6.1 ps of hold at SS on ten input-port endpoints, `routing` by one M3 marker, and the own skew check reads 144.0 ps against 80 ps (runs/full-11.rst); the trim of the tree that targets that skew is in the flow since commit 1d094a5, and run full-13 (flow afe07a0, whose global-route stage also repairs hold, so that the detailed router routes the hold cells) took it from an empty build folder through detailed routing (runs/full-13.rst): a clean route after eight passes, on which the sign-off's extraction reads setup -80.7 ps at 404 endpoints at SS and hold met but for -3.3 ps at two scan inputs at FF, and the own skew check 98.7 ps at SS and 97.3 ps at FF; its ECO stage has not run. No whole `make signoff` has run on the current flow. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
+The design is **not signed off**. The RTL was frozen again at commit cbc92cc to mend the EVICT filter (see RTL freeze), so every layout figure below comes from older RTL except those of run full-16, the first layout of cbc92cc (flow 76664f0, from an empty build folder, 12 threads): its global-route stage ends at -47.7 ps of setup and -8.7 ps of hold (6 endpoints) with the flow's estimate, with the clock pins 119.6 ps apart after the trim, and its detailed route, started again from that database after a first start was stopped at the end of a session, ended with none of the router's violations after ten passes in 4 hours 16 minutes (12 threads). On that clean route the sign-off's extraction reads setup -109.9 ps at 373 endpoints in `func` at SS, hold -12.7 ps at 24 endpoints at FF (PHY inputs), 16 pins over the slew limit at SS, and the own skew check 100.0 ps at SS and 83.2 ps at FF. Its ECO stage, which since commit 897ffc4 first trims the tree on the extraction, stopped at the start of its repair on EST-0104 (inconsistent parasitics state); the stage's order is mended since commit a79b908, with three more faults of the stage found by trial on a stand-in database (runs/full-16.rst), but has not yet run on a routed database. Full-16's build folder then went with its machine, and run full-17 rebuilds the same RTL and flow from an empty build folder on twelve threads: through the end of its global-route stage every figure is full-16's (-47.66 ps of setup, -8.71 ps of hold), and its detailed route started at 14:58 on 2026-12-25 (runs/full-17.rst). Run full-15, of 3b40b87, was stopped in its detailed route (runs/full-15.rst), and run full-14, of d918e7c, at global routing (runs/full-14.rst). On the RTL of 00cb651, the latest layout, run full-11 after its ECO stage (flow of commit ebfd7e8; its records land with commit 9394c9c and later), is routed and judged by the sign-off's checks one group at a time: `drc`, `lvs`, `electrical`, `parasitics` and `rtl` pass; `slack` misses by 10.2 ps of setup and 6.1 ps of hold at SS on ten input-port endpoints, `routing` by one M3 marker, and the own skew check reads 144.0 ps against 80 ps (runs/full-11.rst); the trim of the tree that targets that skew is in the flow since commit 1d094a5, and run full-13 (flow afe07a0, whose global-route stage also repairs hold, so that the detailed router routes the hold cells) took it from an empty build folder through detailed routing (runs/full-13.rst): a clean route after eight passes, on which the sign-off's extraction reads setup -80.7 ps at 404 endpoints at SS and hold met but for -3.3 ps at two scan inputs at FF, and the own skew check 98.7 ps at SS and 97.3 ps at FF; its ECO stage has not run. No whole `make signoff` has run on the current flow. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
 
 ## RTL freeze
 
@@ -49,10 +49,10 @@ The RTL is frozen at commit cbc92cc. Later changes need a reason from a report, 
 
 Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at cbc92cc, after 3b40b87 and 00cb651; see RTL freeze), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, two of which also carry the tests `evict_during_read`, `evict_at_completion` and `tracker_refill` of the three defects mended at the last two freezes; every run passes, all four bench figures met, mutants and coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow of commit 4f714c9 ran from an empty build folder to GDS in about 3.5 hours on 12 threads with one pass of the detailed router (run full-6). The current flow adds the further routing passes and the ECO stage, and has so far run to global routing, where its repair stopped on congestion (run full-7). `make signoff` chains the flow with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
 
-Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; since commit a289999 the Liberty views come in pairs per corner, `ccb_CORNER.lib` for setup and `ccb_CORNER_hold.lib` for hold, whose outputs' clock-to-output arcs come from the early clock arrival, and the check holds every port path to 1 ps; on full-14's clock-tree database the outputs' hold read 13.3 to 27.6 ps optimistic at SS through the setup model and within 0.005 ps through the hold model, runs/handoff-hold-1.rst; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), DRC and LVS on full-10's GDS after its ECO stage (the sign-off's `drc` and `lvs` pass but for the pending rows they ask to remove, which are gone), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record; 1,156 s at commit 9404e82 on three cores of this machine, clean clone, empty HOME).
+Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; since commit a289999 the Liberty views come in pairs per corner, `ccb_CORNER.lib` for setup and `ccb_CORNER_hold.lib` for hold, whose outputs' clock-to-output arcs come from the early clock arrival, and the check holds every port path to 1 ps; on full-14's clock-tree database the outputs' hold read 13.3 to 27.6 ps optimistic at SS through the setup model and within 0.005 ps through the hold model, runs/handoff-hold-1.rst; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), DRC and LVS on full-10's GDS after its ECO stage (the sign-off's `drc` and `lvs` pass but for the pending rows they ask to remove, which are gone), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record; 1,156 s at commit 9404e82 on three cores of one machine, and 1,158 s at commit a9b2933 on three cores of its replacement beside the flow on twelve threads, clean clones, empty HOME).
 
 Open, each with its figure in `signoff/pending` or above:
-- Layout of the frozen RTL (cbc92cc). Run full-16 (flow 76664f0, twelve threads) took it from an empty build folder: synthesis to the tree in 45 minutes, with 120,334 cells and the outline of 00cb651 at a starting utilization of 53.2% (the flow's target is 53.1% since commit 76664f0, since at 53% the die came out 69,065 um2 against the goal of 69,000), a tree at -16.8 ps of setup and +7.4 ps of hold, the main global route with no grid cell over capacity, the trim leaving the clock pins 119.6 ps apart (53.1 ps from the 1st to the 99th percentile) with 2,519 delay buffers, and the repair session ending at -47.7 ps of setup and -8.7 ps of hold at 6 endpoints with 144,569 cells. The latest clock pins are flops of one request-buffer entry tree, whose leaf nets span up to 127 um for six or seven flops; a trim that left such nets uncut came out later, so the cure is in the tree's clustering. The worst setup path, from the request buffer's head select into `u_port_in0`'s skid registers, passes two hold cells of the global-route repair. Its detailed route (12 threads) was stopped at the start of its eighth pass at the end of one session, with 46 violations left; started again from the global-route database in the next, it repeated every pass's count and ended clean after ten passes (0 to 9) in 4 hours 16 minutes, with a resident peak of 48.96 GB. On the clean route (`5_2_route_more.odb`) the sign-off's `parasitics` passes, `slack` reads setup -109.9 ps at 373 endpoints in `func` at SS (-8.28 ns in all; met at TT and FF) and hold -12.7 ps at 24 endpoints at FF in both modes, all PHY inputs from `u_egress.u_streamer.tx_flit` (met at SS and TT), `electrical` 16 pins over the 320 ps slew limit at SS (worst 342.1 ps), and `clocks` 141 of 37,228 clock pins over the 60 ps clock slew limit at TT (worst 110.84 ps); the own skew check reads 100.0 ps at SS and 83.2 ps at FF, from a `u_atomic` flop to the entry flops of `u_ingress.u_request_buffer.g_entry[8]`. The worst setup path, head select to `u_port_in0`'s skid registers, is launched 74 ps after its capture clock, through six delay buffers of the balance after the tree, and spends about 480 ps in a chain of five placement buffers on the select's fan-out and 257 ps in two hold cells. Since commits 897ffc4 and 3c8b8ce the ECO stage first trims the tree on the sign-off's extraction (`flow/ccb/eco_clock.tcl`): stronger cells above the late pins and delay buffers before the early ones, inside a 70 ps band; in a reading session on this clean route it took the slow corner's spread from 100.0 to 69.6 ps with 77 stronger cells and 16 delay buffers, timed before its changes are legalized and routed. The ECO stage, the GDS, the sign-off and the hand-off views of this layout have not run; the sign-off's SPEFs of the clean route, the ECO stage's first input, are in the build folder (runs/full-16.rst). Runs full-15 (of 3b40b87, stopped in its detailed route) and full-14 (of d918e7c, stopped at global routing) are recorded in runs/. Every other layout figure in this README is of the RTL of 00cb651.
+- Layout of the frozen RTL (cbc92cc). Run full-16 (flow 76664f0, twelve threads) took it from an empty build folder: synthesis to the tree in 45 minutes, with 120,334 cells and the outline of 00cb651 at a starting utilization of 53.2% (the flow's target is 53.1% since commit 76664f0, since at 53% the die came out 69,065 um2 against the goal of 69,000), a tree at -16.8 ps of setup and +7.4 ps of hold, the main global route with no grid cell over capacity, the trim leaving the clock pins 119.6 ps apart (53.1 ps from the 1st to the 99th percentile) with 2,519 delay buffers, and the repair session ending at -47.7 ps of setup and -8.7 ps of hold at 6 endpoints with 144,569 cells. The latest clock pins are flops of one request-buffer entry tree, whose leaf nets span up to 127 um for six or seven flops; a trim that left such nets uncut came out later, so the cure is in the tree's clustering. The worst setup path, from the request buffer's head select into `u_port_in0`'s skid registers, passes two hold cells of the global-route repair. Its detailed route (12 threads) was stopped at the start of its eighth pass at the end of one session, with 46 violations left; started again from the global-route database in the next, it repeated every pass's count and ended clean after ten passes (0 to 9) in 4 hours 16 minutes, with a resident peak of 48.96 GB. On the clean route (`5_2_route_more.odb`) the sign-off's `parasitics` passes, `slack` reads setup -109.9 ps at 373 endpoints in `func` at SS (-8.28 ns in all; met at TT and FF) and hold -12.7 ps at 24 endpoints at FF in both modes, all PHY inputs from `u_egress.u_streamer.tx_flit` (met at SS and TT), `electrical` 16 pins over the 320 ps slew limit at SS (worst 342.1 ps), and `clocks` 141 of 37,228 clock pins over the 60 ps clock slew limit at TT (worst 110.84 ps); the own skew check reads 100.0 ps at SS and 83.2 ps at FF, from a `u_atomic` flop to the entry flops of `u_ingress.u_request_buffer.g_entry[8]`. The worst setup path, head select to `u_port_in0`'s skid registers, is launched 74 ps after its capture clock, through six delay buffers of the balance after the tree, and spends about 480 ps in a chain of five placement buffers on the select's fan-out and 257 ps in two hold cells. Since commits 897ffc4 and 3c8b8ce the ECO stage first trims the tree on the sign-off's extraction (`flow/ccb/eco_clock.tcl`): stronger cells above the late pins and delay buffers before the early ones, inside a 70 ps band; in a reading session on this clean route it took the slow corner's spread from 100.0 to 69.6 ps with 77 stronger cells and 16 delay buffers, timed before its changes are legalized and routed. The ECO stage's first start on this clean route stopped at its repair on EST-0104, since the estimate was set before the trim; since commit a79b908 the trim runs inside an incremental global route with no estimate set, and the SPEFs are read again without the trim's nets, which keep their new route's estimate. On a stand-in (full-17's trimmed global route with the estimate written as SPEF) the mended stage runs through the trim and into the repair with no EST- error; the same trials found that the trim's script overwrote the stage's record of its cells (every cell would have been unlocked and rerouted), that a pin connected again after a change outside the incremental route does not get its net rerouted, and that the tree's net names keep backslashes; each is mended (runs/full-16.rst). The build folder went with the machine, and run full-17 repeats full-16 from an empty build folder: identical through the global-route stage, with its detailed route started (runs/full-17.rst). The ECO stage, the GDS, the sign-off and the hand-off views of this RTL have not run. Runs full-15 (of 3b40b87, stopped in its detailed route) and full-14 (of d918e7c, stopped at global routing) are recorded in runs/. Every other layout figure in this README is of the RTL of 00cb651.
 - Detailed routing and the ECO stage. Run full-10 (flow 6c9531d, twelve threads, idle machine) routed clean: the router's six passes took 2 hours 44 minutes and left none of its violations (61,881 after the first), with a peak of 47.7 GB, and the sign-off's routing check passes on that route (runs/full-10.rst). Its ECO stage, with the flow of commit 2ed8ee0 on the repaired database, completed: the route after the repair left none of the router's violations after seven passes in 2 hours 19 minutes (peak 47.8 GB, up to 6.3 GB in swap), and the GDS followed. On that GDS the sign-off's `lvs` finds no short and no open, and the own checks give 224.9 ps of clock skew at SS and 179.3 ps at FF (a miss; see Clocks below), 9.0% SLVT and 62.2% utilization (runs/full-10.rst); on the same layout the sign-off's `drc` passes but for the row it asks to remove, `slack` reads -293.0 ps of setup at SS in `func` and -31.3 ps of hold at FF, and `electrical` 291 pins over the slew limit at SS; its `clocks` and `routing` results were lost with the machine before they were read (runs/full-10.rst). Three faults of the stage were found and fixed: its extraction rewrote the route that it then saved (odb's wire ordering), and crashed in four of seven tries, so the repair now reads the sign-off's own extraction (commit da904b9); and the router stopped five times, each time in the third pass of a start, on a pin whose kept wire a work area holds without any of the pin's access points (DRT-1231). The router's work areas are boxes of whole global-routing cells, and each stopping pin is met on a grid line with its access point beyond it, 3 units away or on the other leg of a scan enable. Since commit 2ed8ee0 the stage routes such nets anew, 3,164 on full-10's repaired database with all five stopping nets among them, and a stop still restarts the route (commits 7b971ec to 2ed8ee0); the list of commit 95cb7cc, from the distance to the access point, had missed the fifth. Each of the ECO route's first three passes reworks the whole die, 36 to 48 minutes each on twelve threads, and peaks at 47.8 GB with up to 6.6 GB in swap.
 - Global-route hold: since commit afe07a0 the global-route stage repairs hold after the trim, with the port budgets read again from the trimmed tree and the ECO stage's 15 ps margin, so that the detailed router routes the hold cells in its own schedule; in full-11 the ECO stage placed 2,139 hold buffers and its route of 17,488 nets took 2 hours 25 minutes. In run full-13 the stage's repair session took 41 minutes: 1,228 slew buffers, setup to -41.5 ps at global route, and hold from -34.4 to +6.5 ps with 5,608 delay cells, 4,084 of them on scan inputs, with no grid cell over capacity after it (runs/full-13.rst). Before: in full-10 the slew repair in the global-route stage made the incremental route reroute 452 clock nets round the crowded north band, which took hold from -59 to -113 ps at global route. That repair is now left to the ECO stage, and the stage then ends at -49.0 ps of setup and -59.2 ps of hold (307 endpoints) with global-route parasitics; the hold misses left come from clock nets that the main route already took round the band (runs/full-10.rst).
 - Electrical: closed on full-11 after its ECO stage: the sign-off's `electrical` check meets every slew and capacitance limit on the final database (runs/full-11.rst), and the `ccb:electrical` row is removed. Before: on full-10's clean route, before the ECO stage, 142 pins over the 320 ps slew limit at SS (worst 614 ps) and one driver over its capacitance, left by the global-route stage to the ECO stage (sign-off `electrical` on `5_2_route_more`, runs/full-10.rst); after the ECO stage 291 pins at SS (worst 736 ps) and 16 to 17 drivers over their capacitance (worst 36.5 fF against 23.04); full-6 had 3,659 at SS.
