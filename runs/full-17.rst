@@ -34,6 +34,16 @@ Detailed route
 
 The router started at 14:58 on ``5_1_grt.odb``.
 
+Clock slew on the global route
+------------------------------
+
+Full-16's clean route had clock slew over the sign-off's 60 ps at TT at 141 clock pins. To find which cells make it, a reading session (1 thread, beside the detailed route) timed this run's ``5_1_grt.odb`` with the global route's estimate at TT alone, and again at SS alone, with the kit's views of each corner:
+
+- at TT, 91 of 37,253 register clock pins are over 60 ps, on 19 nets; 76 of them are on 9 nets driven by the trim's delay buffers (``clktrim_1_*``, ``BUFx4``), each driving 7 to 18 flops over 50 to 142 um, with 53 to 70 ps of slew already at the buffer's output; 10 more nets have strong drivers (``BUFx8`` and ``BUFx12f``, 11 to 39 ps at the output) and slow far pins on long wires, the worst 130.7 ps at the one far pin of a 117 um leaf of ``g_bank_gate[3]``;
+- the slew at SS is 1.44 times that at TT at the median (1.03 to 1.51 over the pins above 30 ps at TT, the low end on nets whose slew is the wire's); every pin over 60 ps at TT but one is over 72 ps at SS, and 575 pins are over 72 ps at SS.
+
+The ECO stage's trim therefore gets a slew step after its rounds (``CCB_ECO_CLOCK_SLEW`` = 72 ps at SS): the drivers of the pins over it get stronger cells where that keeps the clock's pins in the band. It serves the weak drivers; a slow far pin on a long wire needs the net cut or routed anew, which the stage does not do.
+
 Not run
 -------
 

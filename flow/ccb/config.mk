@@ -176,6 +176,10 @@ export CCB_ECO_HOLD_MARGIN = 15
 # front of the early ones
 export CCB_ECO_SKEW_BAND = 70
 export CCB_ECO_SKEW_ROUNDS = 3
+# and then clock slew at the slow corner, in ps, for the sign-off's limit of
+# 60 ps at TT: on full-17's global route every clock pin over 60 ps at TT but
+# one was over 72 ps at SS (slews 1.44 times TT's at the median)
+export CCB_ECO_CLOCK_SLEW = 72
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(CCB_DIR)/final.tcl

@@ -20,7 +20,9 @@
 #    latest pin under that cell comes earlier and no pin under it falls
 #    before the band;
 # 2. the pins before the band get a delay buffer in front of them, one buffer
-#    for the early pins of each net, as the trim at global route does.
+#    for the early pins of each net, as the trim at global route does;
+# 3. after the rounds, the drivers of pins whose slew is over
+#    CCB_ECO_CLOCK_SLEW get stronger cells, by the rule of step 1.
 # Changed and new cells are held from the repair, as the rest of the tree is.
 
 source [file join [file dirname [file normalize [info script]]] .. lib flow.tcl]
@@ -269,6 +271,100 @@ for {set round 1} {$round <= $ec_rounds} {incr round} {
     $round [dict size $early_nets] $low $ec_delayed]
   set arrivals [ec_report "round $round" $ec_sinks]
 }
+
+# 3. clock slew: the driver of each net with a judged pin over
+# CCB_ECO_CLOCK_SLEW ps at the slow corner gets the next stronger cell, up to
+# twice, from the net with the worst pin; a change stays only if the worst pin
+# on the net gets sharper and the clock's pins stay inside the band, by the
+# rule of step 1
+set ec_slew_limit [setting CCB_ECO_CLOCK_SLEW]
+proc ec_slew {pin} {
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    error "eco clock: no slew at [get_full_name $pin]"
+  }
+  return [ec_ps [expr {max($rise, $fall)}]]
+}
+# the judged pins by the name of their net, and the worst of them on the net
+# that a tree cell drives
+set ec_sinks_by_net [dict create]
+foreach pin $ec_sinks {
+  dict lappend ec_sinks_by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+proc ec_worst_slew {inst} {
+  global ec_sinks_by_net
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "" || $net eq "NULL" || ![dict exists $ec_sinks_by_net [$net getName]]} {
+    error "eco clock: [$inst getName] drives no judged clock pin"
+  }
+  set worst 0.0
+  foreach pin [dict get $ec_sinks_by_net [$net getName]] {
+    set worst [expr {max($worst, [ec_slew $pin])}]
+  }
+  return $worst
+}
+proc ec_slew_over {} {
+  global ec_sinks ec_slew_limit
+  set over 0
+  set worst [dict create]
+  foreach pin $ec_sinks {
+    set slew [ec_slew $pin]
+    if {$slew <= $ec_slew_limit} continue
+    incr over
+    set driver [ec_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq ""} continue
+    set name [[$driver getInst] getName]
+    if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+      dict set worst $name $slew
+    }
+  }
+  return [list $over $worst]
+}
+set low [ec_band_low $arrivals $ec_band]
+lassign [ec_slew_over] slew_over slew_nets
+puts [format "eco clock slew: %d pins over %.1f ps on %d nets" $slew_over $ec_slew_limit [dict size $slew_nets]]
+set ec_sharpened 0
+foreach {name worst} [lsort -decreasing -real -stride 2 -index 1 $slew_nets] {
+  set inst [[block] findInst $name]
+  set kept_here 0
+  for {set step 0} {$step < 2} {incr step} {
+    set from [[$inst getMaster] getName]
+    if {![dict exists $ec_ladder $from]} break
+    set to [[ord::get_db] findMaster [dict get $ec_ladder $from]]
+    set before [ec_worst_slew $inst]
+    set all_before [lsort -real [lmap pin $ec_sinks {ec_arrival $pin}]]
+    ec_swap $inst $to
+    set after [ec_worst_slew $inst]
+    set all_after [lsort -real [lmap pin $ec_sinks {ec_arrival $pin}]]
+    if {$after < $before - 0.5 && [lindex $all_after end] <= [lindex $all_before end] + 0.05 \
+        && [lindex $all_after 0] >= min($low, [lindex $all_before 0])} {
+      if {[$inst getPlacementStatus] ne "PLACED"} {
+        lappend ::ec_restore [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus PLACED
+      }
+      puts [format "eco clock slew: %s %s to %s, worst pin %.1f to %.1f ps" $name $from [$to getName] $before $after]
+      incr kept_here
+      if {$after <= $ec_slew_limit} break
+    } else {
+      ec_swap $inst [[ord::get_db] findMaster $from]
+      break
+    }
+  }
+  if {$kept_here} {
+    incr ec_sharpened
+  }
+}
+incr ec_upsized $ec_sharpened
+lassign [ec_slew_over] slew_over slew_nets
+puts [format "eco clock slew: %d drivers made stronger; %d pins on %d nets still over %.1f ps" \
+  $ec_sharpened $slew_over [dict size $slew_nets] $ec_slew_limit]
+set arrivals [ec_report "after the slew step" $ec_sinks]
 
 # the new and changed cells are held from the repair, with the rest of the tree
 foreach inst [[block] getInsts] {
