@@ -49,7 +49,7 @@ The RTL is frozen at commit cbc92cc. Later changes need a reason from a report, 
 
 Closed: the specification and interface manual (doc/), the protocol models, the RTL of every unit at full size (frozen at cbc92cc, after 3b40b87 and 00cb651; see RTL freeze), the PHY views, the constraints for both modes, the self-checking testbench (12 runs, two of which also carry the tests `evict_during_read`, `evict_at_completion` and `tracker_refill` of the three defects mended at the last two freezes; every run passes, all four bench figures met, mutants and coverage in CI), the floorplan, power grid, pin and macro placement, scan insertion and stitching, placement with every floorplan rule met. The flow of commit 4f714c9 ran from an empty build folder to GDS in about 3.5 hours on 12 threads with one pass of the detailed router (run full-6). The current flow adds the further routing passes and the ECO stage, and has so far run to global routing, where its repair stopped on congestion (run full-7). `make signoff` chains the flow with the whole sign-off run and the project's own checks. In the first whole sign-off run (run full-6) these checks pass: rebuilt, size, structure, design, bench, coverage, grid, equiv, placement, gatesim (24 of 24 on the synthesized and routed netlists), mutants, crossings, parasitics, corners, power, exceptions, constrained, sdc and macros. Of the own checks, SLVT share, utilization, idle power, the scan shift simulation through all nine chains and the four-state reset simulation pass on it; each own check is seen to fail on a bad case of its own (`make checks-bad`, `make scan-check-bad`, `make xcheck-bad`).
 
-Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; since commit a289999 the Liberty views come in pairs per corner, `ccb_CORNER.lib` for setup and `ccb_CORNER_hold.lib` for hold, whose outputs' clock-to-output arcs come from the early clock arrival, and the check holds every port path to 1 ps; on full-14's clock-tree database the outputs' hold read 13.3 to 27.6 ps optimistic at SS through the setup model and within 0.005 ps through the hold model, runs/handoff-hold-1.rst; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), DRC and LVS on full-10's GDS after its ECO stage (the sign-off's `drc` and `lvs` pass but for the pending rows they ask to remove, which are gone), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record; 1,156 s at commit 9404e82 on three cores of one machine, and 1,158 s at commit a9b2933 on three cores of its replacement beside the flow on twelve threads, clean clones, empty HOME).
+Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; since commit a289999 the Liberty views come in pairs per corner, `ccb_CORNER.lib` for setup and `ccb_CORNER_hold.lib` for hold, whose outputs' clock-to-output arcs come from the early clock arrival, and the check holds every port path to 1 ps; on full-14's clock-tree database the outputs' hold read 13.3 to 27.6 ps optimistic at SS through the setup model and within 0.005 ps through the hold model, runs/handoff-hold-1.rst; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), DRC and LVS on full-10's GDS after its ECO stage (the sign-off's `drc` and `lvs` pass but for the pending rows they ask to remove, which are gone), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record; 1,156 s at commit 9404e82 on three cores of one machine, and 1,158 s at commit a9b2933 and 1,545 s at commit 2c75173 on three cores of its replacement beside the flow on twelve threads, clean clones, empty HOME).
 
 Open, each with its figure in `signoff/pending` or above:
 - Layout of the frozen RTL (cbc92cc). Run full-16 (flow 76664f0, twelve threads) took it from an empty build folder: synthesis to the tree in 45 minutes, with 120,334 cells and the outline of 00cb651 at a starting utilization of 53.2% (the flow's target is 53.1% since commit 76664f0, since at 53% the die came out 69,065 um2 against the goal of 69,000), a tree at -16.8 ps of setup and +7.4 ps of hold, the main global route with no grid cell over capacity, the trim leaving the clock pins 119.6 ps apart (53.1 ps from the 1st to the 99th percentile) with 2,519 delay buffers, and the repair session ending at -47.7 ps of setup and -8.7 ps of hold at 6 endpoints with 144,569 cells. The latest clock pins are flops of one request-buffer entry tree, whose leaf nets span up to 127 um for six or seven flops; a trim that left such nets uncut came out later, so the cure is in the tree's clustering. The worst setup path, from the request buffer's head select into `u_port_in0`'s skid registers, passes two hold cells of the global-route repair. Its detailed route (12 threads) was stopped at the start of its eighth pass at the end of one session, with 46 violations left; started again from the global-route database in the next, it repeated every pass's count and ended clean after ten passes (0 to 9) in 4 hours 16 minutes, with a resident peak of 48.96 GB. On the clean route (`5_2_route_more.odb`) the sign-off's `parasitics` passes, `slack` reads setup -109.9 ps at 373 endpoints in `func` at SS (-8.28 ns in all; met at TT and FF) and hold -12.7 ps at 24 endpoints at FF in both modes, all PHY inputs from `u_egress.u_streamer.tx_flit` (met at SS and TT), `electrical` 16 pins over the 320 ps slew limit at SS (worst 342.1 ps), and `clocks` 141 of 37,228 clock pins over the 60 ps clock slew limit at TT (worst 110.84 ps); the own skew check reads 100.0 ps at SS and 83.2 ps at FF, from a `u_atomic` flop to the entry flops of `u_ingress.u_request_buffer.g_entry[8]`. The worst setup path, head select to `u_port_in0`'s skid registers, is launched 74 ps after its capture clock, through six delay buffers of the balance after the tree, and spends about 480 ps in a chain of five placement buffers on the select's fan-out and 257 ps in two hold cells. Since commits 897ffc4 and 3c8b8ce the ECO stage first trims the tree on the sign-off's extraction (`flow/ccb/eco_clock.tcl`): stronger cells above the late pins and delay buffers before the early ones, inside a 70 ps band; in a reading session on this clean route it took the slow corner's spread from 100.0 to 69.6 ps with 77 stronger cells and 16 delay buffers, timed before its changes are legalized and routed. The ECO stage's first start on this clean route stopped at its repair on EST-0104, since the estimate was set before the trim; since commit a79b908 the trim runs inside an incremental global route with no estimate set, and the SPEFs are read again without the trim's nets, which keep their new route's estimate. On a stand-in (full-17's trimmed global route with the estimate written as SPEF) the mended stage runs through the trim and into the repair with no EST- error; the same trials found that the trim's script overwrote the stage's record of its cells (every cell would have been unlocked and rerouted), that a pin connected again after a change outside the incremental route does not get its net rerouted, and that the tree's net names keep backslashes; each is mended (runs/full-16.rst). The build folder went with the machine, and run full-17 repeats full-16 from an empty build folder: identical through the global-route stage, with its detailed route started (runs/full-17.rst). Timed at TT with the global route's estimate, 76 of full-17's 91 clock pins over the sign-off's 60 ps slew are on nets of the global-route trim's `BUFx4` delay buffers, which drive 7 to 18 flops each; since commit 309517a the ECO trim ends with a step that gives such drivers stronger cells while the pins stay in its band (on the stand-in, 464 pins over 72 ps at SS before and 33 on six long-wire nets after), which leaves the slow far pins of long leaf nets open. The ECO stage, the GDS, the sign-off and the hand-off views of this RTL have not run. Runs full-15 (of 3b40b87, stopped in its detailed route) and full-14 (of d918e7c, stopped at global routing) are recorded in runs/. Every other layout figure in this README is of the RTL of 00cb651.
