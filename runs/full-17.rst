@@ -32,7 +32,16 @@ global-route repair  63.5        beside the ECO stand-in trials (51.2)
 Detailed route
 --------------
 
-The router started at 14:58 on ``5_1_grt.odb``.
+The router (``make route``, 12 threads) started at 14:58 on ``5_1_grt.odb`` and repeated full-16's counts:
+
+=====  ==========  =======  ============================
+pass   violations  minutes  full-16 (second start)
+=====  ==========  =======  ============================
+0      89,239      about 55 89,239 in 40.5 (46.5 with pin access)
+1      18,485      about 88 18,485 in 54.1
+=====  ==========  =======  ============================
+
+The first pass ran beside the ECO stand-in trials (1 thread, up to 13 GB) and the second beside a CI run; with the router at its peak of about 48 GB that pushed it into swap (up to 4.7 GB, and 130 MB/s of paging out in the second pass), which is the likely cause of its slower passes. At that pace the route would have ended after 20:00, so it was stopped at 17:30, at the start of its third pass; a route of this size needs the machine to itself for its first three passes.
 
 Clock slew on the global route
 ------------------------------
@@ -47,4 +56,4 @@ The ECO stage's trim therefore gets a slew step after its rounds (``CCB_ECO_CLOC
 Not run
 -------
 
-The ECO stage, the GDS, the whole sign-off and the hand-off views.
+The rest of the detailed route, the ECO stage, the GDS, the whole sign-off and the hand-off views.

@@ -6,7 +6,7 @@
 
 The picture is of run full-11 (flow ebfd7e8, RTL 00cb651): its final database after the ECO stage, routed with none of the router's violations left, drawn from its DEF (`make layout-png`), with the SRAM columns at both sides of the core, the smaller macros along the south edge and the PHY's keep-out hatched between them; the wires of M2 to M7 cover the core. Full-6's picture of its one-pass route is runs/full-6.png.
 
-The design is **not signed off**. The RTL was frozen again at commit cbc92cc to mend the EVICT filter (see RTL freeze), so every layout figure below comes from older RTL except those of run full-16, the first layout of cbc92cc (flow 76664f0, from an empty build folder, 12 threads): its global-route stage ends at -47.7 ps of setup and -8.7 ps of hold (6 endpoints) with the flow's estimate, with the clock pins 119.6 ps apart after the trim, and its detailed route, started again from that database after a first start was stopped at the end of a session, ended with none of the router's violations after ten passes in 4 hours 16 minutes (12 threads). On that clean route the sign-off's extraction reads setup -109.9 ps at 373 endpoints in `func` at SS, hold -12.7 ps at 24 endpoints at FF (PHY inputs), 16 pins over the slew limit at SS, and the own skew check 100.0 ps at SS and 83.2 ps at FF. Its ECO stage, which since commit 897ffc4 first trims the tree on the extraction, stopped at the start of its repair on EST-0104 (inconsistent parasitics state); the stage's order is mended since commit a79b908, with three more faults of the stage found by trial on a stand-in database (runs/full-16.rst), but has not yet run on a routed database. Full-16's build folder then went with its machine, and run full-17 rebuilds the same RTL and flow from an empty build folder on twelve threads: through the end of its global-route stage every figure is full-16's (-47.66 ps of setup, -8.71 ps of hold), and its detailed route started at 14:58 on 2026-12-25 (runs/full-17.rst). Run full-15, of 3b40b87, was stopped in its detailed route (runs/full-15.rst), and run full-14, of d918e7c, at global routing (runs/full-14.rst). On the RTL of 00cb651, the latest layout, run full-11 after its ECO stage (flow of commit ebfd7e8; its records land with commit 9394c9c and later), is routed and judged by the sign-off's checks one group at a time: `drc`, `lvs`, `electrical`, `parasitics` and `rtl` pass; `slack` misses by 10.2 ps of setup and 6.1 ps of hold at SS on ten input-port endpoints, `routing` by one M3 marker, and the own skew check reads 144.0 ps against 80 ps (runs/full-11.rst); the trim of the tree that targets that skew is in the flow since commit 1d094a5, and run full-13 (flow afe07a0, whose global-route stage also repairs hold, so that the detailed router routes the hold cells) took it from an empty build folder through detailed routing (runs/full-13.rst): a clean route after eight passes, on which the sign-off's extraction reads setup -80.7 ps at 404 endpoints at SS and hold met but for -3.3 ps at two scan inputs at FF, and the own skew check 98.7 ps at SS and 97.3 ps at FF; its ECO stage has not run. No whole `make signoff` has run on the current flow. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
+The design is **not signed off**. The RTL was frozen again at commit cbc92cc to mend the EVICT filter (see RTL freeze), so every layout figure below comes from older RTL except those of run full-16, the first layout of cbc92cc (flow 76664f0, from an empty build folder, 12 threads): its global-route stage ends at -47.7 ps of setup and -8.7 ps of hold (6 endpoints) with the flow's estimate, with the clock pins 119.6 ps apart after the trim, and its detailed route, started again from that database after a first start was stopped at the end of a session, ended with none of the router's violations after ten passes in 4 hours 16 minutes (12 threads). On that clean route the sign-off's extraction reads setup -109.9 ps at 373 endpoints in `func` at SS, hold -12.7 ps at 24 endpoints at FF (PHY inputs), 16 pins over the slew limit at SS, and the own skew check 100.0 ps at SS and 83.2 ps at FF. Its ECO stage, which since commit 897ffc4 first trims the tree on the extraction, stopped at the start of its repair on EST-0104 (inconsistent parasitics state); the stage's order is mended since commit a79b908, with three more faults of the stage found by trial on a stand-in database (runs/full-16.rst), but has not yet run on a routed database. Full-16's build folder then went with its machine, and run full-17 rebuilds the same RTL and flow from an empty build folder on twelve threads: through the end of its global-route stage every figure is full-16's (-47.66 ps of setup, -8.71 ps of hold), and its detailed route repeated full-16's first two passes (89,239 and 18,485 violations) before it was stopped at the start of its third, since with other work beside it the router ran into swap and would not have ended in the time left (runs/full-17.rst). Run full-15, of 3b40b87, was stopped in its detailed route (runs/full-15.rst), and run full-14, of d918e7c, at global routing (runs/full-14.rst). On the RTL of 00cb651, the latest layout, run full-11 after its ECO stage (flow of commit ebfd7e8; its records land with commit 9394c9c and later), is routed and judged by the sign-off's checks one group at a time: `drc`, `lvs`, `electrical`, `parasitics` and `rtl` pass; `slack` misses by 10.2 ps of setup and 6.1 ps of hold at SS on ten input-port endpoints, `routing` by one M3 marker, and the own skew check reads 144.0 ps against 80 ps (runs/full-11.rst); the trim of the tree that targets that skew is in the flow since commit 1d094a5, and run full-13 (flow afe07a0, whose global-route stage also repairs hold, so that the detailed router routes the hold cells) took it from an empty build folder through detailed routing (runs/full-13.rst): a clean route after eight passes, on which the sign-off's extraction reads setup -80.7 ps at 404 endpoints at SS and hold met but for -3.3 ps at two scan inputs at FF, and the own skew check 98.7 ps at SS and 97.3 ps at FF; its ECO stage has not run. No whole `make signoff` has run on the current flow. The first whole sign-off run (run full-6, flow of commit 4f714c9) judged a routed but dirty GDS: SIGNOFF FAIL, with 20 checks passing, among them the gate-level bench, the equivalence proof and the four bench goals, and routing, DRC, LVS, IR drop, slack, clocks and electrical failing on the one-pass route, with the RTL comparison open (runs/full-6.rst). The closure work since then has found the causes of the drop (runs/ir-1.rst) and of the RTL comparison's 512 differing registers (runs/rtl-1.rst), and has a layer plan that takes 44% of the global-route demand off M2, where half of the router's violations were. Run full-7 carried the fixes for the clock tree, the routing layers, the grid and the scan constraints to global routing; its global-route stage completes since commit ddde45c (runs/full-7.rst). Run full-8 built the tree again on full-7's placement and found why that tree needed 14,222 hold buffers: the kit's delay cells were barred, and thousands of scan links jumped between small leaves of the tree. With the delay cells and scan links kept inside a family of the tree, a trial needed 4,673 hold cells and met its hold margin, but its longer scan links made global routing overflow, so the links are now kept within 20 um (runs/full-8.rst). Run full-10 rebuilt the block from an empty build folder on twelve threads of an idle machine: it reached detailed routing in 80 minutes, the router finished with none of its own violations after six passes in 2 hours 44 minutes, and the RTL comparison passes on its placed database (runs/full-10.rst). No whole sign-off run has been made since full-6. The RTL is frozen at commit 00cb651 (see below). Figures come from the commit or run named in each row.
 
 ## RTL freeze
 
@@ -52,12 +52,12 @@ Closed: the specification and interface manual (doc/), the protocol models, the 
 Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; since commit a289999 the Liberty views come in pairs per corner, `ccb_CORNER.lib` for setup and `ccb_CORNER_hold.lib` for hold, whose outputs' clock-to-output arcs come from the early clock arrival, and the check holds every port path to 1 ps; on full-14's clock-tree database the outputs' hold read 13.3 to 27.6 ps optimistic at SS through the setup model and within 0.005 ps through the hold model, runs/handoff-hold-1.rst; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), DRC and LVS on full-10's GDS after its ECO stage (the sign-off's `drc` and `lvs` pass but for the pending rows they ask to remove, which are gone), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record; 1,156 s at commit 9404e82 on three cores of one machine, and 1,158 s at commit a9b2933 and 1,545 s at commit 2c75173 on three cores of its replacement beside the flow on twelve threads, clean clones, empty HOME).
 
 Open, each with its figure in `signoff/pending` or above:
-- Layout of the frozen RTL (cbc92cc). Run full-16 (flow 76664f0, twelve threads) took it from an empty build folder: synthesis to the tree in 45 minutes, with 120,334 cells and the outline of 00cb651 at a starting utilization of 53.2% (the flow's target is 53.1% since commit 76664f0, since at 53% the die came out 69,065 um2 against the goal of 69,000), a tree at -16.8 ps of setup and +7.4 ps of hold, the main global route with no grid cell over capacity, the trim leaving the clock pins 119.6 ps apart (53.1 ps from the 1st to the 99th percentile) with 2,519 delay buffers, and the repair session ending at -47.7 ps of setup and -8.7 ps of hold at 6 endpoints with 144,569 cells. The latest clock pins are flops of one request-buffer entry tree, whose leaf nets span up to 127 um for six or seven flops; a trim that left such nets uncut came out later, so the cure is in the tree's clustering. The worst setup path, from the request buffer's head select into `u_port_in0`'s skid registers, passes two hold cells of the global-route repair. Its detailed route (12 threads) was stopped at the start of its eighth pass at the end of one session, with 46 violations left; started again from the global-route database in the next, it repeated every pass's count and ended clean after ten passes (0 to 9) in 4 hours 16 minutes, with a resident peak of 48.96 GB. On the clean route (`5_2_route_more.odb`) the sign-off's `parasitics` passes, `slack` reads setup -109.9 ps at 373 endpoints in `func` at SS (-8.28 ns in all; met at TT and FF) and hold -12.7 ps at 24 endpoints at FF in both modes, all PHY inputs from `u_egress.u_streamer.tx_flit` (met at SS and TT), `electrical` 16 pins over the 320 ps slew limit at SS (worst 342.1 ps), and `clocks` 141 of 37,228 clock pins over the 60 ps clock slew limit at TT (worst 110.84 ps); the own skew check reads 100.0 ps at SS and 83.2 ps at FF, from a `u_atomic` flop to the entry flops of `u_ingress.u_request_buffer.g_entry[8]`. The worst setup path, head select to `u_port_in0`'s skid registers, is launched 74 ps after its capture clock, through six delay buffers of the balance after the tree, and spends about 480 ps in a chain of five placement buffers on the select's fan-out and 257 ps in two hold cells. Since commits 897ffc4 and 3c8b8ce the ECO stage first trims the tree on the sign-off's extraction (`flow/ccb/eco_clock.tcl`): stronger cells above the late pins and delay buffers before the early ones, inside a 70 ps band; in a reading session on this clean route it took the slow corner's spread from 100.0 to 69.6 ps with 77 stronger cells and 16 delay buffers, timed before its changes are legalized and routed. The ECO stage's first start on this clean route stopped at its repair on EST-0104, since the estimate was set before the trim; since commit a79b908 the trim runs inside an incremental global route with no estimate set, and the SPEFs are read again without the trim's nets, which keep their new route's estimate. On a stand-in (full-17's trimmed global route with the estimate written as SPEF) the mended stage runs through the trim and into the repair with no EST- error; the same trials found that the trim's script overwrote the stage's record of its cells (every cell would have been unlocked and rerouted), that a pin connected again after a change outside the incremental route does not get its net rerouted, and that the tree's net names keep backslashes; each is mended (runs/full-16.rst). The build folder went with the machine, and run full-17 repeats full-16 from an empty build folder: identical through the global-route stage, with its detailed route started (runs/full-17.rst). Timed at TT with the global route's estimate, 76 of full-17's 91 clock pins over the sign-off's 60 ps slew are on nets of the global-route trim's `BUFx4` delay buffers, which drive 7 to 18 flops each; since commit 309517a the ECO trim ends with a step that gives such drivers stronger cells while the pins stay in its band (on the stand-in, 464 pins over 72 ps at SS before and 33 on six long-wire nets after), which leaves the slow far pins of long leaf nets open. The ECO stage, the GDS, the sign-off and the hand-off views of this RTL have not run. Runs full-15 (of 3b40b87, stopped in its detailed route) and full-14 (of d918e7c, stopped at global routing) are recorded in runs/. Every other layout figure in this README is of the RTL of 00cb651.
+- Layout of the frozen RTL (cbc92cc). Run full-16 (flow 76664f0, twelve threads) took it from an empty build folder: synthesis to the tree in 45 minutes, with 120,334 cells and the outline of 00cb651 at a starting utilization of 53.2% (the flow's target is 53.1% since commit 76664f0, since at 53% the die came out 69,065 um2 against the goal of 69,000), a tree at -16.8 ps of setup and +7.4 ps of hold, the main global route with no grid cell over capacity, the trim leaving the clock pins 119.6 ps apart (53.1 ps from the 1st to the 99th percentile) with 2,519 delay buffers, and the repair session ending at -47.7 ps of setup and -8.7 ps of hold at 6 endpoints with 144,569 cells. The latest clock pins are flops of one request-buffer entry tree, whose leaf nets span up to 127 um for six or seven flops; a trim that left such nets uncut came out later, so the cure is in the tree's clustering. The worst setup path, from the request buffer's head select into `u_port_in0`'s skid registers, passes two hold cells of the global-route repair. Its detailed route (12 threads) was stopped at the start of its eighth pass at the end of one session, with 46 violations left; started again from the global-route database in the next, it repeated every pass's count and ended clean after ten passes (0 to 9) in 4 hours 16 minutes, with a resident peak of 48.96 GB. On the clean route (`5_2_route_more.odb`) the sign-off's `parasitics` passes, `slack` reads setup -109.9 ps at 373 endpoints in `func` at SS (-8.28 ns in all; met at TT and FF) and hold -12.7 ps at 24 endpoints at FF in both modes, all PHY inputs from `u_egress.u_streamer.tx_flit` (met at SS and TT), `electrical` 16 pins over the 320 ps slew limit at SS (worst 342.1 ps), and `clocks` 141 of 37,228 clock pins over the 60 ps clock slew limit at TT (worst 110.84 ps); the own skew check reads 100.0 ps at SS and 83.2 ps at FF, from a `u_atomic` flop to the entry flops of `u_ingress.u_request_buffer.g_entry[8]`. The worst setup path, head select to `u_port_in0`'s skid registers, is launched 74 ps after its capture clock, through six delay buffers of the balance after the tree, and spends about 480 ps in a chain of five placement buffers on the select's fan-out and 257 ps in two hold cells. Since commits 897ffc4 and 3c8b8ce the ECO stage first trims the tree on the sign-off's extraction (`flow/ccb/eco_clock.tcl`): stronger cells above the late pins and delay buffers before the early ones, inside a 70 ps band; in a reading session on this clean route it took the slow corner's spread from 100.0 to 69.6 ps with 77 stronger cells and 16 delay buffers, timed before its changes are legalized and routed. The ECO stage's first start on this clean route stopped at its repair on EST-0104, since the estimate was set before the trim; since commit a79b908 the trim runs inside an incremental global route with no estimate set, and the SPEFs are read again without the trim's nets, which keep their new route's estimate. On a stand-in (full-17's trimmed global route with the estimate written as SPEF) the mended stage runs through the trim and into the repair with no EST- error; the same trials found that the trim's script overwrote the stage's record of its cells (every cell would have been unlocked and rerouted), that a pin connected again after a change outside the incremental route does not get its net rerouted, and that the tree's net names keep backslashes; each is mended (runs/full-16.rst). The build folder went with the machine, and run full-17 repeats full-16 from an empty build folder: identical through the global-route stage and the first two passes of its detailed route, which was then stopped (runs/full-17.rst). Timed at TT with the global route's estimate, 76 of full-17's 91 clock pins over the sign-off's 60 ps slew are on nets of the global-route trim's `BUFx4` delay buffers, which drive 7 to 18 flops each; since commit 309517a the ECO trim ends with a step that gives such drivers stronger cells while the pins stay in its band (on the stand-in, 464 pins over 72 ps at SS before and 33 on six long-wire nets after), which leaves the slow far pins of long leaf nets open. The ECO stage, the GDS, the sign-off and the hand-off views of this RTL have not run. Runs full-15 (of 3b40b87, stopped in its detailed route) and full-14 (of d918e7c, stopped at global routing) are recorded in runs/. Every other layout figure in this README is of the RTL of 00cb651.
 - Detailed routing and the ECO stage. Run full-10 (flow 6c9531d, twelve threads, idle machine) routed clean: the router's six passes took 2 hours 44 minutes and left none of its violations (61,881 after the first), with a peak of 47.7 GB, and the sign-off's routing check passes on that route (runs/full-10.rst). Its ECO stage, with the flow of commit 2ed8ee0 on the repaired database, completed: the route after the repair left none of the router's violations after seven passes in 2 hours 19 minutes (peak 47.8 GB, up to 6.3 GB in swap), and the GDS followed. On that GDS the sign-off's `lvs` finds no short and no open, and the own checks give 224.9 ps of clock skew at SS and 179.3 ps at FF (a miss; see Clocks below), 9.0% SLVT and 62.2% utilization (runs/full-10.rst); on the same layout the sign-off's `drc` passes but for the row it asks to remove, `slack` reads -293.0 ps of setup at SS in `func` and -31.3 ps of hold at FF, and `electrical` 291 pins over the slew limit at SS; its `clocks` and `routing` results were lost with the machine before they were read (runs/full-10.rst). Three faults of the stage were found and fixed: its extraction rewrote the route that it then saved (odb's wire ordering), and crashed in four of seven tries, so the repair now reads the sign-off's own extraction (commit da904b9); and the router stopped five times, each time in the third pass of a start, on a pin whose kept wire a work area holds without any of the pin's access points (DRT-1231). The router's work areas are boxes of whole global-routing cells, and each stopping pin is met on a grid line with its access point beyond it, 3 units away or on the other leg of a scan enable. Since commit 2ed8ee0 the stage routes such nets anew, 3,164 on full-10's repaired database with all five stopping nets among them, and a stop still restarts the route (commits 7b971ec to 2ed8ee0); the list of commit 95cb7cc, from the distance to the access point, had missed the fifth. Each of the ECO route's first three passes reworks the whole die, 36 to 48 minutes each on twelve threads, and peaks at 47.8 GB with up to 6.6 GB in swap.
 - Global-route hold: since commit afe07a0 the global-route stage repairs hold after the trim, with the port budgets read again from the trimmed tree and the ECO stage's 15 ps margin, so that the detailed router routes the hold cells in its own schedule; in full-11 the ECO stage placed 2,139 hold buffers and its route of 17,488 nets took 2 hours 25 minutes. In run full-13 the stage's repair session took 41 minutes: 1,228 slew buffers, setup to -41.5 ps at global route, and hold from -34.4 to +6.5 ps with 5,608 delay cells, 4,084 of them on scan inputs, with no grid cell over capacity after it (runs/full-13.rst). Before: in full-10 the slew repair in the global-route stage made the incremental route reroute 452 clock nets round the crowded north band, which took hold from -59 to -113 ps at global route. That repair is now left to the ECO stage, and the stage then ends at -49.0 ps of setup and -59.2 ps of hold (307 endpoints) with global-route parasitics; the hold misses left come from clock nets that the main route already took round the band (runs/full-10.rst).
 - Electrical: closed on full-11 after its ECO stage: the sign-off's `electrical` check meets every slew and capacitance limit on the final database (runs/full-11.rst), and the `ccb:electrical` row is removed. Before: on full-10's clean route, before the ECO stage, 142 pins over the 320 ps slew limit at SS (worst 614 ps) and one driver over its capacitance, left by the global-route stage to the ECO stage (sign-off `electrical` on `5_2_route_more`, runs/full-10.rst); after the ECO stage 291 pins at SS (worst 736 ps) and 16 to 17 drivers over their capacitance (worst 36.5 fF against 23.04); full-6 had 3,659 at SS.
 - Timing after routing. On full-10's clean route, before the ECO stage, the sign-off's own extraction and timing (`signoff run --only parasitics -D stage=5_2_route_more`) read setup -84.7 ps at 417 endpoints in func at SS and hold -110.5 ps at 953 endpoints at FF (-93.6 ps at SS), equal to the flow's extraction; the ECO's repair on those parasitics reaches +1.3 ps of setup against its 10 ps margin and adds 2,013 hold buffers (runs/full-10.rst). After the ECO's route the sign-off reads -293.0 ps of setup at 3,690 endpoints in func at SS (-319.3 ns) and hold -5.8 ps at SS and -31.3 ps at FF at 3 and 7 endpoints: the stage cleared the hold misses but lost 208 ps of setup (runs/full-10.rst). The likely cause was found in full-11: the repair session read the SPEF but set no source of estimates, so the resizer timed every net it changed by the kit's empty wire-load models (EST-0027) and its new buffers looked free of wire. Since commit 7ab3a13 the global route's estimate is set first. On full-11's clean route that repair met its setup margin (+10.2 ps) and inserted 2,139 hold buffers without meeting hold at `u_response_path.hold_beat` (-32.4 ps, behind the latest clock branch), and since commit c70baa9 leaves the few grid cells that its incremental route ends over to the detailed router. Run again on full-11 (flow ebfd7e8), the stage completed: repair 65 minutes (hold to -8.5 ps in its own view), ECO route clean after seven passes in about 2 hours 25 minutes, and the sign-off then reads setup -10.2 ps at 6 endpoints and hold -6.1 ps at 4 endpoints, all at SS and all on input ports of `u_port_out1`, whose budget counts from a clock pin on the late entry-tree branch, 73 ps after the capturing flop's clock; TT and FF are met (runs/full-11.rst). Full-6's one-pass route had read -104 ps and -83/-66 ps.
-- Run time and memory. In run full-13 (flow afe07a0, twelve threads, idle machine) synthesis to the tree took 44 minutes, the global-route stage 79 (main route 33, trim 5, repair 41), and the detailed route 3 hours 6 minutes, 25 minutes more than full-11 for the 6,831 cells that the global-route stage now adds, most of them hold cells that the ECO stage no longer has to place. The router peaked at 47.8 GB by its own count and 49.0 GB resident, with 6.0 GB in swap while nothing else ran, so the detailed route at this size does not fit 48 GB without swap (runs/full-13.rst). The whole `make signoff` from an empty build folder has not run to its end on the current flow, and on the stage times measured it does not fit 7 hours: synthesis to global route 61 minutes and detailed route 2 hours 41 minutes in full-11 (80 minutes and 2 hours 44 minutes in full-10, whose global-route stage also repaired slew), the ECO stage about 3 hours 40 minutes in full-11 (sign-off parasitics 12 minutes, repair 65 with its 38-minute hold repair, pin list 7, route about 2 hours 25 minutes over seven passes), then the final report, GDS and the whole sign-off, which took 3 hours 11 minutes in full-6 with the RTL comparison alone 2 hours 13 minutes (31 minutes on full-11's repaired netlist; runs/full-6.rst, runs/full-10.rst, runs/full-11.rst). Running the ECO route's passes one at a time, one incremental pass followed by the marker-driven ones, saved no time on a test design, since a marker-driven pass with more than 100 markers also works the whole die (runs/full-11.rst).
+- Run time and memory. On the frozen RTL (runs full-16 and full-17, twelve threads), synthesis to the end of the global-route stage takes about 2 hours, and the detailed route 4 hours 22 minutes on an idle machine (full-16) over ten passes, at a resident peak of about 49 GB with some swap, so that the router slows when anything of size runs beside it (full-17's second pass took 88 minutes against 54). With the ECO stage (about 3 hours 40 minutes in full-11), the GDS and the whole sign-off, a rebuild from an empty build folder takes about 11 hours; each stage saves its database and a stage is redone only when its inputs change, so the rebuild runs in parts. In run full-13 (flow afe07a0, twelve threads, idle machine) synthesis to the tree took 44 minutes, the global-route stage 79 (main route 33, trim 5, repair 41), and the detailed route 3 hours 6 minutes, 25 minutes more than full-11 for the 6,831 cells that the global-route stage now adds, most of them hold cells that the ECO stage no longer has to place. The router peaked at 47.8 GB by its own count and 49.0 GB resident, with 6.0 GB in swap while nothing else ran, so the detailed route at this size does not fit 48 GB without swap (runs/full-13.rst). The whole `make signoff` from an empty build folder has not run to its end on the current flow, and on the stage times measured it does not fit 7 hours: synthesis to global route 61 minutes and detailed route 2 hours 41 minutes in full-11 (80 minutes and 2 hours 44 minutes in full-10, whose global-route stage also repaired slew), the ECO stage about 3 hours 40 minutes in full-11 (sign-off parasitics 12 minutes, repair 65 with its 38-minute hold repair, pin list 7, route about 2 hours 25 minutes over seven passes), then the final report, GDS and the whole sign-off, which took 3 hours 11 minutes in full-6 with the RTL comparison alone 2 hours 13 minutes (31 minutes on full-11's repaired netlist; runs/full-6.rst, runs/full-10.rst, runs/full-11.rst). Running the ECO route's passes one at a time, one incremental pass followed by the marker-driven ones, saved no time on a test design, since a marker-driven pass with more than 100 markers also works the whole die (runs/full-11.rst).
 - The comparison with the RTL (`ccb:rtl`) on full-10's placed database proves 37,043 of 37,059 registers' next states equal to the RTL, with the other 16 (response header queue bits) shown equal over 64 random runs of 20,000 cycles, which the check accepts. The 512 differing registers of full-6 came from a flop that synthesis merged with another in the egress group queue (runs/rtl-1.rst), kept apart since commit 6ff3a11. On full-11's netlist after its ECO repair, the netlist that its ECO route wires, the check passes all 7 items in 31 minutes, with 16 of 114,564 compare points resting on random cycles (`signoff run --only rtl -D stage=5_3_eco_repair`, runs/full-11.rst); a GDS that passes the whole sign-off still needs its own run.
 - Clocks: the global route foretells the extracted clock arrivals of full-11 within 5.2 ps (one sigma, after a common 30 ps), while the balance's placement estimate misses them by 13.4 ps and puts the wrong branches last: the latest are the gated entry trees of the ingress buffers and the response path, whose inner nets span up to 150 um and route at about 2.8 times their pin box in the crowded north of the die. Between the 1st and 99th percentile the extracted arrivals span 87 ps against the balance's 51.5 ps. Since commit 1d094a5 the global-route stage trims the tree on the global route's own parasitics, in a session of its own after the main route (`flow/ccb/grt_clock.tcl`): tree nets whose sinks spread by more than 25 ps are cut into groups of at most 60 um on strong buffers, the drivers of late pins get the strongest buffer, and early pins get delay buffers. In run full-12 this took the clock pins' spread at global route from 135.8 to 71.0 ps (1st to 99th percentile 77.9 to 51.4 ps) with 200 cut buffers, 17 resized drivers and 730 delay buffers, and hold at global route from -59.2 to -34.4 ps; scaled by full-11's ratio of extracted to global-route spread that is about 77 ps extracted, an estimate until full-12 is routed and extracted (runs/full-12.rst). Run in the main route's session, the same trim's incremental routes ended over capacity and made the tree later (829.6 ps latest pin), which is why it has a session of its own. Repeaters every 60 um on the tree (trial B) made the spread worse (runs/full-11.rst). Earlier: 224.9 ps of skew at SS and 179.3 ps at FF on full-10's layout after its ECO stage, 128 ps of it between the 1st and 99th percentile of the arrivals and the latest 37 pins on the ingress request-buffer leaves that the global-route hook of 6c9531d detoured (runs/full-10.rst); 132.3 ps of skew at SS in full-6 against 80 ps, clock slew over 60 ps at 129 flops, and 56 port registers more than 50 ps from the mean arrival. Full-7's balanced tree spans 60 ps at the slow corner when it is balanced, and it needed 14,222 hold buffers (runs/full-7.rst). The tree's cells are kept from repair since commit 90d0254. On full-6's extracted database the balance's M5 clock-wire estimate follows the extracted arrivals within 9 ps rms, and the own check's placement estimate (the platform's clock wire) overstates the spread by a quarter, so the 120 to 131 ps that it gives for full-8's trees is not the extracted figure; on trial B's tree the M5 estimate spans 62.1 ps over the flops, an estimate until a routed tree is extracted (runs/full-8.rst).
 - Run full-11 (flow of commit 1982da0, the first whole run with the global-route hook of 50cc9d9) rebuilt the block from an empty build folder on a new machine, since full-10's build folder went with the old one: synthesis to global route in 61 minutes, and a clean detailed route after eight passes in 2 hours 41 minutes (peak 47.8 GB). The sign-off times that clean route at -69.6 ps of setup (311 endpoints) in func at SS and -56.7 ps of hold at FF (347 endpoints), against -84.7 ps and -110.5 ps (953) on full-10's clean route, and the own skew check reads 147.4 ps at SS and 112.5 ps at FF. The sign-off's `clocks` check on it passes the port registers and finds clock slew over 60 ps at TT at 32 pins (worst 195.7 ps), and `electrical` finds 228 slew pins at SS. Its ECO stage then completed (see Timing after routing). On the final database and GDS the sign-off's `drc`, `lvs` and `electrical` pass, the RTL comparison passes on the repaired netlist, `routing` finds one M3 corner-spacing marker between a port clock leaf and a scan-enable net that the router did not count (row `ccb:routing`), and the own skew check reads 144.0 ps at SS and 109.9 ps at FF; its `clocks` check was still running at this commit and is not read (runs/full-11.rst).
