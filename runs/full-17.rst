@@ -53,6 +53,28 @@ Full-16's clean route had clock slew over the sign-off's 60 ps at TT at 141 cloc
 
 The ECO stage's trim therefore gets a slew step after its rounds (``CCB_ECO_CLOCK_SLEW`` = 72 ps at SS): the drivers of the pins over it get stronger cells where that keeps the clock's pins in the band. It serves the weak drivers; a slow far pin on a long wire needs the net cut or routed anew, which the stage does not do.
 
+The ECO stage on a stand-in
+---------------------------
+
+With the route stopped, the whole ECO stage's session (``flow/ccb/eco.tcl`` of commit 309517a, 8 threads, 28 minutes) ran on this run's ``5_1_grt.odb`` in place of a routed database, with the global route's estimate written as its SPEFs, so every figure here rests on the estimate and none on an extraction::
+
+    eco clock on the extraction: 37110 pins, min 579.3, p1 593.2, median 612.0, p99 643.1, max 667.7 ps; spread 88.4 ps
+    eco clock round 1: 37110 pins, min 586.6, p1 592.5, median 611.7, p99 642.4, max 656.6 ps; spread 70.0 ps
+    eco clock slew: 466 pins over 72.0 ps on 46 nets
+    eco clock slew: 44 drivers made stronger; 23 pins on 6 nets still over 72.0 ps
+    eco: 58 cells of the trim
+    eco: 116 nets of the trim keep the estimate, 109 of them left out of the extraction
+    worst slack max -82.19
+    worst slack min -78.45
+        final |     105 |     281 |       75 |      0 |     8 |    -0.0% |  -21.331 |   -17177.4 |      -49.0 |      5 | u_port_inval.u_gate_main.u_icg/ENA
+    [INFO RSZ-0032] Inserted 1131 hold buffers.
+    eco: 1884 cells added, resized or moved
+    eco: 3752 nets to route again
+
+The session ran to its end and wrote its database. After the trim the worst setup and hold slacks read -82.2 and -78.5 ps, against -47.7 and -8.7 ps at the end of the global-route stage; which of the trim's changes cost them was not traced. The repair then took setup to -21.3 ps, short of its 10 ps margin, and hold to +12.4 ps with 1,131 hold buffers, short of its 15 ps margin.
+
+The written database had seven cells without a supply net, the trim's delay buffers (``clkeco_*``): the stage held them from change before its closing ``global_connect``, which skips held cells (ODB-0383). Since commit 5b5e1a5 the stage lets the tree go for ``global_connect`` and holds it again, as the global-route stage does, and stops if any cell is left without a supply net; on the stand-in's database that step left none.
+
 Not run
 -------
 

@@ -164,7 +164,29 @@ dict for {name net} $touched {
 # a few grid cells over capacity are the detailed router's to clear, as after
 # the main route; the stop came with the estimate set (full-11)
 global_route -end_incremental -allow_congestion
+# the trim's delay buffers and the repair's cells join the supply nets:
+# global_connect skips held cells (ODB-0383), so the tree is let go for it, as
+# in the global-route stage
+foreach inst [[block] getInsts] {
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+hold_clock_tree
+set unpowered {}
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unpowered [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $unpowered]} {
+  error "eco: [llength $unpowered] cells without a supply net, such as [lindex $unpowered 0]"
+}
 puts "eco: [dict size $touched] nets to route again"
 write_db $::env(RESULTS_DIR)/5_3_eco_repair.odb
 write_sdc $::env(RESULTS_DIR)/5_3_eco_repair.sdc
