@@ -73,7 +73,7 @@ With the route stopped, the whole ECO stage's session (``flow/ccb/eco.tcl`` of c
 
 The session ran to its end and wrote its database. After the trim the worst setup and hold slacks read -82.2 and -78.5 ps, against -47.7 and -8.7 ps at the end of the global-route stage; which of the trim's changes cost them was not traced. The repair then took setup to -21.3 ps, short of its 10 ps margin, and hold to +12.4 ps with 1,131 hold buffers, short of its 15 ps margin.
 
-The written database had seven cells without a supply net, the trim's delay buffers (``clkeco_*``): the stage held them from change before its closing ``global_connect``, which skips held cells (ODB-0383). Since commit 5b5e1a5 the stage lets the tree go for ``global_connect`` and holds it again, as the global-route stage does, and stops if any cell is left without a supply net; on the stand-in's database that step left none.
+The written database had seven cells without a supply net, the trim's delay buffers (``clkeco_*``): the stage held them from change before its closing ``global_connect``, which skips held cells (ODB-0383). Since commit 2cdcc37 the stage lets the tree go for ``global_connect`` and holds it again, as the global-route stage does, and stops if any cell is left without a supply net; on the stand-in's database that step left none.
 
 Not run
 -------

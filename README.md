@@ -52,7 +52,7 @@ Closed: the specification and interface manual (doc/), the protocol models, the 
 Also closed since run full-6: the hand-off views and flat timing (`make handoff`, `make check-handoff`, `make flat-timing`; since commit a289999 the Liberty views come in pairs per corner, `ccb_CORNER.lib` for setup and `ccb_CORNER_hold.lib` for hold, whose outputs' clock-to-output arcs come from the early clock arrival, and the check holds every port path to 1 ps; on full-14's clock-tree database the outputs' hold read 13.3 to 27.6 ps optimistic at SS through the setup model and within 0.005 ps through the hold model, runs/handoff-hold-1.rst; on full-6 the flat timing matches the sign-off within 0.1 ps in both modes at every corner, runs/flat-timing-1.rst), the integration notes (doc/integration.rst), the idle-power record (runs/idle-power-1.rst), the size derivation by unit (doc/spec.rst, review case R10), the static IR drop (1.50% on VDD and 1.38% on VSS on full-10's clean route, estimates, sign-off `ir`), DRC and LVS on full-10's GDS after its ECO stage (the sign-off's `drc` and `lvs` pass but for the pending rows they ask to remove, which are gone), and CI in about 20 minutes (686 s on its landing at commit 6add969, by the CI record; 1,156 s at commit 9404e82 on three cores of one machine, and 1,158 s at commit a9b2933 and 1,545 s at commit 2c75173 on three cores of its replacement beside the flow on twelve threads, clean clones, empty HOME).
 
 Open, each with its figure in `signoff/pending` or above:
-- Layout of the frozen RTL (cbc92cc). Run full-16 (flow 76664f0, twelve threads) took it from an empty build folder: synthesis to the tree in 45 minutes, with 120,334 cells and the outline of 00cb651 at a starting utilization of 53.2% (the flow's target is 53.1% since commit 76664f0, since at 53% the die came out 69,065 um2 against the goal of 69,000), a tree at -16.8 ps of setup and +7.4 ps of hold, the main global route with no grid cell over capacity, the trim leaving the clock pins 119.6 ps apart (53.1 ps from the 1st to the 99th percentile) with 2,519 delay buffers, and the repair session ending at -47.7 ps of setup and -8.7 ps of hold at 6 endpoints with 144,569 cells. The latest clock pins are flops of one request-buffer entry tree, whose leaf nets span up to 127 um for six or seven flops; a trim that left such nets uncut came out later, so the cure is in the tree's clustering. The worst setup path, from the request buffer's head select into `u_port_in0`'s skid registers, passes two hold cells of the global-route repair. Its detailed route (12 threads) was stopped at the start of its eighth pass at the end of one session, with 46 violations left; started again from the global-route database in the next, it repeated every pass's count and ended clean after ten passes (0 to 9) in 4 hours 16 minutes, with a resident peak of 48.96 GB. On the clean route (`5_2_route_more.odb`) the sign-off's `parasitics` passes, `slack` reads setup -109.9 ps at 373 endpoints in `func` at SS (-8.28 ns in all; met at TT and FF) and hold -12.7 ps at 24 endpoints at FF in both modes, all PHY inputs from `u_egress.u_streamer.tx_flit` (met at SS and TT), `electrical` 16 pins over the 320 ps slew limit at SS (worst 342.1 ps), and `clocks` 141 of 37,228 clock pins over the 60 ps clock slew limit at TT (worst 110.84 ps); the own skew check reads 100.0 ps at SS and 83.2 ps at FF, from a `u_atomic` flop to the entry flops of `u_ingress.u_request_buffer.g_entry[8]`. The worst setup path, head select to `u_port_in0`'s skid registers, is launched 74 ps after its capture clock, through six delay buffers of the balance after the tree, and spends about 480 ps in a chain of five placement buffers on the select's fan-out and 257 ps in two hold cells. Since commits 897ffc4 and 3c8b8ce the ECO stage first trims the tree on the sign-off's extraction (`flow/ccb/eco_clock.tcl`): stronger cells above the late pins and delay buffers before the early ones, inside a 70 ps band; in a reading session on this clean route it took the slow corner's spread from 100.0 to 69.6 ps with 77 stronger cells and 16 delay buffers, timed before its changes are legalized and routed. The ECO stage's first start on this clean route stopped at its repair on EST-0104, since the estimate was set before the trim; since commit a79b908 the trim runs inside an incremental global route with no estimate set, and the SPEFs are read again without the trim's nets, which keep their new route's estimate. On a stand-in (full-17's trimmed global route with the estimate written as SPEF) the mended stage runs through the trim and into the repair with no EST- error; the same trials found that the trim's script overwrote the stage's record of its cells (every cell would have been unlocked and rerouted), that a pin connected again after a change outside the incremental route does not get its net rerouted, and that the tree's net names keep backslashes; each is mended (runs/full-16.rst). The build folder went with the machine, and run full-17 repeats full-16 from an empty build folder: identical through the global-route stage and the first two passes of its detailed route, which was then stopped (runs/full-17.rst). Timed at TT with the global route's estimate, 76 of full-17's 91 clock pins over the sign-off's 60 ps slew are on nets of the global-route trim's `BUFx4` delay buffers, which drive 7 to 18 flops each; since commit 309517a the ECO trim ends with a step that gives such drivers stronger cells while the pins stay in its band (on the stand-in, 464 pins over 72 ps at SS before and 33 on six long-wire nets after), which leaves the slow far pins of long leaf nets open. The ECO stage, the GDS, the sign-off and the hand-off views of this RTL have not run. Runs full-15 (of 3b40b87, stopped in its detailed route) and full-14 (of d918e7c, stopped at global routing) are recorded in runs/. Every other layout figure in this README is of the RTL of 00cb651.
+- Layout of the frozen RTL (cbc92cc). Run full-16 (flow 76664f0, twelve threads) took it from an empty build folder: synthesis to the tree in 45 minutes, with 120,334 cells and the outline of 00cb651 at a starting utilization of 53.2% (the flow's target is 53.1% since commit 76664f0, since at 53% the die came out 69,065 um2 against the goal of 69,000), a tree at -16.8 ps of setup and +7.4 ps of hold, the main global route with no grid cell over capacity, the trim leaving the clock pins 119.6 ps apart (53.1 ps from the 1st to the 99th percentile) with 2,519 delay buffers, and the repair session ending at -47.7 ps of setup and -8.7 ps of hold at 6 endpoints with 144,569 cells. The latest clock pins are flops of one request-buffer entry tree, whose leaf nets span up to 127 um for six or seven flops; a trim that left such nets uncut came out later, so the cure is in the tree's clustering. The worst setup path, from the request buffer's head select into `u_port_in0`'s skid registers, passes two hold cells of the global-route repair. Its detailed route (12 threads) was stopped at the start of its eighth pass at the end of one session, with 46 violations left; started again from the global-route database in the next, it repeated every pass's count and ended clean after ten passes (0 to 9) in 4 hours 16 minutes, with a resident peak of 48.96 GB. On the clean route (`5_2_route_more.odb`) the sign-off's `parasitics` passes, `slack` reads setup -109.9 ps at 373 endpoints in `func` at SS (-8.28 ns in all; met at TT and FF) and hold -12.7 ps at 24 endpoints at FF in both modes, all PHY inputs from `u_egress.u_streamer.tx_flit` (met at SS and TT), `electrical` 16 pins over the 320 ps slew limit at SS (worst 342.1 ps), and `clocks` 141 of 37,228 clock pins over the 60 ps clock slew limit at TT (worst 110.84 ps); the own skew check reads 100.0 ps at SS and 83.2 ps at FF, from a `u_atomic` flop to the entry flops of `u_ingress.u_request_buffer.g_entry[8]`. The worst setup path, head select to `u_port_in0`'s skid registers, is launched 74 ps after its capture clock, through six delay buffers of the balance after the tree, and spends about 480 ps in a chain of five placement buffers on the select's fan-out and 257 ps in two hold cells. Since commits 897ffc4 and 3c8b8ce the ECO stage first trims the tree on the sign-off's extraction (`flow/ccb/eco_clock.tcl`): stronger cells above the late pins and delay buffers before the early ones, inside a 70 ps band; in a reading session on this clean route it took the slow corner's spread from 100.0 to 69.6 ps with 77 stronger cells and 16 delay buffers, timed before its changes are legalized and routed. The ECO stage's first start on this clean route stopped at its repair on EST-0104, since the estimate was set before the trim; since commit a79b908 the trim runs inside an incremental global route with no estimate set, and the SPEFs are read again without the trim's nets, which keep their new route's estimate. On a stand-in (full-17's trimmed global route with the estimate written as SPEF) the mended stage runs through the trim and into the repair with no EST- error; the same trials found that the trim's script overwrote the stage's record of its cells (every cell would have been unlocked and rerouted), that a pin connected again after a change outside the incremental route does not get its net rerouted, and that the tree's net names keep backslashes; each is mended (runs/full-16.rst). The build folder went with the machine, and run full-17 repeats full-16 from an empty build folder: identical through the global-route stage and the first two passes of its detailed route, which was then stopped (runs/full-17.rst). Timed at TT with the global route's estimate, 76 of full-17's 91 clock pins over the sign-off's 60 ps slew are on nets of the global-route trim's `BUFx4` delay buffers, which drive 7 to 18 flops each; since commit 309517a the ECO trim ends with a step that gives such drivers stronger cells while the pins stay in its band (on the stand-in, 464 pins over 72 ps at SS before and 33 on six long-wire nets after), which leaves the slow far pins of long leaf nets open. The whole ECO session then ran on full-17's global-route database with the estimate in place of an extraction (runs/full-17.rst): to its end, with setup repaired to -21.3 ps and hold to +12.4 ps, short of its margins, and it showed that the trim's delay buffers were left without a supply net, which the stage now connects and checks (commit 2cdcc37). The ECO stage, the GDS, the sign-off and the hand-off views of this RTL have not run. Runs full-15 (of 3b40b87, stopped in its detailed route) and full-14 (of d918e7c, stopped at global routing) are recorded in runs/. Every other layout figure in this README is of the RTL of 00cb651.
 - Detailed routing and the ECO stage. Run full-10 (flow 6c9531d, twelve threads, idle machine) routed clean: the router's six passes took 2 hours 44 minutes and left none of its violations (61,881 after the first), with a peak of 47.7 GB, and the sign-off's routing check passes on that route (runs/full-10.rst). Its ECO stage, with the flow of commit 2ed8ee0 on the repaired database, completed: the route after the repair left none of the router's violations after seven passes in 2 hours 19 minutes (peak 47.8 GB, up to 6.3 GB in swap), and the GDS followed. On that GDS the sign-off's `lvs` finds no short and no open, and the own checks give 224.9 ps of clock skew at SS and 179.3 ps at FF (a miss; see Clocks below), 9.0% SLVT and 62.2% utilization (runs/full-10.rst); on the same layout the sign-off's `drc` passes but for the row it asks to remove, `slack` reads -293.0 ps of setup at SS in `func` and -31.3 ps of hold at FF, and `electrical` 291 pins over the slew limit at SS; its `clocks` and `routing` results were lost with the machine before they were read (runs/full-10.rst). Three faults of the stage were found and fixed: its extraction rewrote the route that it then saved (odb's wire ordering), and crashed in four of seven tries, so the repair now reads the sign-off's own extraction (commit da904b9); and the router stopped five times, each time in the third pass of a start, on a pin whose kept wire a work area holds without any of the pin's access points (DRT-1231). The router's work areas are boxes of whole global-routing cells, and each stopping pin is met on a grid line with its access point beyond it, 3 units away or on the other leg of a scan enable. Since commit 2ed8ee0 the stage routes such nets anew, 3,164 on full-10's repaired database with all five stopping nets among them, and a stop still restarts the route (commits 7b971ec to 2ed8ee0); the list of commit 95cb7cc, from the distance to the access point, had missed the fifth. Each of the ECO route's first three passes reworks the whole die, 36 to 48 minutes each on twelve threads, and peaks at 47.8 GB with up to 6.6 GB in swap.
 - Global-route hold: since commit afe07a0 the global-route stage repairs hold after the trim, with the port budgets read again from the trimmed tree and the ECO stage's 15 ps margin, so that the detailed router routes the hold cells in its own schedule; in full-11 the ECO stage placed 2,139 hold buffers and its route of 17,488 nets took 2 hours 25 minutes. In run full-13 the stage's repair session took 41 minutes: 1,228 slew buffers, setup to -41.5 ps at global route, and hold from -34.4 to +6.5 ps with 5,608 delay cells, 4,084 of them on scan inputs, with no grid cell over capacity after it (runs/full-13.rst). Before: in full-10 the slew repair in the global-route stage made the incremental route reroute 452 clock nets round the crowded north band, which took hold from -59 to -113 ps at global route. That repair is now left to the ECO stage, and the stage then ends at -49.0 ps of setup and -59.2 ps of hold (307 endpoints) with global-route parasitics; the hold misses left come from clock nets that the main route already took round the band (runs/full-10.rst).
 - Electrical: closed on full-11 after its ECO stage: the sign-off's `electrical` check meets every slew and capacitance limit on the final database (runs/full-11.rst), and the `ccb:electrical` row is removed. Before: on full-10's clean route, before the ECO stage, 142 pins over the 320 ps slew limit at SS (worst 614 ps) and one driver over its capacitance, left by the global-route stage to the ECO stage (sign-off `electrical` on `5_2_route_more`, runs/full-10.rst); after the ECO stage 291 pins at SS (worst 736 ps) and 16 to 17 drivers over their capacitance (worst 36.5 fF against 23.04); full-6 had 3,659 at SS.
