@@ -3,7 +3,7 @@ Integration of ccb
 
 ``ccb`` is one slice of the die-to-die L2 coherence bridge. It is delivered as a flat hard block in ASAP7 at 1.0 GHz, with its 24 SRAM macros and the die-to-die PHY (``d2d_phy``) inside it. Each die carries sixteen slices, one for each address-interleaved group of L2 slices, and the far die carries the same sixteen, built from the same views. The block's function, ports and registers are given in ``doc/spec.rst`` and ``doc/interface.rst``, and its floorplan in ``doc/floorplan.rst``.
 
-The block is not signed off yet. The figures in this manual come from run full-6 (RTL 00cb651, flow 4f714c9, ``runs/full-6.rst``), a routed layout after one pass of the detailed router, and each is named with its run. They will be replaced by the figures of the release run.
+The block is not signed off. Its RTL is frozen at commit cbc92cc, whose layout has not yet been through the ECO stage. The figures in this manual are named with their run: the outline is that of every run since full-5, the insertion delay and supply current come from run full-6 (RTL 00cb651, flow 4f714c9, a routed layout after one pass of the detailed router), and the views' margins come from the run given in their table.
 
 Placement on the die
 --------------------
@@ -124,14 +124,14 @@ sixteen slices of a die                        3,073   4,389
 
 The macro figures are estimates. The SRAM views are typical-only, and the PHY's 28 mW (40 mA at 0.7 V) and the SRAMs' 98 mW are the specification's figures for the drop analysis (``signoff/ccb.limits.toml``), added in full to what the views give. The sign-off counts both, so the 192 mW is the figure for the top's grid and needs no macro power added to it.
 
-The specification allows the block a static drop of 3% per rail (21 mV at 0.7 V), measured with ideal supplies at the M9 pins. The top must therefore keep its own drop, from the chip's supply to the block's M9 pins, within the chip's budget less that 3%. Run full-6 measures 7.53% (52.7 mV) on VDD and 7.36% (51.5 mV) on VSS, worst at the request tracker's first SRAM on the south edge, about 4.5 points more than the block's share. The grid of commit ac7d923 (M7 straps at 5.4 um, SRAM M5 straps at 1.08 um) gives 1.26% and 1.23% on the placement of run full-6 with the grid rebuilt (``runs/ir-1.rst``), an estimate that no whole run has confirmed yet. The M8 and M9 straps and the M9 pins are the same in both grids.
+The specification allows the block a static drop of 3% per rail (21 mV at 0.7 V), measured with ideal supplies at the M9 pins. The top must therefore keep its own drop, from the chip's supply to the block's M9 pins, within the chip's budget less that 3%. With the grid of commit ac7d923 (M7 straps at 5.4 um, SRAM M5 straps at 1.08 um) the sign-off's ``ir`` check reads 1.50% on VDD and 1.38% on VSS on run full-10's clean route (RTL 00cb651, ``runs/full-10.rst``), estimates since the macros' power is the specification's figure. Run full-6, with the earlier grid, read 7.53% and 7.36%. The M8 and M9 straps and the M9 pins are the same in both grids.
 
 Inside the block, signals are routed on M2 to M7 (M1 to M7 allowed), and M8 and M9 carry only the block's grid (M8 straps at 12.0 um and M9 straps at 21.6 um). The abstract is written with every layer that the block uses (M1 to M9) blocked over the whole outline, apart from the pins. The top therefore routes no signal over the block on any metal layer, and over it places only its own supply connection to the M9 pins, from M9 or from the pad layer above.
 
 Views
 -----
 
-``make handoff`` (``mk/handoff.mk``) writes the views from the routed database into ``build/handoff/``, and ``make check-handoff`` reads them back and compares each port's timing through the Liberty views with the flat layout.
+``make handoff`` (``mk/handoff.mk``) writes the views from the routed database into ``build/handoff/``, and ``make check-handoff`` reads them back and compares each port's timing through the Liberty views with the flat layout. No views have been built yet from a signed-off layout of the frozen RTL. The latest were built from run full-18's global-route database (RTL cbc92cc, flow 76664f0, ``5_1_grt.odb``) with the global route's estimate as their SPEF, without the GDS and the mode SDCs, and pass the check (``runs/handoff-2.rst``).
 
 ===================================================  ==================================================================================================================
 view                                                 contents
@@ -148,14 +148,14 @@ view                                                 contents
 
 The top times setup at each corner through ``ccb_SS.lib``, ``ccb_TT.lib`` or ``ccb_FF.lib`` and hold through the ``_hold`` model of the same corner, for example with the first read as the corner's maximum library and the second as its minimum library (``read_liberty -max`` and ``-min`` in OpenSTA). The two models of a corner differ only in the outputs' clock-to-output arcs. OpenSTA's ``write_timing_model`` writes those from the late arrival alone, and the hold model moves each output's arcs by that output's early less late arrival in the flat timing without derates. The two arrivals differ even without derates, because the kit's pin capacitances are ranges whose low end is taken for the early arrival. The move is exact at the block's own output load and keeps the late arrival's slope over any load that the top adds.
 
-``make check-handoff`` holds every port's setup through the setup model and every port's hold through the hold model to the flat timing within 1 ps at each corner, both without derates. A top that times hold through the hold models therefore keeps no margin of its own at the block's ports beyond that 1 ps. A top that times hold through the setup models reads the hold of every path from the block's outputs optimistic, and must keep the following margin on those paths. The figures come from the views of run full-14's clock-tree database with placement parasitics (``runs/handoff-hold-1.rst``), and will be replaced by the release run's.
+``make check-handoff`` holds every port's setup through the setup model and every port's hold through the hold model to the flat timing within 1 ps at each corner, both without derates. A top that times hold through the hold models therefore keeps no margin of its own at the block's ports beyond that 1 ps. A top that times hold through the setup models reads the hold of every path from the block's outputs optimistic, and must keep the following margin on those paths. The figures come from the views of run full-18's global-route database of the frozen RTL (cbc92cc), with the global route's estimate in place of an extraction (``runs/handoff-2.rst``). They are not of a routed or signed-off layout.
 
 ======  ==============================================
 corner  output hold read optimistic by the setup model
 ======  ==============================================
-SS      13.3 to 27.6 ps
-TT      8.3 to 19.0 ps
-FF      5.7 to 14.4 ps
+SS      14.0 to 30.6 ps
+TT      8.6 to 21.3 ps
+FF      5.7 to 16.4 ps
 ======  ==============================================
 
 The corners are those of the ASAP7 libraries: SS at 0.63 V, TT at 0.70 V and FF at 0.77 V. ASAP7's extraction rules have one corner, so the three SPEF files hold the same extraction. The SRAM views are typical-only and are used at every corner with a 10% derate, so every Liberty arc and every power figure that passes through an SRAM is an estimate. The PHY's views carry the same figures at every corner.
@@ -163,20 +163,14 @@ The corners are those of the ASAP7 libraries: SS at 0.63 V, TT at 0.70 V and FF 
 Open items
 ----------
 
-The following stand open in run full-6 (``signoff/pending``), and each can change what the top sees. All figures will be replaced by the release run's.
+The following stand open in ``signoff/pending`` and can change what the top sees. The figures are of run full-16's clean route of the frozen RTL before its ECO stage, and of run full-11 (RTL 00cb651, flow ebfd7e8), the last layout through its ECO stage.
 
-=======================  ===========================================================================  =====================================
-item                     run full-6                                                                    effect on the top
-=======================  ===========================================================================  =====================================
-routing, DRC, LVS        11,780 shorts in the database and 4,664 in the GDS after one pass of the     GDS and SPEF are not final
-                         detailed router, and 19 of the deck's rules failing
-slack                    setup -104 ps at 396 endpoints at SS in ``func``, and hold -83 ps at SS and  Liberty arcs and port timing change
-                         -66 ps at FF, the worst from the scan inputs
-electrical               slew over 320 ps at 3,659 pins at SS                                         Liberty arcs change
-clocks                   skew 132.3 ps at SS against 80 ps, and 56 port registers more than 50 ps      insertion delay changes
-                         from the mean arrival
-IR drop                  7.53% on VDD and 7.36% on VSS against 3%, and 1.26% and 1.23% with the       the block's share of the drop budget
-                         grid of commit ac7d923, not yet in a whole run
-RTL comparison           512 register bits of the egress flit register differ in the proof, traced    none expected at the pins
-                         to a synthesis merge that commit 6ff3a11 keeps apart, not yet in a run
-=======================  ===========================================================================  =====================================
+==========  =================================================================  ==================================================  ===================================
+item        full-16, clean route before the ECO stage                          full-11, after its ECO stage                        effect on the top
+==========  =================================================================  ==================================================  ===================================
+slack       setup -109.9 ps at 373 endpoints in ``func`` at SS, hold -12.7 ps  setup -10.2 ps and hold -6.1 ps at SS, all on       Liberty arcs and port timing change
+            at 24 PHY inputs at FF                                             input ports of ``u_port_out1``
+clocks      clock slew over 60 ps at TT at 141 pins                            not read                                            insertion delay changes
+skew        100.0 ps at SS and 83.2 ps at FF against 80 ps                     144.0 ps at SS and 109.9 ps at FF                   insertion delay changes
+routing     none of the router's violations, not judged by the sign-off        one M3 corner-spacing marker                        GDS not final
+==========  =================================================================  ==================================================  ===================================
