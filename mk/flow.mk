@@ -41,7 +41,8 @@ FLOW_ROUTE_INPUTS = flow/lib/flow.tcl flow/ccb/route.tcl flow/ccb/grt_repair.tcl
 FLOW_TRIM_INPUTS = flow/lib/flow.tcl flow/ccb/grt_clock.tcl flow/ccb/grt_clock_stage.tcl
 FLOW_GRT_REPAIR_INPUTS = flow/lib/flow.tcl flow/ccb/grt_repair_stage.tcl
 FLOW_MORE_INPUTS = flow/ccb/route_more.tcl
-FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/eco_clock.tcl flow/ccb/eco_spef.tcl flow/ccb/final.tcl
+FLOW_ECO_TRIM_INPUTS = flow/lib/flow.tcl flow/ccb/eco_trim.tcl flow/ccb/eco_clock.tcl flow/ccb/final.tcl
+FLOW_ECO_INPUTS = flow/lib/flow.tcl flow/ccb/eco.tcl flow/ccb/final.tcl
 FLOW_ECO_ROUTE_INPUTS = flow/ccb/eco_route.tcl flow/ccb/eco_pins.tcl flow/eco_pins.py
 FLOW_FINAL_INPUTS = flow/ccb/final.tcl
 
@@ -84,6 +85,9 @@ $(FLOW_STAMPS)/detail.md5: flow-stamps
 
 $(FLOW_STAMPS)/more.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_MORE_INPUTS),$(call flow_setup_to,eco))
+
+$(FLOW_STAMPS)/ecotrim.md5: flow-stamps
+	$(call flow_stamp,$(FLOW_ECO_TRIM_INPUTS),$(call flow_setup_to,final report))
 
 $(FLOW_STAMPS)/eco.md5: flow-stamps
 	$(call flow_stamp,$(FLOW_ECO_INPUTS),$(call flow_setup_to,final report))
@@ -184,8 +188,15 @@ $(FLOW_ECO_SIGNOFF)/parasitics/SS.spef: $(FLOW_RESULTS)/5_2_route_more.odb
 	signoff run signoff/ccb.toml --only parasitics -D stage=5_2_route_more -j $(FLOW_THREADS) \
 	  --out $(FLOW_ECO_SIGNOFF) > $(FLOW_LOGS)/5_3_eco_parasitics.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco_parasitics.log; false)
 
+# the tree's trim and the repair run in sessions of their own, since an
+# estimate set after the trim's incremental route left every driver without
+# parasitics (runs/full-18.rst)
+$(FLOW_RESULTS)/5_3_eco_trim.odb: FLOW_STAGE_ENV = CCB_ECO_PARASITICS=$(abspath $(FLOW_ECO_SIGNOFF))/parasitics
+$(FLOW_RESULTS)/5_3_eco_trim.odb: $(FLOW_RESULTS)/5_2_route_more.odb $(FLOW_ECO_SIGNOFF)/parasitics/SS.spef $(FLOW_STAMPS)/ecotrim.md5
+	$(FLOW_STAGE) flow/ccb/eco_trim.tcl > $(FLOW_LOGS)/5_3_eco_trim.log 2>&1 || (rm -f $@; tail -20 $(FLOW_LOGS)/5_3_eco_trim.log; false)
+
 $(FLOW_RESULTS)/5_3_eco_repair.odb: FLOW_STAGE_ENV = CCB_ECO_PARASITICS=$(abspath $(FLOW_ECO_SIGNOFF))/parasitics
-$(FLOW_RESULTS)/5_3_eco_repair.odb: $(FLOW_RESULTS)/5_2_route_more.odb $(FLOW_ECO_SIGNOFF)/parasitics/SS.spef $(FLOW_STAMPS)/eco.md5
+$(FLOW_RESULTS)/5_3_eco_repair.odb: $(FLOW_RESULTS)/5_3_eco_trim.odb $(FLOW_ECO_SIGNOFF)/parasitics/SS.spef $(FLOW_STAMPS)/eco.md5
 	$(FLOW_STAGE) flow/ccb/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_eco.log; false)
 
 $(FLOW_RESULTS)/5_3_eco_route.odb: FLOW_STAGE_ENV = $(FLOW_ROUTE_ENV)

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_more.odb 5_1_grt.sdc
+load_design 5_3_eco_trim.odb 5_1_grt.sdc
 source [file join [file dirname [file normalize [info script]]] .. lib flow.tcl]
 
 # timing against extracted parasitics, as at sign-off
@@ -12,95 +12,83 @@ read_sdc [setting CCB_FLOW_SDC]
 read_sdc [file join [file dirname [file normalize [info script]]] .. .. constraints ccb_scan.sdc]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [file normalize [info script]]] final.tcl]
-# The parasitics are the sign-off's own extraction of this database, one SPEF
-# for each corner (mk/flow.mk). The session extracts nothing itself: odb's wire
-# ordering in extract_parasitics rewrites the wires that it reads, and a
-# database written after it would carry the rewritten route.
+
+proc eco_unannotated {} {
+  set report [file join $::env(RESULTS_DIR) 5_3_eco_annotation.txt]
+  report_parasitic_annotation > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    error "eco: no count of unannotated drivers in $report"
+  }
+  return $count
+}
+
+# the tree's trim, from its own session (eco_trim.tcl)
+set trimmed {}
+set new_nets 0
+set restore {}
+set list [open [file join $::env(RESULTS_DIR) 5_3_eco_trim.txt]]
+while {[gets $list line] >= 0} {
+  # split, not list parsing, which would drop the backslashes of the tree's names
+  set fields [split $line " "]
+  switch [lindex $fields 0] {
+    cell {
+      set inst [[block] findInst [lindex $fields 1]]
+      if {$inst eq "NULL"} {
+        error "eco: no cell [lindex $fields 1] of the trim"
+      }
+      lappend trimmed $inst
+    }
+    net {
+      incr new_nets
+    }
+    status {
+      lappend restore [list [[block] findInst [lindex $fields 1]] [lindex $fields 2]]
+    }
+    default {
+      error "eco: unread line of the trim's list: $line"
+    }
+  }
+}
+close $list
+puts "eco: [llength $trimmed] cells of the trim"
 
 # unchanged cells stay where they are, so that only new and resized cells
-# move and the router reroutes only their nets
+# move and the router reroutes only their nets; the trim's cells count as
+# changed
 set eco_before [dict create]
 foreach inst [[block] getInsts] {
   dict set eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# The trim runs on the extraction alone, before any estimate is set
-# (eco_clock.tcl), so that the repair times the data paths against the clock
-# that the route will have. With an estimate set, every net that the trim
-# changed stays marked for a new estimate, and the repair then stops at once
-# (EST-0104, full-16). With no estimate set, the nets of a swapped cell keep
-# their extracted parasitics while the incremental route is open.
-#
-# The trim runs inside an incremental global route, which gives its nets new
-# guides, the delay buffers' new nets among them: a change made before the
-# route is opened is not seen by it, and a pin disconnected and connected again
-# does not mark its net either (EST-0026 at the delay buffers' inputs in a
-# trial). The guides are loaded first, while every net has them: the estimate
-# finds no global route (EST-0005) once new nets without guides are in the
-# database.
-if {![grt::have_routes]} {
-  error "eco: no global route in the database"
+foreach inst $trimmed {
+  dict unset eco_before [$inst getName]
 }
-set eco_spefs {slow SS fast FF}
-foreach {corner name} $eco_spefs {
+
+# The estimate from the global route's guides is set under the extraction,
+# so that the repair re-estimates each net it changes from its incremental
+# route. Without it the resizer times a changed net by wire-load models, which
+# the kit leaves empty (EST-0027), so that its new buffers look free. The
+# trim's nets keep their extracted wire: a resized driver leaves its route as
+# it was, and a delay buffer sits where the early sinks that it took were.
+foreach {corner name} {slow SS fast FF} {
   read_spef -corner $corner [file join [setting CCB_ECO_PARASITICS] $name.spef]
 }
-set nets_before [dict create]
-foreach net [[block] getNets] {
-  dict set nets_before [$net getName] 1
-}
-global_route -start_incremental
-source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
-global_route -end_incremental -allow_congestion
+set extracted [eco_unannotated]
 
-set trimmed {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $eco_before $name] || [lindex [dict get $eco_before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend trimmed $inst
-  }
-}
-# eco_clock.tcl runs at the top level, so the names here are not its own
-# (its 'before' once overwrote this stage's record of the cells); the trim's
-# own counts bound the cells found
-if {[llength $trimmed] > $ec_upsized + $ec_delayed} {
-  error "eco: [llength $trimmed] cells changed by the trim, which counts $ec_upsized stronger cells and $ec_delayed delay buffers"
-}
-puts "eco: [llength $trimmed] cells of the trim"
-
-# The estimate from the global route's guides is then set and the SPEFs are
-# read again, so that the repair re-estimates each net it changes from its
-# incremental route. Without it the resizer times a changed net by wire-load
-# models, which the kit leaves empty (EST-0027), so that its new buffers looked
-# free. That is the likely cause of the 208 ps of setup and the 150 slew misses
-# that full-10 lost once they were routed. The estimate replaces every net's
-# parasitics, so the extraction is read again after it, without the trim's
-# nets (eco_spef.tcl), which keep the estimate of their new global route.
-source [file join [file dirname [file normalize [info script]]] eco_spef.tcl]
-set trim_nets [dict create]
-foreach inst $trimmed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set trim_nets [$net getName] 1
-    }
-  }
-}
-set trim_old [dict filter $trim_nets script {net_name value} {dict exists $nets_before $net_name}]
+# the estimate must cover every driver that the extraction covers: set after
+# the trim's incremental route in one session, it once left every driver
+# without parasitics and said nothing
 estimate_parasitics -global_routing
-foreach {corner name} $eco_spefs {
-  set src [file join [setting CCB_ECO_PARASITICS] $name.spef]
-  set dst [file join $::env(RESULTS_DIR) 5_3_eco_$name.spef]
-  set left [eco_spef_without $src $dst $trim_nets]
-  # every net of the trim that was there before it must be in the extraction
-  set missing [dict keys [dict filter $trim_old script {net_name value} {expr {![dict exists $left $net_name]}}]]
-  if {[llength $missing]} {
-    error "eco: [llength $missing] nets of the trim not found in $src, such as [lindex $missing 0]"
-  }
-  read_spef -corner $corner $dst
-  file delete $dst
+set estimated [eco_unannotated]
+puts "eco: $estimated drivers without parasitics on the estimate, $extracted on the extraction, $new_nets new nets of the trim"
+if {$estimated > $extracted} {
+  error "eco: the estimate leaves $estimated drivers without parasitics, the extraction $extracted"
 }
-puts "eco: [dict size $trim_nets] nets of the trim keep the estimate, [dict size $trim_old] of them left out of the extraction"
+foreach {corner name} {slow SS fast FF} {
+  read_spef -corner $corner [file join [setting CCB_ECO_PARASITICS] $name.spef]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -139,7 +127,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 # clock gates that the trim made stronger get their status back
-foreach entry $::ec_restore {
+foreach entry $restore {
   lassign $entry inst status
   $inst setPlacementStatus $status
 }

@@ -30,3 +30,4 @@ Each row is one run that decided something; its record is the `.rst` of the same
 | [full-15](full-15.rst) | RTL 3b40b87 (frozen), flow 428a5e0 (trim bounded at the median), from an empty build folder, 12 threads | detailed route, stopped in its third pass at the end of the session | -50.0 after the tree; -44.5 at the end of the global-route stage | -2,801 at the end of the global-route stage | +8.3 ps after the tree; -39.7 ps at the end of the global-route stage (59 endpoints, port_in0 skid registers) | 0 in the main route; not read after the repair | 90,336 after the first pass | 19,808 um2 of cells at synthesis | 53.1% at synthesis | 119,722 at synthesis, 145,235 at global route |
 | [full-16](full-16.rst) | RTL cbc92cc (frozen), flow 76664f0 (starting utilization 53.1%), from an empty build folder, 12 threads | detailed route, clean after ten passes (second start; the first was stopped at its eighth pass), then the sign-off's extraction and timing of it | -16.8 after the tree; -47.7 at the end of the global-route stage; -109.9 extracted on the clean route (373 endpoints) | -1,961 at the end of the global-route stage; -8,280 extracted on the clean route | +7.4 ps after the tree; -8.7 ps at the end of the global-route stage (6 endpoints); -12.7 ps at FF extracted on the clean route (24 endpoints, met at SS and TT) | 0 in the main route; not read after the repair | 89,239 after the first pass, 0 after the tenth | 19,887 um2 of cells at synthesis | 53.2% at synthesis | 120,334 at synthesis, 144,569 at global route |
 | [full-17](full-17.rst) | RTL cbc92cc (frozen), flow 76664f0 through the detailed route (full-16 again, on a new machine), from an empty build folder, 12 threads | detailed route: first two passes as full-16's, stopped at the start of the third | -16.8 after the tree; -47.7 at the end of the global-route stage (full-16's figures) | -1,961 at the end of the global-route stage | +7.4 ps after the tree; -8.7 ps at the end of the global-route stage | 0 in the main route | 89,239 after the first pass (full-16's) | 19,887 um2 of cells at synthesis | 53.2% at synthesis | 120,334 at synthesis |
+| [full-18](full-18.rst) | RTL cbc92cc (frozen), flow 76664f0 through the global-route stage (full-16 again, on a new machine), from an empty build folder, 12 threads; ECO stage's steps traced on the stand-in; hand-off views of the global-route database (handoff-2) | global route; first pass of the detailed route on 6 threads, stopped | -16.8 after the tree; -47.7 at the end of the global-route stage (full-16's figures) | -1,961 at the end of the global-route stage | +7.4 ps after the tree; -8.7 ps at the end of the global-route stage | 0 in the main route | first pass stopped at 60% (48,565 violations) on 6 threads | 19,887 um2 of cells at synthesis | 53.2% at synthesis | 120,334 at synthesis |
