@@ -28,9 +28,9 @@ The layout of cbc92cc has not been through the ECO stage. Its figures, from the 
 | global-route stage | setup -47.7 ps, hold -8.7 ps at 6 endpoints, no grid cell over capacity, flow's estimate | full-16, full-17, full-18 |
 | detailed route | none of the router's violations after ten passes, 4 h 16 min | full-16 |
 | sign-off extraction of that route | setup -109.9 ps at 373 endpoints in `func` at SS, hold -12.7 ps at 24 PHY inputs at FF, 16 pins over the slew limit at SS, clock slew over 60 ps at TT at 141 pins; own skew check 100.0 ps at SS, 83.2 ps at FF | full-16 |
-| ECO stage, GDS, whole sign-off, hand-off views | not run | |
+| ECO stage, GDS, whole sign-off, hand-off views of a final database | not run | |
 
-The ECO stage of the current flow has run only on a stand-in, the global-route database with the flow's estimate written as SPEF. There it first lost 40 ps of setup and 69 ps of hold, because the estimate set after the trim's incremental route left every driver without parasitics. The trim and the repair now run in sessions of their own (runs/full-18.rst). A rebuild from an empty build folder takes about 11 hours on twelve threads, of which the detailed route takes 4 h 20 min and its ECO route about 2 h 20 min, and the build folders of runs full-16, full-17 and full-18 went with their machines before their ECO stage could run (runs/full-16.rst, runs/full-11.rst).
+The ECO stage of the current flow has run only on a stand-in, the global-route database with the flow's estimate written as SPEF. There it first lost 40 ps of setup and 69 ps of hold, because the estimate set after the trim's incremental route left every driver without parasitics. The trim and the repair now run in sessions of their own (runs/full-18.rst). A rebuild from an empty build folder takes about 11 hours on twelve threads, of which the detailed route takes 4 h 20 min and its ECO route about 2 h 20 min, and the build folders of runs full-16 and full-17 went with their machines before their ECO stage could run, while run full-18 rebuilt the same database through the global-route stage (runs/full-16.rst, runs/full-17.rst, runs/full-18.rst, runs/full-11.rst).
 
 The last layout that went through the ECO stage to a GDS is run full-11 (RTL 00cb651, flow ebfd7e8), judged by the sign-off one group at a time: `drc`, `lvs`, `electrical`, `parasitics` and `rtl` pass, `slack` misses by 10.2 ps of setup and 6.1 ps of hold at SS on input ports of `u_port_out1`, `routing` finds one M3 corner-spacing marker, and the own skew check reads 144.0 ps at SS against 80 ps. Its `clocks` result was lost with its machine (runs/full-11.rst).
 
@@ -57,10 +57,10 @@ Layout figures are of the frozen RTL (cbc92cc) where its layout reached them, an
 | idle standard-cell power | at most 15% of full load | 2.5% (1.369 of 54.14 mW) at TT on RTL 00cb651, an estimate, since it rests on the typical-only SRAM views | `make check-idle-power` on run full-6 |
 | static IR drop | within 3% per rail | 1.50% on VDD, 1.38% on VSS on RTL 00cb651, estimates, since the macros' power is taken from `power.macro_mw` | sign-off `ir` on full-10's route (runs/full-10.rst) |
 | protocol models | no error, each broken rule caught | 3 models pass, 18 of 18 broken rules caught | `make model`, doc/models.rst |
-| mutants caught by the testbench | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 in control logic | CI at 9404e82 (RTL cbc92cc) |
-| line and branch coverage | 90% each | 99.30% of lines, 98.81% of branches | CI at 9404e82 (RTL cbc92cc) |
+| mutants caught by the testbench | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 in control logic | CI run at fd8710c (RTL cbc92cc), clean clone |
+| line and branch coverage | 90% each | 99.30% of lines, 98.81% of branches | CI run at fd8710c (RTL cbc92cc), clean clone |
 
-The two surviving mutants are `ccb_port_out.sv:55` and `ccb_core_regs.sv:85`. A third mutant, `ccb_evict_filter.sv:82` (a group's reopen count reset to 1), is counted as caught only because it was proved equivalent and replaced: the first beat to load into the head always counts it back to 0 before any beat is checked, and the sign-off's own proof did not decide it.
+Of all mutants, `ccb_port_out.sv:55` and `ccb_evict_filter.sv:82` survive, and of the control mutants `ccb_core_regs.sv:85`; one more control mutant was proved equivalent and replaced. The survivor `ccb_evict_filter.sv:82` sets a group's reopen count to 1 at reset, which the first beat to load into the head always counts back to 0 before any beat is checked, so no input shows it, and the sign-off's own proof did not decide it.
 
 ## What is closed and what is open
 
