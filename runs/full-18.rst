@@ -31,16 +31,16 @@ The ECO stage's loss on the stand-in
 
 Run full-17's stand-in of the ECO stage (this database, with the global route's estimate written as its SPEFs) had read -82.2 ps of setup and -78.5 ps of hold after the trim, against -47.7 and -8.7 ps before it, and the cause was not traced. A session that repeats the stage's steps on this run's ``5_1_grt.odb`` with reports between them (8 threads, the SPEFs from ``estimate_parasitics -global_routing -spef_file`` in a session of their own) found it:
 
-=====================================================================  ===========  ==========  ===========
-step                                                                   setup (ps)   hold (ps)   setup TNS
-=====================================================================  ===========  ==========  ===========
-A. the SPEFs read, before the trim                                     -42.28       -9.46       -970.3
-B. after the trim and its incremental route, on the SPEFs              -42.28       -9.46       -975.7
-C. ``estimate_parasitics -global_routing`` after that route             +50.73       -108.35     0
-D. the SPEFs read again without the trim's 116 nets (the repair's start)  -82.19    -78.45      -4,331.9
-=====================================================================  ===========  ==========  ===========
+====================================================================  ==========  =========  ==============
+step                                                                  setup (ps)  hold (ps)  setup TNS (ps)
+====================================================================  ==========  =========  ==============
+A. the SPEFs read, before the trim                                    -42.28      -9.46      -970.3
+B. after the trim and its incremental route, on the SPEFs             -42.28      -9.46      -975.7
+C. ``estimate_parasitics -global_routing`` after that route           +50.73      -108.35    0
+D. the SPEFs read again without the trim's 116 nets (repair's start)  -82.19      -78.45     -4,331.9
+====================================================================  ==========  =========  ==============
 
-The trim itself costs nothing (A to B). The estimate set after the trim's incremental route leaves every driver of the design without parasitics, with no message: ``report_parasitic_annotation`` reads 147,315 unannotated drivers, and every net reports 0.00 fF of wire, so setup looks met and hold 108 ps short. Reading the SPEFs again gives most nets their wire back, but the trim's nets, which were kept out of them to take the estimate, stay without wire. They are tree nets, so the branches that the trim touched come out early. In D the worst hold path is launched from ``u_ingress.u_request_buffer.g_entry[17]``, whose clock reaches its flops at 429.6 ps against about 600 ps, because ``clknet_0`` of that entry tree, under a buffer that the trim made stronger, carries 3.4 fF in all against 20.7 fF with its wire.
+The trim itself costs nothing (A to B). The estimate set after the trim's incremental route leaves every driver of the design without parasitics, with no message: ``report_parasitic_annotation`` reads 147,315 unannotated drivers, and each of the six nets probed reports 0.00 fF of wire, so setup looks met and hold 108 ps short. Reading the SPEFs again gives most nets their wire back, but the trim's nets, which were kept out of them to take the estimate, stay without wire. They are tree nets, so the branches that the trim touched come out early. In D the worst hold path is launched from ``u_ingress.u_request_buffer.g_entry[17]``, whose clock reaches its flops at 429.6 ps against about 600 ps, because ``clknet_0`` of that entry tree, under a buffer that the trim made stronger, carries 3.4 fF in all against 20.7 fF with its wire.
 
 The same estimate behaves in three shorter sessions on this database: set on the loaded guides it reads -47.66 and -8.71 ps (the stage's own figures), after an empty incremental route the same, and after an incremental route in which one tree buffer was swapped for a stronger one the same, with 17.34 fF of wire on that buffer's net. With the tree's slew step alone (``CCB_ECO_SKEW_BAND`` at 1000 ps, 45 swaps and no delay buffer) the estimate after the route again left 147,321 drivers without parasitics. So a trim of several swaps inside one incremental route is enough; which of its operations breaks the estimate was not found.
 
@@ -56,7 +56,7 @@ The two sessions ran on the stand-in (6 threads each, about 7 minutes and 5 GB e
     worst slack max -44.24
     worst slack min -9.46
 
-The trim gave the figures of full-17's stand-in (spread 88.4 to 70.0 ps, 44 drivers made stronger by the slew step). The 1,673 drivers that neither covers are the input ports and the macros' output pins, and the extraction also lacks the 7 new nets. The repair now starts at -44.24 ps of setup and -9.46 ps of hold, 2.0 ps of setup below the untrimmed figures, against -82.19 and -78.45 ps before the fix. The repair and the ECO route were not run on the stand-in.
+The trim gave the figures of full-17's stand-in (spread 88.4 to 70.0 ps, 44 drivers made stronger by the slew step). The 1,673 drivers that neither covers begin with input ports and macro output pins (the whole list was not read), and the extraction also lacks the 7 new nets. The repair now starts at -44.24 ps of setup and -9.46 ps of hold, 2.0 ps of setup below the untrimmed figures, against -82.19 and -78.45 ps before the fix. The repair and the ECO route were not run on the stand-in.
 
 The check was run once on the single-session order, with the stage's own lines after the trim's incremental route (``bad_order.tcl`` in the session's folder, not kept)::
 
@@ -66,7 +66,7 @@ The check was run once on the single-session order, with the stage's own lines a
 Detailed route, first pass
 --------------------------
 
-``make route`` started at 03:14 on ``5_1_grt.odb`` at ``FLOW_THREADS=6``, beside the sessions above, to read the first pass's memory at half the threads. Pin access took 17 minutes. The first pass reached 60% of its work areas in 58 minutes, with 48,565 violations at that point, and was stopped at 04:41 for the session's end. The router's own memory figure rose to 33.4 GB at 20%, against a peak of 47.8 GB at twelve threads in full-16, so half the threads cut the first pass's memory by about a third and doubled its time. Passes by type and layer were not reached.
+``make route`` started at 03:14 on ``5_1_grt.odb`` at ``FLOW_THREADS=6``, beside the sessions above, to read the first pass's memory at half the threads. Pin access took 17 minutes. The first pass reached 60% of its work areas in 58 minutes, with 48,565 violations at that point, and was stopped at 04:41 for the session's end. The router's own memory figure rose to 33.4 GB at 20%, against a peak of 47.8 GB at twelve threads in full-16, so half the threads cut the first pass's memory by about a third, and with the sessions beside it the pass took more than twice as long. Passes by type and layer were not reached.
 
 Not run
 -------

@@ -1,5 +1,5 @@
 handoff-2: hand-off views of the frozen RTL on run full-18's global route
-========================================================================
+=========================================================================
 
 The frozen RTL (cbc92cc) has no layout after its ECO stage, so its hand-off views could not be built from a final database. They were built from run full-18's ``5_1_grt.odb`` (RTL cbc92cc, flow 76664f0, the end of the global-route stage, commit 8c89a97 for the view scripts), the latest database of the frozen RTL that exists. That database has no wires to extract, so the parasitics are the flow's global-route estimate, written in an openroad session of its own with the flow's constraints::
 
